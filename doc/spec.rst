@@ -1,0 +1,858 @@
+..
+   =============================================================================
+   spec.rst : ring fabric specification, floorplan and clocking
+   =============================================================================
+
+==========================================
+Skomer-NOC ring fabric: specification
+==========================================
+
+1 Design
+========
+
+The fabric ``ring_fabric`` returns L2 read data from eight L2 slices to eight
+SM-cluster clients. The chip carries four fabrics, one for each quadrant. The
+fabric is built in ASAP7 for 1.1 GHz (909 ps at the SS corner, 0.63 V,
+100 C). Its ports, registers, flit layout, reset behaviour at the ports and
+the outcome of every resource conflict are fixed in the interface document
+(Skomer-NOC ring fabric: interface) and are not repeated here.
+
+1.1 Rings and stops
+-------------------
+
+Two rings run in opposite directions, clockwise (CW) and counter-clockwise
+(CCW), through eight stops. Slice k and client k share stop k. A beat from a
+slice is placed on the ring that reaches its destination in fewer hops, leaves
+the ring at the destination stop, is written into that stop's reorder buffer
+and is delivered to the client in tag order.
+
+Every stop is an instance of the partition ``ring_stop``, which is hardened
+once and placed eight times. The two rows of stops are joined at each end by a
+turnaround station. The clockwise order is 0, 1, 2, 3, ``u_turn_east``, 4, 5,
+6, 7, ``u_turn_west`` and back to 0, and the counter-clockwise ring follows
+the same path the other way. A stop delays a passing flit by two cycles and a
+turnaround by one, so a full lap takes 8 x 2 + 2 = 18 cycles.
+
+1.2 Top level
+-------------
+
+The instances of the top level are listed in the following table.
+
+==============================  ==================  ==============================================
+Instance                        Module              Function
+==============================  ==================  ==============================================
+``u_stop_0`` to ``u_stop_7``    ``ring_stop``       One stop each, numbered as the instance
+``u_turn_east``                 ``turnaround``      Joins stop 3 to stop 4, one register per ring
+``u_turn_west``                 ``turnaround``      Joins stop 7 to stop 0, one register per ring
+``u_timebase``                  ``age_timebase``    Age counter for the flit age stamps
+``u_apb_regs``                  ``apb_regs``        APB registers and their clock crossings
+``u_inject_pause``              ``inject_pause``    Combines the stops' starve bits into a pause
+``u_fclk_reset_sync``           ``sync_2ff``        Synchronizer of ``frst_n``
+``u_pclk_reset_sync``           ``sync_2ff``        Synchronizer of ``prst_n``
+==============================  ==================  ==============================================
+
+The stops are instantiated with no parameter override, and ``cfg_stop_id`` of
+each is tied at the top to its number.
+
+1.3 Size and eject depth
+------------------------
+
+The planned size is about 24,000 placed cells for each stop and 11,000 for the
+top, about 203,000 in all, with 32 SRAM macros (four in each stop).
+
+The eject queue depth ``EJECT_DEPTH`` moves the size most. It is a parameter
+of ``ring_stop`` with a default of 2, and the stop passes it to both eject
+queues. A depth from 1 to 4 is allowed when the Python reference model gives
+at least 0.7 beats per cycle at the slowest client and no more than two laps
+(section 7). After the first synthesis the default is set to the allowed depth
+whose stop is nearest 24,000 cells. The depth is changed by editing that
+default only, and no logic is added or removed to reach a size.
+
+2 Flits
+=======
+
+A flit is a 256-bit data beat and a 32-bit header, 288 bits in all, and
+travels with a valid bit. The bit layout is given in section 6 of the
+interface document. This section gives the rules for the header fields.
+
+2.1 Check bits
+--------------
+
+The injector computes the nine check bits of every beat. Bits 0 to 7 are the
+even parity of the eight 32-bit data words, and bit 8 is the even parity of
+``dest``, ``tag``, ``beat`` and ``age``. The lap count is not covered, because
+it changes on the ring.
+
+The eject queue tests the check bits of every flit written into it, in the
+FIFO or in the lap buffer. A mismatch sets the stop's ``CHECK_ERROR`` flag,
+and the flit is still delivered. Beats for the local client pass through the
+bypass buffer and are never tested.
+
+While ``cfg_error_inject`` of a stop is 1, its injector inverts check bit 8 of
+every beat that it places on a ring. Bypass beats are not corrupted. The
+error is therefore reported by ``CHECK_ERROR`` at the destination stops of
+the corrupted beats, not at the stop that corrupts them.
+
+2.2 Ages
+--------
+
+The age of a flit is the value of the stop's registered ``age`` input in the
+cycle in which its beat is accepted from the slice. Ages are 10 bits and are
+compared modulo 1024. Age a is older than age b when (b - a) mod 1024 lies in
+1 to 511, and equal ages are a tie.
+
+The comparison is correct only while every beat is written into its bank
+within 511 cycles of its acceptance. Normal traffic stays far inside this
+window, and the injection pause of section 5.1 bounds the one wait that could
+otherwise grow without limit.
+
+2.3 Lap count
+-------------
+
+The lap count is 0 when a beat is placed on a ring. It is incremented,
+saturating at 3, each time the flit passes its destination stop without being
+ejected. The flit keeps its age while it laps, so it competes as an older
+beat once it is ejected.
+
+3 Stop units
+============
+
+3.1 Units
+---------
+
+The units of a stop are listed in the following table. Each unit is one
+module in its own file.
+
+=================================  ==================  ==========================================================
+Instance                           Module              Function
+=================================  ==================  ==========================================================
+``u_slot_cw``, ``u_slot_ccw``      ``ring_slot``       Two ring stages, ejection, injection and lap count
+``u_injector``                     ``stop_injector``   Slice port, ring choice, three buffers, check bits, age
+                                                       stamp and starve detection
+``u_eject_cw``, ``u_eject_ccw``    ``eject_queue``     FIFO of ``EJECT_DEPTH`` entries and a one-entry lap buffer
+``u_arbiter``                      ``bank_arbiter``    Assigns each bank's access one cycle ahead
+``u_rob``                          ``reorder_buffer``  Four bank stages and SRAMs, 256 arrival bits
+``u_drain``                        ``stop_drain``      Reads in tag order, output FIFO, credit return
+=================================  ==================  ==========================================================
+
+The SRAMs and clock gates are used only through the wrappers ``sram_64x256``
+(around ``fakeram7_64x256``) and ``clock_gate`` (around
+``ICGx1_ASAP7_75t_L``).
+
+3.2 Ring slot
+-------------
+
+Each ring slot is a pipeline of two registers. Stage A captures the valid bit
+and the flit from the ring input port with no logic in front of it. Stage B
+drives the ring output port directly. Between the two stages the slot may
+eject the flit in stage A and may place a waiting beat. A flit that is not
+ejected moves from stage A to stage B, so a passing flit leaves exactly two
+cycles after it enters.
+
+A flit in stage A whose ``dest`` equals the stop number is handled by the
+first of these rules that applies:
+
+1. It is written into the eject queue if the queue has room. Room counts an
+   entry that leaves the queue in the same cycle.
+2. It is written into the lap buffer if its lap count is above 0 and the lap
+   buffer is empty.
+3. It stays on the ring, and its lap count is incremented, saturating at 3.
+
+When a flit for this stop stays on the ring, the stop sets the sticky flag
+``LAP1``, ``LAP2`` or ``LAP3`` that matches its lap count after the increment.
+A flit that was already at 3 sets ``LAP3`` again.
+
+The slot is free when stage A is empty or its flit is ejected in the same
+cycle. A free slot takes the beat at the head of the ring's injection buffer,
+if one is waiting and the injection pause does not hold it back (section
+5.1). A passing flit always keeps its slot, and the waiting beat waits.
+
+Ejection and injection in the same cycle are the normal case under load. If a
+slot could do only one of them in a cycle, a stop would find free only the
+1 - r slots that a link load r leaves empty, against about r/2 that it must
+fill on the busier ring, which limits r to 0.67.
+
+3.3 Injector
+------------
+
+The injector takes at most one beat per cycle from the slice. It computes the
+hop count d = (``dest`` - stop number) mod 8 and places the beat in one of
+three buffers, as listed in the following table.
+
+=========  ====================================  ==============================================
+d          Buffer                                Path
+=========  ====================================  ==============================================
+0          Bypass                                Straight to the bank arbiter
+1 to 3     CW injection                          1 to 3 stops clockwise
+4          CW for beat 0, CCW for beat 1         4 stops and one turnaround on either ring
+5 to 7     CCW injection                         3 to 1 stops counter-clockwise
+=========  ====================================  ==============================================
+
+A beat never takes the longer ring. At d = 4 both rings are equally long, and
+the split by beat index loads both eject queues of every stop equally under
+uniform traffic (section 6.2).
+
+Each buffer holds two beats with their header fields and age stamp. The head
+of each injection buffer waits for a free slot on its ring, and the head of
+the bypass buffer is the third writer at the bank arbiter.
+
+``slice_ready`` is driven from registers only. It is 1 when the registered
+``cfg_inject_en`` is 1, the stop is out of reset, and each of the three
+buffers can take a beat in the next cycle. The last condition is kept in a
+register that is loaded with its next state, computed from this cycle's
+pushes and pops, so the slice can transfer a beat in every cycle while the
+buffers drain. All three buffers must have room, because the ring choice of
+the next beat is known only when it arrives.
+
+3.4 Eject queue
+---------------
+
+Each eject queue is a flop FIFO of ``EJECT_DEPTH`` entries and a one-entry lap
+buffer. The lap buffer takes only flits that have lapped at least once, so a
+flit laps a second time only when both the FIFO and the lap buffer are full.
+No entry is ever held back for a lapped flit. The register of every entry is
+clock-gated through a ``clock_gate`` whose enable is the write of that entry.
+
+The queue offers the bank arbiter the older of its FIFO head and the lap
+buffer. On equal ages either may go first. An entry leaves when the arbiter
+grants it, and the room rule of section 3.2 counts a FIFO entry granted in the
+same cycle, so a full FIFO whose head is granted still takes an arriving
+flit.
+
+3.5 Bank arbiter
+----------------
+
+Each stop has four reorder banks. The CW queue, the CCW queue and the bypass
+buffer write to them, and the drain reads from them. The beat that a writer
+offers targets bank ``tag[1:0]``.
+
+In every cycle the arbiter assigns each bank's access for the next cycle.
+A drain read for the bank wins it. Otherwise the oldest writer that targets
+the bank is granted and popped, and on equal ages the order is the CW queue,
+the CCW queue and then the bypass buffer. Writers that target different banks
+are granted in the same cycle.
+
+A grant loads the bank's input stage at the next edge, and a loaded stage
+always performs its access at the edge after that. A granted write is
+therefore never displaced by a drain read.
+
+3.6 Reorder buffer
+------------------
+
+The reorder buffer holds 128 tags of two beats each. Beat b of tag t is stored
+in bank ``t[1:0]`` at address ``{t[6:2], b}``. Each bank is one
+``sram_64x256`` behind a registered input stage of address, chip enable,
+write enable and write data. The write data register is clock-gated by its
+write load.
+
+The arrival bit of tag t and beat b, one of 256 flops, is set at the SRAM
+write edge of that beat, the same edge at which the SRAM stores it. A read
+that is granted because the bit is set therefore reaches the SRAM after the
+write.
+
+The SRAM presents read data after the read edge and keeps it only until the
+bank's next access. A write also changes the output, since it returns the old
+word. The read data must therefore be captured in the cycle right after the
+read edge.
+
+Every beat has a fixed place in the reorder buffer, so a write is never
+refused. The eject queues always drain, and the rings cannot deadlock.
+
+3.7 Drain
+---------
+
+The drain keeps the next tag in order, which is 0 after reset and wraps from
+127 to 0. It never skips a tag. When both arrival bits of that tag are set,
+it reads beat 0 and then beat 1 from the tag's bank and clears both bits.
+
+A read takes four cycles from its grant to the output FIFO: the grant, the
+bank stage, the SRAM edge and the capture. The FIFO has four entries, and the
+drain starts a read only while the FIFO occupancy plus the reads in flight is
+below four. ``client_valid`` and the beat are driven from the FIFO head
+register.
+
+With ``client_ready`` held at 1, a FIFO entry is reused four cycles after the
+grant of the read that filled it, so four entries cover the loop and the
+drain sustains one beat per cycle. Two entries would give 0.5 beats per
+cycle. The drain read always wins its bank, so writers never slow it. The two
+reads of a tag go to one bank in consecutive cycles, and the next tag is in
+the next bank.
+
+After the handshake of beat 1 of tag t, ``client_credit_valid`` is 1 for one
+cycle, in the next cycle, with ``client_credit_tag`` = t from a register.
+
+3.8 Sticky flags
+----------------
+
+The stop holds four sticky flags in registers, ``status_flags[3:0]`` =
+{``LAP3``, ``LAP2``, ``LAP1``, ``CHECK_ERROR``}. ``cfg_clear[i]`` clears flag i
+for one cycle. A set in the same cycle wins over the clear. Reset clears all
+four.
+
+3.9 Stop edges
+--------------
+
+Every stop registers ``age`` and each ``cfg_*`` input once at its south edge
+and drives each ``status_*`` output from a register. The top registers every
+signal that it sends to the stops. Each path between the spine and a stop
+thus has a register at both ends and a full cycle for its wire, and every
+stop sees the same age in the same cycle.
+
+4 Top-level units
+=================
+
+4.1 Turnarounds
+---------------
+
+Each turnaround station holds one 289-bit register (valid bit and flit) for
+each ring and passes flits unchanged in one cycle. Only the valid bits are
+reset. The register of each ring sits at the upstream end of its column
+(section 9.1).
+
+4.2 Timebase
+------------
+
+The timebase is a 10-bit counter that increments in every ``fclk`` cycle and
+is reset to 0. It is sent to the stops from a register.
+
+4.3 APB block
+-------------
+
+``u_apb_regs`` holds the registers of section 3 of the interface document. It
+runs on ``pclk`` and has an ``fclk`` side for the crossings. ``CTRL``, the
+read path and the pclk half of each clear handshake are in ``pclk``. The
+crossings are listed in the following table. Every synchronized bit has its
+own ``sync_2ff``.
+
+===========================================  ===============  ======  ====================================
+Signal                                       Direction        Bits    Scheme
+===========================================  ===============  ======  ====================================
+``CTRL.INJECT_EN`` to ``cfg_inject_en``      pclk to fclk     1       Level through ``sync_2ff``
+``CTRL.ERR_INJECT`` to ``cfg_error_inject``  pclk to fclk     8       Level through ``sync_2ff``
+Clear request                                pclk to fclk     8       Level through ``sync_2ff``
+Clear mask                                   pclk to fclk     8 x 4   Held data, qualified by the
+                                                                      synchronized request
+``status_flags``                             fclk to pclk     32      Level through ``sync_2ff``
+Clear acknowledge                            fclk to pclk     8       Level through ``sync_2ff``
+``frst_n``                                   input to fclk    1       ``u_fclk_reset_sync``
+``prst_n``                                   input to pclk    1       ``u_pclk_reset_sync``
+===========================================  ===============  ======  ====================================
+
+Each flag is synchronized alone. Flags only rise between clears, so a sample
+may lag the stop but never shows a lap that did not occur. The synchronized
+levels reach the stops through top registers.
+
+4.4 Clear handshake
+-------------------
+
+A write of 1s to bits 3:0 of ``STATUSk`` clears those flags in stop k by a
+four-phase handshake:
+
+1. The pclk side loads the mask and then raises the request. The mask stays
+   stable until the handshake ends.
+2. The fclk side synchronizes the request. On its rising edge it drives
+   ``cfg_clear`` of stop k with the mask for exactly one cycle.
+3. The synchronized request returns to pclk, through ``sync_2ff``, as the
+   acknowledge. The pclk side drops the request when the acknowledge is 1.
+4. The handshake ends when the acknowledge has fallen.
+
+The mask needs no synchronizer, because the fclk side samples it only on the
+synchronized request's rising edge, at least two ``fclk`` cycles after it
+became stable. ``CLEAR_BUSY`` is 1 while the request, the synchronized
+acknowledge or a pending mask is set. A write while ``CLEAR_BUSY`` is 1 ORs
+its mask into the pending mask. When the request and the acknowledge are both
+low, a pending mask is loaded and starts a new handshake. A new request
+therefore never rises while an acknowledge is still high.
+
+The clear lasts one cycle so that a flag set during the handshake is kept. A
+clear that held its request until the flag read 0 would either lose a new
+error that arrived while the request was high, or never finish when a set met
+the clear's edge.
+
+5 Special cases
+===============
+
+5.1 Starvation and the injection pause
+--------------------------------------
+
+Through traffic can keep stage A of one stop full in every cycle with flits
+for stops further on, while a beat at that stop waits for the same ring.
+Left alone, the beat could wait forever, and after 512 cycles its age would
+also compare as younger than new traffic.
+
+Each stop counts, for each ring, the cycles for which the head of that ring's
+injection buffer has waited without being placed. When the count exceeds 32,
+the stop sets ``status_starve_cw`` (or ``status_starve_ccw``) from a register.
+``u_inject_pause`` ORs the eight stops' starve bits for each ring into a
+register that drives ``cfg_pause_cw`` (or ``cfg_pause_ccw``) of every stop.
+The pause takes effect at the stops two cycles after the first starve bit
+rises and lifts two cycles after the last one falls.
+
+A stop that sees the pause on a ring and is not starving on it places no new
+beat on that ring. Its ejection, lapping and bypass continue. A starving stop
+places its beat in the first free slot, which clears its counter and drops
+its starve bit.
+
+While the pause holds, beats enter the ring only at starving stops. The flits
+on the ring reach their destinations, whose eject queues drain into the
+reorder buffer without refusal, so slots become free and reach every starving
+stop. The wait of any beat stays well below the 512 cycles of the age window.
+
+5.2 Reset of the fclk domain alone
+----------------------------------
+
+``frst_n`` is synchronized by ``u_fclk_reset_sync``. Its output drives the
+top's fclk logic and the ``rst_n`` port of every stop. Each stop registers
+``rst_n`` once more in a local reset flop and uses that flop's output
+synchronously. ``slice_ready``, ``client_valid`` and ``client_credit_valid``
+are ANDed with it, so they are 0 from the third ``fclk`` edge after ``frst_n``
+falls. There is no asynchronous reset anywhere.
+
+Only control registers are reset. In the stops these are the valid bits of
+both ring stages, the buffer and queue counts, the lap buffer's valid bit, the
+wait counters and starve bits, the bank stages' enables, the arrival bits,
+the drain's tag counter, FIFO count and reads in flight, the credit pulse and
+the sticky flags. At the top they are the turnaround valid bits, the timebase,
+the pause register and the fclk side of the clear handshakes. Flit data,
+buffer and queue data, bank stage addresses and data, FIFO data and SRAM
+contents are not reset, and no valid bit can expose them.
+
+The fclk synchronizers of the APB block have no reset, so a clear handshake
+in progress completes, and the APB registers keep their values. The port
+behaviour, including the dropped returns and the client restarting at tag 0,
+is given in section 4.1 of the interface document.
+
+5.3 Reset of the pclk domain alone
+----------------------------------
+
+``prst_n`` is synchronized by ``u_pclk_reset_sync`` and resets the pclk
+registers of the APB block. ``CTRL`` returns to 0x00000001, and the request,
+pending mask and busy state of every clear are dropped. Traffic continues,
+and the sticky flags are kept because they live in the stops.
+
+An acknowledge of an abandoned handshake may still be high when the reset
+ends. ``CLEAR_BUSY`` includes the synchronized acknowledge, so a clear written
+in the first cycles after the reset is held as pending until that
+acknowledge falls. The port behaviour is given in section 4.2 of the
+interface document.
+
+6 Performance
+=============
+
+6.1 Latency
+-----------
+
+The farthest destination is four stops and one turnaround away (d = 4). The
+cycles from the acceptance of a beat at the slice port to its bank write at
+that stop, without contention, are counted in the following table.
+
+======  ==========================================================
+Edge    Event
+======  ==========================================================
+0       Beat accepted into the injection buffer
+1       Flit in stage B of the source stop
+2 to 8  Three stops of two cycles and one turnaround of one cycle
+9       Flit in stage A of the destination stop
+10      Flit in the eject queue
+11      Write granted, bank stage loaded
+12      SRAM write edge, arrival bit set
+======  ==========================================================
+
+The path uses 12 of the 13 cycles allowed, and the spare cycle is kept for
+timing. The latency at the client port is given in section 2.5 of the
+interface document.
+
+6.2 Throughput
+--------------
+
+Under uniform returns each slice sends 1/8 of its beats to each client. On
+one ring a beat then makes on average (1 + 2 + 3)/8 + 4/16 = 1 hop, so every
+ring link carries the per-slice rate r. The loads at the required r = 0.7
+beats per cycle are listed in the following table.
+
+================================  ========  ==================================================
+Resource                          Load      Basis
+================================  ========  ==================================================
+Ring link                         0.70      One hop per accepted beat on each ring
+Eject queue, each ring            0.31      7/16 of the client's beats
+Bypass buffer                     0.09      1/8 of the client's beats
+Reorder bank                      0.35      0.7 writes and 0.7 reads over four banks
+Drain                             0.70      One beat per cycle available (section 3.7)
+================================  ========  ==================================================
+
+Laps add load to every link. Each ring takes 8 x 0.7 x 7/16 = 2.45 flits per
+cycle, and a lap adds eight hops, one on each link. At L laps per flit every
+link carries 0.7 + 2.45 L, which reaches 1 at about 0.12 laps per flit. Past
+that point the links saturate, injection stalls and the rate falls, so the
+eject depth is chosen from the model's lap figures and not from size alone. A
+lap takes 18 cycles, so a flit that laps twice stays 36 cycles longer on the
+ring, well inside the age window.
+
+The testbench's workload run measures the same two figures on the RTL
+(``slowest_client_rate`` and ``most_laps``, the latter from the lap flags).
+
+7 Reference model figures
+=========================
+
+The following table gives the Python reference model's slowest-client rate
+and highest lap count for each eject depth under uniform returns.
+
+=======  ======================  ==========  =========
+Depth    Slowest client rate     Most laps   Allowed
+=======  ======================  ==========  =========
+1
+2
+3
+4
+=======  ======================  ==========  =========
+
+8 Murphi models
+===============
+
+Two small Murphi models check the ordering rules of the fabric. ``make model``
+runs them outside CI.
+
+The message model ``model/ring_messages.m`` follows flits on a ring through
+injection, ejection with the room rule, the lap buffer and lapping, at the
+smallest size at which flits collide. A message that a state does not expect
+is an error. It checks that no flit is lost or duplicated, that no flit is
+refused while its queue has room, that every flit reaches its own stop, and
+that the ring cannot deadlock.
+
+The pipeline model ``model/rob_pipeline.m`` follows the bank arbiter, the bank
+stages, the arrival bits and the drain cycle by cycle, with all their tables
+and only the stalls and bypasses stated in section 3. It checks that no read
+returns a beat before its write, that each client sees its tags in order with
+beat 0 before beat 1 and one credit for each tag, and that no state deadlocks.
+
+Each counterexample becomes a run of the testbench, and one run is reserved
+for them. The sizes of the models and what each leaves out are described with
+the models in the model directory.
+
+9 Floorplan
+===========
+
+9.1 Top
+-------
+
+The top is a rectangle with two rows of four stops around a horizontal spine.
+Stops 0 to 3 form the north row, west to east, at R0. Stops 4 to 7 form the
+south row, east to west, at R180. Every stop thus has its slice and client
+ports on the die edge and its south side on the spine, and stop 4 sits under
+stop 3. Plain channels between stops are 12 um at most.
+
+The spine, about 20 um high, holds the timebase, the APB block, the pause
+register, the synchronizers, the clock trunk and the scan routing. The
+turnaround stations sit in end columns of about 25 um beyond each row end,
+where the ring links turn between the rows. Each turnaround register sits at
+the upstream end of its column, so the east CW register is beside stop 3, the
+east CCW register beside stop 4, the west CW register beside stop 7 and the
+west CCW register beside stop 0. The output of each register runs the height
+of the column to the next stop.
+
+The slice, client and credit pins sit on the die edge over the stop pins that
+they feed. The clock, reset, APB and scan pins enter on the north edge over
+the channel between stops 1 and 2 and run down it to the spine. The stops
+route on M1 to M6 and the top on M1 to M7. M8 and M9 carry the top's power
+grid.
+
+9.2 Stop
+--------
+
+The stop is a rectangle of about 172 x 115 um, about 1.5:1 along the ring,
+planned at 52% utilization. Utilization is the area of standard cells, taps
+and macros over the core area, measured after placement of the scan netlist
+and before clock tree synthesis.
+
+The four SRAMs form one row along the south edge, banks 0 to 3 from west to
+east. All signal pins of a macro lie on one 46.8 um edge on M4, and each macro
+is placed at R0 or MY so that this edge faces a channel of logic holding that
+bank's write stage and read multiplexer. The logic band above the SRAM row,
+about 68 um high, holds the CW slot and CW eject queue at the west edge, the
+CCW slot and CCW eject queue at the east edge, and the injector and drain in
+the middle under the north ports.
+
+Ring ports sit on the west and east sides, slice, client and credit ports on
+the north side, and clock, reset, age, configuration, status and scan ports on
+the south side, as listed in section 6 of the interface document. Stage B
+sits beside stage A, so each ring crosses the stop between stage B and its
+output port. That wire is repeated in every stop and gives every ring link
+its data delay for hold.
+
+10 Clocking and timing
+======================
+
+10.1 Modes and corners
+----------------------
+
+The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns
+and ``scan_en`` is 1. Setup is timed at SS (0.63 V, 100 C) and hold at FF,
+with 5% on-chip variation on cells and nets. Power and IR drop use TT.
+
+10.2 Clock tree
+---------------
+
+``fclk`` is the only clock inside the stops. The top tree runs from the clock
+pin down the channel between stops 1 and 2 to the centre of the spine, and
+branches along the spine to the south-edge clock pin of every stop and to the
+end columns. Ring neighbours share as much of the tree as the topology
+allows, so on-chip variation acts on less of their paths. ``pclk`` clocks the
+APB block in the spine only.
+
+The insertion budget at SS is listed in the following table. Section 13.4
+derives the totals.
+
+=============================================  ======================================
+Segment                                        Budget
+=============================================  ======================================
+Top clock pin to each stop's clock pin         220 ps, matched within 10 ps
+Stop clock pin to its flops                    200 ps, within 20 ps
+Stop clock pin to its SRAM clock pins          30 ps earlier than its flops
+Top clock pin to top flops                     Matched to the stops' flops
+Insertion, any flop or macro clock pin         About 420 ps (595 ps allowed)
+Skew over all stops and the top                About 70 ps (100 ps allowed)
+=============================================  ======================================
+
+The hand-off gives each stop's clock-latency target from its clock pin, the
+top tree's measured arrival at every stop's clock pin, and the mean arrival at
+the port registers for each corner (section 10.6).
+
+10.3 SRAM clock
+---------------
+
+The SRAM clock pins are clocked 30 ps before the stop's flops. This gives the
+read path 30 ps and meets part of the macros' 50 ps hold time. At FF the
+advance shrinks to about 17 ps, so each SRAM input still needs about two hold
+cells, sized with FF delays. The macros have only a typical timing view, so
+these figures are estimates, and their setup paths carry 10% derate.
+
+10.4 Hold on ring links
+-----------------------
+
+A ring link runs from stage B of one stop to stage A of the next with no
+logic, so it is hold-critical at FF. Its data delay comes from the crossing
+wire inside the upstream stop. The remainder of the hold budget (section
+13.5) is padded at the stage A inputs, which feed nothing but stage A, so hold
+padding never lengthens the slot logic between stage A and stage B.
+
+The turnaround links get their delay from the column run and any padding at
+the top. The stop's input budget is set by the stop-to-stop link, and no stop
+pays for the turnarounds.
+
+10.5 Setup
+----------
+
+Setup at SS counts 27 ps of uncertainty, the derates of sections 10.1 and
+10.3, scan flops and clock gates. Hold counts 8 ps of uncertainty. The RTL is
+pipelined for 909 ps at SS, about 20 to 25 gate levels per cycle. The paths
+expected to bind are the bank write path (three 288-bit writers into four
+macros), the SRAM read path through the read multiplexer, and the
+gated-clock enables of the eject queues.
+
+10.6 Top I/O budgets
+--------------------
+
+The I/O budgets of the top are listed in the following table. Minimum delays
+are 0.
+
+=====================================================  ==========  ===========  =========
+Ports                                                  Kind        ``func``     ``shift``
+=====================================================  ==========  ===========  =========
+``slice_valid``, ``slice_dest``, ``slice_tag``,        Input       360 ps       2 ns
+``slice_beat``, ``slice_data``
+``slice_ready``                                        Output      450 ps       2 ns
+``client_valid``, ``client_tag``, ``client_beat``,     Output      450 ps       2 ns
+``client_data``
+``client_ready``                                       Input       450 ps       2 ns
+``client_credit_valid``, ``client_credit_tag``         Output      410 ps       2 ns
+``apb_*``                                              Both        4 ns         4 ns
+Every other port                                       Both        450 ps       2 ns
+=====================================================  ==========  ===========  =========
+
+These delays count from the mean clock arrival at the fabric's own port
+registers, the registers that capture an input port or drive an output port.
+The external flops are taken to be clocked at that same latency. The hand-off
+gives this mean arrival for each clock and corner, and integration must clock
+the external flops to match it.
+
+With the clock pin as reference instead, the 420 ps of insertion would count
+against every path. A client output would keep 909 - 27 - 450 - 420 = 12 ps,
+and the slice inputs would need about 32,000 hold cells at FF.
+
+10.7 Partition budgets
+----------------------
+
+The port budgets of ``ring_stop`` are derived from the placed stop. One set
+must hold in all eight placed contexts, including both turnarounds and the
+rotated row.
+
+11 Power and IR drop
+====================
+
+The static IR drop may reach 3% of the supply on each rail. The drops of the
+two levels add, so the limit is split between them as listed in the following
+table, at the TT supply of 0.7 V.
+
+==========  =======  ========
+Level       Share    Drop
+==========  =======  ========
+Stop        0.5%     3.5 mV
+Top         2.5%     17.5 mV
+Total       3.0%     21 mV
+==========  =======  ========
+
+Each reorder macro is taken at 5 mW, 20 mW for each stop. The SRAM row of a
+stop (about 172 x 50 um) then reaches about 2 W/mm2, and the eight rows lie
+beside the spine. The top carries every stop's current across the die from
+the bumps, so it takes most of the limit, and it is fed at pad-sized bump
+areas rather than single points.
+
+The stop grid uses the M1 and M2 rails with M5 and M6 straps, crosses the
+SRAMs' M4 power pins on M5, and has the M6 straps as its pins. The top joins
+them through M7 from an M8 and M9 mesh fed at modelled bump sites.
+
+12 Scan and threshold voltage
+=============================
+
+Scan is full, with scan flops swapped in after synthesis. The RTL has the scan
+ports and ties ``scan_out`` to 0. The chains are stitched after synthesis and
+ordered by placement. Each stop has four chains and the top has two, one for each clock.
+Every clock gate has its test enable on ``scan_en``. No chain ends on the
+first stage of a synchronizer. Shift runs at 100 MHz.
+
+Flip-flops and clock buffers are LVT. SLVT is used on binding paths only and
+is kept to at most 28% of cells.
+
+13 Derivation of sizes and margins
+==================================
+
+13.1 Stop area and outline
+--------------------------
+
+The first estimate of the stop area is listed in the following table. Scan
+flops are ``SDFHx1`` at 0.3645 um2, other cells average 0.087 um2, and each
+macro is 33.25 x 46.8 um.
+
+=====================  ========  ===========
+Item                   Count     Area (um2)
+=====================  ========  ===========
+Scan flops             6,500     2,370
+Other cells            17,500    1,520
+Taps                             110
+SRAM macros            4         6,220
+Total                            10,220
+Core at 52%                      19,700
+=====================  ========  ===========
+
+At 1.5:1 along the ring, 19,700 um2 gives a core of about 172 x 115 um.
+
+The flops are counted unit by unit at ``EJECT_DEPTH`` = 2 in the following
+table, to check the estimate.
+
+=========================  ======  ============================================
+Unit                       Flops   Basis
+=========================  ======  ============================================
+Ring slots                 1,156   2 rings x 2 stages x 289
+Injector                   1,740   3 buffers x 2 beats x 286, and control
+Eject queues               1,660   2 queues x 3 entries x 274, and control
+Bank stages                1,056   4 banks x (256 + 6 + 2)
+Arrival bits               256     128 tags x 2 beats
+Drain                      1,100   4 entries x 264, tag counter and reads
+Edge and flag registers    60      ``age``, ``cfg_*``, ``status_*``, flags
+Total                      7,030
+=========================  ======  ============================================
+
+The count is about 500 flops above the estimate. This adds about 190 um2 and
+raises utilization in the 172 x 115 um outline to about 53%, which is within
+the accuracy of the estimate. The outline is set again from the first
+synthesis. Each step of ``EJECT_DEPTH`` adds 548 flops and their
+multiplexers to a stop.
+
+13.2 Stop pins
+--------------
+
+The pins of the stop are counted against its edges in the following table.
+The west and east pins are placed on M4 and M6 and the north pins on M5, at
+one pin every second track.
+
+=========  ======  ===============  ====================
+Side       Pins    Edge used        Places
+=========  ======  ===============  ====================
+West       578     68 um (logic)    1,239 (M4 and M6)
+East       578     68 um (logic)    1,239 (M4 and M6)
+North      543     172 um           1,791 (M5)
+South      38      172 um           1,791 (M5)
+=========  ======  ===============  ====================
+
+The 578 ring wires that cross the stop take about a quarter of the M4 and M6
+tracks over the logic band.
+
+13.3 Die size
+-------------
+
+The die is built up from the stop outline in the following table.
+
+===============================  ====================  ===========
+Direction                        Parts                 Length (um)
+===============================  ====================  ===========
+Along the rows                   4 stops x 172         688
+                                 3 channels x 12       36
+                                 2 end columns x 25    50
+                                 Total                 774
+Across the rows                  2 stops x 115         230
+                                 Spine                 20
+                                 Total                 250
+===============================  ====================  ===========
+
+A gap of a few rows at the north and south edges carries the wires from the
+top pins to the stops' north pins. The die is therefore about 774 x 252 um,
+and it is set again with the stop outline.
+
+13.4 Clock budget
+-----------------
+
+The insertion is 220 ps to a stop's clock pin plus 200 ps inside the stop,
+about 420 ps, which leaves 175 ps of the 595 ps allowed. The skew adds up as
+listed in the following table.
+
+============================================  ========
+Contribution                                  Skew
+============================================  ========
+Mismatch between stop clock pins              10 ps
+Spread of the flops inside a stop             20 ps
+SRAM clock pins ahead of the flops            30 ps
+Top flops matched to the stops' flops         10 ps
+Total                                         70 ps
+============================================  ========
+
+The total leaves 30 ps of the 100 ps allowed.
+
+13.5 Hold budget of a ring link
+-------------------------------
+
+The hold budget of a link between two stops at FF is listed in the following
+table. The flops' own clock-to-output delay and hold time are taken from the
+FF library when the padding is sized.
+
+============================================  ========
+Item                                          Delay
+============================================  ========
+Arrival mismatch between the two stops        10 ps
+Skew inside a stop                            20 ps
+Derate on the uncommon part of the tree       30 ps
+Hold uncertainty                              8 ps
+Needed                                        68 ps
+Crossing wire inside the upstream stop        45 ps
+Padding at the stage A inputs                 23 ps
+============================================  ========
+
+A hold cell (``HB1xp67``) adds about 10 to 14 ps at FF, so each ring input
+takes about two cells.
+
+13.6 Hold cells
+---------------
+
+Each stop has 578 ring inputs and 4 x 264 SRAM inputs, each taking about two
+hold cells. These 3,270 cells at 0.058 um2 come to about 190 um2, about 5% of
+the stop's cell area. Hold cells are planned at about 7% of cell area, against
+the 10% allowed, which leaves room for the top's own links.
