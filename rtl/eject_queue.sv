@@ -1,0 +1,162 @@
+// =============================================================================
+// eject_queue.sv : clock-gated eject FIFO with one lap buffer
+// =============================================================================
+
+module eject_queue #(
+    parameter int DEPTH = 2
+) (
+    input  logic         clk,
+    input  logic         rst_n,
+    input  logic         scan_en,
+
+    input  logic         write_fifo,
+    input  logic         write_lap,
+    input  logic [255:0] write_data,
+    input  logic [2:0]   write_dest,
+    input  logic [6:0]   write_tag,
+    input  logic         write_beat,
+    input  logic [9:0]   write_age,
+    input  logic [8:0]   write_check,
+    output logic         fifo_room,
+    output logic         lap_room,
+    output logic         check_error,
+
+    output logic         next_fifo_valid,
+    output logic [9:0]   next_fifo_age,
+    output logic [1:0]   next_fifo_bank,
+    output logic         next_lap_valid,
+    output logic [9:0]   next_lap_age,
+    output logic [1:0]   next_lap_bank,
+    input  logic         pop_fifo,
+    input  logic         pop_lap,
+
+    output logic [255:0] out_data,
+    output logic [5:0]   out_address
+);
+
+    localparam int POINTER_BITS = (DEPTH > 1) ? $clog2(DEPTH) : 1;
+    localparam int COUNT_BITS   = $clog2(DEPTH + 1);
+
+    logic [9:0]              entry_age  [DEPTH];
+    logic                    entry_beat [DEPTH];
+    logic [6:0]              entry_tag  [DEPTH];
+    logic [255:0]            entry_data [DEPTH];
+    logic [9:0]              lap_age;
+    logic                    lap_beat;
+    logic [6:0]              lap_tag;
+    logic [255:0]            lap_data;
+    logic [POINTER_BITS-1:0] read_pointer;
+    logic [POINTER_BITS-1:0] second_pointer;
+    logic [POINTER_BITS-1:0] write_pointer;
+    logic [COUNT_BITS-1:0]   count;
+    logic                    lap_valid;
+    logic                    fifo_kept;
+    logic                    lap_kept;
+    logic [8:0]              expected_check;
+
+    function automatic logic [POINTER_BITS-1:0] advance(input logic [POINTER_BITS-1:0] pointer);
+        if (pointer == POINTER_BITS'(DEPTH - 1)) begin
+            return '0;
+        end
+        return pointer + 1'b1;
+    endfunction
+
+    // Room counts an entry that leaves on this edge
+    assign fifo_room = (count != COUNT_BITS'(DEPTH)) || pop_fifo;
+    assign lap_room  = !lap_valid || pop_lap;
+
+    // Entries, each on its own gated clock with no mux in front
+    for (genvar index = 0; index < DEPTH; index++) begin : gen_entry
+        logic [9:0]   stored_age;
+        logic         stored_beat;
+        logic [6:0]   stored_tag;
+        logic [255:0] stored_data;
+        logic         entry_clock;
+
+        clock_gate u_entry_gate (
+            .clk         (clk),
+            .enable      (write_fifo && (write_pointer == POINTER_BITS'(index))),
+            .test_enable (scan_en),
+            .gated_clk   (entry_clock)
+        );
+
+        always_ff @(posedge entry_clock) begin
+            stored_age  <= write_age;
+            stored_beat <= write_beat;
+            stored_tag  <= write_tag;
+            stored_data <= write_data;
+        end
+
+        assign entry_age[index]  = stored_age;
+        assign entry_beat[index] = stored_beat;
+        assign entry_tag[index]  = stored_tag;
+        assign entry_data[index] = stored_data;
+    end
+
+    // Lap buffer
+    logic lap_clock;
+
+    clock_gate u_lap_gate (
+        .clk         (clk),
+        .enable      (write_lap),
+        .test_enable (scan_en),
+        .gated_clk   (lap_clock)
+    );
+
+    always_ff @(posedge lap_clock) begin
+        lap_age  <= write_age;
+        lap_beat <= write_beat;
+        lap_tag  <= write_tag;
+        lap_data <= write_data;
+    end
+
+    // Pointers and occupancy
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            read_pointer  <= '0;
+            write_pointer <= '0;
+            count         <= '0;
+            lap_valid     <= 1'b0;
+        end else begin
+            if (pop_fifo) begin
+                read_pointer <= advance(read_pointer);
+            end
+            if (write_fifo) begin
+                write_pointer <= advance(write_pointer);
+            end
+            count     <= count + COUNT_BITS'(write_fifo) - COUNT_BITS'(pop_fifo);
+            lap_valid <= (lap_valid && !pop_lap) || write_lap;
+        end
+    end
+
+    assign second_pointer = advance(read_pointer);
+
+    // Heads after this edge, for the arbiter. An empty FIFO or lap buffer
+    // takes the flit that is ejected on the same edge.
+    assign fifo_kept = (count != '0) && ((count != COUNT_BITS'(1)) || !pop_fifo);
+    assign lap_kept  = lap_valid && !pop_lap;
+
+    assign next_fifo_valid = fifo_kept || write_fifo;
+    assign next_fifo_age   = !fifo_kept ? write_age : entry_age[pop_fifo ? second_pointer : read_pointer];
+    assign next_fifo_bank  = !fifo_kept ? write_tag[1:0] : entry_tag[pop_fifo ? second_pointer : read_pointer][1:0];
+    assign next_lap_valid  = lap_kept || write_lap;
+    assign next_lap_age    = lap_kept ? lap_age : write_age;
+    assign next_lap_bank   = lap_kept ? lap_tag[1:0] : write_tag[1:0];
+
+    // Granted entry to the bank stages
+    assign out_data    = pop_lap ? lap_data : entry_data[read_pointer];
+    assign out_address = pop_lap ? {lap_tag[6:2], lap_beat} : {entry_tag[read_pointer][6:2], entry_beat[read_pointer]};
+
+    // Check bits of a flit leaving the ring
+    check_generator u_check (
+        .data  (write_data),
+        .dest  (write_dest),
+        .tag   (write_tag),
+        .beat  (write_beat),
+        .age   (write_age),
+        .check (expected_check)
+    );
+
+    assign check_error = (write_fifo || write_lap) && (expected_check != write_check);
+
+endmodule
