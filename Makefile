@@ -45,3 +45,30 @@ bench:
 
 clean:
 	rm -rf $(BUILD)/*
+
+# -----------------------------------------------------------------------------
+# Floorplan and scan targets
+# -----------------------------------------------------------------------------
+
+.PHONY: check-floorplan check-floorplan-bad
+
+check-floorplan: $(STOP_BUILD)/4_place.odb
+	CHECK_DB=$< openroad -exit -no_init scripts/check_floorplan.tcl 2>&1 | grep -v '^\[INFO' | tee $(STOP_BUILD)/reports/floorplan_check.txt
+	@grep -q "floorplan check: [0-9]* passed, 0 failed" $(STOP_BUILD)/reports/floorplan_check.txt
+
+# A damaged copy of the placed stop must fail the check.
+check-floorplan-bad: $(STOP_BUILD)/4_place.odb
+	@mkdir -p $(BUILD)/check
+	DAMAGE_IN=$< DAMAGE_OUT=$(BUILD)/check/damaged.odb openroad -exit -no_init tests/cases/damage_floorplan.tcl > $(BUILD)/check/damage.log 2>&1
+	! CHECK_DB=$(BUILD)/check/damaged.odb openroad -exit -no_init scripts/check_floorplan.tcl > $(BUILD)/check/damaged_check.txt 2>&1
+	grep -E "^FAIL|floorplan check" $(BUILD)/check/damaged_check.txt
+	@grep -q "^FAIL  macro_1" $(BUILD)/check/damaged_check.txt
+	@grep -q "^FAIL  pin_sides" $(BUILD)/check/damaged_check.txt
+	@grep -q "^FAIL  chains_cover" $(BUILD)/check/damaged_check.txt
+
+# -----------------------------------------------------------------------------
+# Continuous integration
+# -----------------------------------------------------------------------------
+
+ci:
+	scripts/ci.sh

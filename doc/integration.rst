@@ -1,0 +1,408 @@
+..
+   =============================================================================
+   integration.rst : partition outline and port budgets
+   =============================================================================
+
+==========================================
+Skomer-NOC ring fabric: integration notes
+==========================================
+
+1 Ring stop outline
+===================
+
+1.1 Core size
+-------------
+
+The floorplan script sizes the core of ``ring_stop`` from the synthesized
+netlist after the flops have been replaced by scan flops. Standard cells, taps
+and the four SRAMs fill 52% of the core, and the core is 1.5 times as wide
+along the ring as it is high. The tap count depends on the outline, so the
+script finds the size by iteration, rounds the height to an even number of
+rows and the width to whole sites, and adds a margin of 1.08 um (four rows)
+on every side for the die. It prints the computation in its log and in
+``build/ring_stop/reports/floorplan.txt`` on every run.
+
+The figures for the current netlist (8,159 scan flops, 36,536 cells) are
+listed in the following table.
+
+=================================  ================
+Item                               Area (um2)
+=================================  ================
+Standard cells, scan netlist       5,501.2
+Taps, estimated                    75.5
+SRAMs, 4 x 33.25 x 46.8 um         6,224.4
+Total                              11,801.1
+Core at 52%                        22,694.3
+=================================  ================
+
+The core is 184.518 x 123.120 um and the die 186.678 x 125.280 um. After
+placement the repair buffers raise the standard cells to 5,900.8 um2, and
+with the 2,606 taps (76.0 um2) utilization reads 53.7%.
+
+1.2 SRAM row
+------------
+
+The SRAMs stand on the south edge of the core in bank order from west to
+east. All signal pins of a macro lie on its left edge on M4, so banks 0 and 2
+are mirrored (MY) and face banks 1 and 3 across a channel of logic that holds
+the two banks' write stages and read multiplexer. The positions are listed in
+the following table, as x of the lower left corner in die coordinates.
+
+======  ===========  ==========  ==================================
+Bank    Orientation  x (um)      Pin edge faces
+======  ===========  ==========  ==================================
+0       MY           1.080       Channel between banks 0 and 1
+1       R0           54.648      Channel between banks 0 and 1
+2       MY           98.712      Channel between banks 2 and 3
+3       R0           152.280     Channel between banks 2 and 3
+======  ===========  ==========  ==================================
+
+Each channel is 20.3 um wide and the gap between banks 1 and 2 is 10.8 um.
+Rows within 2.16 um of a macro are cut, which leaves a row 6.5 um wide in the
+middle gap. The buffers of the south pins there find a legal place without
+moving above the SRAMs. The logic band above the SRAM row is 74.2 um high.
+
+1.3 Ring edges
+--------------
+
+Each ring slot is held in a strip 16 um wide at the edge where its ring
+enters, the clockwise slot at the west and the counter-clockwise slot at the
+east. Stage B therefore drives its output pins across the width of the stop,
+and this repeated wire is the data delay of every ring link for hold. The
+eject queues are left free to sit between their slot, the arbiter and the
+bank channels. Held at the edges with their slots, they stretched the
+arbitration path (stop number, slot eject decision, queue offer and arbiter
+grant) across the band, and its slack after placement fell from 21 ps to
+0.6 ps. The injector, bank arbiter, drain and reorder buffer fill the rest of
+the band.
+
+1.4 Pins
+--------
+
+The pins are placed as listed in the following table. A flit bit leaves on
+the east at the same height at which it enters on the west, so the links
+between neighbouring stops run straight in both rows of the fabric, whose
+south row is rotated by 180 degrees.
+
+========  =====  =====  =============  ===================================================
+Side      Pins   Layer  Pitch (um)     Ports
+========  =====  =====  =============  ===================================================
+West      578    M4     0.096          ``cw_in_*`` above, ``ccw_out_*`` below
+East      578    M4     0.096          ``cw_out_*`` above, ``ccw_in_*`` below
+North     543    M3     0.324          ``slice_*`` on the west half, ``client_*`` on the
+                                       east half
+South     38     M3     0.288          In the channels and the middle gap, ``fclk`` in the
+                                       middle gap
+========  =====  =====  =============  ===================================================
+
+The ring pins take 55.5 um of the 74.2 um band, centred on it. The ring and
+north pins keep off M5 and M6, which carry the supply straps, and the M6
+straps are the supply pins of the stop.
+
+2 Partition port budgets
+========================
+
+2.1 Reference
+-------------
+
+Every port delay of ``ring_stop`` counts from the mean clock arrival at the
+stop's own registers (``at_mean_arrival fclk``), as the top's I/O budgets do.
+Before the clock tree is built the clock is ideal and the delays count from
+the clock edge. The setup uncertainty of 27 ps is taken once on each side of
+a boundary, so a path that crosses it keeps 909 - 27 - budget ps inside the
+stop. Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output carries
+10 fF. Minimum delays are 0 on every port.
+
+The budgets in the functional mode are listed in the following table, with
+the time that each leaves inside the stop and the worst slack after
+placement at SS.
+
+==========================================  =====  ========  ========  =============
+Ports                                       Kind   Budget    Inside    Placed slack
+==========================================  =====  ========  ========  =============
+``cw_in_*``, ``ccw_in_*``                   In     500 ps    382 ps    310 ps
+``cw_out_*``, ``ccw_out_*``                 Out    400 ps    482 ps    158 ps
+``slice_valid``, ``slice_dest``,            In     390 ps    492 ps    22 ps
+``slice_tag``, ``slice_beat``,
+``slice_data``
+``client_ready``                            In     480 ps    402 ps    70 ps
+``slice_ready``, ``client_valid``,          Out    480 ps    402 ps    -2.8 ps
+``client_tag``, ``client_beat``,
+``client_data``
+``client_credit_valid``,                    Out    440 ps    442 ps    263 ps
+``client_credit_tag``
+``rst_n``, ``age``, ``cfg_*``,              In     450 ps    432 ps    24 ps
+``scan_en``, ``scan_in``
+``status_*``, ``scan_out``                  Out    450 ps    432 ps    163 ps
+==========================================  =====  ========  ========  =============
+
+The client data misses by 2.8 ps because ``client_data`` leaves the output
+FIFO through a 4:1 multiplexer on its read pointer, which fans out to 256
+bits, and the south inputs keep only 24 ps because ``cfg_pause_ccw`` and
+``rst_n`` reach the injection logic without the register at the stop edge.
+Both are RTL changes. The budgets stand.
+
+In the shift mode every port has 2 ns each way, and ``scan_en`` is 1.
+
+2.2 Ring links
+--------------
+
+A ring link runs from stage B of the upstream stop, across that stop to its
+output pin, through a channel of at most 12 um, and into stage A of this stop
+with no logic in front. The link is split at the pins so that the two
+budgets add up to less than the period, as listed in the following table.
+
+=========================================  ==========  ================================
+Part                                       Budget      Content
+=========================================  ==========  ================================
+Input delay of ``cw_in_*``, ``ccw_in_*``   500 ps      Stage B clock to output, the
+                                                       crossing wire of the upstream
+                                                       stop (about 185 um) and the
+                                                       channel
+Output delay of ``cw_out_*``,              400 ps      The channel, the hold cells at
+``ccw_out_*``                                          stage A and its setup time
+Sum                                        900 ps      909 ps period
+=========================================  ==========  ================================
+
+After placement the upstream part uses 324 ps (stage B clock to output and
+the buffered crossing) and the downstream part 72 ps, so each side keeps more
+than 150 ps for the hold cells and the clock tree.
+
+The minimum input delay of 0 covers the earliest upstream data. The stage B
+clock to output (27 ps or more at FF, from the library) and the crossing wire
+(about 45 ps at FF) outweigh the 60 ps of arrival mismatch, skew and derate
+between two stops that section 13.5 of the specification counts, so each
+stop pads its stage A inputs for its own hold time and uncertainty only. The
+minimum output delay of 0 asks nothing of the downstream stop beyond that.
+
+2.3 North ports
+---------------
+
+The slice, client and credit ports face the die edge, where each top port
+drives or receives the stop pin through the top's port buffer and a few
+micrometres of wire. That buffer and wire are taken as 30 ps at SS and added
+to the top's I/O budget of each port, as listed in the following table.
+
+==============================================  =====  ==========  ===========
+Ports                                           Kind   Top budget  Stop budget
+==============================================  =====  ==========  ===========
+``slice_valid``, ``slice_dest``, ``slice_tag``,  In     360 ps      390 ps
+``slice_beat``, ``slice_data``
+``client_ready``                                In     450 ps      480 ps
+``slice_ready``, ``client_valid``,              Out    450 ps      480 ps
+``client_tag``, ``client_beat``,
+``client_data``
+``client_credit_valid``, ``client_credit_tag``  Out    410 ps      440 ps
+==============================================  =====  ==========  ===========
+
+The stop's registers are the fabric's port registers for these ports, so the
+mean arrival at them is the reference of both budgets.
+
+2.4 South ports
+---------------
+
+The south ports connect to registers of the top in the spine, or to the
+synchronized reset, and every stop registers its south inputs at its edge and
+drives its status outputs from registers. The top path is the register's
+clock to output (about 60 ps at SS) and up to 400 um of buffered spine wire
+to the farthest stop (about 250 ps), about 310 ps in all. A budget of 450 ps
+each way covers it with 140 ps to spare and leaves the stop 432 ps, of which
+a register at its edge uses about 50 ps.
+
+``scan_en`` is held at 0 by case analysis in the functional mode. The flow
+buffers its tree for slew and load with the constant lifted, and the shift
+mode times it at 10 ns. ``cfg_stop_id`` is tied at the top and takes the same
+budget as the other south inputs.
+
+3 Top floorplan and clock
+=========================
+
+3.1 Outline
+-----------
+
+The top level places the eight stops as hardened blocks in two rows of four
+around a horizontal spine. Stops 0 to 3 form the north row from west to east
+at R0, and stops 4 to 7 form the south row from east to west at R180, so
+stop 4 lies under stop 3 and stop 7 under stop 0. Every stop has its slice
+and client ports on the die edge and its south side on the spine. Because a
+flit bit leaves a stop at the height at which it enters, the links between
+neighbours cross the channels straight in both rows. The rings pass between
+the rows in the end columns, which hold the turnaround stations.
+
+The floorplan script reads the outline of the stop from its abstract and
+derives the other sizes from it on every run. The sizes for the current
+abstract are listed in the following table.
+
+=============  ===================  ===============================================
+Item           Size (um)            Derivation
+=============  ===================  ===============================================
+Stop           186.678 x 125.280    Abstract of the placed ``ring_stop``
+Channel        11.988               222 sites, the most within 12 um
+End column     25.002               463 sites, section 3.2
+Spine          20.250               75 rows, 20 um rounded up to whole rows
+Edge rows      2.160                8 rows between each row of stops and the core
+                                    edge, for the port buffers
+Margin         0.540                2 rows between the core and the die edge, north
+                                    and south
+Die width      832.680              2 x 25.002 + 4 x 186.678 + 3 x 11.988
+Die height     276.210              2 x 0.540 + 2 x 2.160 + 2 x 125.280 + 20.250
+=============  ===================  ===============================================
+
+The rows use the ``asap7sc7p5t`` site (0.054 x 0.270 um). Rows within 1.0 um
+of a stop on its sides and within 0.5 um above and below it are cut, and the
+remaining row segments get a tap every 25 um and a tap cell at each end. The
+margin outside the core lets the outermost rails take their vias to the M5
+straps inside the die.
+
+The stops are placed as listed in the following table, with the lower left
+corner of each outline in die coordinates.
+
+==========  ===========  ==========  ==========
+Instance    Orientation  x (um)      y (um)
+==========  ===========  ==========  ==========
+u_stop_0    R0           25.002      148.230
+u_stop_1    R0           223.668     148.230
+u_stop_2    R0           422.334     148.230
+u_stop_3    R0           621.000     148.230
+u_stop_4    R180         621.000     2.700
+u_stop_5    R180         422.334     2.700
+u_stop_6    R180         223.668     2.700
+u_stop_7    R180         25.002      2.700
+==========  ===========  ==========  ==========
+
+3.2 Channels, columns and spine
+-------------------------------
+
+The channels between stops carry the links between neighbours, 578 wires
+that cross on M4 at the height of the stops' ring pins. The channel between
+stops 1 and 2 also carries the clock, reset, APB and scan nets from the north
+edge down to the spine.
+
+Each end column holds the turnaround registers of both rings and the
+repeaters of the links that turn there. Its width is set by those links,
+because all 578 of them run along the column. At 25 um the column has 694
+tracks on M3, 520 on M5 and about 350 on M7 between the supply straps, so the
+links take under 40% of its vertical tracks.
+
+The register of each ring is placed in a band at the upstream end of its
+column, beside the stop that feeds it, as listed in the following table. The
+band spans the column's rows and is as high as the register needs at 30%
+density (13.5 um for 289 flops and their inverters). The register's outputs
+then run 190 to 260 um along the column to the next stop, and that wire is
+the data delay of the turnaround link for hold.
+
+=================  ====================  =========  ===========
+Register           Band                  Fed by     Drives
+=================  ====================  =========  ===========
+East, clockwise    East column, north    u_stop_3   u_stop_4
+East, counter      East column, south    u_stop_4   u_stop_3
+West, clockwise    West column, south    u_stop_7   u_stop_0
+West, counter      West column, north    u_stop_0   u_stop_7
+=================  ====================  =========  ===========
+
+The spine holds the timebase, the APB block with its synchronizers, the
+pause block and the reset synchronizers, which a second region keeps there.
+The regions bind the global placement only. The detailed placer would treat
+them as fences that exclude the repair buffers, so they are removed once the
+global placement is done.
+
+The spine is not sized by area. Its logic and repeaters take 238 um2, under
+2% of its rows. Its 20 um hold the clock trunk, the repeaters of the scan
+nets and the hold cells that the links and the south ports will need, on the
+direct path between the stops' south pins.
+
+3.3 Pins and port buffers
+-------------------------
+
+The top pins are placed as listed in the following table.
+
+========================================  =====  =====  ==========================================
+Ports                                     Pins   Layer  Place
+========================================  =====  =====  ==========================================
+``slice_*``, ``client_*`` of stop k       4,344  M3     Die edge over (north row) or under (south
+                                                        row) the stop's own pin, on the nearest
+                                                        track, in the stop's order
+``apb_*``, ``prst_n``, ``pclk``           83     M5     North edge, west half of the channel
+                                                        between stops 1 and 2
+``fclk``, ``frst_n``, ``scan_en``,        71     M5     North edge, east half of the same channel
+``scan_in``, ``scan_out``
+========================================  =====  =====  ==========================================
+
+The channel pins stand on every M5 track from 412.368 to 419.712 um, with
+``pclk`` and ``fclk`` at the centre of the channel.
+
+Every port that switches drives or is driven by its own buffer in the edge
+rows under its pin, inserted as ``BUFx2_ASAP7_75t_L`` and resized where timing
+needs it. The 543 buffers of one stop take 147 um of
+row, and the six rows outside the stop's halo give 1,120 um above each stop,
+so each buffer can stand under its own pin.
+
+The scan nets of the stops run from the channel pins down the channel and
+along the spine to each stop's south edge. The placement puts their
+repeaters on that path about 100 um apart. Left to the repair, the repeaters
+follow straight lines over the stops and are then pushed to the stop edges,
+which leaves long unbuffered ends.
+
+3.4 Power grid
+--------------
+
+The grid consists of the straps listed in the following table. VDD and VSS
+alternate on M7, M8 and M9 at half the pitch.
+
+======  ==========  ===========  ==========  ==========================================
+Layer   Direction   Width (um)   Pitch (um)  Serves
+======  ==========  ===========  ==========  ==========================================
+M1, M2  Horizontal  0.018        0.54        Rails of the top's rows
+M5      Vertical    0.120        5.4         The top's rows
+M6      Horizontal  0.288        5.4         The top's rows
+M7      Vertical    0.544        10.8        Whole die, joins the stops' M6 supply pins
+M8      Horizontal  1.600        12.0        Mesh
+M9      Vertical    1.600        12.0        Mesh, fed at the bumps
+======  ==========  ===========  ==========  ==========================================
+
+The vias between M6 and M7 have a cut pitch of 0.078 um and those between M8
+and M9 of 0.114 um, because the kit's deck wants wider cut spacing than the
+arrays that pdngen draws by default. Each stop receives 391 via arrays from
+M7 on each supply net.
+
+The grid is fed at 198 bump areas of 16 x 16 um. They stand in six rows
+50 um apart, 33 to a row on a 25 um pitch. VDD and VSS alternate along a row
+and swap between rows, so the bumps of one rail are 50 um apart along a row.
+Each bump is centred on an M9 strap of its net, and every point of its net's
+M9 straps under the bump, at 4 um steps, is a feed point. The pdn script
+writes the 956 points to ``build/ring_fabric/reports/power_sources.toml`` in
+the form of the ``[power]`` sources of the sign-off configuration, and lists
+the bumps beside it.
+
+3.5 Clock trunk
+---------------
+
+``fclk`` enters on M5 at the centre of the channel between stops 1 and 2 and
+runs down that channel to the centre of the spine, from where the trunk runs
+east and west along the spine. Each stop's clock pin lies on its south edge.
+Because the south row is rotated, the pins of stop k and stop 7 - k face each
+other across the spine, 20.5 um apart and offset by 0.6 um, as listed in the
+following table. The trunk therefore has four taps, each serving one pair of
+stops, and the outer taps also serve the end columns.
+
+=====  ===============  ===============  ===============================
+Tap    Stops            Pin x (um)       Distance from the trunk (um)
+=====  ===============  ===============  ===============================
+1      0 and 7          118.0, 118.6     298
+2      1 and 6          316.7, 317.3     99
+3      2 and 5          515.4, 516.0     99
+4      3 and 4          714.0, 714.6     298
+=====  ===============  ===============  ===============================
+
+Ring neighbours share the trunk as far as the topology allows. Stops 0 and 7
+and stops 3 and 4, which the turnarounds join, share an outer tap with their
+turnaround registers. Stops 1 and 2 part at the foot of the trunk, and the
+other neighbours share the trunk up to the inner one of their taps. The tree is
+built to the targets of the clock plan: 220 ps from the port to every stop's
+clock pin, matched within 10 ps, and the top's own registers matched to the
+stops' flops at about 420 ps. ``pclk`` enters beside ``fclk`` and clocks only
+the APB block and its synchronizers in the spine centre.
+
+Until the tree is built, the placement times the clocks as ideal with these
+planned arrivals: 420 ps at the top's registers and, as long as the stop views
+are written from the untreed stop, 420 ps at the stop clock pins as well.
