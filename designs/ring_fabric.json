@@ -5,6 +5,7 @@
     "rtl/clock_gate.sv",
     "rtl/sram_64x256.sv",
     "rtl/register_fifo.sv",
+    "rtl/head_register_fifo.sv",
     "rtl/check_generator.sv",
     "rtl/sticky_flags.sv",
     "rtl/starvation_counter.sv",
@@ -75,7 +76,8 @@
   "spec": "doc/spec.rst",
   "model": "model/ring_model.py",
   "macros": [
-    "fakeram7_64x256"
+    "fakeram7_64x256",
+    "ring_stop"
   ],
   "platform": "asap7",
   "flow": {

@@ -5,6 +5,7 @@
     "rtl/clock_gate.sv",
     "rtl/sram_64x256.sv",
     "rtl/register_fifo.sv",
+    "rtl/head_register_fifo.sv",
     "rtl/check_generator.sv",
     "rtl/sticky_flags.sv",
     "rtl/starvation_counter.sv",

@@ -197,7 +197,7 @@ in its own clock domain, and every register uses the result synchronously.
 --------------------
 
 The fclk domain enters reset by the third rising edge of ``fclk`` after
-``frst_n`` falls and leaves it on the third rising edge after ``frst_n``
+``frst_n`` falls and leaves it on the fourth rising edge after ``frst_n``
 rises. While it is in reset, ``slice_ready``, ``client_valid`` and
 ``client_credit_valid`` are 0. The reset empties the rings, the injection
 buffers, the eject queues, the arrival bits and the drain, and clears the

@@ -53,13 +53,45 @@ module ring_stop #(
     // Tied low until the chains are stitched after placement
     assign scan_out = '0;
 
-    // The stop number is tied at the top. A local copy keeps the port out of
-    // the eject and arbitration paths.
+    // -------------------------------------------------------------------------
+    // South edge registers
+    // -------------------------------------------------------------------------
+
+    // Every south input is registered at the edge, so the spine wires get a
+    // whole cycle. The local reset adds one cycle, and the outputs that must
+    // be low in reset are gated by it to keep the entry latency of the port.
+    logic       local_rst_n;
     logic [2:0] stop_id;
+    logic       inject_en;
+    logic       error_inject;
+    logic [3:0] flag_clear;
+    logic       pause_cw;
+    logic       pause_ccw;
+    logic       slice_ready_q;
+    logic       client_valid_q;
+    logic       client_credit_valid_q;
 
     always_ff @(posedge fclk) begin
-        stop_id <= cfg_stop_id;
+        local_rst_n  <= rst_n;
+        stop_id      <= cfg_stop_id;
+        inject_en    <= cfg_inject_en;
+        error_inject <= cfg_error_inject;
+        pause_cw     <= cfg_pause_cw;
+        pause_ccw    <= cfg_pause_ccw;
     end
+
+    // The clear pulse is a control signal, so it is reset.
+    always_ff @(posedge fclk) begin
+        if (!local_rst_n) begin
+            flag_clear <= '0;
+        end else begin
+            flag_clear <= cfg_clear;
+        end
+    end
+
+    assign slice_ready         = slice_ready_q && local_rst_n;
+    assign client_valid        = client_valid_q && local_rst_n;
+    assign client_credit_valid = client_credit_valid_q && local_rst_n;
 
     // -------------------------------------------------------------------------
     // Injector
@@ -84,19 +116,19 @@ module ring_stop #(
         .INJECT_DEPTH (INJECT_DEPTH)
     ) u_injector (
         .clk                (fclk),
-        .rst_n              (rst_n),
+        .rst_n              (local_rst_n),
         .stop_id            (stop_id),
         .age                (age),
-        .cfg_inject_en      (cfg_inject_en),
-        .cfg_error_inject   (cfg_error_inject),
-        .cfg_pause_cw       (cfg_pause_cw),
-        .cfg_pause_ccw      (cfg_pause_ccw),
+        .cfg_inject_en      (inject_en),
+        .cfg_error_inject   (error_inject),
+        .cfg_pause_cw       (pause_cw),
+        .cfg_pause_ccw      (pause_ccw),
         .slice_valid        (slice_valid),
         .slice_dest         (slice_dest),
         .slice_tag          (slice_tag),
         .slice_beat         (slice_beat),
         .slice_data         (slice_data),
-        .slice_ready        (slice_ready),
+        .slice_ready        (slice_ready_q),
         .cw_inject_valid    (cw_inject_valid),
         .cw_inject_allowed  (cw_inject_allowed),
         .cw_inject_flit     (cw_inject_flit),
@@ -144,7 +176,7 @@ module ring_stop #(
 
     ring_slot u_cw_slot (
         .clk            (fclk),
-        .rst_n          (rst_n),
+        .rst_n          (local_rst_n),
         .stop_id        (stop_id),
         .in_valid       (cw_in_valid),
         .in_flit        (cw_in_flit),
@@ -171,7 +203,7 @@ module ring_stop #(
         .DEPTH (EJECT_DEPTH)
     ) u_cw_queue (
         .clk             (fclk),
-        .rst_n           (rst_n),
+        .rst_n           (local_rst_n),
         .scan_en         (scan_en),
         .write_fifo      (cw_write_fifo),
         .write_lap       (cw_write_lap),
@@ -225,7 +257,7 @@ module ring_stop #(
 
     ring_slot u_ccw_slot (
         .clk            (fclk),
-        .rst_n          (rst_n),
+        .rst_n          (local_rst_n),
         .stop_id        (stop_id),
         .in_valid       (ccw_in_valid),
         .in_flit        (ccw_in_flit),
@@ -252,7 +284,7 @@ module ring_stop #(
         .DEPTH (EJECT_DEPTH)
     ) u_ccw_queue (
         .clk             (fclk),
-        .rst_n           (rst_n),
+        .rst_n           (local_rst_n),
         .scan_en         (scan_en),
         .write_fifo      (ccw_write_fifo),
         .write_lap       (ccw_write_lap),
@@ -300,7 +332,7 @@ module ring_stop #(
 
     bank_arbiter u_arbiter (
         .clk            (fclk),
-        .rst_n          (rst_n),
+        .rst_n          (local_rst_n),
         .cw_fifo_valid  (cw_next_fifo_valid),
         .cw_fifo_age    (cw_next_fifo_age),
         .cw_fifo_bank   (cw_next_fifo_bank),
@@ -330,7 +362,7 @@ module ring_stop #(
 
     reorder_buffer u_reorder (
         .clk            (fclk),
-        .rst_n          (rst_n),
+        .rst_n          (local_rst_n),
         .scan_en        (scan_en),
         .select_cw      (select_cw),
         .select_ccw     (select_ccw),
@@ -356,7 +388,7 @@ module ring_stop #(
 
     stop_drain u_drain (
         .clk                 (fclk),
-        .rst_n               (rst_n),
+        .rst_n               (local_rst_n),
         .lookup_tag          (lookup_tag),
         .lookup_ready        (lookup_ready),
         .clear_valid         (clear_valid),
@@ -370,12 +402,12 @@ module ring_stop #(
         .return_tag          (return_tag),
         .return_beat         (return_beat),
         .return_data         (return_data),
-        .client_valid        (client_valid),
+        .client_valid        (client_valid_q),
         .client_tag          (client_tag),
         .client_beat         (client_beat),
         .client_data         (client_data),
         .client_ready        (client_ready),
-        .client_credit_valid (client_credit_valid),
+        .client_credit_valid (client_credit_valid_q),
         .client_credit_tag   (client_credit_tag)
     );
 
@@ -387,9 +419,9 @@ module ring_stop #(
         .WIDTH (4)
     ) u_flags (
         .clk   (fclk),
-        .rst_n (rst_n),
+        .rst_n (local_rst_n),
         .set   ({cw_lap_event | ccw_lap_event, cw_check_error || ccw_check_error}),
-        .clear (cfg_clear),
+        .clear (flag_clear),
         .flags (status_flags)
     );
 

@@ -88,18 +88,17 @@ module stop_drain (
     // Output FIFO
     logic [263:0] output_head;
 
-    register_fifo #(
+    head_register_fifo #(
         .DEPTH (OUTPUT_DEPTH),
         .WIDTH (264)
     ) u_output_fifo (
-        .clk         (clk),
-        .rst_n       (rst_n),
-        .push        (return_valid),
-        .push_data   ({return_tag, return_beat, return_data}),
-        .pop         (take),
-        .not_empty   (client_valid),
-        .count       (),
-        .head_data   (output_head)
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .push      (return_valid),
+        .push_data ({return_tag, return_beat, return_data}),
+        .pop       (take),
+        .not_empty (client_valid),
+        .head_data (output_head)
     );
 
     assign client_tag  = output_head[263:257];
