@@ -192,7 +192,12 @@ A beat never takes the longer ring. At d = 4 both rings are equally long, and
 the split by beat index loads both eject queues of every stop equally under
 uniform traffic (section 6.2).
 
-Each buffer holds two beats with their header fields and age stamp. The head
+Each injection buffer holds ``INJECT_DEPTH`` beats (4) and the bypass buffer
+two, with their header fields and age stamp. ``INJECT_DEPTH`` is a parameter
+of ``ring_stop`` like ``EJECT_DEPTH``. The plan's two entries per ring gave at
+most 0.66 beats per cycle in the reference model at any eject depth (section
+7), because a beat that waits for a slot stops the slice port for all three
+buffers. The head
 of each injection buffer waits for a free slot on its ring, and the head of
 the bypass buffer is the third writer at the bank arbiter.
 
@@ -500,11 +505,18 @@ and highest lap count for each eject depth under uniform returns.
 =======  ======================  ==========  =========
 Depth    Slowest client rate     Most laps   Allowed
 =======  ======================  ==========  =========
-1
-2
-3
-4
+1        0.623                   2           no
+2        0.714                   2           yes
+3        0.760                   1           yes
+4        0.773                   1           yes
 =======  ======================  ==========  =========
+
+The figures are for four-entry injection buffers and a two-entry bypass
+buffer, 20,000 cycles and seed 1 (``make -C model figures``). With the plan's
+two-entry injection buffers no depth is allowed, the best being 0.661 at depth
+4 (runs/synthesis_depth.rst). Depth 2 is the allowed depth nearest 24,000
+cells and is the default. Its margin is about 2%, and the testbench's workload
+run measures 0.787 on the RTL.
 
 8 Murphi models
 ===============
@@ -753,20 +765,21 @@ table, to check the estimate.
 Unit                       Flops   Basis
 =========================  ======  ============================================
 Ring slots                 1,156   2 rings x 2 stages x 289
-Injector                   1,740   3 buffers x 2 beats x 286, and control
+Injector                   2,890   (2 x 4 + 2) beats x 286, and control
 Eject queues               1,660   2 queues x 3 entries x 274, and control
 Bank stages                1,056   4 banks x (256 + 6 + 2)
 Arrival bits               256     128 tags x 2 beats
 Drain                      1,100   4 entries x 264, tag counter and reads
 Edge and flag registers    60      ``age``, ``cfg_*``, ``status_*``, flags
-Total                      7,030
+Total                      8,180
 =========================  ======  ============================================
 
-The count is about 500 flops above the estimate. This adds about 190 um2 and
-raises utilization in the 172 x 115 um outline to about 53%, which is within
-the accuracy of the estimate. The outline is set again from the first
-synthesis. Each step of ``EJECT_DEPTH`` adds 548 flops and their
-multiplexers to a stop.
+The first synthesis (runs/synthesis_depth.rst) gives 8,159 flops and 36,530
+cells at ``EJECT_DEPTH`` = 2, with the four-entry injection buffers. The count
+is about 1,650 flops above the plan's estimate, most of it in the deeper
+injection buffers. The outline is therefore set from the synthesized netlist
+and not from this estimate (section 9). Each step of ``EJECT_DEPTH`` adds about
+550 flops and their multiplexers to a stop.
 
 13.2 Stop pins
 --------------

@@ -19,27 +19,22 @@ model allows is 2.
 =================
 
 The Python reference model (``model/ring_model.py``, uniform returns from all
-slices, 20,000 cycles, seed 1 unless stated) gave the figures in the following
-table. The target is at least 0.7 beats per cycle at the slowest client and at
-most two laps.
+slices, 20,000 cycles, seed 1, bypass buffer of two) gave the figures in the
+following table. The target is at least 0.7 beats per cycle at the slowest
+client and at most two laps. Each run is
+``python3 model/ring_model.py --depth D --inject-depth I --cycles 20000 --seed 1``.
 
-=============  ============  =====================  ==========
-Injection      Eject depth   Slowest client rate    Most laps
-=============  ============  =====================  ==========
-2              1             0.553 (10,000 cycles)  2
-2              2             0.627 (10,000 cycles)  2
-2              3             0.646 (10,000 cycles)  1
-2              4             0.661                  1
-3              2             0.693 to 0.701 (3)     2
-4              1             0.616 to 0.617 (2)     2
-4              2             0.723 to 0.733 (3)     2
-4              3             0.763 to 0.771 (3)     1 to 2
-4              4             0.790 to 0.792 (2)     1
-6              2             0.758 to 0.768 (3)     2
-8              2             0.789 (10,000 cycles)  2
-=============  ============  =====================  ==========
+=============  ==================  ==================  ==================
+Eject depth    Injection depth 2   Injection depth 3   Injection depth 4
+=============  ==================  ==================  ==================
+1              0.558, 2 laps       0.599, 2 laps       0.623, 2 laps
+2              0.624, 2 laps       0.685, 2 laps       0.714, 2 laps
+3              0.649, 1 lap        0.717, 1 lap        0.760, 1 lap
+4              0.661, 1 lap        0.730, 1 lap        0.773, 1 lap
+=============  ==================  ==================  ==================
 
-Figures with a count in parentheses are the range over that many seeds.
+Seeds 2 and 3 give 0.720 and 0.718 at eject depth 2 and injection depth 4.
+The margin there is about 2%.
 
 The cause is the slice port. ``slice_ready`` is a register and cannot depend
 on the destination of the next beat, so it is 1 only while all three buffers

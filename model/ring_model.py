@@ -1,0 +1,616 @@
+#!/usr/bin/env python3
+# =============================================================================
+# ring_model.py : cycle-level reference model of the ring fabric
+# =============================================================================
+
+import argparse
+import random
+import sys
+from collections import deque
+
+STOPS = 8
+TAGS = 128
+BANKS = 4
+FIFO_DEPTH = 4
+STARVE_LIMIT = 32
+BYPASS_DEPTH = 2
+AGE_MODULUS = 1024
+AGE_WINDOW = 512
+LAP_FIELD_MAX = 3
+
+CW = 0
+CCW = 1
+BYPASS = 2
+
+
+# -----------------------------------------------------------------------------
+# Flit and age order
+# -----------------------------------------------------------------------------
+
+class Flit:
+    __slots__ = ("dest", "tag", "beat", "round", "age", "accepted", "lap",
+                 "laps", "serial")
+
+    def __init__(self, dest, tag, beat, round_, accepted, serial):
+        self.dest = dest
+        self.tag = tag
+        self.beat = beat
+        self.round = round_
+        self.age = accepted % AGE_MODULUS
+        self.accepted = accepted
+        self.lap = 0
+        self.laps = 0
+        self.serial = serial
+
+
+class Stats:
+    def __init__(self):
+        self.lap_histogram = {}
+        self.age_window_violations = 0
+        self.longest_wait = 0
+        self.longest_lifetime = 0
+        self.pause_cycles = [0, 0]
+        self.errors = []
+
+    def error(self, text):
+        if len(self.errors) < 20:
+            self.errors.append(text)
+
+
+def older(a, b, stats):
+    # a is older than b when b - a is 1 to 511 modulo 1024
+    if abs(a.accepted - b.accepted) >= AGE_WINDOW:
+        stats.age_window_violations += 1
+    return 0 < (b.age - a.age) % AGE_MODULUS < AGE_WINDOW
+
+
+# -----------------------------------------------------------------------------
+# Ring layout
+# -----------------------------------------------------------------------------
+
+# Registers of each ring in flow order. Stage A and stage B of every stop,
+# and one turnaround register at each row end.
+def ring_layout(ring):
+    if ring == CW:
+        order = [0, 1, 2, 3, "east", 4, 5, 6, 7, "west"]
+    else:
+        order = [0, "west", 7, 6, 5, 4, "east", 3, 2, 1]
+    kinds = []
+    for item in order:
+        if isinstance(item, str):
+            kinds.append(("T", item))
+        else:
+            kinds.append(("A", item))
+            kinds.append(("B", item))
+    return kinds
+
+
+class Ring:
+    def __init__(self, ring):
+        self.kinds = ring_layout(ring)
+        self.regs = [None] * len(self.kinds)
+        self.a_index = [0] * STOPS
+        for index, (kind, stop) in enumerate(self.kinds):
+            if kind == "A":
+                self.a_index[stop] = index
+
+    def shift(self, b_next):
+        previous = self.regs
+        regs = [None] * len(previous)
+        for index, (kind, stop) in enumerate(self.kinds):
+            if kind == "B":
+                regs[index] = b_next[stop]
+            else:
+                regs[index] = previous[index - 1]
+        self.regs = regs
+
+
+# -----------------------------------------------------------------------------
+# Stop
+# -----------------------------------------------------------------------------
+
+class Stop:
+    def __init__(self, number):
+        self.number = number
+
+        # injector
+        self.buffers = [deque(), deque(), deque()]
+        self.slice_ready = True
+        self.wait_count = [0, 0]
+        self.starve = [False, False]
+        self.pause = [False, False]
+        self.waited = [0, 0]
+
+        # eject queues and lap buffers
+        self.queues = [deque(), deque()]
+        self.lap_buffers = [None, None]
+
+        # reorder buffer
+        self.stages = [None] * BANKS
+        self.arrival = [[False, False] for _ in range(TAGS)]
+        self.memory = [[None, None] for _ in range(TAGS)]
+        self.read_data = None
+
+        # drain and client
+        self.drain_tag = 0
+        self.drain_beat = 0
+        self.fifo = deque()
+        self.credit = None
+        self.expected_tag = 0
+        self.expected_beat = 0
+        self.rounds = [0] * TAGS
+        self.delivered = 0
+        self.delivered_in_window = 0
+        self.delivered_serials = set()
+
+    def offered(self, ring, stats):
+        queue = self.queues[ring]
+        lap = self.lap_buffers[ring]
+        head = queue[0] if queue else None
+        if lap is None:
+            return head, False
+        if head is None:
+            return lap, True
+        # equal ages go to the lap buffer, which has already waited a lap
+        if older(head, lap, stats):
+            return head, False
+        return lap, True
+
+
+# -----------------------------------------------------------------------------
+# Fabric
+# -----------------------------------------------------------------------------
+
+class Fabric:
+    def __init__(self, depth, buffer_depth, pattern, seed, traffic=True):
+        self.depth = depth
+        self.depths = (buffer_depth, buffer_depth, BYPASS_DEPTH)
+        self.pattern = pattern
+        self.random = random.Random(seed)
+        self.stops = [Stop(number) for number in range(STOPS)]
+        self.rings = [Ring(CW), Ring(CCW)]
+        self.top_pause = [False, False]
+        self.pending = [deque() for _ in range(STOPS)]
+        self.cycle = 0
+        self.serial = 0
+        self.accepted = 0
+        self.stats = Stats()
+        self.in_fabric = {}
+        self.traffic = traffic
+        if traffic:
+            for tag in range(TAGS):
+                for client in range(STOPS):
+                    self.request(client, tag)
+
+    # slice choice for one tag, both beats from one slice
+    def choose_slice(self):
+        if self.pattern == "hotspot" and self.random.random() < 0.5:
+            return 0
+        return self.random.randrange(STOPS)
+
+    def request(self, client, tag):
+        source = self.choose_slice()
+        round_ = self.stops[client].rounds[tag]
+        self.pending[source].append((client, tag, 0, round_))
+        self.pending[source].append((client, tag, 1, round_))
+
+    def step(self, warmup):
+        cycle = self.cycle
+        stats = self.stats
+        b_next = [[None] * STOPS, [None] * STOPS]
+        starve_now = [[stop.starve[0], stop.starve[1]] for stop in self.stops]
+        requests = []
+
+        for stop in self.stops:
+            self.step_stop(stop, cycle, warmup, b_next, requests)
+
+        # ring and pause registers
+        for ring in (CW, CCW):
+            self.rings[ring].shift(b_next[ring])
+        pause_now = list(self.top_pause)
+        for ring in (CW, CCW):
+            self.top_pause[ring] = any(flags[ring] for flags in starve_now)
+            if self.top_pause[ring]:
+                stats.pause_cycles[ring] += 1
+        for stop in self.stops:
+            stop.pause = list(pause_now)
+
+        if self.traffic:
+            for client, tag in requests:
+                self.request(client, tag)
+        self.cycle += 1
+
+    def step_stop(self, stop, cycle, warmup, b_next, requests):
+        stats = self.stats
+        number = stop.number
+        depth = self.depth
+
+        # client handshake, client_ready held at 1
+        fifo_pop = bool(stop.fifo)
+        credit_next = None
+        if fifo_pop:
+            flit = stop.fifo[0]
+            if (flit.tag != stop.expected_tag or flit.beat != stop.expected_beat
+                    or flit.round != stop.rounds[flit.tag]
+                    or flit.dest != number):
+                stats.error("stop %d cycle %d: got tag %d beat %d, expected "
+                            "tag %d beat %d" % (number, cycle, flit.tag,
+                                                flit.beat, stop.expected_tag,
+                                                stop.expected_beat))
+            if flit.serial in stop.delivered_serials:
+                stats.error("stop %d cycle %d: beat delivered twice"
+                            % (number, cycle))
+            stop.delivered_serials.add(flit.serial)
+            self.in_fabric.pop(flit.serial, None)
+            stop.delivered += 1
+            if cycle >= warmup:
+                stop.delivered_in_window += 1
+            if flit.beat == 1:
+                credit_next = flit.tag
+                stop.expected_tag = (stop.expected_tag + 1) % TAGS
+                stop.expected_beat = 0
+            else:
+                stop.expected_beat = 1
+
+        # credit seen by the client, tag requested again
+        if stop.credit is not None:
+            tag = stop.credit
+            stop.rounds[tag] ^= 1
+            requests.append((number, tag))
+        stop.credit = credit_next
+
+        # drain request, decided one cycle ahead of the bank access
+        in_flight = sum(1 for entry in stop.stages
+                        if entry is not None and entry[0] == "R")
+        if stop.read_data is not None:
+            in_flight += 1
+        drain_request = None
+        if len(stop.fifo) + in_flight < FIFO_DEPTH:
+            tag = stop.drain_tag
+            if stop.drain_beat == 0:
+                if stop.arrival[tag][0] and stop.arrival[tag][1]:
+                    drain_request = (tag, 0)
+            else:
+                drain_request = (tag, 1)
+
+        # writers: CW queue, CCW queue, bypass, in tie order
+        writers = []
+        for ring in (CW, CCW):
+            flit, from_lap = stop.offered(ring, stats)
+            writers.append((flit, ring, from_lap))
+        bypass = stop.buffers[BYPASS]
+        writers.append((bypass[0] if bypass else None, BYPASS, False))
+
+        stages_next = [None] * BANKS
+        granted = [False, False, False]
+        for bank in range(BANKS):
+            if drain_request is not None and drain_request[0] % BANKS == bank:
+                stages_next[bank] = ("R", drain_request[0], drain_request[1])
+                continue
+            best = None
+            for index, (flit, _, _) in enumerate(writers):
+                if flit is None or flit.tag % BANKS != bank:
+                    continue
+                if best is None or older(flit, writers[best][0], stats):
+                    best = index
+            if best is not None:
+                stages_next[bank] = ("W", writers[best][0])
+                granted[best] = True
+
+        # bank edge: write sets arrival, read goes to the capture register
+        if stop.read_data is not None:
+            if len(stop.fifo) - (1 if fifo_pop else 0) >= FIFO_DEPTH:
+                stats.error("stop %d cycle %d: output FIFO overflow"
+                            % (number, cycle))
+        capture = stop.read_data
+        read_next = None
+        for bank in range(BANKS):
+            entry = stop.stages[bank]
+            if entry is None:
+                continue
+            if entry[0] == "W":
+                flit = entry[1]
+                if stop.arrival[flit.tag][flit.beat]:
+                    stats.error("stop %d cycle %d: write to a full entry"
+                                % (number, cycle))
+                stop.memory[flit.tag][flit.beat] = flit
+                stop.arrival[flit.tag][flit.beat] = True
+                lifetime = cycle + 1 - flit.accepted
+                if lifetime > stats.longest_lifetime:
+                    stats.longest_lifetime = lifetime
+            else:
+                read_next = stop.memory[entry[1]][entry[2]]
+        if drain_request is not None:
+            tag, beat = drain_request
+            stop.arrival[tag][beat] = False
+            if beat == 0:
+                stop.drain_beat = 1
+            else:
+                stop.drain_beat = 0
+                stop.drain_tag = (tag + 1) % TAGS
+        if fifo_pop:
+            stop.fifo.popleft()
+        if capture is not None:
+            stop.fifo.append(capture)
+        stop.read_data = read_next
+        stop.stages = stages_next
+
+        # writer pops
+        for ring in (CW, CCW):
+            if granted[ring]:
+                if writers[ring][2]:
+                    stop.lap_buffers[ring] = None
+                else:
+                    stop.queues[ring].popleft()
+        if granted[BYPASS]:
+            bypass.popleft()
+
+        # ring slots: eject, lap, inject
+        for ring in (CW, CCW):
+            ring_state = self.rings[ring]
+            flit = ring_state.regs[ring_state.a_index[number]]
+            ejected = False
+            if flit is not None and flit.dest == number:
+                if len(stop.queues[ring]) < depth:
+                    stop.queues[ring].append(flit)
+                    ejected = True
+                elif flit.lap > 0 and stop.lap_buffers[ring] is None:
+                    stop.lap_buffers[ring] = flit
+                    ejected = True
+                else:
+                    flit.lap = min(flit.lap + 1, LAP_FIELD_MAX)
+                    flit.laps += 1
+                if ejected:
+                    histogram = stats.lap_histogram
+                    histogram[flit.laps] = histogram.get(flit.laps, 0) + 1
+
+            free = flit is None or ejected
+            buffer = stop.buffers[ring]
+            head = buffer[0] if buffer else None
+            allowed = (not stop.pause[ring]) or stop.starve[ring]
+            injected = False
+            if free and head is not None and allowed:
+                b_next[ring][number] = buffer.popleft()
+                injected = True
+            elif not ejected:
+                b_next[ring][number] = flit
+
+            # the count stops while the stop is paused, and the starve bit
+            # holds until the beat is placed
+            if injected:
+                stop.wait_count[ring] = 0
+                stop.starve[ring] = False
+            elif head is not None and allowed and not stop.starve[ring]:
+                if stop.wait_count[ring] == STARVE_LIMIT:
+                    stop.starve[ring] = True
+                else:
+                    stop.wait_count[ring] += 1
+
+            if head is None or injected:
+                stop.waited[ring] = 0
+            else:
+                stop.waited[ring] += 1
+                if stop.waited[ring] > stats.longest_wait:
+                    stats.longest_wait = stop.waited[ring]
+
+        # slice port
+        pending = self.pending[number]
+        if stop.slice_ready and pending:
+            client, tag, beat, round_ = pending.popleft()
+            flit = Flit(client, tag, beat, round_, cycle, self.serial)
+            self.in_fabric[self.serial] = flit
+            self.serial += 1
+            self.accepted += 1
+            hops = (client - number) % STOPS
+            if hops == 0:
+                lane = BYPASS
+            elif hops < 4:
+                lane = CW
+            elif hops > 4:
+                lane = CCW
+            else:
+                lane = CW if beat == 0 else CCW
+            stop.buffers[lane].append(flit)
+            if len(stop.buffers[lane]) > self.depths[lane]:
+                stats.error("stop %d cycle %d: injection buffer overflow"
+                            % (number, cycle))
+        stop.slice_ready = all(len(stop.buffers[lane]) < self.depths[lane]
+                               for lane in (CW, CCW, BYPASS))
+
+    def check(self):
+        # every accepted beat is delivered once or still in the fabric
+        delivered = sum(stop.delivered for stop in self.stops)
+        still = len(self.in_fabric)
+        if delivered + still != self.accepted:
+            self.stats.error("accepted %d, delivered %d, in fabric %d"
+                             % (self.accepted, delivered, still))
+        located = set()
+        for stop in self.stops:
+            for buffer in stop.buffers:
+                located.update(flit.serial for flit in buffer)
+            for ring in (CW, CCW):
+                located.update(flit.serial for flit in stop.queues[ring])
+                if stop.lap_buffers[ring] is not None:
+                    located.add(stop.lap_buffers[ring].serial)
+            for entry in stop.stages:
+                if entry is not None and entry[0] == "W":
+                    located.add(entry[1].serial)
+            for tag in range(TAGS):
+                for beat in (0, 1):
+                    if stop.arrival[tag][beat]:
+                        located.add(stop.memory[tag][beat].serial)
+            located.update(flit.serial for flit in stop.fifo)
+            if stop.read_data is not None:
+                located.add(stop.read_data.serial)
+            for entry in stop.stages:
+                if entry is not None and entry[0] == "R":
+                    located.add(stop.memory[entry[1]][entry[2]].serial)
+        for ring in self.rings:
+            located.update(flit.serial for flit in ring.regs
+                           if flit is not None)
+        if located != set(self.in_fabric):
+            self.stats.error("%d beats in flight cannot be located"
+                             % len(set(self.in_fabric) - located))
+
+
+# -----------------------------------------------------------------------------
+# Directed scenarios
+# -----------------------------------------------------------------------------
+
+# Each scenario lists (cycle, slice, client, tag, beat): the slice starts to
+# present the beat in that cycle, behind any beat it already holds.
+SCENARIOS = {
+    # the drain's reads of tag 0 hold bank 0 while tags 4 and 8 fill the CCW
+    # queue of stop 0, so tag 8 beat 0 laps once
+    "lap": {
+        "watch": 0,
+        "cycles": 30,
+        "beats": [(0, 1, 0, 4, 0), (0, 1, 0, 4, 1), (0, 1, 0, 8, 0),
+                  (0, 0, 0, 0, 0), (0, 0, 0, 0, 1)],
+    },
+    # slice 0 streams beats two hops clockwise past stop 1, whose one beat
+    # for client 3 starves until the pause opens a slot
+    "starve": {
+        "watch": 1,
+        "cycles": 50,
+        "beats": [(0, 0, 2, tag, beat) for tag in range(40) for beat in (0, 1)]
+                 + [(5, 1, 3, 0, 0)],
+    },
+    # beat 1 of tag 0 comes one hop counter-clockwise and beat 0 by the
+    # bypass, and both ask for bank 0 in the same cycle
+    "drain": {
+        "watch": 0,
+        "cycles": 14,
+        "beats": [(0, 1, 0, 0, 1), (3, 0, 0, 0, 0)],
+    },
+}
+
+
+def describe(flit):
+    return "t%d.%d" % (flit.tag, flit.beat)
+
+
+def run_scenario(name, depth, buffer_depth):
+    scenario = SCENARIOS[name]
+    fabric = Fabric(depth, buffer_depth, "uniform", 1, traffic=False)
+    watch = fabric.stops[scenario["watch"]]
+    tags = sorted({beat[3] for beat in scenario["beats"]
+                   if beat[2] == watch.number})
+    print("scenario %s, stop %d watched, EJECT_DEPTH %d"
+          % (name, watch.number, depth))
+    for cycle in range(scenario["cycles"]):
+        for start, source, client, tag, beat in scenario["beats"]:
+            if start == cycle:
+                fabric.pending[source].append((client, tag, beat, 0))
+        events = []
+        for stop in fabric.stops:
+            pending = fabric.pending[stop.number]
+            if stop.slice_ready and pending:
+                client, tag, beat, _ = pending[0]
+                events.append("slice %d takes t%d.%d for client %d"
+                              % (stop.number, tag, beat, client))
+        for ring, label in ((CW, "cw"), (CCW, "ccw")):
+            ring_state = fabric.rings[ring]
+            flit = ring_state.regs[ring_state.a_index[watch.number]]
+            if flit is not None and flit.dest == watch.number:
+                events.append("%s stage A %s lap %d" % (label, describe(flit),
+                                                       flit.lap))
+            queue = " ".join(describe(flit) for flit in watch.queues[ring])
+            if queue:
+                events.append("%s queue %s" % (label, queue))
+            if watch.lap_buffers[ring] is not None:
+                events.append("%s lap buffer %s"
+                              % (label, describe(watch.lap_buffers[ring])))
+            if watch.buffers[ring]:
+                events.append("%s wait %d%s%s" % (
+                    label, watch.waited[ring],
+                    " starve" if watch.starve[ring] else "",
+                    " pause" if watch.pause[ring] else ""))
+        for bank, entry in enumerate(watch.stages):
+            if entry is not None and entry[0] == "W":
+                events.append("bank %d write %s" % (bank, describe(entry[1])))
+            elif entry is not None:
+                events.append("bank %d read t%d.%d" % (bank, entry[1],
+                                                       entry[2]))
+        arrived = " ".join("t%d.%d" % (tag, beat) for tag in tags
+                           for beat in (0, 1) if watch.arrival[tag][beat])
+        if arrived:
+            events.append("arrived %s" % arrived)
+        if watch.fifo:
+            events.append("client_valid %s" % describe(watch.fifo[0]))
+        if fabric.top_pause[CW] or fabric.top_pause[CCW]:
+            events.append("top pause cw %d ccw %d" % tuple(fabric.top_pause))
+        print("cycle %3d  %s" % (cycle, ", ".join(events)))
+        fabric.step(0)
+    fabric.check()
+    laps = max(fabric.stats.lap_histogram) if fabric.stats.lap_histogram else 0
+    print("most_laps %d, longest_inject_wait %d, errors %d"
+          % (laps, fabric.stats.longest_wait, len(fabric.stats.errors)))
+    return 1 if fabric.stats.errors else 0
+
+
+# -----------------------------------------------------------------------------
+# Command line
+# -----------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser(description="ring fabric reference model")
+    parser.add_argument("--depth", type=int, default=2)
+    parser.add_argument("--inject-depth", type=int, default=4)
+    parser.add_argument("--cycles", type=int, default=20000)
+    parser.add_argument("--pattern", choices=("uniform", "hotspot"),
+                        default="uniform")
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--warmup", type=int, default=None)
+    parser.add_argument("--scenario", choices=sorted(SCENARIOS))
+    args = parser.parse_args()
+
+    if args.scenario:
+        return run_scenario(args.scenario, args.depth, args.inject_depth)
+
+    warmup = args.warmup
+    if warmup is None:
+        warmup = min(1000, args.cycles // 10)
+    fabric = Fabric(args.depth, args.inject_depth, args.pattern, args.seed)
+    for _ in range(args.cycles):
+        fabric.step(warmup)
+    fabric.check()
+
+    stats = fabric.stats
+    window = args.cycles - warmup
+    rates = [stop.delivered_in_window / window for stop in fabric.stops]
+    most_laps = max(stats.lap_histogram) if stats.lap_histogram else 0
+    ejected = sum(stats.lap_histogram.values())
+    lapped = sum(count * laps for laps, count in stats.lap_histogram.items())
+
+    print("depth                %d" % args.depth)
+    print("inject_depth         %d" % args.inject_depth)
+    print("pattern              %s" % args.pattern)
+    print("seed                 %d" % args.seed)
+    print("cycles               %d (rates after cycle %d)"
+          % (args.cycles, warmup))
+    print("slowest_client_rate  %.3f" % min(rates))
+    print("mean_client_rate     %.3f" % (sum(rates) / len(rates)))
+    print("client_rates         %s" % " ".join("%.3f" % r for r in rates))
+    print("most_laps            %d" % most_laps)
+    print("laps_per_flit        %.4f" % (lapped / ejected if ejected else 0.0))
+    print("lap_histogram        %s" % " ".join(
+        "%d:%d" % (laps, stats.lap_histogram[laps])
+        for laps in sorted(stats.lap_histogram)))
+    print("longest_inject_wait  %d" % stats.longest_wait)
+    print("longest_lifetime     %d" % stats.longest_lifetime)
+    print("pause_cycles         cw %d ccw %d" % tuple(stats.pause_cycles))
+    print("age_window_misses    %d" % stats.age_window_violations)
+    print("beats_accepted       %d" % fabric.accepted)
+    print("beats_delivered      %d" % sum(s.delivered for s in fabric.stops))
+    if stats.errors or stats.age_window_violations:
+        print("self_check           FAIL")
+        for text in stats.errors:
+            print("  " + text)
+        return 1
+    print("self_check           PASS (every beat once, in tag order)")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
