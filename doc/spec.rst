@@ -386,12 +386,16 @@ Left alone, the beat could wait forever, and after 512 cycles its age would
 also compare as younger than new traffic.
 
 Each stop counts, for each ring, the cycles for which the head of that ring's
-injection buffer has waited without being placed. When the count exceeds 32,
+injection buffer has waited without being placed while the stop was allowed
+to inject. The count holds while the stop itself is paused, so a pause never
+makes a stop starve. When the count exceeds 32,
 the stop sets ``status_starve_cw`` (or ``status_starve_ccw``) from a register.
 ``u_inject_pause`` ORs the eight stops' starve bits for each ring into a
 register that drives ``cfg_pause_cw`` (or ``cfg_pause_ccw``) of every stop.
-The pause takes effect at the stops two cycles after the first starve bit
-rises and lifts two cycles after the last one falls.
+The pause passes through two registers, the pause register at the top and
+the stop's south edge register, before it takes effect, and it lifts the
+same two cycles after the last starve bit falls. A stop that is itself starving ignores the
+pause, so two starving stops never hold each other off.
 
 A stop that sees the pause on a ring and is not starving on it places no new
 beat on that ring. Its ejection, lapping and bypass continue. A starving stop
