@@ -28,6 +28,7 @@ FORCE:
 
 include flow/ring_stop.mk
 include flow/ring_fabric.mk
+include scripts/checks.mk
 
 # -----------------------------------------------------------------------------
 # Models

@@ -54,6 +54,10 @@ step stop-place      make stop-place
 step stop-early      signoff run signoff/ring_stop.toml --early build/ring_stop/4_place.odb
 step stop-floorplan  make check-floorplan
 step floorplan-bad   make check-floorplan-bad
+step scan-shift      make check-scan
+step scan-shift-bad  make check-scan-bad
+step xstate          make check-xstate
+step xstate-bad      make check-xstate-bad
 
 # -----------------------------------------------------------------------------
 # Top synthesized netlist and its constraints

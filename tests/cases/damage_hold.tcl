@@ -1,0 +1,38 @@
+# =============================================================================
+# damage_hold.tcl : bad copy of a database with too many hold cells
+# =============================================================================
+
+# Run as: openroad -exit -no_init tests/cases/damage_hold.tcl with DAMAGE_IN
+# and DAMAGE_OUT set. Puts a delay cell named as hold repair names its cells
+# in front of the D pin of every scan flop, about 14% of the cell area.
+
+read_db $::env(DAMAGE_IN)
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set delay_cell [$db findMaster HB4xp67_ASAP7_75t_L]
+
+set number 900000
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set d [$inst findITerm D]
+    set net [$d getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    incr number
+    set hold [odb::dbInst_create $block $delay_cell hold$number]
+    set delayed [odb::dbNet_create $block net_hold$number]
+    $d disconnect
+    [$hold findITerm A] connect $net
+    [$hold findITerm Y] connect $delayed
+    $d connect $delayed
+    set box [$inst getBBox]
+    $hold setLocation [$box xMin] [$box yMin]
+    $hold setPlacementStatus PLACED
+}
+puts "damage_hold: [expr {$number - 900000}] delay cells inserted"
+
+write_db $::env(DAMAGE_OUT)
