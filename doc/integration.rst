@@ -1,6 +1,6 @@
 ..
    =============================================================================
-   integration.rst : partition outline and port budgets
+   integration.rst : outlines, port budgets, top floorplan and clock
    =============================================================================
 
 ==========================================
@@ -183,17 +183,16 @@ drives or receives the stop pin through the top's port buffer and a few
 micrometres of wire. That buffer and wire are taken as 30 ps at SS and added
 to the top's I/O budget of each port, as listed in the following table.
 
-==============================================  =====  ==========  ===========
-Ports                                           Kind   Top budget  Stop budget
-==============================================  =====  ==========  ===========
-``slice_valid``, ``slice_dest``, ``slice_tag``,  In     360 ps      390 ps
+=========================================================  =====  ==========  ===========
+Ports                                                      Kind   Top budget  Stop budget
+=========================================================  =====  ==========  ===========
+``slice_valid``, ``slice_dest``, ``slice_tag``,            In     360 ps      390 ps
 ``slice_beat``, ``slice_data``
-``client_ready``                                In     450 ps      480 ps
-``slice_ready``, ``client_valid``,              Out    450 ps      480 ps
-``client_tag``, ``client_beat``,
-``client_data``
-``client_credit_valid``, ``client_credit_tag``  Out    410 ps      440 ps
-==============================================  =====  ==========  ===========
+``client_ready``                                           In     450 ps      480 ps
+``slice_ready``, ``client_valid``, ``client_tag``,         Out    450 ps      480 ps
+``client_beat``, ``client_data``
+``client_credit_valid``, ``client_credit_tag``             Out    410 ps      440 ps
+=========================================================  =====  ==========  ===========
 
 The stop's registers are the fabric's port registers for these ports, so the
 mean arrival at them is the reference of both budgets.

@@ -1,0 +1,37 @@
+..
+   =============================================================================
+   README.rst : table of flow runs and their records
+   =============================================================================
+
+==============================
+Skomer-NOC ring fabric: runs
+==============================
+
+1 Runs
+======
+
+Every flow run that reached a stage is listed in the following table, newest
+last. Slack is at SS with ideal clocks until a clock tree exists. Hold,
+overflow and DRC stay empty until the stage that measures them has run.
+Area is standard-cell area without taps and macros.
+
+=====  ============  ========  ==========  ========  ========  =========  =========  ===========  =====================
+Run    Level         Commit    Stage       WNS ps    TNS ps    Hold ps    Overflow   DRC          Cell area um2
+=====  ============  ========  ==========  ========  ========  =========  =========  ===========  =====================
+1      ring_stop     a3a570f   place       -2.8      -4.2                                           5,882
+2      ring_fabric   0b7c398   place       -34.8     -68.7                                          top cells only
+3      ring_stop     2f9e4db   place       +21.8     0.0                                            5,884
+=====  ============  ========  ==========  ========  ========  =========  =========  ===========  =====================
+
+2 Records
+=========
+
+The runs that decided something have a record of their own.
+
+=================================  ============================================================
+Record                             Decision
+=================================  ============================================================
+``synthesis_depth.rst``            Injection buffers four deep, ``EJECT_DEPTH`` = 2
+``stop_placement.rst``             Registered south inputs and a head-register output FIFO
+``top_placement.rst``              Top floorplan kept; scan inputs left for the scan pass
+=================================  ============================================================
