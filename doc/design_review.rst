@@ -8,9 +8,10 @@ Skomer-NOC ring fabric: design review
 ==========================================
 
 The following table lists every fault found in the architecture plan before
-design work, from its first review (R1 to R12) and from a second review of the
-amended plan (S1 to S3), with the fix now in the specification (Skomer-NOC
-ring fabric: specification) and the run that covers it.
+design work, from its first review (R1 to R12), from a second review of the
+amended plan (S1 to S3) and from the reference model's first figures (S4),
+with the fix now in the specification (Skomer-NOC ring fabric:
+specification) and the run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -159,3 +160,12 @@ ring fabric: specification) and the run that covers it.
        (specification, section 4.4).
      - Bench ``+test=errors`` (an error during a clear and in its cycle) and
        ``+test=apb`` (writes while ``CLEAR_BUSY`` is 1).
+   * - S4 Two-entry injection buffers
+     - The reference model gives at most 0.66 beats per cycle at the slowest
+       client at any eject depth, because a beat waiting for a slot fills its
+       buffer and ``slice_ready`` stops the slice for every ring.
+     - Serious
+     - Four-entry injection buffers (``INJECT_DEPTH``), which give 0.714 at
+       eject depth 2 in the model.
+     - ``model/ring_model.py`` figures (runs/synthesis_depth.rst) and bench
+       ``+test=workload``.
