@@ -70,7 +70,7 @@
       "+test=eject_inject",
       "+test=drain_race",
       "+test=starve",
-      "+test=mixed"
+      "+test=model_cases"
     ]
   },
   "spec": "doc/spec.rst",

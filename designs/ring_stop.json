@@ -58,7 +58,7 @@
       "+test=eject_inject",
       "+test=drain_race",
       "+test=starve",
-      "+test=mixed"
+      "+test=model_cases"
     ],
     "instance": "dut.u_stop_0"
   },

@@ -1,0 +1,1932 @@
+// =============================================================================
+// ring_fabric_tb.sv : self-checking top-level testbench of ring_fabric
+// =============================================================================
+
+module ring_fabric_tb;
+
+    // =========================================================================
+    // Constants
+    // =========================================================================
+
+    localparam int STOPS = 8;
+    localparam int TAGS  = 128;
+
+    localparam logic [11:0] ADDR_ID     = 12'h000;
+    localparam logic [11:0] ADDR_CTRL   = 12'h004;
+    localparam logic [11:0] ADDR_STATUS = 12'h020;
+
+    localparam logic [31:0] ID_VALUE    = 32'h534B_5246;
+    localparam logic [31:0] CTRL_RESET  = 32'h0000_0001;
+    localparam logic [31:0] CTRL_FIELDS = 32'h0000_FF01;
+    localparam logic [31:0] STATUS_BUSY = 32'h0000_0100;
+
+    // runs
+    localparam int T_WORKLOAD     = 0;
+    localparam int T_HOTSPOT      = 1;
+    localparam int T_BACKPRESSURE = 2;
+    localparam int T_READY_HIGH   = 3;
+    localparam int T_FRESET       = 4;
+    localparam int T_PRESET       = 5;
+    localparam int T_APB          = 6;
+    localparam int T_ERRORS       = 7;
+    localparam int T_EJECT_INJECT = 8;
+    localparam int T_DRAIN_RACE   = 9;
+    localparam int T_STARVE       = 10;
+    localparam int T_MODEL_CASES  = 11;
+
+    // client ready modes
+    localparam int READY_ALWAYS = 0;
+    localparam int READY_RANDOM = 1;
+    localparam int READY_STALLS = 2;
+
+    // beats kept back from the slices when a tag is requested
+    localparam int HOLD_NONE   = 0;
+    localparam int HOLD_FIRST  = 1;
+    localparam int HOLD_BEAT1  = 2;
+    localparam int HOLD_STARVE = 3;
+    localparam int HOLD_BOTH   = 4;
+
+    // =========================================================================
+    // Clocks
+    // =========================================================================
+
+    logic    fclk = 1'b0;
+    logic    pclk = 1'b0;
+    real     fclk_period_ns = 0.909;
+    realtime fclk_high_time = 0.454;
+    realtime fclk_low_time  = 0.455;
+
+    // The half periods are rounded to whole picoseconds, and the low half
+    // takes the remainder, so the period is exact.
+    initial begin
+        if (!$value$plusargs("period_ns=%f", fclk_period_ns)) begin
+            fclk_period_ns = 0.909;
+        end
+        fclk_high_time = $floor(fclk_period_ns * 500.0) / 1000.0;
+        fclk_low_time  = fclk_period_ns - fclk_high_time;
+        forever begin
+            #(fclk_low_time);
+            fclk = 1'b1;
+            #(fclk_high_time);
+            fclk = 1'b0;
+        end
+    end
+
+    // pclk starts off the fclk grid to keep most edges apart
+    initial begin
+        #(1.3);
+        forever begin
+            #(5.0);
+            pclk = 1'b1;
+            #(5.0);
+            pclk = 1'b0;
+        end
+    end
+
+    // =========================================================================
+    // Device under test
+    // =========================================================================
+
+    logic          frst_n = 1'b0;
+    logic          prst_n = 1'b0;
+
+    logic [7:0]    slice_valid_drive = '0;
+    logic [23:0]   slice_dest_drive  = '0;
+    logic [55:0]   slice_tag_drive   = '0;
+    logic [7:0]    slice_beat_drive  = '0;
+    logic [2047:0] slice_data_drive  = '0;
+    logic [7:0]    client_ready_drive = '0;
+
+    // mid-cycle inversion masks of the combinational-path probe
+    logic [7:0]    probe_valid_mask = '0;
+    logic [23:0]   probe_dest_mask  = '0;
+    logic [7:0]    probe_ready_mask = '0;
+
+    logic [7:0]    slice_valid;
+    logic [23:0]   slice_dest;
+    logic [55:0]   slice_tag;
+    logic [7:0]    slice_beat;
+    logic [2047:0] slice_data;
+    logic [7:0]    slice_ready;
+    logic [7:0]    client_valid;
+    logic [55:0]   client_tag;
+    logic [7:0]    client_beat;
+    logic [2047:0] client_data;
+    logic [7:0]    client_ready;
+    logic [7:0]    client_credit_valid;
+    logic [55:0]   client_credit_tag;
+
+    logic          apb_psel    = 1'b0;
+    logic          apb_penable = 1'b0;
+    logic          apb_pwrite  = 1'b0;
+    logic [11:0]   apb_paddr   = '0;
+    logic [31:0]   apb_pwdata  = '0;
+    logic [31:0]   apb_prdata;
+    logic          apb_pready;
+    logic          apb_pslverr;
+
+    logic          scan_en = 1'b0;
+    logic [33:0]   scan_in = '0;
+    logic [33:0]   scan_out;
+
+    assign slice_valid  = slice_valid_drive ^ probe_valid_mask;
+    assign slice_dest   = slice_dest_drive ^ probe_dest_mask;
+    assign slice_tag    = slice_tag_drive;
+    assign slice_beat   = slice_beat_drive;
+    assign slice_data   = slice_data_drive;
+    assign client_ready = client_ready_drive ^ probe_ready_mask;
+
+    ring_fabric dut (
+        .fclk                (fclk),
+        .frst_n              (frst_n),
+        .pclk                (pclk),
+        .prst_n              (prst_n),
+        .slice_valid         (slice_valid),
+        .slice_dest          (slice_dest),
+        .slice_tag           (slice_tag),
+        .slice_beat          (slice_beat),
+        .slice_data          (slice_data),
+        .slice_ready         (slice_ready),
+        .client_valid        (client_valid),
+        .client_tag          (client_tag),
+        .client_beat         (client_beat),
+        .client_data         (client_data),
+        .client_ready        (client_ready),
+        .client_credit_valid (client_credit_valid),
+        .client_credit_tag   (client_credit_tag),
+        .apb_psel            (apb_psel),
+        .apb_penable         (apb_penable),
+        .apb_pwrite          (apb_pwrite),
+        .apb_paddr           (apb_paddr),
+        .apb_pwdata          (apb_pwdata),
+        .apb_prdata          (apb_prdata),
+        .apb_pready          (apb_pready),
+        .apb_pslverr         (apb_pslverr),
+        .scan_en             (scan_en),
+        .scan_in             (scan_in),
+        .scan_out            (scan_out)
+    );
+
+    // =========================================================================
+    // Bench state
+    // =========================================================================
+
+    typedef struct packed {
+        logic [2:0] client;
+        logic [6:0] tag;
+        logic       beat;
+    } beat_ref_t;
+
+    string test_name = "workload";
+    int    test_id   = T_WORKLOAD;
+    int    seed      = 1;
+    int    cycle     = 0;
+    int    error_count = 0;
+    int    watchdog_cycles = 40000;
+
+    logic [63:0] random_state = 64'h2545_F491_4F6C_DD1D;
+
+    // traffic settings, changed by the run sequences
+    bit         request_on = 1'b0;
+    int         request_budget  [STOPS];
+    int         max_outstanding [STOPS];
+    logic [7:0] slice_mask      [STOPS];
+    bit         split_beats = 1'b0;
+    int         slice_rate      [STOPS];
+    int         pick_window = 1;
+    int         ready_mode      [STOPS];
+    int         ready_permille  [STOPS];
+    int         hold_rule = HOLD_NONE;
+    int         hold_sequence   [STOPS];
+    bit         reset_burst = 1'b0;
+
+    // scoreboard
+    logic [255:0] expected_data   [STOPS][TAGS][2];
+    bit           tag_outstanding [STOPS][TAGS];
+    bit           beat_accepted   [STOPS][TAGS][2];
+    int           accept_cycle    [STOPS][TAGS][2];
+    int           request_count     [STOPS];
+    int           deliver_count     [STOPS];
+    int           outstanding_count [STOPS];
+    bit           credit_due        [STOPS];
+    logic [6:0]   credit_due_tag    [STOPS];
+    bit           hold_pending      [STOPS];
+    logic [6:0]   hold_tag          [STOPS];
+    logic         hold_beat         [STOPS];
+    logic [255:0] hold_data         [STOPS];
+
+    // slice models
+    beat_ref_t slice_queue [STOPS][$];
+    beat_ref_t held_queue [$];
+    bit        slice_busy    [STOPS];
+    beat_ref_t slice_current [STOPS];
+
+    // client models
+    int        stall_left  [STOPS];
+    bit        stall_state [STOPS];
+
+    // statistics
+    bit        window_on = 1'b0;
+    int        window_cycles = 0;
+    int        window_beats   [STOPS];
+    int        window_accepts [STOPS];
+    int        window_blocked [STOPS];
+    int        window_empty   [STOPS];
+    int        total_beats    [STOPS];
+    int        total_accepts  [STOPS];
+
+    // fclk and pclk reset tracking
+    int        freset_low_edges  = 0;
+    int        freset_high_edges = 0;
+    int        preset_low_edges  = 0;
+    int        preset_high_edges = 0;
+    realtime   fclk_reset_entry_time = 0.0;
+
+    // first slice_ready after an fclk reset
+    bit        first_ready_seen [STOPS];
+    bit        first_ready_valid [STOPS];
+
+    // continuous delivery check (ready_high)
+    bit        stream_armed [STOPS];
+    int        stream_left  [STOPS];
+    int        latency_start [STOPS];
+    int        latency_beats [STOPS];
+    int        latency_worst = 0;
+    int        streams_done = 0;
+
+    // drain race release
+    int        race_queue [STOPS][$];
+    int        race_delay [STOPS];
+
+    // starvation watch
+    bit        starve_watch = 1'b0;
+    int        starve_victim = 1;
+    int        starve_client = 4;
+    int        starve_present_cycle = -1;
+    int        starve_deliver_cycle = -1;
+    string     starve_delays = "";
+
+    // =========================================================================
+    // Utilities
+    // =========================================================================
+
+    function automatic logic [31:0] random_word();
+        random_state = random_state ^ (random_state << 13);
+        random_state = random_state ^ (random_state >> 7);
+        random_state = random_state ^ (random_state << 17);
+        return random_state[63:32];
+    endfunction
+
+    function automatic int random_below(int limit);
+        return int'(random_word() % 32'(limit));
+    endfunction
+
+    function automatic logic [255:0] random_data();
+        logic [255:0] value;
+        for (int i = 0; i < 8; i++) begin
+            value[i*32 +: 32] = random_word();
+        end
+        return value;
+    endfunction
+
+    function automatic void report_error(string message);
+        error_count++;
+        if (error_count <= 20) begin
+            $display("ERROR %0.3f ns cycle %0d: %s", $realtime, cycle, message);
+        end
+    endfunction
+
+    function automatic int pick_from_mask(logic [7:0] mask);
+        int count;
+        int choice;
+        count = 0;
+        for (int s = 0; s < STOPS; s++) begin
+            if (mask[s]) count++;
+        end
+        if (count == 0) return 0;
+        choice = random_below(count);
+        for (int s = 0; s < STOPS; s++) begin
+            if (mask[s]) begin
+                if (choice == 0) return s;
+                choice--;
+            end
+        end
+        return 0;
+    endfunction
+
+    function automatic int highest_lap(logic [31:0] status);
+        if (status[3]) return 3;
+        if (status[2]) return 2;
+        if (status[1]) return 1;
+        return 0;
+    endfunction
+
+    function automatic bit traffic_idle();
+        for (int s = 0; s < STOPS; s++) begin
+            if (outstanding_count[s] != 0) return 1'b0;
+            if (slice_queue[s].size() != 0) return 1'b0;
+            if (slice_busy[s]) return 1'b0;
+            if (race_queue[s].size() != 0) return 1'b0;
+        end
+        return held_queue.size() == 0;
+    endfunction
+
+    // =========================================================================
+    // Traffic state
+    // =========================================================================
+
+    // Everything in flight is dropped: the slices and clients share frst_n.
+    function automatic void clear_traffic();
+        for (int c = 0; c < STOPS; c++) begin
+            for (int t = 0; t < TAGS; t++) begin
+                tag_outstanding[c][t] = 1'b0;
+                beat_accepted[c][t][0] = 1'b0;
+                beat_accepted[c][t][1] = 1'b0;
+            end
+            request_count[c] = 0;
+            deliver_count[c] = 0;
+            outstanding_count[c] = 0;
+            credit_due[c] = 1'b0;
+            credit_due_tag[c] = '0;
+            hold_pending[c] = 1'b0;
+            slice_queue[c].delete();
+            slice_busy[c] = 1'b0;
+            slice_current[c] = '0;
+            race_queue[c].delete();
+            race_delay[c] = -1;
+            stream_armed[c] = 1'b0;
+            stream_left[c] = 0;
+            latency_start[c] = -1;
+            latency_beats[c] = 0;
+            first_ready_seen[c] = 1'b0;
+            first_ready_valid[c] = 1'b0;
+        end
+        held_queue.delete();
+    endfunction
+
+    function automatic void set_uniform_traffic();
+        for (int c = 0; c < STOPS; c++) begin
+            request_budget[c] = -1;
+            max_outstanding[c] = TAGS;
+            slice_mask[c] = 8'hFF;
+            slice_rate[c] = 1000;
+            ready_mode[c] = READY_ALWAYS;
+            ready_permille[c] = 1000;
+        end
+        split_beats = 1'b0;
+        pick_window = 1;
+        hold_rule = HOLD_NONE;
+    endfunction
+
+    function automatic void set_requests(logic [7:0] clients, int budget);
+        for (int c = 0; c < STOPS; c++) begin
+            request_budget[c] = clients[c] ? budget : 0;
+        end
+    endfunction
+
+    // Slices for the two beats of a new tag, -1 for a beat kept back, or -2
+    // for one that is sent when the drain reaches its tag
+    function automatic void choose_slices(int client, int tag, output int first, output int second);
+        first = pick_from_mask(slice_mask[client]);
+        second = pick_from_mask(slice_mask[client]);
+        if (split_beats) begin
+            for (int i = 0; i < 8 && second == first; i++) begin
+                second = pick_from_mask(slice_mask[client]);
+            end
+        end
+        case (hold_rule)
+            HOLD_FIRST: begin
+                if (request_count[client] == hold_sequence[client]) first = -1;
+            end
+            HOLD_BEAT1: begin
+                second = -2;
+            end
+            HOLD_BOTH: begin
+                first = -1;
+                second = -1;
+            end
+            HOLD_STARVE: begin
+                if (client == starve_client) begin
+                    first = -1;
+                    second = starve_client;
+                end
+            end
+            default: begin
+            end
+        endcase
+    endfunction
+
+    function automatic void request_tags();
+        int   tag;
+        int   slice_of [2];
+        int   order;
+        beat_ref_t entry;
+        for (int c = 0; c < STOPS; c++) begin
+            if (!request_on) continue;
+            if (request_budget[c] == 0) continue;
+            if (outstanding_count[c] >= max_outstanding[c]) continue;
+            tag = request_count[c] % TAGS;
+            if (tag_outstanding[c][tag]) continue;
+            tag_outstanding[c][tag] = 1'b1;
+            beat_accepted[c][tag][0] = 1'b0;
+            beat_accepted[c][tag][1] = 1'b0;
+            expected_data[c][tag][0] = random_data();
+            expected_data[c][tag][1] = random_data();
+            choose_slices(c, tag, slice_of[0], slice_of[1]);
+            // First tag after an fclk reset: every slice gets a beat, and
+            // slice 7 only a bypass one.
+            if (reset_burst && request_count[c] == 0) begin
+                slice_of[0] = c;
+                slice_of[1] = (c + 1) % STOPS == 7 ? c : (c + 1) % STOPS;
+            end
+            order = random_below(2);
+            for (int i = 0; i < 2; i++) begin
+                int b;
+                b = i ^ order;
+                entry.client = 3'(c);
+                entry.tag = 7'(tag);
+                entry.beat = b[0];
+                if (slice_of[b] == -1) begin
+                    held_queue.push_back(entry);
+                end else if (slice_of[b] == -2) begin
+                    race_queue[c].push_back(2 * request_count[c] + b);
+                end else begin
+                    slice_queue[slice_of[b]].push_back(entry);
+                end
+            end
+            request_count[c]++;
+            outstanding_count[c]++;
+            if (request_budget[c] > 0) request_budget[c]--;
+        end
+    endfunction
+
+    // =========================================================================
+    // Port checks, fclk domain
+    // =========================================================================
+
+    function automatic void check_reset_outputs();
+        bit in_reset;
+        in_reset = (!frst_n && freset_low_edges >= 4) || (frst_n && freset_high_edges <= 3);
+        if (in_reset) begin
+            if (slice_ready !== 8'h00) begin
+                report_error($sformatf("slice_ready %02h while the fclk domain is in reset", slice_ready));
+            end
+            if (client_valid !== 8'h00) begin
+                report_error($sformatf("client_valid %02h while the fclk domain is in reset", client_valid));
+            end
+            if (client_credit_valid !== 8'h00) begin
+                report_error($sformatf("client_credit_valid %02h while the fclk domain is in reset", client_credit_valid));
+            end
+        end
+    endfunction
+
+    function automatic void check_slices();
+        beat_ref_t entry;
+        for (int s = 0; s < STOPS; s++) begin
+            if (window_on && slice_valid_drive[s] && slice_ready[s] !== 1'b1) window_blocked[s]++;
+            if (window_on && !slice_valid_drive[s]) window_empty[s]++;
+            if (slice_ready[s] === 1'b1 && !first_ready_seen[s]) begin
+                first_ready_seen[s] = 1'b1;
+                first_ready_valid[s] = slice_valid_drive[s];
+            end
+            if (slice_valid_drive[s] && slice_ready[s] === 1'b1) begin
+                entry = slice_current[s];
+                if (beat_accepted[entry.client][entry.tag][entry.beat]) begin
+                    report_error($sformatf("slice %0d sent client %0d tag %0d beat %0d twice", s, entry.client, entry.tag, entry.beat));
+                end
+                beat_accepted[entry.client][entry.tag][entry.beat] = 1'b1;
+                accept_cycle[entry.client][entry.tag][entry.beat] = cycle;
+                slice_busy[s] = 1'b0;
+                total_accepts[s]++;
+                if (window_on) window_accepts[s]++;
+                if (latency_beats[entry.client] > 0) begin
+                    latency_beats[entry.client]--;
+                    if (latency_beats[entry.client] == 0) latency_start[entry.client] = cycle;
+                end
+            end else if (slice_ready[s] !== 1'b1 && slice_ready[s] !== 1'b0) begin
+                report_error($sformatf("slice_ready[%0d] unknown", s));
+            end
+        end
+    endfunction
+
+    function automatic void check_credits();
+        logic [6:0] tag;
+        for (int c = 0; c < STOPS; c++) begin
+            tag = client_credit_tag[c*7 +: 7];
+            if (client_credit_valid[c] === 1'b1) begin
+                if (!credit_due[c]) begin
+                    report_error($sformatf("client %0d credit for tag %0d without a beat 1 transfer", c, tag));
+                end else if (tag !== credit_due_tag[c]) begin
+                    report_error($sformatf("client %0d credit tag %0d, expected %0d", c, tag, credit_due_tag[c]));
+                end
+            end else if (client_credit_valid[c] !== 1'b0) begin
+                report_error($sformatf("client_credit_valid[%0d] unknown", c));
+            end else if (credit_due[c]) begin
+                report_error($sformatf("client %0d no credit for tag %0d", c, credit_due_tag[c]));
+            end
+            if (credit_due[c]) begin
+                tag_outstanding[c][credit_due_tag[c]] = 1'b0;
+                outstanding_count[c]--;
+                credit_due[c] = 1'b0;
+            end
+        end
+    endfunction
+
+    function automatic void check_clients();
+        logic [6:0]   tag;
+        logic         beat;
+        logic [255:0] data;
+        int           expected_tag;
+        int           expected_beat;
+        bit           transfer;
+        for (int c = 0; c < STOPS; c++) begin
+            tag = client_tag[c*7 +: 7];
+            beat = client_beat[c];
+            data = client_data[c*256 +: 256];
+            transfer = client_valid[c] === 1'b1 && client_ready_drive[c];
+
+            // continuous delivery once buffered
+            if (stream_left[c] > 0) begin
+                if (!transfer) begin
+                    report_error($sformatf("client %0d missed a beat with %0d buffered beats left", c, stream_left[c]));
+                    stream_left[c] = 0;
+                end else begin
+                    stream_left[c]--;
+                end
+            end
+
+            if (client_valid[c] === 1'b1) begin
+                if (outstanding_count[c] == 0) begin
+                    report_error($sformatf("client %0d valid with no tag outstanding", c));
+                end
+                if (hold_pending[c]) begin
+                    if (tag !== hold_tag[c] || beat !== hold_beat[c] || data !== hold_data[c]) begin
+                        report_error($sformatf("client %0d payload changed before it was taken", c));
+                    end
+                end
+                // Written 12 cycles after acceptance at most, then presented
+                // within 5 cycles, so seen at the 18th edge at the latest.
+                if (latency_start[c] >= 0) begin
+                    if (cycle - latency_start[c] > 18) begin
+                        report_error($sformatf("client %0d first beat %0d cycles after acceptance", c, cycle - latency_start[c]));
+                    end
+                    if (cycle - latency_start[c] > latency_worst) latency_worst = cycle - latency_start[c];
+                    latency_start[c] = -1;
+                end
+            end else if (client_valid[c] === 1'b0) begin
+                if (hold_pending[c]) begin
+                    report_error($sformatf("client %0d valid dropped before the beat was taken", c));
+                end
+            end else begin
+                report_error($sformatf("client_valid[%0d] unknown", c));
+            end
+
+            if (latency_start[c] >= 0 && cycle - latency_start[c] > 18) begin
+                report_error($sformatf("client %0d no beat 18 cycles after acceptance", c));
+                latency_start[c] = -1;
+            end
+
+            hold_pending[c] = client_valid[c] === 1'b1 && !transfer;
+            hold_tag[c] = tag;
+            hold_beat[c] = beat;
+            hold_data[c] = data;
+
+            if (transfer) begin
+                expected_tag = (deliver_count[c] / 2) % TAGS;
+                expected_beat = deliver_count[c] % 2;
+                if (tag !== 7'(expected_tag) || beat !== expected_beat[0]) begin
+                    report_error($sformatf("client %0d got tag %0d beat %0d, expected tag %0d beat %0d", c, tag, beat, expected_tag, expected_beat));
+                end else if (!tag_outstanding[c][expected_tag]) begin
+                    report_error($sformatf("client %0d got tag %0d, which was not requested", c, tag));
+                end else if (!beat_accepted[c][expected_tag][expected_beat]) begin
+                    report_error($sformatf("client %0d got tag %0d beat %0d before any slice sent it", c, tag, beat));
+                end else if (data !== expected_data[c][expected_tag][expected_beat]) begin
+                    report_error($sformatf("client %0d tag %0d beat %0d data %064h, expected %064h", c, tag, beat, data, expected_data[c][expected_tag][expected_beat]));
+                end
+                if (expected_beat == 1) begin
+                    credit_due[c] = 1'b1;
+                    credit_due_tag[c] = 7'(expected_tag);
+                end
+                deliver_count[c]++;
+                total_beats[c]++;
+                if (window_on) window_beats[c]++;
+                if (stream_armed[c]) begin
+                    stream_armed[c] = 1'b0;
+                    stream_left[c] = 127;
+                    streams_done++;
+                end
+                if (starve_watch && c == starve_client && starve_deliver_cycle < 0 && expected_beat == 0) begin
+                    starve_deliver_cycle = cycle;
+                end
+            end
+        end
+    endfunction
+
+    // =========================================================================
+    // Slice and client models
+    // =========================================================================
+
+    function automatic void release_race_beats();
+        beat_ref_t entry;
+        int        sequence_number;
+        for (int c = 0; c < STOPS; c++) begin
+            if (race_queue[c].size() == 0) continue;
+            sequence_number = race_queue[c][0] / 2;
+            if (race_delay[c] < 0) begin
+                // Beat 1 of tag n is sent once tag n-1 is at the head of the
+                // drain and beat 0 has had time to be written, so that it
+                // lands while the drain waits for it.
+                if (deliver_count[c] >= 2 * sequence_number - 2 &&
+                    beat_accepted[c][sequence_number % TAGS][0] &&
+                    cycle - accept_cycle[c][sequence_number % TAGS][0] >= 16) begin
+                    race_delay[c] = random_below(4) == 0 ? random_below(24) : random_below(8);
+                end
+            end else if (race_delay[c] == 0) begin
+                entry.client = 3'(c);
+                entry.tag = 7'(sequence_number % TAGS);
+                entry.beat = race_queue[c][0] % 2 == 1;
+                slice_queue[pick_from_mask(slice_mask[c])].push_front(entry);
+                void'(race_queue[c].pop_front());
+                race_delay[c] = -1;
+            end else begin
+                race_delay[c]--;
+            end
+        end
+    endfunction
+
+    function automatic void drive_slices();
+        beat_ref_t entry;
+        int        index;
+        int        span;
+        for (int s = 0; s < STOPS; s++) begin
+            if (!slice_busy[s] && slice_queue[s].size() > 0 && random_below(1000) < slice_rate[s]) begin
+                span = slice_queue[s].size() < pick_window ? slice_queue[s].size() : pick_window;
+                index = random_below(span);
+                entry = slice_queue[s][index];
+                slice_queue[s].delete(index);
+                slice_busy[s] = 1'b1;
+                slice_current[s] = entry;
+                slice_valid_drive[s] <= 1'b1;
+                slice_dest_drive[s*3 +: 3] <= entry.client;
+                slice_tag_drive[s*7 +: 7] <= entry.tag;
+                slice_beat_drive[s] <= entry.beat;
+                slice_data_drive[s*256 +: 256] <= expected_data[entry.client][entry.tag][entry.beat];
+                if (starve_watch && s == starve_victim && entry.client == starve_client) begin
+                    starve_present_cycle = cycle;
+                end
+            end else if (!slice_busy[s]) begin
+                slice_valid_drive[s] <= 1'b0;
+                slice_dest_drive[s*3 +: 3] <= 3'(random_word());
+                slice_tag_drive[s*7 +: 7] <= 7'(random_word());
+                slice_beat_drive[s] <= random_word() & 1;
+                slice_data_drive[s*256 +: 32] <= random_word();
+            end
+        end
+    endfunction
+
+    function automatic void drive_clients();
+        bit ready;
+        for (int c = 0; c < STOPS; c++) begin
+            case (ready_mode[c])
+                READY_ALWAYS: ready = 1'b1;
+                READY_RANDOM: ready = random_below(1000) < ready_permille[c];
+                default: begin
+                    if (stall_left[c] == 0) begin
+                        stall_state[c] = !stall_state[c];
+                        stall_left[c] = stall_state[c] ? 20 + random_below(300) : 30 + random_below(200);
+                    end
+                    stall_left[c]--;
+                    ready = stall_state[c] ? 1'b0 : random_below(1000) < ready_permille[c];
+                end
+            endcase
+            client_ready_drive[c] <= ready;
+        end
+    endfunction
+
+    // =========================================================================
+    // Cycle process, fclk domain
+    // =========================================================================
+
+    always @(posedge fclk) begin
+        cycle++;
+        if (!frst_n) begin
+            freset_high_edges = 0;
+            if (freset_low_edges < 1000000) freset_low_edges++;
+            if (freset_low_edges == 3) fclk_reset_entry_time = $realtime;
+        end else begin
+            if (freset_high_edges < 1000000) freset_high_edges++;
+            freset_low_edges = 0;
+        end
+        check_reset_outputs();
+
+        if (!frst_n) begin
+            clear_traffic();
+            slice_valid_drive <= '0;
+            client_ready_drive <= '0;
+        end else begin
+            check_slices();
+            check_credits();
+            check_clients();
+            if (window_on) window_cycles++;
+            release_race_beats();
+            request_tags();
+            drive_slices();
+            drive_clients();
+        end
+
+        if (error_count >= 20) begin
+            $display("BENCH FAIL: %0d errors", error_count);
+            $finish;
+        end
+        if (cycle >= watchdog_cycles) begin
+            $display("ERROR watchdog: run %s still going after %0d fclk cycles", test_name, cycle);
+            $display("BENCH FAIL");
+            $finish;
+        end
+    end
+
+    // Every eighth cycle the slice valids, destinations and client readies are
+    // inverted for a moment in the low phase. slice_ready and every client
+    // output come from registers, so none of them may move.
+    logic [7:0]    probe_slice_ready;
+    logic [7:0]    probe_client_valid;
+    logic [55:0]   probe_client_tag;
+    logic [7:0]    probe_credit_valid;
+    logic [2047:0] probe_client_data;
+
+    always @(negedge fclk) begin
+        if (frst_n && cycle % 8 == 3) begin
+            #(0.05);
+            probe_slice_ready = slice_ready;
+            probe_client_valid = client_valid;
+            probe_client_tag = client_tag;
+            probe_credit_valid = client_credit_valid;
+            probe_client_data = client_data;
+            probe_valid_mask = 8'hFF;
+            probe_dest_mask = 24'hFF_FFFF;
+            probe_ready_mask = 8'hFF;
+            #(0.05);
+            if (slice_ready !== probe_slice_ready) begin
+                report_error("slice_ready follows slice_valid or slice_dest in the same cycle");
+            end
+            if (client_valid !== probe_client_valid || client_tag !== probe_client_tag || client_data !== probe_client_data) begin
+                report_error("client outputs follow client_ready in the same cycle");
+            end
+            if (client_credit_valid !== probe_credit_valid) begin
+                report_error("client_credit_valid follows client_ready in the same cycle");
+            end
+            probe_valid_mask = '0;
+            probe_dest_mask = '0;
+            probe_ready_mask = '0;
+        end
+    end
+
+    // =========================================================================
+    // APB master and pclk checks
+    // =========================================================================
+
+    always @(posedge pclk) begin
+        if (!prst_n) begin
+            preset_high_edges = 0;
+            if (preset_low_edges < 1000000) preset_low_edges++;
+        end else begin
+            if (preset_high_edges < 1000000) preset_high_edges++;
+            preset_low_edges = 0;
+        end
+        if ((!prst_n && preset_low_edges >= 4) || (prst_n && preset_high_edges <= 2)) begin
+            if (apb_pready !== 1'b0) begin
+                report_error("apb_pready is not 0 while the pclk domain is in reset");
+            end
+        end else if (apb_psel && apb_penable && apb_pready !== 1'b1) begin
+            report_error("apb_pready is not 1 in an access phase");
+        end
+    end
+
+    // The master changes its outputs only in the low phase of pclk, so that
+    // nothing it drives can race the rising edge. Back-to-back accesses keep
+    // the two-cycle APB rhythm.
+    realtime apb_idle_time = -1.0;
+
+    task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] value,
+                                output logic [31:0] read_value, output logic error);
+        int   waits;
+        logic ready;
+        if (!(pclk === 1'b0 && $realtime == apb_idle_time)) @(negedge pclk);
+        apb_psel = 1'b1;
+        apb_penable = 1'b0;
+        apb_pwrite = write;
+        apb_paddr = address;
+        apb_pwdata = value;
+        @(negedge pclk);
+        apb_penable = 1'b1;
+        waits = 0;
+        forever begin
+            #(1.0);
+            read_value = apb_prdata;
+            error = apb_pslverr;
+            ready = apb_pready;
+            @(negedge pclk);
+            if (ready === 1'b1 || waits >= 4) break;
+            waits++;
+        end
+        if (waits >= 4) report_error($sformatf("APB access to %03h not completed", address));
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+        apb_pwrite = 1'b0;
+        apb_idle_time = $realtime;
+    endtask
+
+    task automatic apb_read(input logic [11:0] address, output logic [31:0] value);
+        logic error;
+        apb_transfer(1'b0, address, 32'h0, value, error);
+        if (error !== 1'b0) report_error($sformatf("read of %03h ends with pslverr", address));
+    endtask
+
+    task automatic apb_write(input logic [11:0] address, input logic [31:0] value);
+        logic [31:0] unused;
+        logic        error;
+        apb_transfer(1'b1, address, value, unused, error);
+        if (error !== 1'b0) report_error($sformatf("write of %03h ends with pslverr", address));
+    endtask
+
+    task automatic apb_expect(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] expected, input string what);
+        logic [31:0] value;
+        apb_read(address, value);
+        if ((value & mask) !== (expected & mask)) begin
+            report_error($sformatf("%s: %03h reads %08h, expected %08h under mask %08h", what, address, value, expected, mask));
+        end
+    endtask
+
+    function automatic logic [11:0] status_address(int stop);
+        return ADDR_STATUS + 12'(4 * stop);
+    endfunction
+
+    task automatic read_all_status(output logic [31:0] values [STOPS]);
+        for (int k = 0; k < STOPS; k++) begin
+            apb_read(status_address(k), values[k]);
+        end
+    endtask
+
+    // Waits for CLEAR_BUSY of a stop to fall
+    task automatic wait_clear_done(input int stop);
+        logic [31:0] value;
+        for (int i = 0; i < 40; i++) begin
+            apb_read(status_address(stop), value);
+            if (!value[8]) return;
+        end
+        report_error($sformatf("CLEAR_BUSY of stop %0d stuck at 1", stop));
+    endtask
+
+    task automatic wait_pclk(input int count);
+        repeat (count) @(posedge pclk);
+    endtask
+
+    task automatic wait_fclk(input int count);
+        repeat (count) @(posedge fclk);
+    endtask
+
+    // =========================================================================
+    // Common sequences
+    // =========================================================================
+
+    task automatic pulse_fclk_reset(input int low_cycles);
+        @(negedge fclk);
+        frst_n = 1'b0;
+        repeat (low_cycles) @(negedge fclk);
+        frst_n = 1'b1;
+    endtask
+
+    task automatic drain_traffic(input int limit);
+        int waited;
+        request_on = 1'b0;
+        for (int c = 0; c < STOPS; c++) begin
+            ready_mode[c] = READY_ALWAYS;
+            slice_rate[c] = 1000;
+        end
+        waited = 0;
+        while (!traffic_idle() && waited < limit) begin
+            @(posedge fclk);
+            waited++;
+        end
+        if (!traffic_idle()) begin
+            for (int c = 0; c < STOPS; c++) begin
+                if (outstanding_count[c] != 0) begin
+                    report_error($sformatf("client %0d: %0d tags never completed, next beat expected tag %0d beat %0d",
+                                           c, outstanding_count[c], (deliver_count[c] / 2) % TAGS, deliver_count[c] % 2));
+                end
+                if (slice_queue[c].size() != 0 || slice_busy[c]) begin
+                    report_error($sformatf("slice %0d: %0d beats never accepted", c, slice_queue[c].size() + int'(slice_busy[c])));
+                end
+            end
+            if (held_queue.size() != 0) report_error("beats kept back were never released");
+        end
+        // nothing more may come out
+        repeat (40) begin
+            @(posedge fclk);
+            if (client_valid !== 8'h00) report_error($sformatf("client_valid %02h after the traffic drained", client_valid));
+        end
+    endtask
+
+    task automatic start_window();
+        for (int c = 0; c < STOPS; c++) begin
+            window_beats[c] = 0;
+            window_accepts[c] = 0;
+            window_blocked[c] = 0;
+            window_empty[c] = 0;
+        end
+        window_cycles = 0;
+        window_on = 1'b1;
+    endtask
+
+    function automatic real slowest_rate();
+        real rate;
+        real slowest;
+        slowest = 1.0e9;
+        for (int c = 0; c < STOPS; c++) begin
+            rate = real'(window_beats[c]) / real'(window_cycles);
+            if (rate < slowest) slowest = rate;
+        end
+        return slowest;
+    endfunction
+
+    task automatic print_window(input string label);
+        string line;
+        line = "";
+        for (int c = 0; c < STOPS; c++) begin
+            line = {line, $sformatf(" %0.3f", real'(window_beats[c]) / real'(window_cycles))};
+        end
+        $display("%s client rates over %0d cycles:%s", label, window_cycles, line);
+        line = "";
+        for (int s = 0; s < STOPS; s++) begin
+            line = {line, $sformatf(" %0.3f", real'(window_accepts[s]) / real'(window_cycles))};
+        end
+        $display("%s slice rates over %0d cycles:%s", label, window_cycles, line);
+        line = "";
+        for (int s = 0; s < STOPS; s++) begin
+            line = {line, $sformatf(" %0.3f/%0.3f", real'(window_blocked[s]) / real'(window_cycles), real'(window_empty[s]) / real'(window_cycles))};
+        end
+        $display("%s slice cycles waiting for ready/with no beat:%s", label, line);
+    endtask
+
+    task automatic read_most_laps(output int laps);
+        logic [31:0] values [STOPS];
+        wait_pclk(6);
+        read_all_status(values);
+        laps = 0;
+        for (int k = 0; k < STOPS; k++) begin
+            if (highest_lap(values[k]) > laps) laps = highest_lap(values[k]);
+        end
+    endtask
+
+    // Without error injection no flit may fail its check. A flit that laps
+    // twice has also lapped once, so the lap flags are nested.
+    task automatic check_final_status(input bit clean);
+        logic [31:0] values [STOPS];
+        wait_pclk(6);
+        read_all_status(values);
+        for (int k = 0; k < STOPS; k++) begin
+            if (clean && values[k][0]) report_error($sformatf("STATUS%0d CHECK_ERROR set without error injection", k));
+            if ((values[k][3] && !values[k][2]) || (values[k][2] && !values[k][1])) begin
+                report_error($sformatf("STATUS%0d lap flags %h are not nested", k, values[k][3:1]));
+            end
+            if (values[k][8]) report_error($sformatf("STATUS%0d CLEAR_BUSY set without a clear", k));
+            if (values[k][31:9] != 0 || values[k][7:4] != 0) report_error($sformatf("STATUS%0d reserved bits %08h", k, values[k]));
+        end
+    endtask
+
+    // =========================================================================
+    // Runs
+    // =========================================================================
+
+    task automatic run_workload();
+        int laps;
+        set_uniform_traffic();
+        request_on = 1'b1;
+        wait_fclk(500);
+        start_window();
+        wait_fclk(3000);
+        window_on = 1'b0;
+        print_window("workload");
+        $display("FIGURE slowest_client_rate %0.3f", slowest_rate());
+        drain_traffic(4000);
+        read_most_laps(laps);
+        $display("FIGURE most_laps %0d", laps);
+        check_final_status(1'b1);
+    endtask
+
+    task automatic run_hotspot();
+        logic [31:0] flags [STOPS];
+        int          laps;
+        int          step;
+
+        // every slice to one client, each client in turn
+        set_uniform_traffic();
+        request_on = 1'b1;
+        for (int h = 0; h < STOPS; h++) begin
+            set_requests(8'(1 << ((5 + 3 * h) % STOPS)), -1);
+            start_window();
+            wait_fclk(350);
+            window_on = 1'b0;
+            print_window($sformatf("hotspot client %0d", (5 + 3 * h) % STOPS));
+        end
+        drain_traffic(4000);
+        read_most_laps(laps);
+        $display("hotspot most laps %0d", laps);
+        check_final_status(1'b1);
+
+        // One client at a time, three times round, fed by its own slice and
+        // the three slices upstream of it on one ring, so that the lap flags
+        // of every stop come from one ring and must still be nested
+        for (int ring = 0; ring < 2; ring++) begin
+            for (int k = 0; k < STOPS; k++) apb_write(status_address(k), 32'h0000_000F);
+            for (int k = 0; k < STOPS; k++) wait_clear_done(k);
+            step = ring == 0 ? STOPS - 1 : 1;
+            for (int turn = 0; turn < 3 * STOPS; turn++) begin
+                set_uniform_traffic();
+                set_requests(8'(1 << (turn % STOPS)), -1);
+                for (int c = 0; c < STOPS; c++) begin
+                    slice_mask[c] = 8'(1 << c) | 8'(1 << ((c + step) % STOPS)) | 8'(1 << ((c + 2 * step) % STOPS)) | 8'(1 << ((c + 3 * step) % STOPS));
+                end
+                request_on = 1'b1;
+                wait_fclk(200);
+            end
+            drain_traffic(4000);
+            wait_pclk(6);
+            read_all_status(flags);
+            $display("%s lap flags: %h %h %h %h %h %h %h %h", ring == 0 ? "clockwise only" : "counter-clockwise only",
+                     flags[0][3:1], flags[1][3:1], flags[2][3:1], flags[3][3:1],
+                     flags[4][3:1], flags[5][3:1], flags[6][3:1], flags[7][3:1]);
+            check_final_status(1'b1);
+        end
+    endtask
+
+    task automatic run_backpressure();
+        set_uniform_traffic();
+        for (int c = 0; c < STOPS; c++) begin
+            ready_mode[c] = READY_STALLS;
+            ready_permille[c] = 300 + random_below(700);
+            slice_rate[c] = 300 + random_below(701);
+            stall_state[c] = 1'b0;
+            stall_left[c] = 1 + random_below(200);
+        end
+        pick_window = 3;
+        request_on = 1'b1;
+        start_window();
+        wait_fclk(4000);
+        window_on = 1'b0;
+        print_window("backpressure");
+        drain_traffic(4000);
+        check_final_status(1'b1);
+    endtask
+
+    // One tag per client, both beats from the slice d stops upstream, for
+    // every d. The eight sources move in step, so nothing contends.
+    task automatic latency_sweep();
+        set_uniform_traffic();
+        latency_worst = 0;
+        for (int d = 0; d < STOPS; d++) begin
+            for (int c = 0; c < STOPS; c++) begin
+                slice_mask[c] = 8'(1 << ((c + STOPS - d) % STOPS));
+                latency_beats[c] = 2;
+            end
+            set_requests(8'hFF, 1);
+            request_on = 1'b1;
+            wait_fclk(4);
+            drain_traffic(400);
+        end
+        $display("latency sweep: first beat at most %0d cycles after the later acceptance", latency_worst);
+    endtask
+
+    task automatic run_ready_high();
+        latency_sweep();
+        set_uniform_traffic();
+        set_requests(8'hFF, 64);
+        for (int c = 0; c < STOPS; c++) hold_sequence[c] = request_count[c];
+        hold_rule = HOLD_FIRST;
+        request_on = 1'b1;
+
+        // every beat but beat 0 of the first tag goes in and is written
+        wait_fclk(80);
+        while (!(held_queue.size() == STOPS && request_budget[0] == 0 && request_budget[7] == 0)) wait_fclk(1);
+        for (int s = 0; s < STOPS; s++) begin
+            while (slice_queue[s].size() != 0 || slice_busy[s]) wait_fclk(1);
+        end
+        wait_fclk(100);
+        if (client_valid !== 8'h00) report_error("a client was offered a beat before its first tag was complete");
+
+        // Beat 0 of the first tag of each client is sent alone from the stop
+        // four hops away. 64 tags are then buffered and must stream out back
+        // to back.
+        for (int i = 0; i < STOPS; i++) begin
+            beat_ref_t entry;
+            int        index;
+            index = -1;
+            for (int j = 0; j < held_queue.size(); j++) begin
+                if (held_queue[j].client == 3'(i)) index = j;
+            end
+            if (index < 0) begin
+                report_error($sformatf("no kept-back beat for client %0d", i));
+                continue;
+            end
+            entry = held_queue[index];
+            held_queue.delete(index);
+            stream_armed[i] = 1'b1;
+            latency_beats[i] = 1;
+            slice_queue[(i + 4) % STOPS].push_back(entry);
+            wait_fclk(200);
+            if (stream_armed[i] || stream_left[i] != 0) begin
+                report_error($sformatf("client %0d did not stream its buffered tags", i));
+            end
+        end
+
+        $display("ready_high: %0d clients streamed 128 buffered beats back to back", streams_done);
+
+        // then free-running traffic with client_ready high
+        hold_rule = HOLD_NONE;
+        set_requests(8'hFF, -1);
+        start_window();
+        wait_fclk(1200);
+        window_on = 1'b0;
+        print_window("ready_high");
+        drain_traffic(4000);
+        check_final_status(1'b1);
+    endtask
+
+    task automatic run_freset();
+        logic [31:0] flags_before [STOPS];
+        logic [31:0] flags_again [STOPS];
+        logic [31:0] ctrl_value;
+        logic [31:0] value;
+        realtime     read_time;
+
+        // Stop 7 corrupts its check bits, which shows that CTRL survives the
+        // reset. Slice 7 stays quiet after the first phase.
+        apb_write(ADDR_CTRL, 32'h0000_8001);
+
+        // busy phase, with hot spots to raise lap flags
+        set_uniform_traffic();
+        request_on = 1'b1;
+        wait_fclk(400);
+        set_requests(8'b0100_0010, -1);
+        wait_fclk(500);
+        set_requests(8'hFF, -1);
+
+        // Light phase, in which the flags must stay as they are. Few tags in
+        // flight keep the queues short, and slice 7 sends nothing.
+        for (int c = 0; c < STOPS; c++) begin
+            slice_mask[c] = 8'h7F;
+            max_outstanding[c] = 2;
+        end
+        reset_burst = 1'b1;
+        wait_fclk(600);
+        wait_pclk(1);
+        read_all_status(flags_before);
+        read_all_status(flags_again);
+        for (int k = 0; k < STOPS; k++) begin
+            if (flags_again[k][3:0] !== flags_before[k][3:0]) begin
+                $display("note: stop %0d flags moved from %h to %h under light traffic", k, flags_before[k][3:0], flags_again[k][3:0]);
+            end
+            flags_before[k] = flags_before[k] | flags_again[k];
+        end
+        $display("freset flags before the reset: %h %h %h %h %h %h %h %h",
+                 flags_before[0][3:0], flags_before[1][3:0], flags_before[2][3:0], flags_before[3][3:0],
+                 flags_before[4][3:0], flags_before[5][3:0], flags_before[6][3:0], flags_before[7][3:0]);
+
+        // reset in mid-traffic, with the lap monitor read straight through it
+        fork
+            pulse_fclk_reset(40);
+            begin
+                wait_pclk(1);
+                for (int i = 0; i < 24; i++) begin
+                    int k;
+                    k = i % STOPS;
+                    apb_read(status_address(k), value);
+                    read_time = $realtime;
+                    if ((value[3:0] & ~flags_before[k][3:0]) !== 4'h0) begin
+                        report_error($sformatf("STATUS%0d shows flags %h after the fclk reset, only %h were set", k, value[3:0], flags_before[k][3:0]));
+                    end
+                    if (read_time > fclk_reset_entry_time + 45.0 && value[3:0] !== 4'h0) begin
+                        report_error($sformatf("STATUS%0d flags %h not cleared by the fclk reset", k, value[3:0]));
+                    end
+                end
+            end
+        join
+
+        apb_read(ADDR_CTRL, ctrl_value);
+        if (ctrl_value !== 32'h0000_8001) report_error($sformatf("CTRL %08h after the fclk reset, expected 00008001", ctrl_value));
+
+        // every slice had a beat waiting when its slice_ready first rose
+        for (int s = 0; s < STOPS; s++) begin
+            if (!first_ready_seen[s]) report_error($sformatf("slice_ready[%0d] never rose after the fclk reset", s));
+            else if (!first_ready_valid[s]) report_error($sformatf("slice %0d had no beat when slice_ready rose", s));
+        end
+
+        // traffic resumes from tag 0
+        wait_fclk(300);
+        apb_write(ADDR_CTRL, CTRL_RESET);
+        wait_fclk(20);
+        reset_burst = 1'b0;
+        for (int c = 0; c < STOPS; c++) begin
+            slice_mask[c] = 8'hFF;
+            max_outstanding[c] = TAGS;
+        end
+        start_window();
+        wait_fclk(800);
+        window_on = 1'b0;
+        print_window("freset");
+        drain_traffic(4000);
+        check_final_status(1'b1);
+    endtask
+
+    task automatic run_preset();
+        logic [31:0] value;
+        int          beats_before;
+        int          beats_after;
+        int          accepts_before;
+        int          accepts_after;
+
+        set_uniform_traffic();
+        for (int c = 0; c < STOPS; c++) begin
+            ready_mode[c] = READY_RANDOM;
+            ready_permille[c] = 700;
+            slice_rate[c] = 600;
+        end
+        request_on = 1'b1;
+        wait_fclk(200);
+        apb_write(ADDR_CTRL, 32'hFFFF_A5FF);
+        apb_expect(ADDR_CTRL, 32'hFFFF_FFFF, 32'h0000_A501, "CTRL before the pclk reset");
+        wait_fclk(300);
+
+        // a clear is left in progress when the reset comes
+        apb_write(status_address(3), 32'h0000_000F);
+
+        beats_before = 0;
+        accepts_before = 0;
+        for (int c = 0; c < STOPS; c++) begin
+            beats_before += total_beats[c];
+            accepts_before += total_accepts[c];
+        end
+        @(negedge pclk);
+        prst_n = 1'b0;
+        wait_pclk(8);
+        @(negedge pclk);
+        beats_after = 0;
+        accepts_after = 0;
+        for (int c = 0; c < STOPS; c++) begin
+            beats_after += total_beats[c];
+            accepts_after += total_accepts[c];
+        end
+        if (beats_after - beats_before < 40 || accepts_after - accepts_before < 40) begin
+            report_error($sformatf("traffic stopped during the pclk reset: %0d beats, %0d accepted",
+                                   beats_after - beats_before, accepts_after - accepts_before));
+        end
+        prst_n = 1'b1;
+
+        // the domain leaves reset on the third edge, and the access starts in
+        // the next cycle
+        wait_pclk(3);
+        apb_read(ADDR_CTRL, value);
+        if (value !== CTRL_RESET) report_error($sformatf("CTRL %08h in the first access after the pclk reset", value));
+        apb_expect(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after the pclk reset");
+
+        // error injection is off again, so the flags stay clear once the
+        // corrupted flits have left the rings
+        wait_fclk(600);
+        for (int k = 0; k < STOPS; k++) begin
+            apb_write(status_address(k), 32'h0000_0001);
+        end
+        for (int k = 0; k < STOPS; k++) begin
+            wait_clear_done(k);
+        end
+        wait_fclk(400);
+        wait_pclk(6);
+        for (int k = 0; k < STOPS; k++) begin
+            apb_expect(status_address(k), 32'h0000_0101, 32'h0, "CHECK_ERROR after the pclk reset");
+        end
+        drain_traffic(4000);
+        check_final_status(1'b1);
+    endtask
+
+    task automatic run_apb();
+        logic [31:0] value;
+        logic        error;
+        logic [31:0] flags [STOPS];
+        logic [11:0] unmapped [8];
+        int          lap_stop;
+
+        unmapped = '{12'h008, 12'h00C, 12'h010, 12'h01C, 12'h040, 12'h044, 12'h800, 12'hFFC};
+
+        // identification and defaults
+        apb_expect(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "ID");
+        apb_expect(12'h003, 32'hFFFF_FFFF, ID_VALUE, "ID with paddr[1:0] set");
+        apb_expect(ADDR_CTRL, 32'hFFFF_FFFF, CTRL_RESET, "CTRL reset value");
+        for (int k = 0; k < STOPS; k++) begin
+            apb_expect(status_address(k), 32'hFFFF_FFFF, 32'h0, "STATUS reset value");
+        end
+
+        // read-only fields ignore writes without an error
+        apb_write(ADDR_ID, 32'hFFFF_FFFF);
+        apb_expect(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after a write");
+        apb_write(status_address(2), 32'hFFFF_FEF0);
+        apb_expect(status_address(2), 32'hFFFF_FFFF, 32'h0, "STATUS after a write of read-only bits");
+
+        // CTRL fields and reserved bits
+        apb_write(ADDR_CTRL, 32'hFFFF_FFFF);
+        apb_expect(ADDR_CTRL, 32'hFFFF_FFFF, CTRL_FIELDS, "CTRL after writing ones");
+        apb_write(ADDR_CTRL + 12'h2, 32'h0000_0000);
+        apb_expect(ADDR_CTRL, 32'hFFFF_FFFF, 32'h0, "CTRL after writing zeros");
+        apb_write(ADDR_CTRL, 32'h0000_3C01);
+        apb_expect(ADDR_CTRL, 32'hFFFF_FFFF, 32'h0000_3C01, "CTRL partial pattern");
+        apb_write(ADDR_CTRL, CTRL_RESET);
+
+        // unmapped addresses
+        for (int i = 0; i < 8; i++) begin
+            apb_transfer(1'b0, unmapped[i], 32'h0, value, error);
+            if (error !== 1'b1) report_error($sformatf("read of unmapped %03h without pslverr", unmapped[i]));
+            if (value !== 32'h0) report_error($sformatf("read of unmapped %03h returns %08h", unmapped[i], value));
+            apb_transfer(1'b1, unmapped[i], 32'hFFFF_FFFF, value, error);
+            if (error !== 1'b1) report_error($sformatf("write of unmapped %03h without pslverr", unmapped[i]));
+        end
+        apb_transfer(1'b0, ADDR_CTRL, 32'h0, value, error);
+        if (error !== 1'b0) report_error("pslverr stays set after an unmapped access");
+        if (value !== CTRL_RESET) report_error($sformatf("CTRL %08h after writes to unmapped addresses", value));
+
+        // INJECT_EN = 0 stops every slice_ready
+        set_uniform_traffic();
+        request_on = 1'b1;
+        wait_fclk(300);
+        apb_write(ADDR_CTRL, 32'h0000_0000);
+        wait_fclk(30);
+        for (int i = 0; i < 300; i++) begin
+            @(posedge fclk);
+            if (slice_ready !== 8'h00) begin
+                report_error($sformatf("slice_ready %02h with INJECT_EN at 0", slice_ready));
+                break;
+            end
+        end
+        apb_write(ADDR_CTRL, CTRL_RESET);
+        wait_fclk(30);
+        if (slice_ready === 8'h00) report_error("slice_ready stays 0 after INJECT_EN returns to 1");
+
+        // hot spot on stop 6 with error injection at stop 1 to set flags
+        set_requests(8'b0100_0000, -1);
+        apb_write(ADDR_CTRL, 32'h0000_0201);
+        wait_fclk(800);
+        apb_write(ADDR_CTRL, CTRL_RESET);
+        drain_traffic(4000);
+        wait_pclk(6);
+        read_all_status(flags);
+        $display("apb flags after the hot spot: %h %h %h %h %h %h %h %h",
+                 flags[0][3:0], flags[1][3:0], flags[2][3:0], flags[3][3:0],
+                 flags[4][3:0], flags[5][3:0], flags[6][3:0], flags[7][3:0]);
+        if (!flags[6][0]) report_error("CHECK_ERROR of stop 6 not set by beats corrupted at stop 1");
+        lap_stop = -1;
+        for (int k = 0; k < STOPS; k++) begin
+            if (flags[k][8]) report_error($sformatf("CLEAR_BUSY of stop %0d set without a clear", k));
+            if (flags[k][3:1] != 3'b000 && lap_stop < 0) lap_stop = k;
+        end
+
+        // write 1 to clear, one bit at a time
+        apb_write(status_address(6), 32'h0000_0000);
+        apb_expect(status_address(6), 32'h0000_0100, 32'h0, "CLEAR_BUSY after a write of zeros");
+        apb_expect(status_address(6), 32'h0000_000F, flags[6], "flags after a write of zeros");
+        apb_write(status_address(6), 32'h0000_0001);
+        apb_expect(status_address(6), 32'h0000_0100, 32'h0000_0100, "CLEAR_BUSY right after a clear");
+        wait_clear_done(6);
+        wait_pclk(5);
+        apb_expect(status_address(6), 32'h0000_000F, flags[6] & 32'hE, "flags after clearing CHECK_ERROR");
+        if (lap_stop >= 0) begin
+            logic [3:0] left;
+            left = flags[lap_stop][3:0];
+            for (int b = 1; b < 4; b++) begin
+                if (!left[b]) continue;
+                apb_write(status_address(lap_stop), 32'(1) << b);
+                wait_clear_done(lap_stop);
+                wait_pclk(5);
+                left[b] = 1'b0;
+                apb_expect(status_address(lap_stop), 32'h0000_000F, 32'(left), "lap flags cleared one at a time");
+            end
+        end else begin
+            $display("note: no lap flag was set by the hot spot");
+        end
+
+        // a second write while busy is added to a pending clear
+        for (int k = 0; k < STOPS; k++) begin
+            apb_write(status_address(k), 32'h0000_000C);
+            apb_write(status_address(k), 32'h0000_0003);
+        end
+        for (int k = 0; k < STOPS; k++) begin
+            wait_clear_done(k);
+        end
+        wait_pclk(5);
+        for (int k = 0; k < STOPS; k++) begin
+            apb_expect(status_address(k), 32'hFFFF_FFFF, 32'h0, "STATUS after clears written while busy");
+        end
+        apb_expect(ADDR_CTRL, 32'hFFFF_FFFF, CTRL_RESET, "CTRL at the end");
+    endtask
+
+    task automatic clear_window_errors();
+        logic [11:0] address;
+        int          source;
+        int          offset;
+        apb_write(ADDR_CTRL, 32'h0000_FF01);
+        wait_fclk(30);
+        for (int k = 0; k < STOPS; k++) begin
+            address = status_address(k);
+            source = (k + 5) % STOPS;
+            offset = 3 + 2 * k;
+            apb_write(address, 32'h0000_000F);
+            wait_clear_done(k);
+            wait_pclk(5);
+            apb_expect(address, 32'h0000_0001, 32'h0, "CHECK_ERROR before the timed error");
+
+            set_uniform_traffic();
+            set_requests(8'(1 << k), 1);
+            hold_rule = HOLD_BOTH;
+            request_on = 1'b1;
+            wait_fclk(4);
+            request_on = 1'b0;
+
+            // The write edge comes half a pclk cycle after penable rises,
+            // and a beat reaches a stop three hops away about 11 cycles
+            // after it is presented.
+            fork
+                apb_write(address, 32'h0000_0001);
+                begin
+                    wait (apb_psel && apb_penable && apb_pwrite && apb_paddr == address);
+                    wait_fclk(offset);
+                    while (held_queue.size() != 0) slice_queue[source].push_back(held_queue.pop_front());
+                end
+            join
+            wait_clear_done(k);
+            drain_traffic(1000);
+            wait_pclk(5);
+            apb_expect(address, 32'h0000_0001, 32'h0000_0001, "CHECK_ERROR set just after its clear");
+        end
+        apb_write(ADDR_CTRL, CTRL_RESET);
+        set_uniform_traffic();
+        wait_fclk(30);
+        for (int k = 0; k < STOPS; k++) apb_write(status_address(k), 32'h0000_000F);
+        for (int k = 0; k < STOPS; k++) wait_clear_done(k);
+    endtask
+
+    task automatic run_errors();
+        logic [31:0] flags [STOPS];
+        logic [31:0] value;
+
+        // Stop 2 corrupts. Its beats reach stops 5 (clockwise) and 0
+        // (counter-clockwise) and its own client by the bypass, which is
+        // never corrupted. Stops 4 and 6 send clean beats to 1 and 7.
+        set_uniform_traffic();
+        set_requests(8'b1010_0111, 40);
+        slice_mask[0] = 8'b0000_0100;
+        slice_mask[2] = 8'b0000_0100;
+        slice_mask[5] = 8'b0000_0100;
+        slice_mask[1] = 8'b0001_0000;
+        slice_mask[7] = 8'b0100_0000;
+        apb_write(ADDR_CTRL, 32'h0000_0401);
+        wait_fclk(30);
+        request_on = 1'b1;
+        wait_fclk(100);
+        drain_traffic(4000);
+        apb_write(ADDR_CTRL, CTRL_RESET);
+        wait_pclk(6);
+        read_all_status(flags);
+        for (int k = 0; k < STOPS; k++) begin
+            if (flags[k][0] !== (k == 0 || k == 5)) begin
+                report_error($sformatf("STATUS%0d CHECK_ERROR %0d after error injection at stop 2", k, flags[k][0]));
+            end
+        end
+
+        // clear and read back
+        apb_write(status_address(0), 32'h0000_0001);
+        apb_write(status_address(5), 32'h0000_0001);
+        apb_expect(status_address(5), 32'h0000_0100, 32'h0000_0100, "CLEAR_BUSY during the clear");
+        wait_clear_done(0);
+        wait_clear_done(5);
+        wait_pclk(5);
+        apb_expect(status_address(0), 32'h0000_0001, 32'h0, "CHECK_ERROR of stop 0 after the clear");
+        apb_expect(status_address(5), 32'h0000_0001, 32'h0, "CHECK_ERROR of stop 5 after the clear");
+
+        // inject again
+        apb_write(ADDR_CTRL, 32'h0000_0401);
+        wait_fclk(30);
+        set_requests(8'b0010_0000, 20);
+        request_on = 1'b1;
+        wait_fclk(50);
+        drain_traffic(4000);
+        wait_pclk(6);
+        apb_expect(status_address(5), 32'h0000_0001, 32'h0000_0001, "CHECK_ERROR set again");
+        apb_expect(status_address(0), 32'h0000_0001, 32'h0, "CHECK_ERROR of stop 0 stays clear");
+
+        // Corrupted beats stream into stop 5 every cycle while the flag is
+        // cleared, so errors arrive in the clear cycle and after it.
+        set_requests(8'b0010_0000, -1);
+        request_on = 1'b1;
+        wait_fclk(200);
+        for (int i = 0; i < 4; i++) begin
+            apb_write(status_address(5), 32'h0000_0001);
+            if (i == 1) apb_write(status_address(5), 32'h0000_0001);
+            wait_clear_done(5);
+            wait_pclk(5);
+            apb_expect(status_address(5), 32'h0000_0001, 32'h0000_0001, "CHECK_ERROR with errors arriving during the clear");
+            wait_fclk(random_below(40));
+        end
+
+        // A single corrupted tag lands just after the one-cycle clear of
+        // each stop, with no error after it, so the flag must read 1.
+        apb_write(ADDR_CTRL, CTRL_RESET);
+        drain_traffic(4000);
+        clear_window_errors();
+
+        // clean traffic, then a final clear
+        apb_write(ADDR_CTRL, CTRL_RESET);
+        drain_traffic(4000);
+        apb_write(status_address(5), 32'h0000_0001);
+        wait_clear_done(5);
+        set_requests(8'b1111_1111, 30);
+        for (int c = 0; c < STOPS; c++) slice_mask[c] = 8'hFF;
+        request_on = 1'b1;
+        wait_fclk(100);
+        drain_traffic(4000);
+        wait_pclk(6);
+        read_all_status(flags);
+        for (int k = 0; k < STOPS; k++) begin
+            if (flags[k][0] !== 1'b0) report_error($sformatf("STATUS%0d CHECK_ERROR set by clean traffic", k));
+        end
+    endtask
+
+    // For stops x and x+4 together on one ring: the slice upstream fills
+    // every slot into the stop with beats for its client, while the stop's
+    // own slice has beats for the next three clients on the same ring. The
+    // stop can only inject into slots that it ejects from.
+    task automatic run_eject_inject();
+        int    step;
+        int    stop;
+        string line;
+
+        line = "";
+        for (int ring = 0; ring < 2; ring++) begin
+            step = ring == 0 ? 1 : STOPS - 1;
+            for (int x = 0; x < 4; x++) begin
+                set_uniform_traffic();
+                for (int pair = 0; pair < 2; pair++) begin
+                    stop = x + 4 * pair;
+                    slice_mask[stop] = 8'(1 << ((stop + STOPS - step) % STOPS));
+                    for (int hop = 1; hop < 4; hop++) begin
+                        slice_mask[(stop + hop * step) % STOPS] = 8'(1 << stop);
+                    end
+                end
+                request_on = 1'b1;
+                wait_fclk(150);
+                start_window();
+                wait_fclk(500);
+                window_on = 1'b0;
+                for (int pair = 0; pair < 2; pair++) begin
+                    stop = x + 4 * pair;
+                    line = {line, $sformatf(" %0d %s %0.2f/%0.2f", stop, ring == 0 ? "cw" : "ccw",
+                                            real'(window_beats[stop]) / real'(window_cycles),
+                                            real'(window_accepts[stop]) / real'(window_cycles))};
+                    if (real'(window_accepts[stop]) / real'(window_cycles) < 0.25) begin
+                        report_error($sformatf("slice %0d injects %0.3f beats per cycle into slots freed by ejection",
+                                               stop, real'(window_accepts[stop]) / real'(window_cycles)));
+                    end
+                    if (real'(window_beats[stop]) / real'(window_cycles) < 0.25) begin
+                        report_error($sformatf("client %0d receives %0.3f beats per cycle", stop,
+                                               real'(window_beats[stop]) / real'(window_cycles)));
+                    end
+                end
+                drain_traffic(4000);
+            end
+        end
+        $display("eject_inject stop and ring: ejected/injected beats per cycle%s", line);
+        check_final_status(1'b1);
+    endtask
+
+    task automatic run_drain_race();
+        int beats_before [STOPS];
+        int limits [3];
+
+        limits = '{TAGS, 48, 64};
+        for (int pass = 0; pass < 3; pass++) begin
+            // Every slice returns to one client at a time at the full rate.
+            // Beats lap, and the drain sometimes waits for the one that
+            // lapped. A beat written twice would then leave an arrival bit
+            // behind, which the race that follows finds.
+            set_uniform_traffic();
+            request_on = 1'b1;
+            for (int h = 0; h < STOPS; h++) begin
+                for (int c = 0; c < STOPS; c++) max_outstanding[c] = limits[pass];
+                set_requests(8'(1 << h), -1);
+                wait_fclk(150);
+            end
+            drain_traffic(4000);
+
+            // Beat 1 of each tag is held back until the drain reaches the
+            // tag before it, for every tag number. Each bank address holds
+            // older data when the new beat lands.
+            set_uniform_traffic();
+            set_requests(8'hFF, 140);
+            for (int c = 0; c < STOPS; c++) begin
+                beats_before[c] = total_beats[c];
+                slice_mask[c] = 8'(random_word()) | 8'(1 << ((c + 3) % STOPS));
+            end
+            hold_rule = HOLD_BEAT1;
+            pick_window = 2;
+            request_on = 1'b1;
+            wait_fclk(100);
+            for (int c = 0; c < STOPS; c++) begin
+                while (request_budget[c] != 0 || race_queue[c].size() != 0) wait_fclk(1);
+            end
+            drain_traffic(4000);
+            for (int c = 0; c < STOPS; c++) begin
+                if (total_beats[c] - beats_before[c] != 280) begin
+                    report_error($sformatf("client %0d received %0d beats in a race round", c, total_beats[c] - beats_before[c]));
+                end
+            end
+        end
+        $display("drain_race: three rounds of 140 tags per client, beat 1 of each sent as the drain reached it");
+        check_final_status(1'b1);
+    endtask
+    // One stop is the victim on one ring. The stop upstream streams past it
+    // to the two clients beyond it, which take about half a beat per cycle
+    // each, so the slots reaching the victim stay full and the flits lap.
+    // The victim then presents one beat for the client three stops
+    // downstream, which must arrive within 300 cycles while the stream goes
+    // on. Every stop is the victim once on each ring.
+    task automatic starve_scenario(input int victim, input bit clockwise);
+        beat_ref_t entry;
+        int        step;
+        int        source;
+        int        near_client;
+        int        far_client;
+        int        accepts_before;
+
+        step = clockwise ? 1 : STOPS - 1;
+        source = (victim + STOPS - step) % STOPS;
+        near_client = (victim + step) % STOPS;
+        far_client = (victim + 2 * step) % STOPS;
+        starve_victim = victim;
+        starve_client = (victim + 3 * step) % STOPS;
+        starve_present_cycle = -1;
+        starve_deliver_cycle = -1;
+
+        set_uniform_traffic();
+        set_requests(8'(1 << near_client) | 8'(1 << far_client), -1);
+        request_budget[starve_client] = 1;
+        slice_mask[near_client] = 8'(1 << source);
+        slice_mask[far_client] = 8'(1 << source);
+        max_outstanding[near_client] = 48;
+        max_outstanding[far_client] = 48;
+        ready_mode[near_client] = READY_RANDOM;
+        ready_mode[far_client] = READY_RANDOM;
+        ready_permille[near_client] = 500;
+        ready_permille[far_client] = 500;
+        hold_rule = HOLD_STARVE;
+        request_on = 1'b1;
+        wait_fclk(200);
+
+        if (held_queue.size() != 1) begin
+            report_error($sformatf("no beat kept back for client %0d", starve_client));
+            return;
+        end
+        starve_watch = 1'b1;
+        entry = held_queue.pop_front();
+        slice_queue[victim].push_back(entry);
+        accepts_before = total_accepts[source];
+        for (int i = 0; i < 320 && starve_deliver_cycle < 0; i++) wait_fclk(1);
+        if (starve_present_cycle < 0) begin
+            report_error($sformatf("slice %0d never presented its beat", victim));
+        end else if (starve_deliver_cycle < 0) begin
+            report_error($sformatf("beat of slice %0d for client %0d not delivered in 300 cycles (%s)",
+                                   victim, starve_client, clockwise ? "clockwise" : "counter-clockwise"));
+        end else begin
+            starve_delays = {starve_delays, $sformatf(" %0d", starve_deliver_cycle - starve_present_cycle)};
+            if (starve_deliver_cycle - starve_present_cycle > 300) begin
+                report_error($sformatf("beat of slice %0d took %0d cycles to reach client %0d", victim,
+                                       starve_deliver_cycle - starve_present_cycle, starve_client));
+            end
+        end
+        if (total_accepts[source] - accepts_before < 20) begin
+            report_error($sformatf("stream of slice %0d stopped while slice %0d was waiting", source, victim));
+        end
+        starve_watch = 1'b0;
+        drain_traffic(4000);
+    endtask
+
+    task automatic run_starve();
+        for (int ring = 0; ring < 2; ring++) begin
+            for (int victim = 0; victim < STOPS; victim++) begin
+                starve_scenario(victim, ring == 0);
+            end
+        end
+        $display("starve: delivery delays of the victim beats, stops 0 to 7 clockwise then counter-clockwise:%s", starve_delays);
+        check_final_status(1'b1);
+    endtask
+
+    // Starts a directed case from an fclk reset with the fabric empty. The
+    // reorder buffer keeps its data through the reset, so old beats of the
+    // same tags are still in the banks.
+    task automatic restart_for_case();
+        set_uniform_traffic();
+        request_on = 1'b0;
+        pulse_fclk_reset(12);
+        while (slice_ready !== 8'hFF) wait_fclk(1);
+        wait_fclk(4);
+    endtask
+
+    // Takes the kept-back beat of a client, tag and beat index
+    function automatic bit take_held(input int client, input int tag, input int beat, output beat_ref_t entry);
+        for (int i = 0; i < held_queue.size(); i++) begin
+            if (held_queue[i].client == 3'(client) && held_queue[i].tag == 7'(tag) && held_queue[i].beat == beat[0]) begin
+                entry = held_queue[i];
+                held_queue.delete(i);
+                return 1'b1;
+            end
+        end
+        report_error($sformatf("no kept-back beat for client %0d tag %0d beat %0d", client, tag, beat));
+        return 1'b0;
+    endfunction
+
+    task automatic send_held(input int slice, input int client, input int tag, input int beat);
+        beat_ref_t entry;
+        if (take_held(client, tag, beat, entry)) slice_queue[slice].push_back(entry);
+    endtask
+
+    // The directed cases of the reference models, cycle by cycle as the
+    // models give them, then random traffic in which the two beats of each
+    // tag come from two slices.
+    task automatic run_model_cases();
+        logic [31:0] value;
+        int          accepts_before;
+
+        // old data in every bank
+        set_uniform_traffic();
+        request_on = 1'b1;
+        wait_fclk(300);
+        drain_traffic(4000);
+
+        // Drain and write on one bank: beat 1 from one hop counter-clockwise
+        // in cycle 0, beat 0 by the bypass in cycle 3. The client must get
+        // the new data of both beats (R5).
+        restart_for_case();
+        set_requests(8'b0000_0001, 1);
+        hold_rule = HOLD_BOTH;
+        request_on = 1'b1;
+        wait_fclk(3);
+        latency_beats[0] = 2;
+        send_held(1, 0, 0, 1);
+        wait_fclk(3);
+        send_held(0, 0, 0, 0);
+        drain_traffic(400);
+        $display("model_cases drain: tag 0 delivered with new data");
+
+        // Lap on a bank held by the drain: tags 0, 4 and 8 of client 0 share
+        // bank 0, and tag 8 beat 0 may meet a full counter-clockwise queue.
+        // Whether it laps depends on pipeline timing that the interface
+        // leaves open, so the flags are printed and only their nesting is
+        // checked.
+        restart_for_case();
+        set_requests(8'b0000_0001, 9);
+        hold_rule = HOLD_BOTH;
+        request_on = 1'b1;
+        wait_fclk(12);
+        send_held(0, 0, 0, 0);
+        send_held(0, 0, 0, 1);
+        send_held(1, 0, 4, 0);
+        send_held(1, 0, 4, 1);
+        send_held(1, 0, 8, 0);
+        wait_fclk(60);
+        while (held_queue.size() != 0) slice_queue[2].push_back(held_queue.pop_front());
+        drain_traffic(400);
+        wait_pclk(6);
+        apb_read(status_address(0), value);
+        $display("model_cases lap: STATUS0 lap flags %b", value[3:1]);
+        if ((value[3] && !value[2]) || (value[2] && !value[1])) begin
+            report_error($sformatf("STATUS0 lap flags %b are not nested", value[3:1]));
+        end
+
+        // Starvation and pause: slice 0 streams to client 2 two hops
+        // clockwise in every cycle. Slice 1 presents one beat for client 3
+        // in cycle 5, and it must be placed while the stream goes on.
+        restart_for_case();
+        starve_victim = 1;
+        starve_client = 3;
+        starve_present_cycle = -1;
+        starve_deliver_cycle = -1;
+        set_requests(8'b0000_1100, -1);
+        request_budget[3] = 1;
+        slice_mask[2] = 8'b0000_0001;
+        slice_mask[3] = 8'b0000_1000;
+        hold_rule = HOLD_STARVE;
+        request_on = 1'b1;
+        wait_fclk(5);
+        starve_watch = 1'b1;
+        send_held(1, 3, 0, 0);
+        accepts_before = total_accepts[0];
+        for (int i = 0; i < 320 && starve_deliver_cycle < 0; i++) wait_fclk(1);
+        if (starve_deliver_cycle < 0) begin
+            report_error("beat of slice 1 for client 3 not delivered in 300 cycles");
+        end else begin
+            $display("model_cases starve: beat of slice 1 delivered %0d cycles after it was presented",
+                     starve_deliver_cycle - starve_present_cycle);
+        end
+        wait_fclk(50);
+        if (total_accepts[0] - accepts_before < 40) begin
+            report_error($sformatf("stream of slice 0 stopped: %0d beats", total_accepts[0] - accepts_before));
+        end
+        starve_watch = 1'b0;
+        drain_traffic(4000);
+
+        // random traffic, two slices for each tag, with back-pressure
+        set_uniform_traffic();
+        split_beats = 1'b1;
+        pick_window = 4;
+        for (int c = 0; c < STOPS; c++) begin
+            ready_mode[c] = c % 2 == 0 ? READY_RANDOM : READY_STALLS;
+            ready_permille[c] = 400 + random_below(600);
+            slice_rate[c] = 200 + random_below(801);
+            max_outstanding[c] = 8 + random_below(121);
+            stall_state[c] = 1'b0;
+            stall_left[c] = 1 + random_below(100);
+        end
+        request_on = 1'b1;
+        wait_fclk(1500);
+        drain_traffic(4000);
+        check_final_status(1'b1);
+    endtask
+
+    // =========================================================================
+    // Main sequence
+    // =========================================================================
+
+    initial begin
+        for (int c = 0; c < STOPS; c++) begin
+            total_beats[c] = 0;
+            total_accepts[c] = 0;
+            window_beats[c] = 0;
+            window_accepts[c] = 0;
+            stall_left[c] = 0;
+            stall_state[c] = 1'b0;
+        end
+        clear_traffic();
+        set_uniform_traffic();
+
+        if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+        if (!$value$plusargs("seed=%d", seed)) seed = 1;
+        case (test_name)
+            "workload":     test_id = T_WORKLOAD;
+            "hotspot":      test_id = T_HOTSPOT;
+            "backpressure": test_id = T_BACKPRESSURE;
+            "ready_high":   test_id = T_READY_HIGH;
+            "freset":       test_id = T_FRESET;
+            "preset":       test_id = T_PRESET;
+            "apb":          test_id = T_APB;
+            "errors":       test_id = T_ERRORS;
+            "eject_inject": test_id = T_EJECT_INJECT;
+            "drain_race":   test_id = T_DRAIN_RACE;
+            "starve":       test_id = T_STARVE;
+            "model_cases":  test_id = T_MODEL_CASES;
+            default: begin
+                $display("ERROR unknown run %s", test_name);
+                $display("BENCH FAIL");
+                $finish;
+            end
+        endcase
+        random_state = 64'h2545_F491_4F6C_DD1D ^ (64'(seed) << 20) ^ 64'(test_id * 7919 + 1);
+        $display("run %s, seed %0d, fclk period %0.3f ns", test_name, seed, fclk_period_ns);
+
+        // both resets from time 0, released apart
+        frst_n = 1'b0;
+        prst_n = 1'b0;
+        wait_pclk(6);
+        @(negedge pclk);
+        prst_n = 1'b1;
+        wait_fclk(20);
+        @(negedge fclk);
+        frst_n = 1'b1;
+        wait_pclk(4);
+
+        case (test_id)
+            T_WORKLOAD:     run_workload();
+            T_HOTSPOT:      run_hotspot();
+            T_BACKPRESSURE: run_backpressure();
+            T_READY_HIGH:   run_ready_high();
+            T_FRESET:       run_freset();
+            T_PRESET:       run_preset();
+            T_APB:          run_apb();
+            T_ERRORS:       run_errors();
+            T_EJECT_INJECT: run_eject_inject();
+            T_DRAIN_RACE:   run_drain_race();
+            T_STARVE:       run_starve();
+            default:        run_model_cases();
+        endcase
+
+        if (!traffic_idle()) report_error("traffic left in flight at the end of the run");
+        $display("run %s: %0d fclk cycles, %0d errors", test_name, cycle, error_count);
+        if (error_count == 0) $display("BENCH PASS");
+        else $display("BENCH FAIL");
+        $finish;
+    end
+
+endmodule
