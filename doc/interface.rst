@@ -214,7 +214,8 @@ in the first cycle after the reset ends, and it is accepted as soon as
 --------------------
 
 The pclk domain enters reset by the third rising edge of ``pclk`` after
-``prst_n`` falls. While it is in reset, ``apb_pready`` is 0. The reset returns
+``prst_n`` falls and leaves it by the third rising edge after ``prst_n``
+rises. While it is in reset, ``apb_pready`` is 0. The reset returns
 ``CTRL`` to its default and abandons any clear in progress, and leaves the
 traffic running. Because ``INJECT_EN`` resets to 1, a pclk reset never stops
 injection that was enabled. The sticky flags are kept, because they live in
