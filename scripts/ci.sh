@@ -5,7 +5,7 @@
 
 set -uo pipefail
 
-checks=${CI_FUNCTION_CHECKS:-lock,design,bench,mutants}
+checks=${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}
 log=build/ci
 mkdir -p $log
 

@@ -53,7 +53,7 @@ command, which the project needs and does not contain.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | The test command: runs `make ci` |
-| `make ci` | Function checks of both levels (lock, design, bench, mutants), the stop through placement, early sign-off of both levels, the floorplan, scan shift and reset checks |
+| `make ci` | Function checks of both levels (lock, design, bench, coverage, mutants), the stop through placement, early sign-off of both levels, the floorplan, scan shift and reset checks |
 | `make bench` | The testbench's twelve runs on the RTL through `signoff` |
 | `make model` | Both Murphi models and the reference-model figures (outside CI) |
 | `make stop-place` | `ring_stop` through synthesis, scan, floorplan, power grid and placement |
