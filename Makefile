@@ -27,8 +27,10 @@ FORCE:
 # -----------------------------------------------------------------------------
 
 include flow/ring_stop.mk
+include flow/ring_stop_backend.mk
 include flow/ring_fabric.mk
 include scripts/checks.mk
+include scripts/flat.mk
 
 # -----------------------------------------------------------------------------
 # Models
@@ -73,3 +75,15 @@ check-floorplan-bad: $(STOP_BUILD)/4_place.odb
 
 ci:
 	scripts/ci.sh
+
+# -----------------------------------------------------------------------------
+# Full sign-off of every level
+# -----------------------------------------------------------------------------
+
+.PHONY: signoff
+
+signoff: stop-gds stop-views top-gds
+	$(SIGNOFF) run signoff/ring_stop.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/ring_fabric.toml -j $(THREADS)
+	$(MAKE) check-floorplan check-scan check-xstate check-vt check-hold-area
+	$(MAKE) flat-timing clock-figures budget-contexts

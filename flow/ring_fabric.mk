@@ -7,7 +7,7 @@
 # when their content does.
 
 TOP_BUILD    ?= build/ring_fabric
-TOP_THREADS  := 4
+TOP_THREADS  := 6
 TOP_SDC      ?= constraints/ring_fabric_func.sdc
 TOP_REPORTS  ?= $(TOP_BUILD)/reports
 TOP_LOGS     ?= $(TOP_BUILD)/logs
@@ -16,15 +16,13 @@ TOP_RTL ?= rtl/sync_2ff.sv rtl/age_timebase.sv rtl/inject_pause.sv \
            rtl/clear_handshake.sv rtl/apb_regs.sv rtl/turnaround.sv \
            rtl/ring_fabric.sv
 
-# Stop views, written from the placed stop database
-STOP_SOURCE  ?= build/ring_stop/4_place.odb
+# Stop views, written from the routed stop database once it exists and from
+# the placed one until then
+STOP_SOURCE  ?= $(firstword $(wildcard build/ring_stop/7_final.odb) build/ring_stop/4_place.odb)
+STOP_SPEF    ?= $(if $(findstring 7_final,$(STOP_SOURCE)),$(STOP_SOURCE:.odb=.spef))
 TOP_ABSTRACT ?= $(TOP_BUILD)/abstract
 STOP_LEF     ?= $(TOP_ABSTRACT)/ring_stop.lef
 STOP_LIB_SS  ?= $(TOP_ABSTRACT)/ring_stop_SS.lib
-
-# Stop clock insertion that the stop views contain, in ps: none for views
-# written before the stop's clock tree
-STOP_VIEW_INSERTION ?= 0
 
 TOP_OPENROAD = TOP_NETLIST=$(TOP_BUILD)/1_synth.v \
                TOP_FLOORPLAN_DB=$(TOP_BUILD)/2_floorplan.odb \
@@ -33,7 +31,6 @@ TOP_OPENROAD = TOP_NETLIST=$(TOP_BUILD)/1_synth.v \
                TOP_POWER_SOURCES=$(TOP_REPORTS)/power_sources.toml \
                TOP_REPORTS=$(TOP_REPORTS) TOP_SDC=$(TOP_SDC) \
                STOP_LEF=$(STOP_LEF) STOP_LIB_SS=$(STOP_LIB_SS) \
-               STOP_VIEW_INSERTION=$(STOP_VIEW_INSERTION) \
                THREADS=$(TOP_THREADS) QT_QPA_PLATFORM=offscreen \
                openroad -threads $(TOP_THREADS) -exit -no_init
 
@@ -62,10 +59,11 @@ $(TOP_BUILD)/stamps/pdn: FORCE
 	@scripts/content_stamp.sh $@ flow/top_pdn.tcl $(TOP_COMMON)
 
 $(TOP_BUILD)/stamps/place: FORCE
-	@scripts/content_stamp.sh $@ flow/top_place.tcl $(TOP_SDC) $(STOP_LIB_SS) $(TOP_COMMON)
+	@scripts/content_stamp.sh $@ flow/top_place.tcl flow/top_scan_swap.tcl flow/top_scan_stitch.tcl \
+	    flow/top_common.tcl $(TOP_SDC) $(STOP_LIB_SS) $(TOP_COMMON)
 
 $(TOP_BUILD)/stamps/abstract: FORCE
-	@scripts/content_stamp.sh $@ flow/stop_abstract.tcl $(STOP_SOURCE) $(TOP_COMMON)
+	@scripts/content_stamp.sh $@ flow/stop_abstract.tcl $(STOP_SOURCE) $(STOP_SPEF) $(TOP_COMMON)
 
 # -----------------------------------------------------------------------------
 # Stages
@@ -99,8 +97,14 @@ $(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/3_pdn.odb $(STOP_LIB_SS) $(TOP_BUILD)/sta
 $(TOP_ABSTRACT)/ring_stop.lef $(TOP_ABSTRACT)/ring_stop_SS.lib $(TOP_ABSTRACT)/ring_stop_TT.lib $(TOP_ABSTRACT)/ring_stop_FF.lib &: $(STOP_SOURCE) $(TOP_BUILD)/stamps/abstract
 	@mkdir -p $(TOP_LOGS) $(TOP_ABSTRACT)
 	for corner in ss tt ff; do \
-	    STOP_SOURCE=$(STOP_SOURCE) TOP_ABSTRACT=$(TOP_ABSTRACT) ABSTRACT_CORNER=$$corner \
+	    STOP_SOURCE=$(STOP_SOURCE) STOP_SPEF=$(STOP_SPEF) TOP_ABSTRACT=$(TOP_ABSTRACT) ABSTRACT_CORNER=$$corner \
 	    openroad -threads $(TOP_THREADS) -exit -no_init flow/stop_abstract.tcl \
 	        > $(TOP_LOGS)/stop_abstract_$$corner.log 2>&1 \
 	        || { tail -20 $(TOP_LOGS)/stop_abstract_$$corner.log; exit 1; }; \
 	done
+
+# -----------------------------------------------------------------------------
+# Clock tree to GDS
+# -----------------------------------------------------------------------------
+
+include flow/ring_fabric_backend.mk

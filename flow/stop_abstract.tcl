@@ -36,31 +36,64 @@ set_clock_latency -source 0 [get_clocks fclk]
 
 # Once a clock tree is built, the port drives buffers only and the view
 # carries the stop's own insertion delay.
-set clock_net [[[ord::get_db_block] findBTerm fclk] getNet]
+set block [ord::get_db_block]
+set clock_net [[$block findBTerm fclk] getNet]
 set direct_sinks 0
 foreach iterm [$clock_net getITerms] {
     if {[[[$iterm getInst] getMaster] isSequential]} {
         incr direct_sinks
     }
 }
-if {$direct_sinks == 0} {
-    set_propagated_clock [get_clocks fclk]
-}
+
+# Planned insertion of a stop without a tree: 200 ps at SS, scaled to the
+# other corners as the kit's clock buffers scale
+array set planned_insertion {ss 200.0 tt 146.0 ff 112.0}
 
 source $platform_dir/setRC.tcl
-if {[info exists ::env(STOP_SPEF)] && [file exists $::env(STOP_SPEF)]} {
-    read_spef $::env(STOP_SPEF)
-} else {
-    estimate_parasitics -placement
-}
 
 # =============================================================================
 # Views
 # =============================================================================
 
 set name ring_stop_$corner_code($corner)
-write_timing_model -library_name $name -cell_name ring_stop $output/$name.lib
 
 if {$corner eq "ss"} {
     write_abstract_lef -bloat_occupied_layers $output/ring_stop.lef
+}
+
+# A stop without a tree stands in for one. One buffer at the port gives the
+# clock pin the load of a tree's root, and the planned insertion enters every
+# arc as an ideal latency. This session never writes the database.
+if {$direct_sinks == 0} {
+    set_propagated_clock [get_clocks fclk]
+} else {
+    insert_buffer -net [$clock_net getName] -buffer_cell BUFx24_ASAP7_75t_L -buffer_name clock_root_view
+    set_clock_latency $planned_insertion($corner) [get_clocks fclk]
+}
+
+if {[info exists ::env(STOP_SPEF)] && [file exists $::env(STOP_SPEF)]} {
+    read_spef $::env(STOP_SPEF)
+} else {
+    estimate_parasitics -placement
+}
+
+write_timing_model -library_name $name -cell_name ring_stop $output/$name.lib
+
+# The clock tree path arcs of such a view would time the unbuffered net. They
+# are set to the planned insertion, which the top reads as the stop's own.
+if {$direct_sinks > 0} {
+    set stream [open $output/$name.lib]
+    set text [read $stream]
+    close $stream
+    set start [string first {pin("fclk")} $text]
+    set end [string first {pin(} $text [expr {$start + 1}]]
+    set pin_text [string range $text $start [expr {$end - 1}]]
+    regsub -all {(_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\(")[0-9.]+} \
+        $pin_text "\\1[format %.5f $planned_insertion($corner)]" pin_text
+    regsub -all {(_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("[0-9.]+"\);\s*\}\s*cell_fall\(scalar\) \{\s*values\(")[0-9.]+} \
+        $pin_text "\\1[format %.5f $planned_insertion($corner)]" pin_text
+    set text [string replace $text $start [expr {$end - 1}] $pin_text]
+    set stream [open $output/$name.lib w]
+    puts -nonewline $stream $text
+    close $stream
 }

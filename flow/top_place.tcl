@@ -2,7 +2,9 @@
 # top_place.tcl : ring_fabric placement of the top's own cells
 # =============================================================================
 
-source [file join [file dirname [info script]] common.tcl]
+set flow_dir [file dirname [info script]]
+source $flow_dir/common.tcl
+source $flow_dir/top_common.tcl
 
 set pdn      $::env(TOP_PDN_DB)
 set result   $::env(TOP_PLACE_DB)
@@ -43,6 +45,12 @@ set_dont_use $dont_use_cells
 set_max_transition 320 [current_design]
 
 # =============================================================================
+# Scan flops
+# =============================================================================
+
+source $flow_dir/top_scan_swap.tcl
+
+# =============================================================================
 # Port buffers and ties
 # =============================================================================
 
@@ -73,16 +81,22 @@ foreach region [$block getRegions] {
     odb::dbRegion_destroy $region
 }
 
+# =============================================================================
+# Scan chains
+# =============================================================================
+
+source $flow_dir/top_scan_stitch.tcl
+
 # The clocks are ideal until the tree is built. The planned arrivals stand in
-# for it: 220 ps from the port to every stop's clock pin, 200 ps more inside
-# the stop, and the top's own registers matched to the stops' flops at 420 ps.
-# A stop view written from the untreed stop holds none of the stop's own
-# insertion, so its clock pin takes the stops' flop arrival in full.
-set top_tree       220
-set stop_tree      200
-set view_insertion [expr {[info exists ::env(STOP_VIEW_INSERTION)] ? $::env(STOP_VIEW_INSERTION) : 0}]
-set_clock_latency [expr {$top_tree + $stop_tree}] [get_clocks fclk]
-set_clock_latency [expr {$top_tree + $stop_tree - $view_insertion}] [get_pins u_stop_*/fclk]
+# for it: 220 ps from the port to every stop's clock pin, and the top's own
+# registers matched to the stops' flops, so the clock takes the pin arrival
+# plus the stop's own insertion from its view. With an ideal clock, OpenSTA
+# takes the view's clock tree path off both edges at a stop, so the stop
+# pins see the planned arrival without a latency of their own.
+set view_insertion [view_insertion $stop_lib]
+set_clock_latency [expr {$stop_pin_target + $view_insertion}] [get_clocks fclk]
+puts [format "stop view insertion %.1f ps, top registers at %.1f ps" $view_insertion \
+    [expr {$stop_pin_target + $view_insertion}]]
 
 # =============================================================================
 # Scan repeaters
@@ -131,14 +145,14 @@ proc spine_path {port_x port_y stop_x stop_y} {
 
 # Each new repeater takes over the load nearest to it, starting at the load
 # end of the net.
-proc chain_repeaters {net load points} {
+proc chain_repeaters {net loads points} {
     global repeater_count buffer_cell
     foreach point $points {
-        set repeater [insert_buffer -net [$net getName] -load_pins [list $load] \
+        set repeater [insert_buffer -net [$net getName] -load_pins $loads \
             -buffer_cell [lindex $buffer_cell 0] -buffer_name scan_repeater_$repeater_count \
             -location [list [ord::dbu_to_microns [lindex $point 0]] [ord::dbu_to_microns [lindex $point 1]]]]
         incr repeater_count
-        set load [get_full_name $repeater]/A
+        set loads [list [get_full_name $repeater]/A]
     }
 }
 
@@ -149,18 +163,33 @@ for {set k 0} {$k < 8} {incr k} {
         if {![string match scan_in* $pin] && ![string match scan_out* $pin]} continue
         set net [$iterm getNet]
         if {$net eq "NULL"} continue
+
+        # Each stop chain end runs between its port and its retiming flop
         foreach other [$net getITerms] {
             if {$other ne $iterm} {
+                set flop [$other getInst]
+            }
+        }
+        if {[string match scan_in* $pin]} {
+            set end [$flop findITerm D]
+            set loads [list [$flop getName]/D [$flop getName]/SI]
+        } else {
+            set end [$flop findITerm QN]
+        }
+        set net [$end getNet]
+
+        foreach other [$net getITerms] {
+            if {[$other getInst] ne $flop} {
                 set port_buffer $other
             }
         }
-        lassign [centre [$iterm getBBox]] stop_x stop_y
+        lassign [centre [$end getBBox]] stop_x stop_y
         lassign [centre [$port_buffer getBBox]] port_x port_y
         set points [spine_path $port_x $port_y $stop_x $stop_y]
         if {[string match scan_in* $pin]} {
-            chain_repeaters $net u_stop_$k/$pin [lreverse $points]
+            chain_repeaters $net $loads [lreverse $points]
         } else {
-            chain_repeaters $net [[$port_buffer getInst] getName]/[[$port_buffer getMTerm] getName] $points
+            chain_repeaters $net [list [[$port_buffer getInst] getName]/[[$port_buffer getMTerm] getName]] $points
         }
     }
 }

@@ -3,7 +3,8 @@ design = "designs/ring_stop.json"
 
 [files]
 synth = "build/ring_stop/1_synth.v"
-odb = "build/ring_stop/4_place.odb"
+odb = "build/ring_stop/7_final.odb"
+gds = "build/ring_stop/final.gds"
 
 [[macro]]
 name = "fakeram7_64x256"
@@ -17,9 +18,8 @@ sdc = ["constraints/ring_stop_func.sdc"]
 name = "shift"
 sdc = ["constraints/ring_stop_shift.sdc"]
 
-# -----------------------------------------------------------------------------
-# Partition port budgets (integration notes, section 2)
-# -----------------------------------------------------------------------------
+# Port budgets of the integration notes, section "Partition port budgets".
+# The first entry that names a port binds it.
 
 [[timing.port]]
 name = ["cw_in_*", "ccw_in_*"]
@@ -32,10 +32,19 @@ modes = ["func"]
 output_ns = [0.0, 0.4]
 
 [[timing.port]]
+name = ["slice_ready"]
+modes = ["func"]
+output_ns = [0.0, 0.48]
+
+[[timing.port]]
 name = ["slice_*"]
 modes = ["func"]
 input_ns = [0.0, 0.39]
-output_ns = [0.0, 0.48]
+
+[[timing.port]]
+name = ["client_ready"]
+modes = ["func"]
+input_ns = [0.0, 0.48]
 
 [[timing.port]]
 name = ["client_credit_*"]
@@ -45,13 +54,16 @@ output_ns = [0.0, 0.44]
 [[timing.port]]
 name = ["client_*"]
 modes = ["func"]
-input_ns = [0.0, 0.48]
 output_ns = [0.0, 0.48]
 
 [[timing.port]]
-name = ["*"]
+name = ["rst_n", "age*", "cfg_*", "scan_en", "scan_in*"]
 modes = ["func"]
 input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["status_*", "scan_out*"]
+modes = ["func"]
 output_ns = [0.0, 0.45]
 
 [[timing.port]]
@@ -64,3 +76,9 @@ output_ns = [0.0, 2.0]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_en", "scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain ones after synthesis and the four chains are stitched by placement"

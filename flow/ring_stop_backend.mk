@@ -1,0 +1,106 @@
+# =============================================================================
+# ring_stop_backend.mk : ring stop from placement to GDS and views
+# =============================================================================
+
+# Included by the top-level Makefile after ring_stop.mk and run from the
+# project root. As there, each stage's stamp changes only when the content of
+# its scripts does.
+
+STOP_BUILD      ?= build/ring_stop
+STOP_SDC        ?= constraints/ring_stop_func.sdc
+FLOW_HOME       ?= /opt/orfs/flow
+BACKEND_THREADS := 8
+BACKEND_LOGS    := $(STOP_BUILD)/logs
+BACKEND_VIEWS   := $(STOP_BUILD)/views
+
+BACKEND_OPENROAD = STOP_BUILD=$(STOP_BUILD) STOP_SDC=$(STOP_SDC) THREADS=$(BACKEND_THREADS) \
+                   openroad -threads $(BACKEND_THREADS) -exit -no_init
+
+BACKEND_COMMON := flow/common.tcl flow/stop_repair.tcl flow/ring_stop_backend.mk
+
+# Kit files of the GDS
+ASAP7_DIR   := $(FLOW_HOME)/platforms/asap7
+STOP_LEFS   := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
+               $(ASAP7_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+               $(ASAP7_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+               $(ASAP7_DIR)/lef/fakeram7_64x256.lef
+STOP_GDS_IN := $(ASAP7_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+               $(ASAP7_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+STOP_VIEW_FILES := $(BACKEND_VIEWS)/ring_stop.lef $(BACKEND_VIEWS)/ring_stop.v \
+                   $(BACKEND_VIEWS)/ring_stop.spef $(BACKEND_VIEWS)/ring_stop_SS.lib \
+                   $(BACKEND_VIEWS)/ring_stop_TT.lib $(BACKEND_VIEWS)/ring_stop_FF.lib
+
+.PHONY: stop-cts stop-route stop-final stop-gds stop-views FORCE
+FORCE:
+
+stop-cts:   $(STOP_BUILD)/5_cts.odb
+stop-route: $(STOP_BUILD)/6_route.odb
+stop-final: $(STOP_BUILD)/7_final.odb
+stop-gds:   $(STOP_BUILD)/final.gds
+stop-views: $(STOP_VIEW_FILES)
+
+# -----------------------------------------------------------------------------
+# Stamps
+# -----------------------------------------------------------------------------
+
+$(STOP_BUILD)/stamps/cts: FORCE
+	@scripts/content_stamp.sh $@ flow/stop_cts.tcl $(STOP_SDC) $(BACKEND_COMMON)
+
+$(STOP_BUILD)/stamps/route: FORCE
+	@scripts/content_stamp.sh $@ flow/stop_route.tcl $(STOP_SDC) $(BACKEND_COMMON)
+
+$(STOP_BUILD)/stamps/final: FORCE
+	@scripts/content_stamp.sh $@ flow/stop_finish.tcl $(STOP_SDC) $(BACKEND_COMMON)
+
+$(STOP_BUILD)/stamps/gds: FORCE
+	@scripts/content_stamp.sh $@ flow/ring_stop_backend.mk
+
+$(STOP_BUILD)/stamps/views: FORCE
+	@scripts/content_stamp.sh $@ flow/stop_views.tcl $(BACKEND_COMMON)
+
+# -----------------------------------------------------------------------------
+# Stages
+# -----------------------------------------------------------------------------
+
+# Each stage appends its run time to backend_times.txt.
+define backend_stage
+	@mkdir -p $(BACKEND_LOGS)
+	@start=$$(date +%s); \
+	$(BACKEND_OPENROAD) $(1) > $(BACKEND_LOGS)/$(2).log 2>&1 \
+	    || { tail -20 $(BACKEND_LOGS)/$(2).log; exit 1; }; \
+	echo "$(2) $$(( $$(date +%s) - start )) s" >> $(BACKEND_LOGS)/backend_times.txt
+endef
+
+$(STOP_BUILD)/5_cts.odb: $(STOP_BUILD)/4_place.odb $(STOP_BUILD)/stamps/cts
+	$(call backend_stage,flow/stop_cts.tcl,5_cts)
+
+$(STOP_BUILD)/6_route.odb: $(STOP_BUILD)/5_cts.odb $(STOP_BUILD)/stamps/route
+	$(call backend_stage,flow/stop_route.tcl,6_route)
+
+$(STOP_BUILD)/7_final.odb: $(STOP_BUILD)/6_route.odb $(STOP_BUILD)/stamps/final
+	$(call backend_stage,flow/stop_finish.tcl,7_final)
+
+# The technology file lists the LEFs relative to the DEF's folder, as KLayout
+# reads them from there. Cells stay instances of the kit's GDS, and the
+# SRAMs, which have no layout in the kit, stay empty.
+$(STOP_BUILD)/final.gds: $(STOP_BUILD)/7_final.odb $(STOP_BUILD)/stamps/gds
+	@mkdir -p $(BACKEND_LOGS)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
+	    --template $(ASAP7_DIR)/KLayout/asap7.lyt --output $(STOP_BUILD)/ring_stop.lyt \
+	    --lef-files $(STOP_LEFS) --reference-dir $(STOP_BUILD)
+	GDS_ALLOW_EMPTY='fakeram7_.*' klayout -zz -rd design_name=ring_stop \
+	    -rd in_def=$(STOP_BUILD)/7_final.def -rd in_files="$(STOP_GDS_IN)" \
+	    -rd seal_file= -rd out_file=$@ -rd tech_file=$(STOP_BUILD)/ring_stop.lyt \
+	    -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(BACKEND_LOGS)/8_gds.log 2>&1 \
+	    || { tail -20 $(BACKEND_LOGS)/8_gds.log; exit 1; }
+
+# One openroad session for each corner, so that each view keeps its own
+# clock-to-output. The first also writes the abstract, netlist and SPEF.
+$(STOP_VIEW_FILES) &: $(STOP_BUILD)/7_final.odb $(STOP_BUILD)/stamps/views
+	@mkdir -p $(BACKEND_LOGS) $(BACKEND_VIEWS)
+	for corner in ss tt ff; do \
+	    VIEW_CORNER=$$corner $(BACKEND_OPENROAD) flow/stop_views.tcl \
+	        > $(BACKEND_LOGS)/9_views_$$corner.log 2>&1 \
+	        || { tail -20 $(BACKEND_LOGS)/9_views_$$corner.log; exit 1; }; \
+	done

@@ -1,0 +1,180 @@
+# =============================================================================
+# stop_repair.tcl : corners, unit regions, repair and reports of the stop
+# =============================================================================
+
+# Sourced after common.tcl by the back-end scripts of the stop.
+
+set backend_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* DFFHQN* SDFL* ICG*}
+set slvt_cells *_ASAP7_75t_SL
+set hold_cells HB*xp67_ASAP7_75t_L
+set slvt_share_limit 0.28
+
+# -----------------------------------------------------------------------------
+# Libraries
+# -----------------------------------------------------------------------------
+
+# SLVT cells may replace LVT ones on binding paths, so every stage reads both.
+proc load_corners {corners} {
+    global corner_code
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach lib [concat [corner_libs $corner] [kit_libs $corner_code($corner) SLVT]] {
+            read_liberty -corner $corner $lib
+        }
+    }
+}
+
+proc load_constraints {sdc} {
+    global platform_dir
+    set ::clock_tree_built 1
+    source $sdc
+    source $platform_dir/setRC.tcl
+    set_wire_rc -clock -layer M5
+}
+
+# -----------------------------------------------------------------------------
+# Unit regions
+# -----------------------------------------------------------------------------
+
+# The slot regions are fences for the legalizer, which would push new clock,
+# repair and hold buffers out of them. Each new cell joins the region it lies in.
+proc join_regions {} {
+    set block [ord::get_db_block]
+    set regions {}
+    foreach region [$block getRegions] {
+        set box [lindex [$region getBoundaries] 0]
+        lappend regions [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+            [lindex [$region getGroups] 0]]
+    }
+    set joined 0
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        foreach region $regions {
+            lassign $region x0 y0 x1 y1 group
+            if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+                $group addInst $inst
+                incr joined
+                break
+            }
+        }
+    }
+    puts "join_regions: $joined cells joined a unit region"
+}
+
+proc legalize {} {
+    join_regions
+    detailed_placement -max_displacement {30 60}
+    check_placement -verbose
+}
+
+# -----------------------------------------------------------------------------
+# Repair
+# -----------------------------------------------------------------------------
+
+# Setup and hold in one pass with both corners loaded: setup is read at SS and
+# hold at FF, so hold cells at the stage A and SRAM inputs are sized with FF
+# delays. SLVT is allowed only for the endpoints that LVT leaves failing.
+# The kit's delay cells (HB1 to HB4, barred with the other xp cells) serve
+# hold alone: HB4xp67 gives 29 ps at FF for 1.4 times the area of BUFx2,
+# which gives 11 ps.
+proc repair_hold {margin} {
+    global hold_cells
+    unset_dont_use $hold_cells
+    repair_timing -hold -hold_margin $margin -max_buffer_percent 20
+    set_dont_use $hold_cells
+}
+
+proc repair_stop {setup_margin hold_margin} {
+    global slvt_cells
+
+    set_dont_use $slvt_cells
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
+    repair_hold $hold_margin
+
+    if {[worst_slack -max] < 0.0} {
+        unset_dont_use $slvt_cells
+        repair_timing -setup -setup_margin 0 -repair_tns 100
+        set_dont_use $slvt_cells
+        repair_hold $hold_margin
+    }
+}
+
+# -----------------------------------------------------------------------------
+# Reports
+# -----------------------------------------------------------------------------
+
+proc report_stop {stage reports} {
+    global tap_cell
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+
+    set counts [dict create cells 0 flops 0 clock_buffers 0 hold_buffers 0 slvt 0 taps 0 fill 0]
+    set areas [dict create cells 0.0 hold_buffers 0.0 taps 0.0 macros 0.0]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set name [$master getName]
+        set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        if {[$master isBlock]} {
+            dict set areas macros [expr {[dict get $areas macros] + $area}]
+        } elseif {$name eq $tap_cell} {
+            dict incr counts taps
+            dict set areas taps [expr {[dict get $areas taps] + $area}]
+        } elseif {[string match FILLER* $name] || [string match DECAP* $name]} {
+            dict incr counts fill
+        } else {
+            dict incr counts cells
+            dict set areas cells [expr {[dict get $areas cells] + $area}]
+            if {[string match SDF* $name]} { dict incr counts flops }
+            if {[string match *_SL $name]} { dict incr counts slvt }
+            if {[regexp {^(clkbuf|delaybuf|clock_feed)_} [$inst getName]]} {
+                dict incr counts clock_buffers
+            }
+            if {[regexp {(^|/)hold[0-9]+$} [$inst getName]]} {
+                dict incr counts hold_buffers
+                dict set areas hold_buffers [expr {[dict get $areas hold_buffers] + $area}]
+            }
+        }
+    }
+    set used [expr {[dict get $areas cells] + [dict get $areas taps] + [dict get $areas macros]}]
+    set cells [dict get $counts cells]
+
+    set stream [open $reports/${stage}_summary.txt w]
+    foreach line [list \
+        [format "%-28s %12d" "standard cells" $cells] \
+        [format "%-28s %12d" "  scan flops" [dict get $counts flops]] \
+        [format "%-28s %12d" "  clock buffers" [dict get $counts clock_buffers]] \
+        [format "%-28s %12d" "  hold buffers" [dict get $counts hold_buffers]] \
+        [format "%-28s %12d  (%.1f %%)" "  SLVT" [dict get $counts slvt] \
+            [expr {100.0 * [dict get $counts slvt] / $cells}]] \
+        [format "%-28s %12d" "taps" [dict get $counts taps]] \
+        [format "%-28s %12d" "fill cells" [dict get $counts fill]] \
+        [format "%-28s %12.1f um2" "cell area" [dict get $areas cells]] \
+        [format "%-28s %12.1f um2  (%.1f %%)" "hold buffer area" [dict get $areas hold_buffers] \
+            [expr {100.0 * [dict get $areas hold_buffers] / [dict get $areas cells]}]] \
+        [format "%-28s %12.1f um2" "core area" $core_area] \
+        [format "%-28s %12.1f %%" "utilization" [expr {100.0 * $used / $core_area}]] \
+        [format "%-28s %12.1f ps" "setup WNS" [worst_slack -max]] \
+        [format "%-28s %12.1f ps" "setup TNS" [total_negative_slack -max]] \
+        [format "%-28s %12.1f ps" "hold WNS" [worst_slack -min]] \
+        [format "%-28s %12.1f ps" "hold TNS" [total_negative_slack -min]]] {
+        puts $stream $line
+        puts $line
+    }
+    close $stream
+
+    report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+        -fields {fanout capacitance slew} -digits 1 -format full_clock_expanded \
+        > $reports/${stage}_setup.txt
+    report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 \
+        -fields {fanout capacitance slew} -digits 1 -format full_clock_expanded \
+        > $reports/${stage}_hold.txt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators \
+        > $reports/${stage}_drv.txt
+}

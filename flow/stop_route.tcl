@@ -1,0 +1,85 @@
+# =============================================================================
+# stop_route.tcl : global route, repair, antennas and detailed route
+# =============================================================================
+
+set flow_dir [file dirname [info script]]
+source $flow_dir/common.tcl
+source $flow_dir/stop_repair.tcl
+set_thread_count $thread_count
+
+set build   $::env(STOP_BUILD)
+set sdc     $::env(STOP_SDC)
+set reports $build/reports
+file mkdir $reports
+
+suppress_message STA 1212
+suppress_message STA 1140
+
+read_db $build/5_cts.odb
+load_corners {ss ff}
+load_constraints $sdc
+set_dont_use [concat $backend_dont_use $slvt_cells]
+
+# -----------------------------------------------------------------------------
+# Global route
+# -----------------------------------------------------------------------------
+
+# Stops route on M2 to M6 and the top takes M7. The clock stays on M4 to M6.
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock M4-$max_route_layer
+
+# Congestion sits in the horizontal layers of the bank channels, where the
+# SRAM pins, their write stages and hold cells meet. M2 keeps 40% back for the
+# cells' pin access beside its rails, M3 and M4 the platform's 25%. M5 and M6
+# lose part of their tracks to the supply straps already and hold few pins, so
+# they keep 15% and 10%.
+set_global_routing_layer_adjustment M2 0.40
+set_global_routing_layer_adjustment M3 0.25
+set_global_routing_layer_adjustment M4 0.25
+set_global_routing_layer_adjustment M5 0.15
+set_global_routing_layer_adjustment M6 0.10
+
+global_route -congestion_iterations 50 -congestion_report_file $reports/6_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stop 6_grt $reports
+
+# -----------------------------------------------------------------------------
+# Repair on global-route parasitics
+# -----------------------------------------------------------------------------
+
+# Legalizing the new cells in the full bank channels moves some of them far
+# enough to break paths again, so the repair runs up to three rounds.
+for {set round 1} {$round <= 3} {incr round} {
+    global_route -start_incremental
+    repair_design
+    repair_stop 5 5
+    legalize
+    global_route -end_incremental -congestion_report_file $reports/6_congestion_repair.rpt
+    estimate_parasitics -global_routing
+    puts [format "repair round %d: setup %.1f ps at SS, hold %.1f ps at FF" $round \
+        [worst_slack -corner ss -max] [worst_slack -corner ff -min]]
+    if {[worst_slack -max] >= 0.0 && [worst_slack -min] >= 0.0} {
+        break
+    }
+}
+report_stop 6_grt_repair $reports
+
+# ASAP7's technology LEF has no antenna rules, so the check finds nothing
+# unless the kit gains some.
+if {[check_antennas -report_file $reports/6_antenna_grt.txt]} {
+    repair_antennas -iterations 3
+    legalize
+}
+
+write_guides $build/6_route.guide
+write_db $build/6_grt.odb
+
+# -----------------------------------------------------------------------------
+# Detailed route
+# -----------------------------------------------------------------------------
+
+detailed_route -output_drc $reports/6_route_drc.rpt -output_maze $build/6_maze.log \
+    -drc_report_iter_step 10 -verbose 1
+
+check_antennas -report_file $reports/6_antenna.txt
+
+write_db $build/6_route.odb

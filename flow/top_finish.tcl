@@ -1,0 +1,82 @@
+# =============================================================================
+# top_finish.tcl : filler, final database, netlist, parasitics and reports
+# =============================================================================
+
+set flow_dir [file dirname [info script]]
+source $flow_dir/common.tcl
+source $flow_dir/top_common.tcl
+
+set build   $::env(TOP_BUILD)
+set reports $::env(TOP_REPORTS)
+set sdc     $::env(TOP_SDC)
+set shift   $::env(TOP_SHIFT_SDC)
+set views   $::env(STOP_VIEWS)
+file mkdir $reports
+
+suppress_message STA 1212
+suppress_message STA 1140
+
+read_db $build/6_route.odb
+load_corners $views
+
+# =============================================================================
+# Filler
+# =============================================================================
+
+# Every gap in the rows is filled, so the wells and rails run unbroken. Only
+# plain fillers are used: decap cells placed after routing can break spacing
+# to the wires above them.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+check_placement -verbose
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+
+# =============================================================================
+# Outputs
+# =============================================================================
+
+# Extraction drops the router's patches, so the database and the DEF are
+# written ahead of it.
+write_db $build/7_final.odb
+write_def $build/7_final.def
+write_verilog -remove_cells {FILLER* TAPCELL*} $build/7_final.v
+
+# =============================================================================
+# Extraction and reports
+# =============================================================================
+
+# The kit has one set of extraction rules. Each corner reads the SPEF on its
+# own, or the fast corner keeps the slow one's annotation.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/7_final.spef
+load_constraints $sdc
+foreach corner {ss ff} {
+    read_spef -corner $corner $build/7_final.spef
+}
+report_top 7_final $reports
+
+set stream [open $reports/7_final_clock.txt w]
+clock_report $stream $views
+close $stream
+
+# Shift mode, with every port at 2 ns and scan_en held at 1
+read_sdc $shift
+report_checks -corner ss -path_delay max -group_path_count 3 -endpoint_path_count 1 \
+    -fields {fanout capacitance slew} -digits 1 > $reports/7_final_shift_setup.txt
+report_checks -corner ff -path_delay min -group_path_count 3 -endpoint_path_count 1 \
+    -fields {fanout capacitance slew} -digits 1 > $reports/7_final_shift_hold.txt
+set stream [open $reports/7_final_shift_summary.txt w]
+puts $stream [format "%-30s %12.1f ps" "shift setup WNS, SS" [worst_slack -corner ss -max]]
+puts $stream [format "%-30s %12.1f ps" "shift hold WNS, FF" [worst_slack -corner ff -min]]
+close $stream
+
+# =============================================================================
+# Picture
+# =============================================================================
+
+save_image -resolution 0.5 \
+    -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} \
+    $reports/7_final.png

@@ -1,0 +1,80 @@
+# =============================================================================
+# top_route.tcl : global route, repair, antennas and detailed route
+# =============================================================================
+
+set flow_dir [file dirname [info script]]
+source $flow_dir/common.tcl
+source $flow_dir/top_common.tcl
+
+set build   $::env(TOP_BUILD)
+set reports $::env(TOP_REPORTS)
+set sdc     $::env(TOP_SDC)
+set views   $::env(STOP_VIEWS)
+file mkdir $reports
+
+suppress_message STA 1212
+suppress_message STA 1140
+
+read_db $build/5_cts.odb
+load_corners $views
+load_constraints $sdc
+set_dont_use [concat $top_dont_use $slvt_cells]
+
+# =============================================================================
+# Global route
+# =============================================================================
+
+# Signals route on M2 to M7, and M1 serves pin access only. The clock keeps
+# to M5 to M7. M8 and M9 carry the supply mesh alone.
+set_routing_layers -signal M2-M7 -clock M5-M7
+
+global_route -congestion_iterations 50 -congestion_report_file $reports/6_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_top 6_grt $reports
+
+set stream [open $reports/6_grt_clock.txt w]
+clock_report $stream $views
+close $stream
+
+# =============================================================================
+# Repair on global-route parasitics
+# =============================================================================
+
+for {set round 1} {$round <= 2} {incr round} {
+    if {[worst_slack -corner ss -max] >= 0.0 && [worst_slack -corner ff -min] >= 0.0} {
+        break
+    }
+    global_route -start_incremental
+    repair_design
+    set_dont_use $slvt_cells
+    repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_last_gasp -skip_buffer_removal
+    unset_case_analysis [get_ports scan_en]
+    repair_hold 5
+    set_case_analysis 0 [get_ports scan_en]
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $reports/6_congestion_repair.rpt
+    estimate_parasitics -global_routing
+    puts [format "repair round %d: setup %.1f ps at SS, hold %.1f ps at FF" $round \
+        [worst_slack -corner ss -max] [worst_slack -corner ff -min]]
+}
+report_top 6_grt_repair $reports
+
+# ASAP7's technology LEF has no antenna rules, so the check finds nothing
+# unless the kit gains some.
+if {[check_antennas -report_file $reports/6_antenna_grt.txt]} {
+    repair_antennas -iterations 3
+    detailed_placement
+}
+
+write_guides $build/6_route.guide
+
+# =============================================================================
+# Detailed route
+# =============================================================================
+
+detailed_route -output_drc $reports/6_route_drc.rpt -output_maze $build/6_maze.log \
+    -bottom_routing_layer M2 -top_routing_layer M7 -drc_report_iter_step 10 -verbose 1
+
+check_antennas -report_file $reports/6_antenna.txt
+
+write_db $build/6_route.odb
