@@ -11,7 +11,7 @@ Skomer-NOC ring fabric: runs
 ======
 
 Every flow run that reached a stage is listed in the following table, newest
-last. Slack is at SS with ideal clocks until a clock tree exists. Hold,
+last. Slack is at SS with ideal clocks until a clock tree exists, and hold at FF. Hold,
 overflow and DRC stay empty until the stage that measures them has run.
 Area is standard-cell area without taps and macros.
 
@@ -21,6 +21,7 @@ Run    Level         Commit    Stage       WNS ps    TNS ps    Hold ps    Overfl
 1      ring_stop     a3a570f   place       -2.8      -4.2                                           5,882
 2      ring_fabric   0b7c398   place       -34.8     -68.7                                          top cells only
 3      ring_stop     2f9e4db   place       +21.8     0.0                                            5,884
+4      ring_stop     8aa6854   cts         +9.5      0.0       +10.0                                6,463
 =====  ============  ========  ==========  ========  ========  =========  =========  ===========  =====================
 
 2 Records

@@ -18,8 +18,10 @@ Red and pink are the clockwise slot and eject queue, dark and light blue the
 counter-clockwise ones, green the injector, olive the bank arbiter, purple
 the reorder buffer's bank stages and orange the drain.
 
-**Status: not signed off.** The design is at the trial-netlist stage: both
-levels are placed, and no level has a clock tree, routing or GDS yet.
+**Status: not signed off.** Both levels are placed on their designed
+floorplans. The stop has a clock tree and is being routed; the top has no
+routing and no level has a GDS yet, so no `signoff` run has judged timing,
+layout or the decks. RTL freeze has not been declared.
 
 ## Targets and results
 
@@ -36,9 +38,9 @@ Each figure names the commit and the run that produced it. Figures marked
 | Stop utilization after placement | 52% | 53.3% | `make stop-place`, commit 2f9e4db |
 | SLVT share of cells | at most 28% | 0% at placement | `make check-vt`, commit 6a9e168 |
 | Setup and hold, every mode, flat | met | not measured | needs the routed levels |
-| Clock insertion, top port to any pin | at most 595 ps | not measured | needs the clock trees |
+| Clock insertion, top port to any pin | at most 595 ps | not measured; stop pin to flops 275 ps mean at SS | `make stop-cts`, commit 8aa6854 |
 | Skew over all partitions and the top | at most 100 ps | not measured | needs the clock trees |
-| Hold buffers | at most 10% of cell area | not measured | needs hold repair |
+| Hold buffers | at most 10% of cell area | 6.6% in the stop after its clock tree | `make stop-cts`, commit 8aa6854 |
 | Static IR drop | 0.5% stop, 2.5% top | not measured | needs the routed levels |
 
 ## Building
