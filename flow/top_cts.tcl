@@ -110,7 +110,8 @@ set tap(4)  [clock_buffer clock_tap_4 BUFx24_ASAP7_75t_L $tap(3) $tap_x(4) $spin
 #
 # The stops at an inner tap are reached one trunk segment earlier. Their
 # branch, and the leaf tree beside it, make up for it in wire rather than in
-# cells: a buffer halfway to the outer tap turns the branch back to the tap. A branch of cells
+# cells: a buffer 40% of the way to the outer tap turns the branch back to
+# the tap, which leaves it a few picoseconds early for the trim below. A branch of cells
 # alone would match at SS only, since wire delay shrinks less than cell
 # delay at FF, and would leave neighbouring stops 14 ps apart there.
 set offset [dbu 3.0]
@@ -119,7 +120,7 @@ foreach t {1 2 3 4} {
     if {$t in {2 3}} {
         set outer [expr {$t == 2 ? 1 : 4}]
         set stop_feed [clock_buffer clock_mirror_$t BUFx24_ASAP7_75t_L $tap($t) \
-            [expr {($tap_x($t) + $tap_x($outer)) / 2}] [expr {$spine_y + $offset}]]
+            [expr {round(0.6 * $tap_x($t) + 0.4 * $tap_x($outer))}] [expr {$spine_y + $offset}]]
     }
     set stop_net($t) [clock_buffer clock_stops_$t BUFx12_ASAP7_75t_L $stop_feed $tap_x($t) [expr {$spine_y + $offset}]]
     foreach k $tap_stops($t) {
@@ -187,7 +188,12 @@ clock_tree_synthesis -clk_nets $leaf_nets \
 detailed_placement
 check_placement -verbose
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+
+# The branches are balanced on global-route parasitics. Placement estimates
+# put the stops 20 ps early, since the trunk leaves the M6 that they assume
+# in the channel, and the bands up to 18 ps apart.
+global_route -congestion_iterations 30
+estimate_parasitics -global_routing
 
 # =============================================================================
 # Balance
@@ -261,8 +267,9 @@ proc branch_arrival {branch} {
 }
 
 # The first pass stays short of each target. The second adds one more pad
-# buffer where the trim below can take back what it overshoots, about 40%
-# of a pad buffer's delay for each pad buffer of the branch.
+# buffer where the trim below can take back what it overshoots: about 40%
+# of a pad buffer's delay for each pad buffer of the branch, and a few
+# picoseconds from the branch buffer.
 proc balance_pass {last} {
     global pad_master pad_delay pads
     foreach item [branches] {
@@ -271,7 +278,7 @@ proc balance_pass {last} {
         set count [expr {max(0, int(floor($short / $pad_delay)))}]
         if {$last} {
             set total [expr {[llength [expr {[dict exists $pads $branch] ? [dict get $pads $branch] : {}}]] + $count + 1}]
-            if {($count + 1) * $pad_delay - $short <= 0.4 * $total * $pad_delay + 3.0} {
+            if {($count + 1) * $pad_delay - $short <= 0.42 * $total * $pad_delay + 5.0} {
                 incr count
             }
         }
@@ -305,7 +312,7 @@ proc trim_pass {} {
                 lassign $trial inst target error best masters
                 $inst swapMaster [$db findMaster [lindex $masters $index]_ASAP7_75t_L]
             }
-            estimate_parasitics -placement
+            estimate_parasitics -global_routing
             dict for {branch trial} $trials {
                 lassign $trial inst target error best masters
                 set now [expr {abs([branch_arrival $branch] - $target)}]
@@ -318,7 +325,7 @@ proc trim_pass {} {
             lassign $trial inst target error best masters
             $inst swapMaster $best
         }
-        estimate_parasitics -placement
+        estimate_parasitics -global_routing
     }
     foreach item [branches] {
         lassign $item branch arrival target
@@ -334,12 +341,18 @@ set pad_targets [list $stop_target [expr {$stop_target + $insertion}]]
 
 foreach pass {0 1} {
     puts "balance pass $pass"
+    global_route -start_incremental
     balance_pass $pass
     detailed_placement
-    estimate_parasitics -placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
 }
 puts "trim pass"
 trim_pass
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
 
 set stream [open $reports/5_cts_clock.txt w]
 puts $stream [format "Targets at SS: %.1f ps at the stop pins, %.1f ps at the flops\n" {*}$pad_targets]
@@ -352,6 +365,8 @@ puts [exec cat $reports/5_cts_clock.txt]
 # =============================================================================
 
 # Port budgets count from the mean arrival at the flops once the tree exists.
+# The repair works on placement estimates, as the resizer refuses global-route
+# parasitics once the branches have been edited outside the router.
 load_constraints $sdc
 estimate_parasitics -placement
 
@@ -377,9 +392,11 @@ if {[worst_slack -corner ss -max] < 0.0} {
     set_dont_use $slvt_cells
 }
 
+global_route -start_incremental
 detailed_placement
 check_placement -verbose
-estimate_parasitics -placement
+global_route -end_incremental
+estimate_parasitics -global_routing
 
 # =============================================================================
 # Reports

@@ -44,13 +44,13 @@ for {set round 1} {$round <= 2} {incr round} {
     if {[worst_slack -corner ss -max] >= 0.0 && [worst_slack -corner ff -min] >= 0.0} {
         break
     }
-    global_route -start_incremental
     repair_design
     set_dont_use $slvt_cells
     repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_last_gasp -skip_buffer_removal
     unset_case_analysis [get_ports scan_en]
     repair_hold 5
     set_case_analysis 0 [get_ports scan_en]
+    global_route -start_incremental
     detailed_placement
     global_route -end_incremental -congestion_report_file $reports/6_congestion_repair.rpt
     estimate_parasitics -global_routing
@@ -73,7 +73,7 @@ write_guides $build/6_route.guide
 # =============================================================================
 
 detailed_route -output_drc $reports/6_route_drc.rpt -output_maze $build/6_maze.log \
-    -bottom_routing_layer M2 -top_routing_layer M7 -drc_report_iter_step 10 -verbose 1
+    -drc_report_iter_step 10 -verbose 1
 
 check_antennas -report_file $reports/6_antenna.txt
 
