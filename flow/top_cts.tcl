@@ -355,7 +355,8 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 
 set stream [open $reports/5_cts_clock.txt w]
-puts $stream [format "Targets at SS: %.1f ps at the stop pins, %.1f ps at the flops\n" {*}$pad_targets]
+puts $stream [format "Targets at SS: %.1f ps at the stop pins, %.1f ps at the flops" {*}$pad_targets]
+puts $stream "Balanced on global-route parasitics\n"
 clock_report $stream $views
 close $stream
 puts [exec cat $reports/5_cts_clock.txt]
@@ -392,18 +393,16 @@ if {[worst_slack -corner ss -max] < 0.0} {
     set_dont_use $slvt_cells
 }
 
-global_route -start_incremental
 detailed_placement
 check_placement -verbose
-global_route -end_incremental
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 
 # =============================================================================
 # Reports
 # =============================================================================
 
 set stream [open $reports/5_cts_clock.txt a]
-puts $stream "\nAfter repair"
+puts $stream "\nAfter repair, on placement estimates"
 clock_report $stream $views
 close $stream
 

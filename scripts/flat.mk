@@ -9,8 +9,8 @@
 # never rebuilt from here. Each *-bad target passes only when its check
 # fails on the bad input in the expected way.
 
-FLAT_BUILD   ?= build/flat
-FLAT_THREADS ?= 4
+FLAT_BUILD    ?= build/flat
+FLAT_THREADS  ?= 4
 FLAT_STOP_DIR ?= build/ring_stop
 FLAT_TOP_DIR  ?= build/ring_fabric
 
@@ -99,10 +99,18 @@ flat-timing-bad: flat-inputs
 # Clock figures
 # -----------------------------------------------------------------------------
 
+FLAT_CLOCK_CORNERS ?= ss ff
+
+# The limits hold at SS. FF gives the hand-off its arrivals at the fast corner.
 clock-figures: flat-inputs
-	$(FLAT_ENV) FLAT_MODE=func FLAT_CORNER=ss $(FLAT_STA) scripts/clock_figures.tcl > $(FLAT_BUILD)/clock_figures.txt 2>&1; \
-	grep -E "^(PASS|FAIL|clock figures)" $(FLAT_BUILD)/clock_figures.txt || tail -3 $(FLAT_BUILD)/clock_figures.txt
-	@grep -q "^clock figures: [0-9]* passed, 0 failed$$" $(FLAT_BUILD)/clock_figures.txt
+	@status=0; \
+	for corner in $(FLAT_CLOCK_CORNERS); do \
+	    report=$(FLAT_BUILD)/clock_figures_$$corner.txt; \
+	    $(FLAT_ENV) FLAT_MODE=func FLAT_CORNER=$$corner $(FLAT_STA) scripts/clock_figures.tcl > $$report 2>&1; \
+	    grep -E "^(PASS|FAIL|clock figures)" $$report || tail -3 $$report; \
+	    grep -q "^clock figures: [0-9]* passed, 0 failed$$" $$report || status=1; \
+	done; \
+	exit $$status
 
 # u_stop_5's clock pin behind a delay cell must arrive last among the stops.
 clock-figures-bad: flat-inputs
