@@ -53,7 +53,7 @@ $(TOP_BUILD)/stamps/synth: FORCE
 	@scripts/content_stamp.sh $@ $(TOP_RTL) $(STOP_RTL) flow/synth.tcl $(TOP_COMMON)
 
 $(TOP_BUILD)/stamps/floorplan: FORCE
-	@scripts/content_stamp.sh $@ flow/top_floorplan.tcl $(STOP_LEF) $(TOP_COMMON)
+	@scripts/content_stamp.sh $@ flow/top_floorplan.tcl flow/top_align.tcl $(STOP_LEF) $(TOP_COMMON)
 
 $(TOP_BUILD)/stamps/pdn: FORCE
 	@scripts/content_stamp.sh $@ flow/top_pdn.tcl $(TOP_COMMON)
@@ -79,10 +79,13 @@ $(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/stamps/synth
 	yosys -q -l $(TOP_LOGS)/1_synth.log -c flow/synth.tcl
 	perl -0pi -e 's/\bring_stop\s+#\((?:\s*\.\w+\([^()]*\)\s*,?)*\s*\)/ring_stop/g' $@
 
+# The stops are then moved onto the top's routing tracks.
 $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/1_synth.v $(STOP_LEF) $(TOP_BUILD)/stamps/floorplan
 	@mkdir -p $(TOP_LOGS)
 	$(TOP_OPENROAD) flow/top_floorplan.tcl > $(TOP_LOGS)/2_floorplan.log 2>&1 \
 	    || (tail -20 $(TOP_LOGS)/2_floorplan.log; exit 1)
+	$(TOP_OPENROAD) flow/top_align.tcl > $(TOP_LOGS)/2_align.log 2>&1 \
+	    || (tail -20 $(TOP_LOGS)/2_align.log; exit 1)
 
 $(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/2_floorplan.odb $(TOP_BUILD)/stamps/pdn
 	$(TOP_OPENROAD) flow/top_pdn.tcl > $(TOP_LOGS)/3_pdn.log 2>&1 \

@@ -60,32 +60,22 @@ if {$leftover} {
 # Retiming flops
 # =============================================================================
 
-# Each stop chain enters through a flop of its own in the spine at the
-# stop's scan_in pin, and leaves through another at its scan_out pin. The
-# run between the channel pins and a far stop takes about 300 ps, so each
-# port then has a whole cycle to reach the spine or to come back from it.
-# Each flop takes its input on D and SI alike, so it samples in both modes,
-# and adds one inverting bit to the chain, which stays of the same sense.
-# The output flop drives the first 100 um of the run to the port, so it is
-# taken at the strongest drive of its kind.
-set retime_master(in)  [$db findMaster SDFHx1_ASAP7_75t_L]
-set retime_master(out) [$db findMaster SDFHx4_ASAP7_75t_L]
-set clock_net     [[$block findBTerm fclk] getNet]
-set spine_group   [$block findGroup spine]
+# Each stop chain end passes two flops of the top: one under the port in the
+# channel between stops 1 and 2, and one in the spine at the stop's pin. The
+# run between them, up to 450 um down the channel and along the spine, then
+# has a whole cycle, and neither the port nor the stop pin sees more than a
+# few microns of wire. Each flop takes its input on D and SI alike, so it
+# samples in both modes. The two inverting bits at each end leave the chain
+# of the same sense, four bits longer.
+set clock_net   [[$block findBTerm fclk] getNet]
+set spine_group [$block findGroup spine]
 
-proc retime {name stop_pin direction} {
-    global block retime_master clock_net scan_enable spine_group
-    set outer_net [$stop_pin getNet]
-    $stop_pin disconnect
-    set flop [odb::dbInst_create $block $retime_master($direction) $name]
-    set inner_net [odb::dbNet_create $block ${name}_stop]
-    $stop_pin connect $inner_net
-    if {$direction eq "in"} {
-        set input $outer_net
-        set output $inner_net
-    } else {
-        set input $inner_net
-        set output $outer_net
+# The flop that drives the run takes the strongest drive of its kind.
+proc retime_flop {name drive input {output ""}} {
+    global block db clock_net scan_enable spine_group
+    set flop [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_L] $name]
+    if {$output eq ""} {
+        set output [odb::dbNet_create $block ${name}_q]
     }
     [$flop findITerm CLK] connect $clock_net
     [$flop findITerm D] connect $input
@@ -95,6 +85,7 @@ proc retime {name stop_pin direction} {
     if {$spine_group ne "NULL"} {
         $spine_group addInst $flop
     }
+    return $output
 }
 
 set retimed 0
@@ -102,9 +93,21 @@ for {set k 0} {$k < 8} {incr k} {
     set stop [$block findInst u_stop_$k]
     for {set bit 0} {$bit < 4} {incr bit} {
         set chain [expr {4 * $k + $bit}]
-        retime scan_in_retime_$chain [$stop findITerm "scan_in\[$bit\]"] in
-        retime scan_out_retime_$chain [$stop findITerm "scan_out\[$bit\]"] out
-        incr retimed 2
+
+        set stop_pin [$stop findITerm "scan_in\[$bit\]"]
+        set port_net [$stop_pin getNet]
+        $stop_pin disconnect
+        set run [retime_flop scan_in_port_$chain 4 $port_net]
+        $stop_pin connect [retime_flop scan_in_stop_$chain 1 $run]
+
+        set stop_pin [$stop findITerm "scan_out\[$bit\]"]
+        set port_net [$stop_pin getNet]
+        $stop_pin disconnect
+        set stop_net [odb::dbNet_create $block scan_out_stop_${chain}_d]
+        $stop_pin connect $stop_net
+        set run [retime_flop scan_out_stop_$chain 4 $stop_net]
+        retime_flop scan_out_port_$chain 1 $run $port_net
+        incr retimed 4
     }
 }
 puts "top_scan_swap: $retimed retiming flops at the stop chain ends"
