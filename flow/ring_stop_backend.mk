@@ -54,7 +54,7 @@ $(STOP_BUILD)/stamps/final: FORCE
 	@scripts/content_stamp.sh $@ flow/stop_finish.tcl $(STOP_SDC) $(BACKEND_COMMON)
 
 $(STOP_BUILD)/stamps/gds: FORCE
-	@scripts/content_stamp.sh $@ flow/ring_stop_backend.mk
+	@scripts/content_stamp.sh $@ flow/stop_layout_picture.py flow/ring_stop_backend.mk
 
 $(STOP_BUILD)/stamps/views: FORCE
 	@scripts/content_stamp.sh $@ flow/stop_views.tcl $(BACKEND_COMMON)
@@ -83,7 +83,8 @@ $(STOP_BUILD)/7_final.odb: $(STOP_BUILD)/6_route.odb $(STOP_BUILD)/stamps/final
 
 # The technology file lists the LEFs relative to the DEF's folder, as KLayout
 # reads them from there. Cells stay instances of the kit's GDS, and the
-# SRAMs, which have no layout in the kit, stay empty.
+# SRAMs, which have no layout in the kit, stay empty. A picture of the signal
+# wiring goes to the reports.
 $(STOP_BUILD)/final.gds: $(STOP_BUILD)/7_final.odb $(STOP_BUILD)/stamps/gds
 	@mkdir -p $(BACKEND_LOGS)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
@@ -94,8 +95,11 @@ $(STOP_BUILD)/final.gds: $(STOP_BUILD)/7_final.odb $(STOP_BUILD)/stamps/gds
 	    -rd seal_file= -rd out_file=$@ -rd tech_file=$(STOP_BUILD)/ring_stop.lyt \
 	    -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(BACKEND_LOGS)/8_gds.log 2>&1 \
 	    || { tail -20 $(BACKEND_LOGS)/8_gds.log; exit 1; }
+	klayout -zz -rd def=$(STOP_BUILD)/7_final.def -rd tech=$(STOP_BUILD)/ring_stop.lyt \
+	    -rd image=$(STOP_BUILD)/reports/final.png -r flow/stop_layout_picture.py \
+	    > $(BACKEND_LOGS)/8_gds_picture.log 2>&1
 
-# One openroad session for each corner, so that each view keeps its own
+# One openroad run for each corner, so that each view keeps its own
 # clock-to-output. The first also writes the abstract, netlist and SPEF.
 $(STOP_VIEW_FILES) &: $(STOP_BUILD)/7_final.odb $(STOP_BUILD)/stamps/views
 	@mkdir -p $(BACKEND_LOGS) $(BACKEND_VIEWS)

@@ -36,10 +36,10 @@ set dbu [$block getDbUnitsPerMicron]
 # -----------------------------------------------------------------------------
 
 # About 1,100 wires cross the inner edge of a slot region (ring input and
-# output, eject and inject data), and the horizontal layers carry them in
-# about 40 um of height. A slot that the placement packs into a band over 75%
-# full overflows global routing there, so its cells are spread in their
-# vertical order to 55% over a span centred on the slot's ring pins.
+# output, eject and inject data), and the horizontal layers need about 24 um
+# of height for them at full use. A slot that the placement packs into a band
+# over 75% full overflows global routing there, so its cells are spread in
+# their vertical order to 55% over a span centred on the slot's ring pins.
 proc spread_slot {block group prefix} {
     set dbu [$block getDbUnitsPerMicron]
     set box [lindex [[$group getRegion] getBoundaries] 0]
@@ -129,7 +129,7 @@ estimate_parasitics -placement
 # left them up to 30 ps off the ungated flops. Each clock gate whose flops sit
 # more than 5 ps off the ungated mean is moved to another net of the tree,
 # directly or through a buffer of its own. Each SRAM always gets a buffer
-# beside its clock pin, fed where the plan's lead of 30 ps ahead of the flops
+# beside its clock pin, fed where the plan's 30 ps ahead of the flops
 # comes nearest. Arrivals are read late at SS.
 proc late_arrival {pin_name} {
     return [get_property [get_pins $pin_name] arrival_max_rise]
@@ -294,7 +294,7 @@ proc pin_center {iterm} {
 set feed_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
 set sram_feed_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set clock_feeds 0
-set sram_lead [expr {30.0 * 1.05}]
+set sram_advance [expr {30.0 * 1.05}]
 set tolerance 5.0
 
 set gates {}
@@ -322,7 +322,7 @@ for {set pass 0} {$pass < 2} {incr pass} {
         set is_sram [[$mover getMaster] isBlock]
         set input [$mover findITerm [expr {$is_sram ? "clk" : "CLK"}]]
         if {$is_sram} {
-            set offset [expr {$pass ? [late_arrival $name/clk] - ($ungated_mean - $sram_lead) : 1e3}]
+            set offset [expr {$pass ? [late_arrival $name/clk] - ($ungated_mean - $sram_advance) : 1e3}]
         } else {
             set offset [expr {[mean_arrival [tree_flops [[output_iterm $mover] getNet] 1]] - $ungated_mean}]
         }
@@ -330,7 +330,7 @@ for {set pass 0} {$pass < 2} {incr pass} {
             puts [format "  %-44s %+6.1f ps, kept" $name $offset]
             continue
         }
-        set wanted [expr {$is_sram ? $ungated_mean - $sram_lead : [late_arrival $name/CLK] - $offset}]
+        set wanted [expr {$is_sram ? $ungated_mean - $sram_advance : [late_arrival $name/CLK] - $offset}]
         lassign [best_tap $taps $wanted [dict get $feed_delays $name] [pin_center $input] $is_sram] \
             tap buffered time
         if {$is_sram && !$pass} {

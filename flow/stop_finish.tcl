@@ -25,8 +25,8 @@ load_constraints $sdc
 
 # Every gap in the rows is filled, so the wells and rails run unbroken. Only
 # plain fillers are used: decap cells placed after routing can break spacing
-# to the wires above them.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# to the wires above them. SLVT cells take SLVT fillers beside them.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
 
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power

@@ -16,7 +16,7 @@ suppress_message STA 1140
 
 read_db $build/7_final.odb
 
-# One corner a session. With several loaded, every view would take the slow
+# One corner a run. With several loaded, every view would take the slow
 # corner's clock-to-output and hide hold at the top.
 foreach lib [concat [corner_libs $corner] [kit_libs $corner_code($corner) SLVT]] {
     read_liberty $lib

@@ -61,8 +61,8 @@ proc load_corners {stop_views} {
     }
 }
 
-# The clock nets are routed on M5 to M7, and the trunk runs on M6 along the
-# spine, so M6 stands for every clock wire in the estimates.
+# The clock nets are routed on M6 and M7, so M6 stands for every clock wire
+# in the estimates.
 set clock_rc_layer M6
 
 proc load_constraints {sdc} {
@@ -85,19 +85,6 @@ proc repair_hold {margin} {
     unset_dont_use $hold_cells
     repair_timing -hold -hold_margin $margin -max_buffer_percent 20
     set_dont_use $hold_cells
-}
-
-proc repair_top {setup_margin hold_margin} {
-    global slvt_cells
-    set_dont_use $slvt_cells
-    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
-    repair_hold $hold_margin
-    if {[worst_slack -max] < 0.0} {
-        unset_dont_use $slvt_cells
-        repair_timing -setup -setup_margin 0 -repair_tns 100
-        set_dont_use $slvt_cells
-        repair_hold $hold_margin
-    }
 }
 
 # =============================================================================

@@ -20,7 +20,7 @@ load_corners $views
 
 read_sdc $sdc
 source $platform_dir/setRC.tcl
-set_routing_layers -signal M2-M7 -clock M5-M7
+set_routing_layers -signal M2-M7 -clock M6-M7
 set_wire_rc -clock -layer $clock_rc_layer
 set_dont_use [concat $top_dont_use $slvt_cells]
 
@@ -103,30 +103,31 @@ set tap(4)  [clock_buffer clock_tap_4 BUFx24_ASAP7_75t_L $tap(3) $tap_x(4) $spin
 # Branches
 # =============================================================================
 
-# Every tap drives its pair of stop pins through a buffer of its own, and
-# the top's flops near it through a leaf tree. The outer taps also feed the
+# The stops at the outer taps hang on the trunk itself. Every tap feeds the
+# top's flops near it through a leaf tree, and the outer taps also feed the
 # two turnaround registers of their end column, each through a buffer beside
 # the tap that drives the run to the band, where the leaf tree's root stands.
 #
-# The stops at an inner tap are reached one trunk segment earlier. Their
-# branch, and the leaf tree beside it, make up for it in wire rather than in
-# cells: a buffer 40% of the way to the outer tap turns the branch back to
-# the tap, which leaves it a few picoseconds early for the trim below. A branch of cells
-# alone would match at SS only, since wire delay shrinks less than cell
-# delay at FF, and would leave neighbouring stops 14 ps apart there.
+# The stops at an inner tap are reached one trunk segment earlier, and take
+# a buffer of their own beside their pins. Their branch, and the leaf tree
+# beside it, make up the rest partly in wire: a buffer a quarter of the way
+# to the outer tap turns the branch back to the tap. A branch of cells alone
+# would match at SS only, since wire delay shrinks less than cell delay at
+# FF, and would leave neighbouring stops up to 14 ps apart there.
 set offset [dbu 3.0]
 foreach t {1 2 3 4} {
-    set stop_feed $tap($t)
+    set feed $tap($t)
+    set stop_net($t) $tap($t)
     if {$t in {2 3}} {
         set outer [expr {$t == 2 ? 1 : 4}]
-        set stop_feed [clock_buffer clock_mirror_$t BUFx24_ASAP7_75t_L $tap($t) \
-            [expr {round(0.6 * $tap_x($t) + 0.4 * $tap_x($outer))}] [expr {$spine_y + $offset}]]
+        set feed [clock_buffer clock_mirror_$t BUFx24_ASAP7_75t_L $tap($t) \
+            [expr {round(0.75 * $tap_x($t) + 0.25 * $tap_x($outer))}] [expr {$spine_y + $offset}]]
+        set stop_net($t) [clock_buffer clock_stops_$t BUFx12_ASAP7_75t_L $feed $tap_x($t) [expr {$spine_y + $offset}]]
     }
-    set stop_net($t) [clock_buffer clock_stops_$t BUFx12_ASAP7_75t_L $stop_feed $tap_x($t) [expr {$spine_y + $offset}]]
     foreach k $tap_stops($t) {
         [[$block findInst u_stop_$k] findITerm fclk] connect $stop_net($t)
     }
-    set group_net(local_$t) [clock_buffer clock_local_$t BUFx4_ASAP7_75t_L $stop_feed $tap_x($t) [expr {$spine_y - $offset}]]
+    set group_net(local_$t) [clock_buffer clock_local_$t BUFx4_ASAP7_75t_L $feed $tap_x($t) [expr {$spine_y - $offset}]]
 }
 
 set band_y(north) [expr {[$core yMax] - [dbu 7.0]}]
@@ -247,7 +248,7 @@ proc branches {} {
     global group_flops pad_targets
     lassign $pad_targets stop_target flop_target
     set found {}
-    foreach t {1 2 3 4} {
+    foreach t {2 3} {
         lappend found [list clock_stops_$t [stop_arrival $t] $stop_target]
     }
     foreach group [lsort [array names group_flops]] {
@@ -303,18 +304,21 @@ proc trim_pass {} {
             set candidates [concat [list $branch] [lreverse [expr {[dict exists $pads $branch] ? [dict get $pads $branch] : {}}]]]
             if {$position >= [llength $candidates] || abs($arrival - $target) < 1.5} continue
             set inst [$block findInst [lindex $candidates $position]]
-            set masters [expr {[string match clock_stops_* $branch] ? $stop_masters : $pad_masters}]
+            set masters [expr {[string match clock_stops_* [$inst getName]] ? $stop_masters : $pad_masters}]
             dict set trials $branch [list $inst $target [expr {abs($arrival - $target)}] [$inst getMaster] $masters]
         }
         if {![dict size $trials]} break
         for {set index 0} {$index < 5} {incr index} {
             dict for {branch trial} $trials {
                 lassign $trial inst target error best masters
-                $inst swapMaster [$db findMaster [lindex $masters $index]_ASAP7_75t_L]
+                if {$index < [llength $masters]} {
+                    $inst swapMaster [$db findMaster [lindex $masters $index]_ASAP7_75t_L]
+                }
             }
             estimate_parasitics -global_routing
             dict for {branch trial} $trials {
                 lassign $trial inst target error best masters
+                if {$index >= [llength $masters]} continue
                 set now [expr {abs([branch_arrival $branch] - $target)}]
                 if {$now < $error - 0.3} {
                     dict set trials $branch [list $inst $target $now [$inst getMaster] $masters]

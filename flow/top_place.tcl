@@ -164,7 +164,8 @@ for {set k 0} {$k < 8} {incr k} {
         set net [$iterm getNet]
         if {$net eq "NULL"} continue
 
-        # Each stop chain end runs between its port and its retiming flop
+        # Each stop chain end runs between its flop under the port and its
+        # flop at the stop.
         foreach other [$net getITerms] {
             if {$other ne $iterm} {
                 set flop [$other getInst]
@@ -180,16 +181,16 @@ for {set k 0} {$k < 8} {incr k} {
 
         foreach other [$net getITerms] {
             if {[$other getInst] ne $flop} {
-                set port_buffer $other
+                set port_flop [$other getInst]
             }
         }
         lassign [centre [$end getBBox]] stop_x stop_y
-        lassign [centre [$port_buffer getBBox]] port_x port_y
+        lassign [centre [$port_flop getBBox]] port_x port_y
         set points [spine_path $port_x $port_y $stop_x $stop_y]
         if {[string match scan_in* $pin]} {
             chain_repeaters $net $loads [lreverse $points]
         } else {
-            chain_repeaters $net [list [[$port_buffer getInst] getName]/[[$port_buffer getMTerm] getName]] $points
+            chain_repeaters $net [list [$port_flop getName]/D [$port_flop getName]/SI] $points
         }
     }
 }

@@ -25,8 +25,11 @@ set_dont_use [concat $top_dont_use $slvt_cells]
 # =============================================================================
 
 # Signals route on M2 to M7, and M1 serves pin access only. The clock keeps
-# to M5 to M7. M8 and M9 carry the supply mesh alone.
-set_routing_layers -signal M2-M7 -clock M5-M7
+# to M6 and M7, whose resistance is two thirds of M5's, since the stop pins
+# at the far taps are only 290 ps from the port at the 595 ps that any flop
+# may take, less the stops' own latest 306 ps. M8 and M9 carry the supply
+# mesh alone.
+set_routing_layers -signal M2-M7 -clock M6-M7
 
 global_route -congestion_iterations 50 -congestion_report_file $reports/6_congestion.rpt -verbose
 estimate_parasitics -global_routing

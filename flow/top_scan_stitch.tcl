@@ -17,27 +17,39 @@ proc centre_of {inst} {
 }
 
 # =============================================================================
-# Retiming flops to their stop pins
+# Retiming flops
 # =============================================================================
 
-# Each flop stands in the spine row next to the pin that it serves, 1.5 um
-# from the stop's edge. The detailed placement legalizes it there.
-set edge_gap [ord::microns_to_dbu 1.5]
+# The flops at a stop stand in the spine row next to the pin that they
+# serve, 1.5 um from the stop's edge. Those of the ports stand in two rows
+# at the foot of the channel, inputs above the spine's middle and outputs
+# below, 2 um apart. The detailed placement legalizes them there.
+set edge_gap  [ord::microns_to_dbu 1.5]
+set port_step [ord::microns_to_dbu 2.0]
+set channel_x [expr {([[[$block findInst u_stop_1] getBBox] xMax] + [[[$block findInst u_stop_2] getBBox] xMin]) / 2}]
+set spine_y   [expr {([[[$block findInst u_stop_6] getBBox] yMax] + [[[$block findInst u_stop_1] getBBox] yMin]) / 2}]
 for {set k 0} {$k < 8} {incr k} {
     set stop [$block findInst u_stop_$k]
     set stop_box [$stop getBBox]
     for {set bit 0} {$bit < 4} {incr bit} {
         set chain [expr {4 * $k + $bit}]
         foreach end {in out} {
-            set flop [$block findInst scan_${end}_retime_$chain]
+            set flop [$block findInst scan_${end}_stop_$chain]
+            set height [[$flop getMaster] getHeight]
             set pin_box [[$stop findITerm "scan_${end}\[$bit\]"] getBBox]
             set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
             if {$k < 4} {
-                set y [expr {[$stop_box yMin] - $edge_gap - [[$flop getMaster] getHeight]}]
+                set y [expr {[$stop_box yMin] - $edge_gap - $height}]
             } else {
                 set y [expr {[$stop_box yMax] + $edge_gap}]
             }
             $flop setLocation [expr {$x - [[$flop getMaster] getWidth] / 2}] $y
+            $flop setPlacementStatus PLACED
+
+            set flop [$block findInst scan_${end}_port_$chain]
+            set x [expr {$channel_x + round(($chain - 15.5) * $port_step)}]
+            set y [expr {$end eq "in" ? $spine_y + $port_step : $spine_y - $port_step - $height}]
+            $flop setLocation $x $y
             $flop setPlacementStatus PLACED
         }
     }
@@ -49,14 +61,11 @@ for {set k 0} {$k < 8} {incr k} {
 
 set west_edge [[[$block findInst u_stop_0] getBBox] xMin]
 set east_edge [[[$block findInst u_stop_3] getBBox] xMax]
-set channel_x [expr {([[[$block findInst u_stop_1] getBBox] xMax] + [[[$block findInst u_stop_2] getBBox] xMin]) / 2}]
-set spine_y   [expr {([[[$block findInst u_stop_6] getBBox] yMax] + [[[$block findInst u_stop_1] getBBox] yMin]) / 2}]
-
 foreach part {spine_west spine_east west_north west_south east_north east_south pclk} {
     set parts($part) {}
 }
 foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]] || [string match scan_*_retime_* [$inst getName]]} {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [regexp {^scan_(in|out)_(port|stop)_\d+$} [$inst getName]]} {
         continue
     }
     lassign [centre_of $inst] x y

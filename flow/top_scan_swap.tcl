@@ -60,11 +60,11 @@ if {$leftover} {
 # Retiming flops
 # =============================================================================
 
-# Each stop chain end passes two flops of the top: one under the port in the
-# channel between stops 1 and 2, and one in the spine at the stop's pin. The
-# run between them, up to 450 um down the channel and along the spine, then
-# has a whole cycle, and neither the port nor the stop pin sees more than a
-# few microns of wire. Each flop takes its input on D and SI alike, so it
+# Each stop chain end passes two flops of the top: one in the spine at the
+# foot of the channel between stops 1 and 2, which holds the scan ports, and
+# one in the spine at the stop's pin. The run between them, up to 300 um
+# along the spine, then has a whole cycle, the ports keep only the 140 um of
+# the channel, and the stop pins only a few microns of wire. Each flop takes its input on D and SI alike, so it
 # samples in both modes. The two inverting bits at each end leave the chain
 # of the same sense, four bits longer.
 set clock_net   [[$block findBTerm fclk] getNet]

@@ -8,6 +8,7 @@
 # maximum budgets, FF the minimum ones.
 
 set check_name "budget contexts"
+set check_script [info script]
 source [file dirname [info script]]/flat_common.tcl
 
 set budget_table [setting FLAT_STOP_BUDGETS signoff/ring_stop.toml]

@@ -7,6 +7,7 @@
 # here, treed or not. Arrivals are late, derated, and count from the fclk port.
 
 set check_name "clock figures"
+set check_script [info script]
 set flat_clocks propagated
 source [file dirname [info script]]/flat_common.tcl
 

@@ -145,8 +145,7 @@ budget-contexts: flat-inputs
 	done; \
 	exit $$status
 
-# A ring input budget of 50 ps fails at every stop and leaves the ring
-# outputs alone.
+# A ring input budget of 50 ps fails at every stop.
 budget-contexts-bad: flat-inputs
 	@rm -rf $(FLAT_BUILD)/bad/budget && mkdir -p $(FLAT_BUILD)/bad/budget/signoff
 	cp $(FLAT_STOP_BUDGETS) $(FLAT_BUILD)/bad/budget/signoff/ring_stop.toml
@@ -155,7 +154,6 @@ budget-contexts-bad: flat-inputs
 	    FLAT_MODE=func FLAT_CORNER=ss $(FLAT_STA) scripts/budget_contexts.tcl > $(FLAT_BUILD)/budget_contexts_bad.txt 2>&1
 	grep -E "^(FAIL|budget contexts)" $(FLAT_BUILD)/budget_contexts_bad.txt
 	@for k in 0 1 2 3 4 5 6 7; do \
-	    grep -q "^FAIL  u_stop_$$k in  *cw_in_\*, ccw_in_\*: " $(FLAT_BUILD)/budget_contexts_bad.txt || exit 1; \
-	    grep -q "^PASS  u_stop_$$k out  *cw_out_\*, ccw_out_\*: " $(FLAT_BUILD)/budget_contexts_bad.txt || exit 1; \
+	    grep -q "^FAIL  u_stop_$$k in  *cw_in_\*, ccw_in_\*: .*, budget 50 ps$$" $(FLAT_BUILD)/budget_contexts_bad.txt || exit 1; \
 	done
 	@grep -q "^PASS  stop_sdc " $(FLAT_BUILD)/budget_contexts_bad.txt

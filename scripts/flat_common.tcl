@@ -3,8 +3,8 @@
 # =============================================================================
 
 # Sourced by flat_timing.tcl, clock_figures.tcl and budget_contexts.tcl after
-# they set check_name (MODE and CORNER in it are filled in), and run from the
-# project root in sta or openroad.
+# they set check_name (MODE and CORNER in it are filled in) and check_script,
+# and run from the project root in sta or openroad.
 
 set flat_started [clock seconds]
 set flat_scripts [file dirname [file normalize [info script]]]
@@ -112,6 +112,7 @@ if {$flat_mode ni {func shift}} {
     finish
 }
 
+puts "report of $check_script"
 puts "mode $flat_mode, corner [string toupper $flat_corner] ($corner_role($flat_corner))"
 
 foreach file [list $top_netlist $stop_netlist $top_spef $stop_spef $top_sdc] {

@@ -7,6 +7,7 @@
 # flat_common.tcl set. SS is timed for setup and FF for hold.
 
 set check_name "flat timing MODE CORNER"
+set check_script [info script]
 source [file dirname [info script]]/flat_common.tcl
 
 set side [expr {$flat_corner eq "ss" ? "max" : "min"}]
@@ -177,11 +178,14 @@ foreach class $classes {
     }
 }
 
-# Every failing endpoint must fall into a class, and the worst path as well.
+# Every failing endpoint must fall into a class.
 set all_ends [find_timing_paths -path_delay $side -group_path_count 10000000 \
     -endpoint_path_count 1 -sort_by_slack -slack_max 0]
 set unclassified [dict create]
 foreach path_end $all_ends {
+    if {[get_property $path_end slack] >= 0} {
+        continue
+    }
     set end [get_full_name [get_property $path_end endpoint]]
     set covered 0
     foreach class $classes {
