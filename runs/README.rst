@@ -22,6 +22,7 @@ Run    Level         Commit    Stage       WNS ps    TNS ps    Hold ps    Overfl
 2      ring_fabric   0b7c398   place       -34.8     -68.7                                          top cells only
 3      ring_stop     2f9e4db   place       +21.8     0.0                                            5,884
 4      ring_stop     8aa6854   cts         +9.5      0.0       +10.0                                6,463
+5      ring_stop     c9b9e9b   signoff     -76.2     -2895.6   -18.2      0          0            6,606
 =====  ============  ========  ==========  ========  ========  =========  =========  ===========  =====================
 
 2 Records
@@ -35,4 +36,5 @@ Record                             Decision
 ``synthesis_depth.rst``            Injection buffers four deep, ``EJECT_DEPTH`` = 2
 ``stop_placement.rst``             Registered south inputs and a head-register output FIFO
 ``top_placement.rst``              Top floorplan kept; scan inputs left for the scan pass
+``ring_stop_first_pass.rst``       Stop routed; front-end fixes needed for the misses
 =================================  ============================================================
