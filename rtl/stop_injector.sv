@@ -62,7 +62,7 @@ module stop_injector #(
     logic [287:0]  cw_head;
     logic [287:0]  ccw_head;
     logic [9:0]    bypass_age  [2];
-    logic          bypass_beat [2];
+    logic [1:0]    bypass_beat;
     logic [6:0]    bypass_tag  [2];
     logic [255:0]  bypass_entry_data [2];
     logic          bypass_read_pointer;
