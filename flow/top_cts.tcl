@@ -110,11 +110,10 @@ set tap(4)  [clock_buffer clock_tap_4 BUFx24_ASAP7_75t_L $tap(3) $tap_x(4) $spin
 #
 # The stops at an inner tap are reached one trunk segment earlier, and take
 # a buffer of their own beside their pins. Their branch, and the leaf tree
-# beside it, make up the rest partly in wire: a buffer 16 um towards the
-# outer tap turns the branch back to the tap, which leaves the stops a few
-# picoseconds early for the trim below. A branch of cells alone would match
-# at SS only, since wire delay shrinks less than cell delay at FF, and
-# would leave neighbouring stops up to 14 ps apart there.
+# beside it, make up the rest partly in wire: a buffer a quarter of the way
+# to the outer tap turns the branch back to the tap. A branch of cells alone
+# would match at SS only, since wire delay shrinks less than cell delay at
+# FF, and would leave neighbouring stops up to 14 ps apart there.
 set offset [dbu 3.0]
 foreach t {1 2 3 4} {
     set feed $tap($t)
@@ -122,7 +121,7 @@ foreach t {1 2 3 4} {
     if {$t in {2 3}} {
         set outer [expr {$t == 2 ? 1 : 4}]
         set feed [clock_buffer clock_mirror_$t BUFx24_ASAP7_75t_L $tap($t) \
-            [expr {round(0.92 * $tap_x($t) + 0.08 * $tap_x($outer))}] [expr {$spine_y + $offset}]]
+            [expr {round(0.75 * $tap_x($t) + 0.25 * $tap_x($outer))}] [expr {$spine_y + $offset}]]
         set stop_net($t) [clock_buffer clock_stops_$t BUFx12_ASAP7_75t_L $feed $tap_x($t) [expr {$spine_y + $offset}]]
     }
     foreach k $tap_stops($t) {
