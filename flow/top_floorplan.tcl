@@ -331,7 +331,12 @@ foreach {name upstream downstream ring side end} $turnaround_regions {
     add_region $name [list $x0 $y0 $x1 $y1] $cells
 }
 
-# Every other cell of the top's own logic goes to the spine.
+# Every other cell of the top's own logic goes to the centre of the spine,
+# under the channel with the APB and reset ports. The timebase, the reset
+# synchronizers and the configuration registers each drive all eight stops,
+# so the farthest stop pin is then about 350 um away. Left to the placer
+# along the whole spine, the timebase went to its east end and missed the
+# west stops' age budget by 88 ps. The band is sized for 30% density.
 set spine_cells {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -339,7 +344,11 @@ foreach inst [$block getInsts] {
     if {$inst in $turnaround_insts} continue
     lappend spine_cells $inst
 }
-add_region spine [list 0 [expr {$south_y + $stop_height + 1.0}] $die_width [expr {$north_y - 1.0}]] $spine_cells
+set spine_y0 [expr {$south_y + $stop_height + 1.0}]
+set spine_y1 [expr {$north_y - 1.0}]
+set spine_width [snap_up [expr {max(40.0, [cell_area $spine_cells] / 0.30 / ($spine_y1 - $spine_y0))}] $site_width]
+set spine_x0 [snap_up [expr {($die_width - $spine_width) / 2}] $site_width]
+add_region spine [list $spine_x0 $spine_y0 [expr {$spine_x0 + $spine_width}] $spine_y1] $spine_cells
 
 # =============================================================================
 # Taps
