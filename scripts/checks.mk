@@ -16,9 +16,16 @@ CHECK_VT_DB    ?= $(CHECK_STOP_DB)
 CHECK_HOLD_DB  ?= $(CHECK_STOP_DB)
 STOP_CHAINS    ?= 4
 
+CHECK_SCAN_TOP_NETLIST  ?= $(firstword $(wildcard build/ring_fabric/7_final.v) build/ring_fabric/5_cts.odb)
+CHECK_SCAN_STOP_NETLIST ?= build/ring_stop/7_final.v
+SCAN_TOP_BUILD          ?= $(CHECKS_BUILD)/scan_top
+SCAN_TOP_TIME_LIMIT     ?= 1800
+TOP_CHAINS              ?= 34
+
 CHECKS_OPENROAD = openroad -threads $(CHECKS_THREADS) -exit -no_init
 
 .PHONY: check-xstate check-xstate-bad check-scan check-scan-bad \
+        check-scan-top check-scan-top-bad \
         check-vt check-vt-bad check-hold-area check-hold-area-bad
 
 # -----------------------------------------------------------------------------
@@ -62,6 +69,41 @@ check-scan-bad:
 	@grep -q "^PASS  chain_2_trace " $(CHECKS_BUILD)/scan_bad.txt
 	@grep -q "^FAIL  chain_2_shift " $(CHECKS_BUILD)/scan_bad.txt
 	@grep -q "^PASS  chain_0_shift " $(CHECKS_BUILD)/scan_bad.txt
+
+# -----------------------------------------------------------------------------
+# Scan shift through every chain of the top
+# -----------------------------------------------------------------------------
+
+# The top and stop netlists are flattened into one, and both clocks take the
+# shift clock. The flat design compiles for several minutes, hence the
+# longer time limit.
+SCAN_TOP_SIM = SCAN_CLOCKS="fclk pclk" SCAN_TIME_LIMIT=$(SCAN_TOP_TIME_LIMIT) \
+               CHECK_THREADS=$(CHECKS_THREADS) scripts/scan_shift_sim.sh
+
+check-scan-top:
+	@mkdir -p $(SCAN_TOP_BUILD)
+	CHECK_THREADS=$(CHECKS_THREADS) scripts/scan_top_netlist.sh $(CHECK_SCAN_TOP_NETLIST) \
+	    $(CHECK_SCAN_STOP_NETLIST) $(SCAN_TOP_BUILD)/flat.v 2>&1 | tee $(SCAN_TOP_BUILD)/scan_top.txt
+	SCAN_BUILD=$(SCAN_TOP_BUILD)/sim $(SCAN_TOP_SIM) $(SCAN_TOP_BUILD)/flat.v $(TOP_CHAINS) \
+	    2>&1 | tee -a $(SCAN_TOP_BUILD)/scan_top.txt
+	@grep -q "^scan shift: [0-9]* passed, 0 failed$$" $(SCAN_TOP_BUILD)/scan_top.txt
+
+# Chain 13 is cut between its input retiming flops, which the trace finds,
+# and one flop of chain 32 cannot shift, which only the simulation finds.
+check-scan-top-bad:
+	@mkdir -p $(SCAN_TOP_BUILD)/bad
+	python3 tests/cases/break_top_scan_chain.py $(CHECK_SCAN_TOP_NETLIST) $(SCAN_TOP_BUILD)/bad/broken_top.v \
+	    > $(SCAN_TOP_BUILD)/bad/broken_top.log 2>&1
+	CHECK_THREADS=$(CHECKS_THREADS) scripts/scan_top_netlist.sh $(SCAN_TOP_BUILD)/bad/broken_top.v \
+	    $(CHECK_SCAN_STOP_NETLIST) $(SCAN_TOP_BUILD)/bad/flat.v > $(SCAN_TOP_BUILD)/bad/flatten.txt 2>&1
+	! SCAN_BUILD=$(SCAN_TOP_BUILD)/bad/sim $(SCAN_TOP_SIM) $(SCAN_TOP_BUILD)/bad/flat.v $(TOP_CHAINS) \
+	    > $(SCAN_TOP_BUILD)/scan_top_bad.txt 2>&1
+	grep -E "^(FAIL|scan shift)" $(SCAN_TOP_BUILD)/scan_top_bad.txt
+	@grep -q "^FAIL  chain_13_trace .*ends after 1 flops" $(SCAN_TOP_BUILD)/scan_top_bad.txt
+	@grep -q "^PASS  chain_32_trace " $(SCAN_TOP_BUILD)/scan_top_bad.txt
+	@grep -q "^FAIL  chain_32_shift " $(SCAN_TOP_BUILD)/scan_top_bad.txt
+	@grep -q "^PASS  chain_12_shift " $(SCAN_TOP_BUILD)/scan_top_bad.txt
+	@grep -q "^PASS  chain_33_shift " $(SCAN_TOP_BUILD)/scan_top_bad.txt
 
 # -----------------------------------------------------------------------------
 # SLVT share
