@@ -19,14 +19,27 @@ suppress_message STA 1140
 read_db $build/6_route.odb
 load_corners $views
 
+# A net named like an instance makes the SPEF's nodes on that net read as
+# the instance's pins, and those parasitics are dropped. The hand-placed
+# clock trunk names each buffer and its output net alike, so such nets take
+# a suffix.
+set renamed 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[[ord::get_db_block] findInst [$net getName]] ne "NULL"} {
+        $net rename "[$net getName]_net"
+        incr renamed
+    }
+}
+puts "renamed $renamed nets that shared an instance's name"
+
 # =============================================================================
 # Filler
 # =============================================================================
 
 # Every gap in the rows is filled, so the wells and rails run unbroken. Only
 # plain fillers are used: decap cells placed after routing can break spacing
-# to the wires above them.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# to the wires above them. SLVT cells take SLVT fillers beside them.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
 
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
