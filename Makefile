@@ -18,7 +18,9 @@ help:
 	@echo "make model         Murphi models and reference-model figures"
 	@echo "make stop-place    ring_stop through placement"
 	@echo "make top-place     ring_fabric through placement"
-	@echo "make signoff       every level rebuilt and signed off"
+	@echo "make stop-gds      ring_stop to GDS, make stop-views its views"
+	@echo "make top-gds       ring_fabric to GDS"
+	@echo "make signoff       every level rebuilt and signed off, with the own checks"
 
 FORCE:
 
@@ -80,10 +82,26 @@ ci:
 # Full sign-off of every level
 # -----------------------------------------------------------------------------
 
-.PHONY: signoff
+.PHONY: signoff check-vt-top check-hold-area-top
+
+# The database checks of the routed top
+check-vt-top:
+	$(MAKE) --no-print-directory check-vt CHECK_VT_DB=$(TOP_BUILD)/7_final.odb CHECKS_BUILD=$(BUILD)/checks/top
+
+check-hold-area-top:
+	$(MAKE) --no-print-directory check-hold-area CHECK_HOLD_DB=$(TOP_BUILD)/7_final.odb CHECKS_BUILD=$(BUILD)/checks/top
+
+# Both sign-off runs and every own check run to the end, and the target
+# fails if any of them failed.
+SIGNOFF_CHECKS := check-floorplan check-scan check-scan-top check-xstate \
+                  check-vt check-hold-area check-vt-top check-hold-area-top \
+                  flat-timing clock-figures budget-contexts
 
 signoff: stop-gds stop-views top-gds
-	$(SIGNOFF) run signoff/ring_stop.toml -j $(THREADS)
-	$(SIGNOFF) run signoff/ring_fabric.toml -j $(THREADS)
-	$(MAKE) check-floorplan check-scan check-xstate check-vt check-hold-area
-	$(MAKE) flat-timing clock-figures budget-contexts
+	@status=0; \
+	$(SIGNOFF) run signoff/ring_stop.toml -j $(THREADS) || status=1; \
+	$(SIGNOFF) run signoff/ring_fabric.toml -j $(THREADS) || status=1; \
+	for check in $(SIGNOFF_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check CHECK_STOP_DB=$(STOP_BUILD)/7_final.odb || status=1; \
+	done; \
+	exit $$status

@@ -33,3 +33,22 @@ sdc = ["constraints/ring_fabric_shift.sdc"]
 [[rebuilt]]
 committed = "signoff/ring_fabric_power.toml"
 built = "build/ring_fabric/reports/power_sources.toml"
+
+# The register map of the interface description (section "APB registers")
+# leaves these read-data bits reserved in every register, so they are 0.
+[[allow]]
+what = "constant_output"
+names = ["apb_prdata[4]", "apb_prdata[5]", "apb_prdata[7]", "apb_prdata[18]", "apb_prdata[20]", "apb_prdata[21]", "apb_prdata[23]", "apb_prdata[26]", "apb_prdata[27]", "apb_prdata[29]", "apb_prdata[31]"]
+reason = "reserved bits of every register read as 0"
+
+# Registers are 32 bits wide and word aligned, and no register has a
+# writable bit at these positions of the write data.
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "byte offset within a 32-bit register, ignored by the register map"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no register has a writable bit here, so writes to these bits are ignored"
