@@ -103,7 +103,8 @@ set tap(4)  [clock_buffer clock_tap_4 BUFx24_ASAP7_75t_L $tap(3) $tap_x(4) $spin
 # Branches
 # =============================================================================
 
-# The stops at the outer taps hang on the trunk itself. Every tap feeds the
+# Every stop pair hangs on a buffer of its own beside the tap, so that each
+# pair can be padded to the latest. Every tap feeds the
 # top's flops near it through a leaf tree, and the outer taps also feed the
 # two turnaround registers of their end column, each through a buffer beside
 # the tap that drives the run to the band, where the leaf tree's root stands.
@@ -117,13 +118,12 @@ set tap(4)  [clock_buffer clock_tap_4 BUFx24_ASAP7_75t_L $tap(3) $tap_x(4) $spin
 set offset [dbu 3.0]
 foreach t {1 2 3 4} {
     set feed $tap($t)
-    set stop_net($t) $tap($t)
     if {$t in {2 3}} {
         set outer [expr {$t == 2 ? 1 : 4}]
         set feed [clock_buffer clock_mirror_$t BUFx24_ASAP7_75t_L $tap($t) \
             [expr {round(0.75 * $tap_x($t) + 0.25 * $tap_x($outer))}] [expr {$spine_y + $offset}]]
-        set stop_net($t) [clock_buffer clock_stops_$t BUFx12_ASAP7_75t_L $feed $tap_x($t) [expr {$spine_y + $offset}]]
     }
+    set stop_net($t) [clock_buffer clock_stops_$t BUFx12_ASAP7_75t_L $feed $tap_x($t) [expr {$spine_y + $offset}]]
     foreach k $tap_stops($t) {
         [[$block findInst u_stop_$k] findITerm fclk] connect $stop_net($t)
     }
@@ -185,6 +185,52 @@ clock_tree_synthesis -clk_nets $leaf_nets \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
     -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 30 \
     -dont_use_dummy_load -apply_ndr none
+
+# The tree builder lumps the sparse scan retiming flops along the spine into
+# leaf nets up to 100 um long, whose far pins saw 102 ps of clock slew at TT.
+# Flops more than 25 um from their leaf buffer get a repeater halfway to
+# them, one for each group of pins within 20 um of each other. A buffer
+# beside the flops, at the end of the long wire, made them 40 ps later than
+# the rest of their branch.
+set split_count 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || ![string match clknet_* [$net getName]]} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {$driver eq ""} continue
+    lassign [pin_centre $driver] driver_x driver_y
+    set far {}
+    foreach iterm [$net getITerms] {
+        if {$iterm eq $driver || ![[[$iterm getInst] getMaster] isSequential]} continue
+        lassign [pin_centre $iterm] x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) > [dbu 25.0]} {
+            lappend far [list $x $y "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        }
+    }
+    set group {}
+    foreach sink [concat [lsort -integer -index 0 $far] {{}}] {
+        if {[llength $group] && ([llength $sink] == 0 || [lindex $sink 0] - [lindex $group end 0] > [dbu 20.0]
+                || abs([lindex $sink 1] - [lindex $group 0 1]) > [dbu 20.0])} {
+            set x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 0}]] / double([llength $group])}]
+            set y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / double([llength $group])}]
+            set x [expr {round(($x + $driver_x) / 2)}]
+            set y [expr {round(($y + $driver_y) / 2)}]
+            insert_buffer -net [$net getName] -load_pins [lmap item $group {lindex $item 2}] \
+                -buffer_cell BUFx8_ASAP7_75t_L -buffer_name clock_split_$split_count \
+                -net_name clock_split_net_$split_count -location [list [microns $x] [microns $y]]
+            incr split_count
+            set group {}
+        }
+        if {[llength $sink]} {
+            lappend group $sink
+        }
+    }
+}
+puts "split $split_count groups of far leaf pins"
 
 detailed_placement
 check_placement -verbose
@@ -248,7 +294,7 @@ proc branches {} {
     global group_flops pad_targets
     lassign $pad_targets stop_target flop_target
     set found {}
-    foreach t {2 3} {
+    foreach t {1 2 3 4} {
         lappend found [list clock_stops_$t [stop_arrival $t] $stop_target]
     }
     foreach group [lsort [array names group_flops]] {

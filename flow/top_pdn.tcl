@@ -50,8 +50,12 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# Stop supply pins on M6 join the M7 straps above them.
-define_pdn_grid -name stops -macro -cells ring_stop -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
+# Stop supply pins on M6 join the M7 straps above them. The edge bands
+# between the stops and the die edge are only eight rows high, so the halo
+# on the stops' north and south sides is kept to 0.2 um: with 1 um the M5
+# straps stopped short of the two rows nearest each stop, whose cells then
+# drew their supply along the rails and dropped 30% at sign-off.
+define_pdn_grid -name stops -macro -cells ring_stop -voltage_domains CORE -halo {1.0 0.2 1.0 0.2}
 add_pdn_connect -grid stops -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 pdngen

@@ -52,3 +52,37 @@ reason = "byte offset within a 32-bit register, ignored by the register map"
 what = "unread_input"
 names = ["apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "no register has a writable bit here, so writes to these bits are ignored"
+
+# Scan flops replace the plain ones after synthesis. The top's two chains
+# and the retiming flops between the scan ports and the stops' chains are
+# stitched by placement, so the stops' scan inputs come from those flops.
+# In the functional mode scan_en is 0 and the stops ignore them.
+[[inserted]]
+hold = { scan_en = 0, "u_stop_*/scan_in*" = 0 }
+ports = ["scan_en", "scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops swapped in and chained by placement, with retiming flops on the stops' chains"
+
+# Clock domain crossings between fclk and pclk (interface description,
+# sections "Resets" and "APB registers")
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.ctrl_inject_en", "u_apb_regs.g_clear[*].u_clear_handshake.request", "u_apb_regs.g_clear[*].u_clear_handshake.request_seen", "u_apb_regs.g_error_inject[*].u_error_inject_sync.d", "u_stop_*.status_flags"]
+reason = "quasi-static configuration bits, the clear request and its acknowledge, and the sticky flags, each read through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.g_clear[*].u_clear_handshake.request_mask"]
+reason = "the clear mask is held while the request is high and is taken on the synchronized request's rising edge"
+
+[[crossing]]
+scheme = "reset"
+from = ["frst_n"]
+to = ["u_fclk_reset_sync.stage1"]
+reason = "asynchronous fclk reset input, asserted and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["prst_n"]
+to = ["u_pclk_reset_sync.stage1"]
+reason = "asynchronous pclk reset input, asserted and released through its synchronizer"
