@@ -105,8 +105,8 @@ specification) and the run that covers it.
      - A flat 2 ns in shift mode would loosen the APB ports' 4 ns.
      - Minor
      - APB keeps 4 ns in every mode.
-     - ``signoff`` sdc check in the shift mode. This run comes with the first
-       routed pass and has not run yet.
+     - ``signoff`` sdc check on the routed top (run 9), which passes in both
+       modes with the APB ports at 4 ns.
    * - R10 Stop logic area underestimated
      - 18,000 non-flop cells cannot fit in 1,000 um2, so the outline was
        about 5% small and utilization would read 55.6%.
@@ -122,16 +122,17 @@ specification) and the run that covers it.
      - Turnaround registers sit at the upstream end of their column, the top
        pads its own links, and hold cells are planned at about 7% of cell
        area.
-     - The hold-buffer area script after routing, at both levels. This run
-       comes with the first routed pass and has not run yet.
+     - The hold-buffer area script after routing: 7.13% of the stop's cell
+       area (run 5) and 0.06% of the top's (run 8), against 10%.
    * - R12 IR-drop split
      - The SRAM rows beside the spine reach about 2 W/mm2, so the top, not
        the stop, needs most of the 3%.
      - Minor
      - 0.5% for the stop and 2.5% for the top, with the top fed at pad-sized
        bump areas.
-     - ``signoff`` ir at both levels. This run comes with the first routed
-       pass and has not run yet.
+     - ``signoff`` ir: the stop drops 0.47% fed at its pins (run 5), and the
+       top 4.24% fed at its bumps (run 9), over the 2.5% given to it. The
+       top's grid needs more M7 over the stops (see ``signoff/pending``).
    * - S1 Through traffic blocks an injector
      - Stage A at a stop can be full in every cycle with flits for further
        stops while a beat there waits for the same ring, so the beat can wait
@@ -146,9 +147,10 @@ specification) and the run that covers it.
      - The delays count from the mean clock arrival at the port registers,
        stated in the specification (section 10.6) and handed over for each
        corner.
-     - ``signoff`` clocks and slack at the top level, and the hold-buffer
-       area script after routing. These runs come with the first routed pass
-       and have not run yet.
+     - ``signoff`` clocks and slack at the top level (run 9): port skew and
+       hold pass, and setup misses by 10.2 ps on ``client_ready`` (see
+       ``signoff/pending``). The hold-buffer area script gives 7.13% and
+       0.06% of cell area at the stop and the top.
    * - S3 Write-1-to-clear handshake loses or sticks
      - A clear held for as long as the request level is high loses a new
        error that arrives in that time. A clear on the request's rising edge

@@ -23,6 +23,10 @@ Run    Level         Commit    Stage       WNS ps    TNS ps    Hold ps    Overfl
 3      ring_stop     2f9e4db   place       +21.8     0.0                                            5,884
 4      ring_stop     8aa6854   cts         +9.5      0.0       +10.0                                6,463
 5      ring_stop     c9b9e9b   signoff     -76.2     -2895.6   -18.2      0          0            6,606
+6      ring_fabric   ab95ef0   route       -8.5      -28.4     +3.4       0          0 (router)   top cells 1,763
+7      ring_fabric   ab95ef0   signoff     -12.0     -42.3     -1.9       0                       stopped in DRC
+8      ring_fabric   f214d8c   route       -3.7      -6.2      +1.6       0          0 (router)   top cells 1,767
+9      ring_fabric   f214d8c   signoff
 =====  ============  ========  ==========  ========  ========  =========  =========  ===========  =====================
 
 2 Records
@@ -37,4 +41,6 @@ Record                             Decision
 ``stop_placement.rst``             Registered south inputs and a head-register output FIFO
 ``top_placement.rst``              Top floorplan kept; scan inputs left for the scan pass
 ``ring_stop_first_pass.rst``       Stop routed; front-end fixes needed for the misses
+``ring_fabric_first_pass.rst``     Top routed twice; clock branches, edge straps and sign-off
+                                   entries fixed between the runs
 =================================  ============================================================

@@ -11,37 +11,59 @@ four `fakeram7_64x256` SRAMs and a drain, so the fabric carries 32 SRAMs. It
 is built in ASAP7 for fclk at 1.1 GHz (909 ps at SS, 0.63 V, 100 C), with
 APB on pclk at 100 MHz.
 
-![Placed ring_stop, cells coloured by unit](runs/ring_stop_place.png)
+![Routed ring_fabric](runs/ring_fabric_routed.png)
 
-The placed stop (184.5 x 123.1 um core) with the SRAM row on its south edge.
-Red and pink are the clockwise slot and eject queue, dark and light blue the
-counter-clockwise ones, green the injector, olive the bank arbiter, purple
-the reorder buffer's bank stages and orange the drain.
+The routed top (832.7 x 276.2 um die in run 8): two rows of four stops
+around the spine, the south row at R180, with the turnaround registers in
+the end columns.
 
-**Status: not signed off.** Both levels are placed on their designed
-floorplans. The stop has a clock tree and is being routed; the top has no
-routing and no level has a GDS yet, so no `signoff` run has judged timing,
-layout or the decks. RTL freeze has not been declared.
+**Status: not signed off.** Both levels are routed and have a GDS, and
+`signoff run` has run in full on each. Neither passes: every miss is listed
+with its figure and cause in `signoff/pending` and in the run records under
+`runs/`.
+
+**RTL freeze: declared at commit e0fe0ab.** From that commit on, an RTL
+change needs a reason from a report, a review or a failing test. The last
+change (e0fe0ab) was asked for by the stop's sign-off `rtl` check, whose
+register names of the injector's bypass beat bits were swapped.
 
 ## Targets and results
 
-Each figure names the commit and the run that produced it. Figures marked
-(estimate) rest on the SRAM's typical-only timing view.
+Each figure names the run (table in `runs/README.rst`) that produced it.
+Figures marked (estimate) rest on the SRAM's typical-only timing view.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Slowest client rate, uniform returns | at least 0.7 beats/cycle | 0.787 | bench `+test=workload`, signoff bench, commit 2f9e4db |
-| Most laps of any flit, uniform returns | at most 2 | 1 | same run |
+| Slowest client rate, uniform returns | at least 0.7 beats/cycle | 0.787 | bench `+test=workload`, in every sign-off run |
+| Most laps of any flit, uniform returns | at most 2 | 1 | same |
 | Reference model at the chosen depths | at least 0.7, at most 2 laps | 0.714, 2 laps | `model/ring_model.py --depth 2 --inject-depth 4`, commit 705e872 |
-| Stop setup at placement, SS, ideal clocks | WNS no worse than -45 ps | +21.8 ps (estimate) | `make stop-place`, commit 2f9e4db |
-| Top setup at placement, SS, ideal clocks | WNS no worse than -45 ps | -34.8 ps | `make top-place`, commit 0b7c398 |
-| Stop utilization after placement | 52% | 53.3% | `make stop-place`, commit 2f9e4db |
-| SLVT share of cells | at most 28% | 0% at placement | `make check-vt`, commit 6a9e168 |
-| Setup and hold, every mode, flat | met | not measured | needs the routed levels |
-| Clock insertion, top port to any pin | at most 595 ps | not measured; stop pin to flops 275 ps mean at SS | `make stop-cts`, commit 8aa6854 |
-| Skew over all partitions and the top | at most 100 ps | not measured | needs the clock trees |
-| Hold buffers | at most 10% of cell area | 6.6% in the stop after its clock tree | `make stop-cts`, commit 8aa6854 |
-| Static IR drop | 0.5% stop, 2.5% top | not measured | needs the routed levels |
+| Stop setup and hold, routed | met at SS and FF | setup -76.2 ps, hold -18.2 ps (estimate) | run 5 |
+| Top setup and hold, routed, stop views | met | see run 9 | run 9 |
+| Flat setup and hold, both levels, both modes | met | see the own checks below | flat timing on runs 5 and 8 |
+| Clock insertion, top port to any pin, flat | at most 595 ps | see the own checks below | clock figures on runs 5 and 8 |
+| Skew over all partitions and the top, flat | at most 100 ps | see the own checks below | same |
+| Hold buffers | at most 10% of cell area | 7.13% stop, 0.06% top | `make check-hold-area`, runs 5 and 8 |
+| SLVT share of cells | at most 28% | 0.01% stop, 0.4% top | `make check-vt`, runs 5 and 8 |
+| Static IR drop | 0.5% stop, 2.5% top | 0.47% stop (run 5), top see run 9 | `signoff` ir |
+| Stop utilization | 52% | 53.3% placed, 56.4% routed | runs 3 and 5 |
+
+## Own checks
+
+The project's own checks cover what `signoff` does not measure. Each is
+seen to fail on a bad input (the `-bad` target, run in CI where it is
+marked so).
+
+| Check | Target | Bad input | Result | Run |
+|---|---|---|---|---|
+| Floorplan and scan order of the placed stop | `make check-floorplan` | `check-floorplan-bad` (CI) | pass | CI |
+| Four-state reset simulation | `make check-xstate` | `check-xstate-bad` (CI) | pass | CI |
+| Scan shift, stop, four chains | `make check-scan` | `check-scan-bad` (CI) | 13 passed, 0 failed on the routed stop | run 5 |
+| Scan shift, top, 34 chains through the stops | `make check-scan-top` | `check-scan-top-bad` | 103 passed, 0 failed | top clock tree with run 5's stop |
+| SLVT share | `make check-vt`, `check-vt-top` | `check-vt-bad` | pass at both levels | runs 5 and 8 |
+| Hold-buffer area | `make check-hold-area`, `check-hold-area-top` | `check-hold-area-bad` | pass at both levels | runs 5 and 8 |
+| Flat timing, SS and FF, both modes | `make flat-timing` | `flat-timing-bad` | see `signoff/pending` | runs 5 and 8 |
+| Flat clock insertion, skew and stop pins | `make clock-figures` | `clock-figures-bad` | see `signoff/pending` | runs 5 and 8 |
+| Stop port budgets in all eight contexts | `make budget-contexts` | `budget-contexts-bad` | see `signoff/pending` | runs 5 and 8 |
 
 ## Building
 
@@ -59,10 +81,14 @@ command, which the project needs and does not contain.
 | `make bench` | The testbench's twelve runs on the RTL through `signoff` |
 | `make model` | Both Murphi models and the reference-model figures (outside CI) |
 | `make stop-place` | `ring_stop` through synthesis, scan, floorplan, power grid and placement |
+| `make stop-gds stop-views` | `ring_stop` through clock tree, routing and finish to GDS, and its views |
 | `make top-place` | `ring_fabric` through placement on the stop's abstract |
+| `make top-gds` | `ring_fabric` through clock tree, routing and finish to GDS |
+| `make signoff` | Every level rebuilt to GDS, both `signoff` runs and every own check |
 
 Each stage writes a database under `build/` and reruns only when the content
-of its inputs changes.
+of its inputs changes. A full rebuild takes about three hours on eight
+threads, most of it in the stop's detailed routing and the top's sign-off.
 
 ## Layout of the repository
 
@@ -74,7 +100,7 @@ of its inputs changes.
 | `constraints/` | SDC for each level and mode |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and their make fragments |
 | `scripts/` | The project's own checks and the CI driver |
-| `signoff/` | Sign-off configurations and the specification's limits |
+| `signoff/` | Sign-off configurations, the specification's limits and the pending list |
 | `doc/` | Specification, interface, integration notes and design review |
 | `runs/` | Run records and pictures |
 | `tests/cases/` | Bad inputs that each own check must fail on |
