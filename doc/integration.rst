@@ -213,6 +213,38 @@ buffers its tree for slew and load with the constant lifted, and the shift
 mode times it at 10 ns. ``cfg_stop_id`` is tied at the top and takes the same
 budget as the other south inputs.
 
+2.5 Budgets in context
+----------------------
+
+The budget-contexts check (``make budget-contexts``) times every stop's
+ports in its eight places in the flat design and compares the time used
+outside the stop with the budgets above. The results on the routed stop of
+run 5 inside the routed top of run 8 are listed in the following table (SS,
+worst of the eight stops).
+
+==========================================  ========  ===========  =========
+Ports                                       Budget    Used         Stops over
+==========================================  ========  ===========  =========
+``cw_in_*``, ``ccw_in_*``                   500 ps    461 ps       0
+``cw_out_*``, ``ccw_out_*``                 400 ps    431 ps       6
+``slice_*`` inputs                          390 ps    448 ps       8
+``client_ready``                            480 ps    512 ps       8
+``slice_ready``                             480 ps    466 ps       0
+``client_*`` outputs                        480 ps    510 ps       8
+``client_credit_*``                         440 ps    431 ps       0
+``rst_n``, ``age``, ``cfg_*``, scan inputs  450 ps    608 ps       4
+``status_*``, ``scan_out``                  450 ps    488 ps       2
+==========================================  ========  ===========  =========
+
+The north budgets leave 30 ps for the top's port buffer and wire, which
+those take, but the 5% derates on both clock trees count against the same
+30 ps, since the top's ports and the stop's registers have no clock path in
+common beyond the trunk. ``rst_n`` reaches the farthest stops through the
+buffer tree that also serves the top's own registers, which takes about
+600 ps. The next pass must either widen these budgets at the stop's expense
+or shorten the paths inside the stop, and the reset to the stops needs a
+tree of its own.
+
 3 Top floorplan and clock
 =========================
 
