@@ -91,7 +91,9 @@ of that database ran as a separate openroad run of the route script's last
 section, with ``-droute_end_iter 20``. Its violations fell over 17 iterations
 as follows: 24,023, 6,494, 6,107, 1,074, 513, 335, 283, 232, 171, 127, 64, 35,
 35, 5, 1, 1 and 0. ``stop-final`` and the later targets were run with ``make
--o`` on the earlier stage databases.
+-o`` on the earlier stage databases. The route script of commit 078c95f
+differs from the one that ran in its comments and in one loop written out
+as straight lines, with the same commands.
 
 3 Clock tree
 ============
