@@ -88,8 +88,8 @@ proc spread_slot {block group prefix} {
         [$group getName] [expr {100 * $densest}] [expr {$span / $dbu}] [expr {$low / $dbu}]]
 }
 
-foreach {name prefix} {clockwise cw counterclockwise ccw} {
-    spread_slot $block [$block findGroup $name] $prefix
+foreach group [$block getGroups] {
+    spread_slot $block $group [dict get {clockwise cw counterclockwise ccw} [$group getName]]
 }
 legalize
 
@@ -110,14 +110,12 @@ foreach inst [$block getInsts] {
 }
 
 # The platform's dummy load inverter has no master in the database, so no
-# dummy loads are used. The builder's default spacing rule on the root nets
-# is left off. With it, a congested global route dropped the rule one net at
-# a time, each after a full round of congestion iterations.
+# dummy loads are used.
 clock_tree_synthesis -sink_clustering_enable \
     -sink_clustering_size 24 -sink_clustering_max_diameter 40 \
     -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
     -root_buf BUFx24_ASAP7_75t_L \
-    -apply_ndr none -repair_clock_nets -dont_use_dummy_load
+    -repair_clock_nets -dont_use_dummy_load
 
 legalize
 set_propagated_clock [all_clocks]
@@ -313,49 +311,28 @@ foreach mover [concat $gates $srams] {
     dict set feed_delays [$mover getName] [expr {[[$mover getMaster] isBlock] ? 25.0 : 20.0}]
 }
 
-# Each pass measures every gate and SRAM and moves those still off. The
-# passes stop once none is moved, and the last one only measures.
-set last_pass 4
-for {set pass 0} {$pass <= $last_pass} {incr pass} {
+for {set pass 0} {$pass < 2} {incr pass} {
     set ungated_mean [mean_arrival $ungated]
     set taps [tap_pins $block $clock_net]
     puts [format "pass %d: %d ungated flops, mean %.1f ps" $pass [llength $ungated] $ungated_mean]
 
-    # Every offset and wanted arrival is read before any move, because a move
-    # leaves its nets without parasitics until the next estimate.
-    set readings {}
-    foreach mover [concat $gates $srams] {
-        set name [$mover getName]
-        if {[[$mover getMaster] isBlock]} {
-            set offset [expr {$pass ? [late_arrival $name/clk] - ($ungated_mean - $sram_advance) : 1e3}]
-            set wanted [expr {$ungated_mean - $sram_advance}]
-        } else {
-            set offset [expr {[mean_arrival [tree_flops [[output_iterm $mover] getNet] 1]] - $ungated_mean}]
-            set wanted [expr {[late_arrival $name/CLK] - $offset}]
-        }
-        lappend readings [list $mover $offset $wanted]
-    }
-
     set moved {}
-    set changes 0
-    foreach reading $readings {
-        lassign $reading mover offset wanted
+    foreach mover [concat $gates $srams] {
         set name [$mover getName]
         set is_sram [[$mover getMaster] isBlock]
         set input [$mover findITerm [expr {$is_sram ? "clk" : "CLK"}]]
-        if {abs($offset) <= $tolerance || $pass == $last_pass} {
+        if {$is_sram} {
+            set offset [expr {$pass ? [late_arrival $name/clk] - ($ungated_mean - $sram_advance) : 1e3}]
+        } else {
+            set offset [expr {[mean_arrival [tree_flops [[output_iterm $mover] getNet] 1]] - $ungated_mean}]
+        }
+        if {abs($offset) <= $tolerance} {
             puts [format "  %-44s %+6.1f ps, kept" $name $offset]
             continue
         }
+        set wanted [expr {$is_sram ? $ungated_mean - $sram_advance : [late_arrival $name/CLK] - $offset}]
         lassign [best_tap $taps $wanted [dict get $feed_delays $name] [pin_center $input] $is_sram] \
             tap buffered time
-
-        # A move must promise 5 ps or more, or the passes chase their own
-        # estimates back and forth.
-        if {$pass && abs($time - $wanted) > abs($offset) - $tolerance} {
-            puts [format "  %-44s %+6.1f ps, kept, no better tap" $name $offset]
-            continue
-        }
         if {$is_sram && !$pass} {
             puts [format "  %-44s fed from %s" $name [[lindex $tap 0] getName]]
         } else {
@@ -363,15 +340,11 @@ for {set pass 0} {$pass <= $last_pass} {incr pass} {
                 [expr {$buffered ? " through a buffer" : ""}]]
         }
         feed $block $input $tap $buffered
-        incr changes
         if {$buffered} {
             lappend moved [list $name $input [[$input getNet] getName] [lindex $tap 1] [lindex $tap 2]]
         }
     }
 
-    if {!$changes} {
-        break
-    }
     legalize
     estimate_parasitics -placement
 
@@ -412,7 +385,32 @@ estimate_parasitics -placement
 # Reports
 # -----------------------------------------------------------------------------
 
-report_clock_figures 5_cts $reports
+proc clock_summary {stream srams} {
+    foreach corner {ss ff} {
+        set times {}
+        foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "name == CLK"] {
+            set late [get_property $pin arrival_max_rise]
+            set early [get_property $pin arrival_min_rise]
+            lappend times [expr {$corner eq "ss" ? $late : $early}]
+        }
+        set times [lsort -real $times]
+        set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        puts $stream [format "%-4s flops %5d  mean %6.1f  min %6.1f  max %6.1f  spread %5.1f ps" \
+            $corner [llength $times] $mean [lindex $times 0] [lindex $times end] \
+            [expr {[lindex $times end] - [lindex $times 0]}]]
+        foreach sram $srams {
+            set pin [get_pins [$sram getName]/clk]
+            set time [get_property $pin [expr {$corner eq "ss" ? "arrival_max_rise" : "arrival_min_rise"}]]
+            puts $stream [format "     %-44s %6.1f ps  (%+.1f)" [$sram getName] $time [expr {$time - $mean}]]
+        }
+    }
+}
+
+set stream [open $reports/5_cts_clock.txt w]
+puts $stream "Clock arrivals, late at SS and early at FF"
+clock_summary $stream $srams
+close $stream
+puts [exec cat $reports/5_cts_clock.txt]
 report_clock_skew -digits 1 >> $reports/5_cts_clock.txt
 
 report_stop 5_cts $reports

@@ -55,4 +55,3 @@ foreach corner {ss ff} {
     read_spef -corner $corner $build/7_final.spef
 }
 report_stop 7_final $reports
-report_clock_figures 7_final $reports

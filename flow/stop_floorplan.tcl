@@ -170,9 +170,8 @@ set band_bottom [expr {$core_margin + $sram_height + $halo}]
 set band_top [expr {$core_margin + $core_height}]
 set core_right [expr {$core_margin + $core_width}]
 
-# Region edges lie on whole sites and rows. Members are the cells whose
-# names match the pattern, macros aside.
-proc unit_region {block dbu name box pattern} {
+# Region edges lie on whole sites and rows.
+proc unit_region {block dbu name box units} {
     global core_margin site_width row_height
     set region [odb::dbRegion_create $block $name]
     $region setRegionType INCLUSIVE
@@ -187,7 +186,8 @@ proc unit_region {block dbu name box pattern} {
     set group [odb::dbGroup_create $region $name]
     set members 0
     foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isBlock] && [regexp $pattern [$inst getName]]} {
+        set unit [lindex [split [$inst getName] /] 0]
+        if {$unit in $units} {
             $group addInst $inst
             incr members
         }
@@ -197,28 +197,10 @@ proc unit_region {block dbu name box pattern} {
 
 unit_region $block $dbu clockwise \
     [list $core_margin $band_bottom [expr {$core_margin + $edge_width}] $band_top] \
-    {^u_cw_slot/}
+    {u_cw_slot}
 unit_region $block $dbu counterclockwise \
     [list [expr {$core_right - $edge_width}] $band_bottom $core_right $band_top] \
-    {^u_ccw_slot/}
-
-# -----------------------------------------------------------------------------
-# Bank input stages
-# -----------------------------------------------------------------------------
-
-# Left free, the placer drew the data registers of banks 2 and 3 toward the
-# eject queues, up to 110 um from their SRAM, and their gated clock leaves
-# then ran across the SRAM row. Each pair's input stage, clock gate included,
-# is held in its own channel and a strip of rows above it.
-set stage_rise 16.0
-unit_region $block $dbu banks_low \
-    [list [expr {[lindex $sram_x 0] + $sram_width}] $core_margin [lindex $sram_x 1] \
-        [expr {$band_bottom + $stage_rise}]] \
-    {^u_reorder/gen_bank\\\[[01]\\\]\.}
-unit_region $block $dbu banks_high \
-    [list [expr {[lindex $sram_x 2] + $sram_width}] $core_margin [lindex $sram_x 3] \
-        [expr {$band_bottom + $stage_rise}]] \
-    {^u_reorder/gen_bank\\\[[23]\\\]\.}
+    {u_ccw_slot}
 
 # -----------------------------------------------------------------------------
 # Pins

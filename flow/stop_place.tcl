@@ -68,9 +68,6 @@ source $flow_dir/scan_stitch.tcl
 
 global_placement -density $density -timing_driven
 
-# Port buffers, the clock aside
-buffer_ports -inputs -outputs
-
 estimate_parasitics -placement
 
 # The scan enable is constant in both modes, so its tree is buffered for

@@ -108,42 +108,6 @@ proc repair_stop {setup_margin hold_margin} {
 # Reports
 # -----------------------------------------------------------------------------
 
-# Flop arrivals late at SS and early at FF, with the SRAM clock pins against
-# the flop mean and the worst clock slew at a flop
-proc report_clock_figures {stage reports} {
-    set flop_pins [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "name == CLK"]
-    set sram_pins [get_pins -of_objects [get_cells -filter "ref_name == fakeram7_64x256"] \
-        -filter "name == clk"]
-    set stream [open $reports/${stage}_clock.txt w]
-    puts $stream "Clock arrivals, late at SS and early at FF (ps)"
-    foreach corner {ss ff} property {arrival_max_rise arrival_min_rise} {
-        set times [lsort -real [lmap pin $flop_pins {get_property $pin $property}]]
-        set count [llength $times]
-        set mean [expr {[tcl::mathop::+ {*}$times] / $count}]
-        set low [lindex $times [expr {$count / 100}]]
-        set high [lindex $times [expr {$count - 1 - $count / 100}]]
-        puts $stream [format "%-4s flops %5d  mean %6.1f  min %6.1f  max %6.1f  spread %5.1f  1-99%% %5.1f" \
-            $corner $count $mean [lindex $times 0] [lindex $times end] \
-            [expr {[lindex $times end] - [lindex $times 0]}] [expr {$high - $low}]]
-        foreach pin $sram_pins {
-            set time [get_property $pin $property]
-            puts $stream [format "     %-44s %6.1f  (%+.1f)" [get_full_name $pin] $time [expr {$time - $mean}]]
-        }
-    }
-    set worst 0.0
-    set worst_pin ""
-    foreach pin $flop_pins {
-        set slew [get_property $pin slew_max_rise]
-        if {$slew > $worst} {
-            set worst $slew
-            set worst_pin [get_full_name $pin]
-        }
-    }
-    puts $stream [format "worst flop clock slew at SS %.1f ps (%s)" $worst $worst_pin]
-    close $stream
-    puts [exec cat $reports/${stage}_clock.txt]
-}
-
 proc report_stop {stage reports} {
     global tap_cell
     set block [ord::get_db_block]
