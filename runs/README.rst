@@ -24,9 +24,10 @@ Run    Level         Commit    Stage       WNS ps    TNS ps    Hold ps    Overfl
 4      ring_stop     8aa6854   cts         +9.5      0.0       +10.0                                6,463
 5      ring_stop     c9b9e9b   signoff     -76.2     -2895.6   -18.2      0          0            6,606
 6      ring_fabric   ab95ef0   route       -8.5      -28.4     +3.4       0          0 (router)   top cells 1,763
-7      ring_fabric   ab95ef0   signoff     -12.0     -42.3     -1.9       0                       stopped in DRC
+7      ring_fabric   ab95ef0   signoff     -12.0     -42.3     -1.9 (SS)  0                       stopped in DRC
 8      ring_fabric   f214d8c   route       -3.7      -6.2      +1.6       0          0 (router)   top cells 1,767
-9      ring_fabric   f214d8c   signoff
+9      ring_fabric   f214d8c   signoff     -10.2     -50.3     +7.2       0          0            top cells 1,766
+10     ring_stop     078c95f   signoff     -259.4    -77255.8  -23.4      896        0            6,492
 =====  ============  ========  ==========  ========  ========  =========  =========  ===========  =====================
 
 2 Records
@@ -43,4 +44,6 @@ Record                             Decision
 ``ring_stop_first_pass.rst``       Stop routed; front-end fixes needed for the misses
 ``ring_fabric_first_pass.rst``     Top routed twice; clock branches, edge straps and sign-off
                                    entries fixed between the runs
+``ring_stop_second_pass.rst``      Bank regions fix the clock slew but overflow routing; the
+                                   mainline keeps the first pass's stop flow
 =================================  ============================================================

@@ -185,8 +185,30 @@ clocks             slew 102.1 ps at TT on 16 scan retiming flops                
 ir                 30.5% on VDD and 26.9% on VSS in the edge bands              run 8 (section 3)
 =================  ===========================================================  ===========================
 
-Run 9 is the full ``signoff run signoff/ring_fabric.toml`` on run 8; its
-verdict is in the run table and the list of misses in ``signoff/pending``.
+Run 9 is the full ``signoff run signoff/ring_fabric.toml -j 6 --record``
+on run 8. It took 90 minutes, 60 of them in DRC, and ended as follows:
+
+.. code-block:: text
+
+    FAIL  ir           0 of 2 items passed, 1310 s
+            fail drop/VDD: 4.2409 % (at most 2.5), 29.7 mV at u_stop_3 (715.095, 210.129)
+            fail drop/VSS: 4.314 % (at most 2.5), 30.2 mV at u_stop_7 (118.431, 67.527)
+    FAIL  slack        29 of 30 items passed, 771 s
+            fail setup/func/SS: -0.01021 ns (at least 0), client_ready[1] to u_stop_1/client_ready; 8 of 10058 endpoints miss
+    FAIL  electrical   11 of 13 items passed, 771 s
+            fail slew/func/SS: 4 pins over; worst output4445/A 0.3576 ns (at most 0.32)
+    PASS  drc          3 of 3 items passed, 5389 s
+    FAIL  levels       0 of 1 items passed, 0 s
+    SIGNOFF FAIL ring_fabric (not signed off): 26 passed; failed: ir, slack, electrical, levels
+
+Structure, equivalence, rtl and crossings pass with the entries added after
+run 7, and so do clocks (slew 35.5 ps at TT, port skew 29.9 ps) and hold
+(+7.2 ps). The edge bands no longer bind the drop: the worst points now lie
+inside stops 3 and 7, whose current comes down through the M7 straps. The
+stops take 505.7 mW of the 525 mW. An ECO trial of slew repair on the routed
+top, with incremental routing of the 23 touched nets, was stopped when the
+first detailed-routing iteration reported 394,535 violations, and is not part
+of the flow.
 
 7 Not done
 ==========

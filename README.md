@@ -18,9 +18,11 @@ around the spine, the south row at R180, with the turnaround registers in
 the end columns.
 
 **Status: not signed off.** Both levels are routed and have a GDS, and
-`signoff run` has run in full on each. Neither passes: every miss is listed
-with its figure and cause in `signoff/pending` and in the run records under
-`runs/`.
+`signoff run` has run in full on each. Neither passes. The stop (run 5) ends
+in SIGNOFF FAIL on slack, clocks, electrical, rtl and record, and the top
+(run 9, on run 5's stop) in SIGNOFF FAIL on slack, electrical, ir and levels,
+with 26 checks passing and DRC clean. Every miss is listed with its figure
+and cause in `signoff/pending` and in the run records under `runs/`.
 
 **RTL freeze: declared at commit e0fe0ab.** From that commit on, an RTL
 change needs a reason from a report, a review or a failing test. The last
@@ -37,14 +39,14 @@ Figures marked (estimate) rest on the SRAM's typical-only timing view.
 | Slowest client rate, uniform returns | at least 0.7 beats/cycle | 0.787 | bench `+test=workload`, in every sign-off run |
 | Most laps of any flit, uniform returns | at most 2 | 1 | same |
 | Reference model at the chosen depths | at least 0.7, at most 2 laps | 0.714, 2 laps | `model/ring_model.py --depth 2 --inject-depth 4`, commit 705e872 |
-| Stop setup and hold, routed | met at SS and FF | setup -76.2 ps, hold -18.2 ps (estimate) | run 5 |
-| Top setup and hold, routed, stop views | met | see run 9 | run 9 |
-| Flat setup and hold, both levels, both modes | met | see the own checks below | flat timing on runs 5 and 8 |
-| Clock insertion, top port to any pin, flat | at most 595 ps | see the own checks below | clock figures on runs 5 and 8 |
-| Skew over all partitions and the top, flat | at most 100 ps | see the own checks below | same |
+| Stop setup and hold, routed | met at SS and FF | setup -76.2 ps, hold -18.2 ps (estimate) | run 5 (run 10: -259.4 ps, -23.4 ps) |
+| Top setup and hold, routed, stop views | met | setup -10.2 ps on `client_ready`, hold +7.2 ps | run 9 |
+| Flat setup and hold, both levels, both modes | met | setup -76.2 ps inside the stops and -45.3 ps on inputs into them; hold -18.2 ps and -7.2 ps; shift setup met | `make flat-timing` on runs 5 and 8 |
+| Clock insertion, top port to any pin, flat | at most 595 ps | 595.7 ps at SS | `make clock-figures` on runs 5 and 8 |
+| Skew over all partitions and the top, flat | at most 100 ps | 115.5 ps at SS, 120.3 ps at FF | same |
 | Hold buffers | at most 10% of cell area | 7.13% stop, 0.06% top | `make check-hold-area`, runs 5 and 8 |
 | SLVT share of cells | at most 28% | 0.01% stop, 0.4% top | `make check-vt`, runs 5 and 8 |
-| Static IR drop | 0.5% stop, 2.5% top | 0.47% stop (run 5), top see run 9 | `signoff` ir |
+| Static IR drop | 0.5% stop, 2.5% top | 0.47% stop (run 5), 4.31% top (run 9) | `signoff` ir |
 | Stop utilization | 52% | 53.3% placed, 56.4% routed | runs 3 and 5 |
 
 ## Own checks
@@ -61,9 +63,9 @@ marked so).
 | Scan shift, top, 34 chains through the stops | `make check-scan-top` | `check-scan-top-bad` | 103 passed, 0 failed | top clock tree with run 5's stop |
 | SLVT share | `make check-vt`, `check-vt-top` | `check-vt-bad` | pass at both levels | runs 5 and 8 |
 | Hold-buffer area | `make check-hold-area`, `check-hold-area-top` | `check-hold-area-bad` | pass at both levels | runs 5 and 8 |
-| Flat timing, SS and FF, both modes | `make flat-timing` | `flat-timing-bad` | see `signoff/pending` | runs 5 and 8 |
-| Flat clock insertion, skew and stop pins | `make clock-figures` | `clock-figures-bad` | see `signoff/pending` | runs 5 and 8 |
-| Stop port budgets in all eight contexts | `make budget-contexts` | `budget-contexts-bad` | see `signoff/pending` | runs 5 and 8 |
+| Flat timing, SS and FF, both modes | `make flat-timing` | `flat-timing-bad` | fails inside the stops and on inputs into them; the other six classes pass | runs 5 and 8 |
+| Flat clock insertion, skew and stop pins | `make clock-figures` | `clock-figures-bad` | insertion and skew fail, stop pins within 5.0 ps at SS and 10.8 ps at FF | runs 5 and 8 |
+| Stop port budgets in all eight contexts | `make budget-contexts` | `budget-contexts-bad` | 38 of 74 pass at SS (integration notes, section 2.5) | runs 5 and 8 |
 
 ## Building
 
