@@ -60,7 +60,7 @@ marked so).
 | Floorplan and scan order of the placed stop | `make check-floorplan` | `check-floorplan-bad` (CI) | pass | CI |
 | Four-state reset simulation | `make check-xstate` | `check-xstate-bad` (CI) | pass | CI |
 | Scan shift, stop, four chains | `make check-scan` | `check-scan-bad` (CI) | 13 passed, 0 failed on the routed stop | run 5 |
-| Scan shift, top, 34 chains through the stops | `make check-scan-top` | `check-scan-top-bad` | 103 passed, 0 failed | top clock tree with run 5's stop |
+| Scan shift, top, 34 chains through the stops | `make check-scan-top` | `check-scan-top-bad` | 103 passed, 0 failed | run 8 with run 5's stop |
 | SLVT share | `make check-vt`, `check-vt-top` | `check-vt-bad` | pass at both levels | runs 5 and 8 |
 | Hold-buffer area | `make check-hold-area`, `check-hold-area-top` | `check-hold-area-bad` | pass at both levels | runs 5 and 8 |
 | Flat timing, SS and FF, both modes | `make flat-timing` | `flat-timing-bad` | fails inside the stops and on inputs into them; the other six classes pass | runs 5 and 8 |
