@@ -13,7 +13,11 @@ Skomer-NOC ring fabric: runs
 Every flow run that reached a stage is listed in the following table, newest
 last. Slack is at SS with ideal clocks until a clock tree exists, and hold at FF. Hold,
 overflow and DRC stay empty until the stage that measures them has run.
-Area is standard-cell area without taps and macros.
+Area is standard-cell area without taps and macros. Run 11 is run 5's
+database signed off again with the pending list and ``--record``: every
+failing item is open on the list, and the run fails only because the
+list's row for ``record`` had nothing under it once the figures were
+written, so that row is gone.
 
 =====  ============  ========  ==========  ========  ========  =========  =========  ===========  =====================
 Run    Level         Commit    Stage       WNS ps    TNS ps    Hold ps    Overflow   DRC          Cell area um2
@@ -28,6 +32,7 @@ Run    Level         Commit    Stage       WNS ps    TNS ps    Hold ps    Overfl
 8      ring_fabric   f214d8c   route       -3.7      -6.2      +1.6       0          0 (router)   top cells 1,767
 9      ring_fabric   f214d8c   signoff     -10.2     -50.3     +7.2       0          0            top cells 1,766
 10     ring_stop     078c95f   signoff     -259.4    -77255.8  -23.4      896        0            6,492
+11     ring_stop     610e971   signoff     -76.2     -2895.6   -18.2      0          0            6,576
 =====  ============  ========  ==========  ========  ========  =========  =========  ===========  =====================
 
 2 Records

@@ -14,3 +14,17 @@ ring_fabric,setup_slack_ns,-0.01021
 ring_fabric,synth_cells,3242
 ring_fabric,timed_endpoints,24614
 ring_fabric,wire_length_um,478765
+ring_stop,bench_most_laps,1
+ring_stop,bench_slowest_client_rate,0.787
+ring_stop,cell_area_um2,6575.92
+ring_stop,core_area_um2,22844.2
+ring_stop,die_area_um2,23515
+ring_stop,excepted_endpoints,0
+ring_stop,exceptions,2
+ring_stop,hold_slack_ns,-0.018227
+ring_stop,period_ns,0.909
+ring_stop,power_mw,63.2064
+ring_stop,setup_slack_ns,-0.076164
+ring_stop,synth_cells,36896
+ring_stop,timed_endpoints,36528
+ring_stop,wire_length_um,623103
