@@ -18,11 +18,14 @@ around the spine, the south row at R180, with the turnaround registers in
 the end columns.
 
 **Status: not signed off.** Both levels are routed and have a GDS, and
-`signoff run` has run in full on each. Neither passes. The stop (run 5) ends
-in SIGNOFF FAIL on slack, clocks, electrical, rtl and record, and the top
-(run 9, on run 5's stop) in SIGNOFF FAIL on slack, electrical, ir and levels,
-with 26 checks passing and DRC clean. Every miss is listed with its figure
-and cause in `signoff/pending` and in the run records under `runs/`.
+`signoff run` has run in full on each. Neither passes. The stop (run 5, and
+again as run 11 with the pending list) fails slack, clocks, electrical and
+rtl, with 23 checks passing and DRC clean. The top (run 9, on run 5's stop)
+fails slack, electrical, ir and levels, with 26 checks passing and DRC
+clean. Every miss is listed with its figure and cause in `signoff/pending`
+and in the run records under `runs/`. A second stop pass (run 10) fixed the
+clock slew, port buffers and rtl items but lost setup, so the mainline flow
+stays with the first pass.
 
 **RTL freeze: declared at commit e0fe0ab.** From that commit on, an RTL
 change needs a reason from a report, a review or a failing test. The last
