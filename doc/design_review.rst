@@ -131,8 +131,8 @@ specification) and the run that covers it.
      - 0.5% for the stop and 2.5% for the top, with the top fed at pad-sized
        bump areas.
      - ``signoff`` ir: the stop drops 0.47% fed at its pins (run 5), and the
-       top 4.24% fed at its bumps (run 9), over the 2.5% given to it. The
-       top's grid needs more M7 over the stops (see ``signoff/pending``).
+       top 4.31% fed at its bumps (run 9) and 2.70% with a wider mesh
+       (run 12), over the 2.5% given to it (see ``signoff/pending``).
    * - S1 Through traffic blocks an injector
      - Stage A at a stop can be full in every cycle with flits for further
        stops while a beat there waits for the same ring, so the beat can wait

@@ -387,8 +387,8 @@ M1, M2  Horizontal  0.018        0.54        Rails of the top's rows
 M5      Vertical    0.120        5.4         The top's rows
 M6      Horizontal  0.288        5.4         The top's rows
 M7      Vertical    0.544        10.8        Whole die, joins the stops' M6 supply pins
-M8      Horizontal  1.600        12.0        Mesh
-M9      Vertical    1.600        12.0        Mesh, fed at the bumps
+M8      Horizontal  2.000        6.0         Mesh
+M9      Vertical    2.000        6.0         Mesh, fed at the bumps
 ======  ==========  ===========  ==========  ==========================================
 
 The vias between M6 and M7 have a cut pitch of 0.078 um and those between M8
@@ -401,9 +401,14 @@ The grid is fed at 198 bump areas of 16 x 16 um. They stand in six rows
 and swap between rows, so the bumps of one rail are 50 um apart along a row.
 Each bump is centred on an M9 strap of its net, and every point of its net's
 M9 straps under the bump, at 4 um steps, is a feed point. The pdn script
-writes the 956 points to ``build/ring_fabric/reports/power_sources.toml`` in
+writes the 2,922 points to ``build/ring_fabric/reports/power_sources.toml`` in
 the form of the ``[power]`` sources of the sign-off configuration, and lists
-the bumps beside it.
+the bumps beside it. The sign-off configuration includes a committed copy,
+which its ``rebuilt`` check compares with the one just built.
+
+The mesh straps are 2 um wide, the most that the kit allows on M8 and M9.
+With 1.6 um every 12 um the top dropped 4.3% (run 9), and with 2 um every
+6 um it drops 2.7% (run 12), against the 2.5% given to it.
 
 3.5 Clock trunk
 ---------------

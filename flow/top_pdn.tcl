@@ -28,8 +28,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails and the M5/M6 straps serve the top's own rows in the channels, the
 # spine and the end columns. M7 crosses the stops and meets their M6 supply
-# pins. M8 and M9 form the mesh that the bumps feed.
-set mesh_pitch 12.0
+# pins. M8 and M9 form the mesh that the bumps feed. Sign-off takes M9 at
+# 0.4 ohm a square, and with straps of 1.6 um every 12 um the mesh carried
+# up to 12 mA a segment and the stops' pins dropped 4.2%. The straps are now
+# as wide as the kit allows, 2 um, every 6 um.
+set mesh_pitch 6.0
 
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -37,8 +40,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 4.4   -pitch $mesh_pitch -offset 3.0
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 4.4   -pitch $mesh_pitch -offset 3.0
+add_pdn_stripe -grid core -layer M8 -width 2.0   -spacing 1.0   -pitch $mesh_pitch -offset 3.0
+add_pdn_stripe -grid core -layer M9 -width 2.0   -spacing 1.0   -pitch $mesh_pitch -offset 3.0
 
 # The kit's deck wants 45 nm between V6 cuts, more than pdngen leaves by
 # default, and V8 arrays at the default pitch break the GDS comparison of the

@@ -17,7 +17,8 @@ Area is standard-cell area without taps and macros. Run 11 is run 5's
 database signed off again with the pending list and ``--record``: every
 failing item is open on the list, and the run fails only because the
 list's row for ``record`` had nothing under it once the figures were
-written, so that row is gone.
+written, so that row is gone. Run 12 is run 8 with the wider M8 and M9
+mesh, on which only the ``ir`` check has run (2.65% on VDD, 2.70% on VSS).
 
 =====  ============  ========  ==========  ========  ========  =========  =========  ===========  =====================
 Run    Level         Commit    Stage       WNS ps    TNS ps    Hold ps    Overflow   DRC          Cell area um2
@@ -33,6 +34,7 @@ Run    Level         Commit    Stage       WNS ps    TNS ps    Hold ps    Overfl
 9      ring_fabric   f214d8c   signoff     -10.2     -50.3     +7.2       0          0            top cells 1,766
 10     ring_stop     078c95f   signoff     -259.4    -77255.8  -23.4      896        0            6,492
 11     ring_stop     610e971   signoff     -76.2     -2895.6   -18.2      0          0            6,576
+12     ring_fabric   HEADCOMMIT   route       -8.3      -36.0     +4.6       0          0 (router)   top cells 1,766
 =====  ============  ========  ==========  ========  ========  =========  =========  ===========  =====================
 
 2 Records

@@ -210,7 +210,33 @@ top, with incremental routing of the 23 touched nets, was stopped when the
 first detailed-routing iteration reported 394,535 violations, and is not part
 of the flow.
 
-7 Not done
+7 Run 12: a wider supply mesh
+=============================
+
+In run 9 the stops' supply pins sat 29.7 mV below the supply, while no top
+cell dropped more than 10.6 mV. The solver's segment currents put the
+largest currents in the M8 and M9 mesh, up to 12.3 mA and 10.4 mA a
+segment, on straps of 1.6 um every 12 um that sign-off takes at 0.4 ohm a
+square on M9. Run 12 (commit HEADCOMMIT) repeats run 8 with the mesh at the
+kit's widest strap, 2 um, every 6 um, so that each 16 um bump also feeds
+three straps of its net in place of one. Placement and the clock tree came
+out as in run 8. Routing differs a little where M7 meets the new M8 vias:
+setup -8.3 ps at SS and hold +4.6 ps at FF on the flow's own extraction.
+
+Only ``signoff run --only ir`` has run on it:
+
+.. code-block:: text
+
+    OPEN  ir           0 of 2 items passed, 1187 s
+            fail drop/VDD: 2.6461 % (at most 2.5), 18.5 mV at u_stop_3 (715.095, 210.129)
+            fail drop/VSS: 2.6963 % (at most 2.5), 18.9 mV at u_stop_5 (516.195, 67.527)
+
+The drop fell from 4.3% to 2.7%, still over the 2.5% limit. What is left
+lies in the M7 straps over the stops and their vias down to the stops' M6
+pins. DRC, LVS and the other checks have not run on run 12, and the full
+sign-off of the top (run 9) stands for run 8.
+
+8 Not done
 ==========
 
 - The west-north column band's 47 ps after routing (section 4).

@@ -49,7 +49,7 @@ Figures marked (estimate) rest on the SRAM's typical-only timing view.
 | Skew over all partitions and the top, flat | at most 100 ps | 115.5 ps at SS, 120.3 ps at FF | same |
 | Hold buffers | at most 10% of cell area | 7.13% stop, 0.06% top | `make check-hold-area`, runs 5 and 8 |
 | SLVT share of cells | at most 28% | 0.01% stop, 0.4% top | `make check-vt`, runs 5 and 8 |
-| Static IR drop | 0.5% stop, 2.5% top | 0.47% stop (run 5), 4.31% top (run 9) | `signoff` ir |
+| Static IR drop | 0.5% stop, 2.5% top | 0.47% stop (run 5); top 4.31% (run 9), 2.70% with the wider mesh (run 12, ir alone) | `signoff` ir |
 | Stop utilization | 52% | 53.3% placed, 56.4% routed | runs 3 and 5 |
 
 ## Own checks
