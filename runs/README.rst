@@ -34,7 +34,7 @@ Run    Level         Commit    Stage       WNS ps    TNS ps    Hold ps    Overfl
 9      ring_fabric   f214d8c   signoff     -10.2     -50.3     +7.2       0          0            top cells 1,766
 10     ring_stop     078c95f   signoff     -259.4    -77255.8  -23.4      896        0            6,492
 11     ring_stop     610e971   signoff     -76.2     -2895.6   -18.2      0          0            6,576
-12     ring_fabric   HEADCOMMIT   route       -8.3      -36.0     +4.6       0          0 (router)   top cells 1,766
+12     ring_fabric   05f3482   route       -8.3      -36.0     +4.6       0          0 (router)   top cells 1,766
 =====  ============  ========  ==========  ========  ========  =========  =========  ===========  =====================
 
 2 Records

@@ -217,7 +217,7 @@ In run 9 the stops' supply pins sat 29.7 mV below the supply, while no top
 cell dropped more than 10.6 mV. The solver's segment currents put the
 largest currents in the M8 and M9 mesh, up to 12.3 mA and 10.4 mA a
 segment, on straps of 1.6 um every 12 um that sign-off takes at 0.4 ohm a
-square on M9. Run 12 (commit HEADCOMMIT) repeats run 8 with the mesh at the
+square on M9. Run 12 (commit 05f3482) repeats run 8 with the mesh at the
 kit's widest strap, 2 um, every 6 um, so that each 16 um bump also feeds
 three straps of its net in place of one. Placement and the clock tree came
 out as in run 8. Routing differs a little where M7 meets the new M8 vias:
