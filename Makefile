@@ -20,6 +20,7 @@ help:
 	@echo "make top-place     ring_fabric through placement"
 	@echo "make stop-gds      ring_stop to GDS, make stop-views its views"
 	@echo "make top-gds       ring_fabric to GDS"
+	@echo "make handoff       views of both levels and their manifest (HANDOFF_DIR)"
 	@echo "make signoff       every level rebuilt and signed off, with the own checks"
 
 FORCE:
@@ -33,6 +34,7 @@ include flow/ring_stop_backend.mk
 include flow/ring_fabric.mk
 include scripts/checks.mk
 include scripts/flat.mk
+include flow/handoff.mk
 
 # -----------------------------------------------------------------------------
 # Models

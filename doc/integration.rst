@@ -22,22 +22,22 @@ rows and the width to whole sites, and adds a margin of 1.08 um (four rows)
 on every side for the die. It prints the computation in its log and in
 ``build/ring_stop/reports/floorplan.txt`` on every run.
 
-The figures for the current netlist (8,159 scan flops, 36,536 cells) are
-listed in the following table.
+The figures for the netlist of runs 3 to 5 (8,168 scan flops, 36,896
+standard cells) are listed in the following table.
 
 =================================  ================
 Item                               Area (um2)
 =================================  ================
-Standard cells, scan netlist       5,501.2
-Taps, estimated                    75.5
+Standard cells, scan netlist       5,528.1
+Taps, 2,596 estimated              75.7
 SRAMs, 4 x 33.25 x 46.8 um         6,224.4
-Total                              11,801.1
-Core at 52%                        22,694.3
+Total                              11,828.2
+Core at 52%                        22,746.5
 =================================  ================
 
-The core is 184.518 x 123.120 um and the die 186.678 x 125.280 um. After
-placement the repair buffers raise the standard cells to 5,900.8 um2, and
-with the 2,606 taps (76.0 um2) utilization reads 53.7%.
+The core is 184.734 x 123.660 um and the die 186.894 x 125.820 um. After
+placement the repair buffers raise the standard cells to 5,883.6 um2, and
+with the 2,617 taps (76.3 um2) utilization reads 53.3% (run 3).
 
 1.2 SRAM row
 ------------
@@ -52,15 +52,15 @@ the following table, as x of the lower left corner in die coordinates.
 Bank    Orientation  x (um)      Pin edge faces
 ======  ===========  ==========  ==================================
 0       MY           1.080       Channel between banks 0 and 1
-1       R0           54.648      Channel between banks 0 and 1
-2       MY           98.712      Channel between banks 2 and 3
-3       R0           152.280     Channel between banks 2 and 3
+1       R0           54.756      Channel between banks 0 and 1
+2       MY           98.820      Channel between banks 2 and 3
+3       R0           152.496     Channel between banks 2 and 3
 ======  ===========  ==========  ==================================
 
-Each channel is 20.3 um wide and the gap between banks 1 and 2 is 10.8 um.
+Each channel is 20.4 um wide and the gap between banks 1 and 2 is 10.8 um.
 Rows within 2.16 um of a macro are cut, which leaves a row 6.5 um wide in the
 middle gap. The buffers of the south pins there find a legal place without
-moving above the SRAMs. The logic band above the SRAM row is 74.2 um high.
+moving above the SRAMs. The logic band above the SRAM row is 74.7 um high.
 
 1.3 Ring edges
 --------------
@@ -95,9 +95,19 @@ South     38     M3     0.288          In the channels and the middle gap, ``fcl
                                        middle gap
 ========  =====  =====  =============  ===================================================
 
-The ring pins take 55.5 um of the 74.2 um band, centred on it. The ring and
-north pins keep off M5 and M6, which carry the supply straps, and the M6
-straps are the supply pins of the stop.
+The ring pins take 55.5 um of the 74.7 um band, centred on it. The supply
+pins ``VDD`` and ``VSS`` are the stop's 23 horizontal M6 straps of each net,
+0.288 um wide every 5.4 um across the core.
+
+Each side takes the lowest layer of the direction in which its wires leave
+it that carries no supply strap. The west and east wires leave horizontally,
+on M2, M4 or M6, and the north and south wires vertically, on M3 or M5.
+M1 and M2 carry the cell rails and M5 and M6 the stop's supply straps, so the
+ring pins take M4 and the north and south pins M3 (specification, section
+13.2). The top routes the links across each channel on M4 at the height of
+the pins, and places each slice and client pin on the die edge on the M3
+track of the stop pin that it feeds. The routed abstract of run 5 carries
+every pin on the layer of this table.
 
 2 Partition port budgets
 ========================
@@ -114,8 +124,8 @@ stop. Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output carries
 10 fF. Minimum delays are 0 on every port.
 
 The budgets in the functional mode are listed in the following table, with
-the time that each leaves inside the stop and the worst slack after
-placement at SS.
+the time that each leaves inside the stop and the worst slack after the
+first placement at SS (run 1).
 
 ==========================================  =====  ========  ========  =============
 Ports                                       Kind   Budget    Inside    Placed slack
@@ -140,7 +150,9 @@ The client data misses by 2.8 ps because ``client_data`` leaves the output
 FIFO through a 4:1 multiplexer on its read pointer, which fans out to 256
 bits, and the south inputs keep only 24 ps because ``cfg_pause_ccw`` and
 ``rst_n`` reach the injection logic without the register at the stop edge.
-Both are RTL changes. The budgets stand.
+Both were fixed in the RTL with the budgets unchanged. The client outputs now
+leave a head register, the south inputs are registered at the stop edge, and
+the placed stop meets every budget with at least 21.8 ps (run 3).
 
 In the shift mode every port has 2 ns each way, and ``scan_en`` is 1.
 
@@ -260,14 +272,17 @@ flit bit leaves a stop at the height at which it enters, the links between
 neighbours cross the channels straight in both rows. The rings pass between
 the rows in the end columns, which hold the turnaround stations.
 
-The floorplan script reads the outline of the stop from its abstract and
-derives the other sizes from it on every run. The sizes for the current
-abstract are listed in the following table.
+Each stop is an instance of the module ``ring_stop`` with no parameter
+override, and its ``cfg_stop_id`` is tied at the top to its number. The
+hardened stop enters the top as its abstract and Liberty views, and the
+floorplan script reads the outline from the abstract and derives the other
+sizes from it on every run. The sizes for the abstract of run 5 are listed
+in the following table.
 
 =============  ===================  ===============================================
 Item           Size (um)            Derivation
 =============  ===================  ===============================================
-Stop           186.678 x 125.280    Abstract of the placed ``ring_stop``
+Stop           186.894 x 125.820    Abstract of the routed ``ring_stop``
 Channel        11.988               222 sites, the most within 12 um
 End column     25.002               463 sites, section 3.2
 Spine          20.250               75 rows, 20 um rounded up to whole rows
@@ -275,8 +290,8 @@ Edge rows      2.160                8 rows between each row of stops and the cor
                                     edge, for the port buffers
 Margin         0.540                2 rows between the core and the die edge, north
                                     and south
-Die width      832.680              2 x 25.002 + 4 x 186.678 + 3 x 11.988
-Die height     276.210              2 x 0.540 + 2 x 2.160 + 2 x 125.280 + 20.250
+Die width      833.544              2 x 25.002 + 4 x 186.894 + 3 x 11.988
+Die height     277.290              2 x 0.540 + 2 x 2.160 + 2 x 125.820 + 20.250
 =============  ===================  ===============================================
 
 The rows use the ``asap7sc7p5t`` site (0.054 x 0.270 um). Rows within 1.0 um
@@ -286,20 +301,27 @@ margin outside the core lets the outermost rails take their vias to the M5
 straps inside the die.
 
 The stops are placed as listed in the following table, with the lower left
-corner of each outline in die coordinates.
+corner of each outline in die coordinates, at a pitch of 198.882 um along
+each row. They are fixed before placement, and the supply grid and every
+top pin are drawn around them.
 
 ==========  ===========  ==========  ==========
 Instance    Orientation  x (um)      y (um)
 ==========  ===========  ==========  ==========
-u_stop_0    R0           25.002      148.230
-u_stop_1    R0           223.668     148.230
-u_stop_2    R0           422.334     148.230
-u_stop_3    R0           621.000     148.230
-u_stop_4    R180         621.000     2.700
-u_stop_5    R180         422.334     2.700
-u_stop_6    R180         223.668     2.700
+u_stop_0    R0           25.002      148.770
+u_stop_1    R0           223.884     148.770
+u_stop_2    R0           422.766     148.770
+u_stop_3    R0           621.648     148.770
+u_stop_4    R180         621.648     2.700
+u_stop_5    R180         422.766     2.700
+u_stop_6    R180         223.884     2.700
 u_stop_7    R180         25.002      2.700
 ==========  ===========  ==========  ==========
+
+The rotation of the south row turns each stop's west side to face east, so
+the clockwise ring enters each stop of that row from the east and runs
+westward along it. Both rings keep their direction inside every stop, and
+the one set of views serves both rows.
 
 3.2 Channels, columns and spine
 -------------------------------
@@ -359,7 +381,7 @@ Ports                                     Pins   Layer  Place
 ``scan_in``, ``scan_out``
 ========================================  =====  =====  ==========================================
 
-The channel pins stand on every M5 track from 412.368 to 419.712 um, with
+The channel pins stand on every M5 track from 412.812 to 420.156 um, with
 ``pclk`` and ``fclk`` at the centre of the channel.
 
 Every port that switches drives or is driven by its own buffer in the edge
@@ -376,6 +398,16 @@ which leaves long unbuffered ends.
 
 3.4 Power grid
 --------------
+
+Each stop's supply pins are its M6 straps (section 1.4). The top's M7
+straps run north and south over the whole die, across the stops, and meet
+those pins through via arrays, so each stop draws its current from the M7
+straps above it. The M7 straps are fed from the M8 and M9 mesh, which the
+bumps feed. The top's own rows in the channels, the spine, the end
+columns and the edge bands take their supply from their M5 and M6 straps,
+which stop 1.0 um short of a stop's west and east sides and 0.2 um short of
+its north and south sides. The top's ports ``VDD`` and ``VSS`` are the ends
+of the M8 straps at the west and east die edges.
 
 The grid consists of the straps listed in the following table. VDD and VSS
 alternate on M7, M8 and M9 at half the pitch.
@@ -406,9 +438,8 @@ the form of the ``[power]`` sources of the sign-off configuration, and lists
 the bumps beside it. The sign-off configuration includes a committed copy,
 which its ``rebuilt`` check compares with the one just built.
 
-The mesh straps are 2 um wide, the most that the kit allows on M8 and M9.
-With 1.6 um every 12 um the top dropped 4.3% (run 9), and with 2 um every
-6 um it drops 2.7% (run 12), against the 2.5% given to it.
+The mesh straps are 2 um wide every 6 um, the widest that the kit allows on
+M8 and M9 (section 4.2).
 
 3.5 Clock trunk
 ---------------
@@ -442,3 +473,269 @@ the APB block and its synchronizers in the spine centre.
 Until the tree is built, the placement times the clocks as ideal with these
 planned arrivals: 420 ps at the top's registers and, as long as the stop views
 are written from the untreed stop, 420 ps at the stop clock pins as well.
+
+4 Power and IR drop
+===================
+
+4.1 Feed and loads
+------------------
+
+Sign-off analyses the static IR drop of each level at TT (0.7 V) with the
+power of the testbench's workload run, and the feed that each analysis
+assumes is listed in the following table.
+
+==========  =====================================================  ==============================
+Level       Ideal supply at                                        Load
+==========  =====================================================  ==============================
+Stop        Its 23 M6 supply straps of each net                    Its own cells and four SRAMs,
+                                                                   63.2 mW (run 5)
+Top         The 2,922 M9 feed points under the 198 bumps, the      The top's cells, and each stop
+            ``[power]`` sources of the sign-off configuration      as a block of 63.2 mW drawn
+                                                                   through its M6 pins
+==========  =====================================================  ==============================
+
+The bumps are modelled as 16 um pads with no resistance of their own. A
+chip that feeds the fabric through its own mesh, or through fewer or
+smaller bumps, must repeat the top's analysis with its feed, because the
+fabric's drop depends on it. The stop's load counts each SRAM at the 5 mW
+that the requirement assumes, plus the internal power of its Liberty view.
+
+4.2 Split between the levels
+----------------------------
+
+The static drop may reach 3% of the supply on each rail, in total. The
+drops of the two levels add at the stops' supply pins, so the limit is split
+between them (specification, section 11). The shares and the measured drops
+are listed in the following table, for the worse rail.
+
+==========  =======  ==========  ======================  =========
+Level       Share    Allowed     Measured                Runs
+==========  =======  ==========  ======================  =========
+Stop        0.5%     3.5 mV      0.47% (3.27 mV)         5, 11
+Top         2.5%     17.5 mV     2.70% (18.9 mV)         12
+Total       3.0%     21 mV       3.17% (22.2 mV)         5 and 12
+==========  =======  ==========  ======================  =========
+
+With mesh straps of 1.6 um every 12 um the top dropped 4.31% (run 9). The
+mesh of 2 um straps every 6 um brought it to 2.70%, with its worst points at
+the supply pins of stops 3 and 5. The drop that is left lies in the M7
+straps over the stops and their vias down to the stops' M6 pins. Added at
+the worst point of each level, the drops exceed 3% by 0.17%, and the top
+exceeds its share by 0.2%. Run 12 was analysed for IR drop alone.
+
+5 Scan
+======
+
+5.1 Chains
+----------
+
+Every flop of both levels is a scan flop, and every clock gate has its test
+enable on ``scan_en``. The fabric presents 34 chains at its ports, as listed
+in the following table.
+
+==========  ======  ===========  ============================================================
+Chains      Clock   Flops each   Content
+==========  ======  ===========  ============================================================
+0 to 31     fclk    2,046        Chain i of stop s as fabric chain 4s + i (2,042 flops), with
+                                 four retiming flops of the top
+32          fclk    1,244        Every fclk flop of the top
+33          pclk    177          Every pclk flop of the top, with the pattern inverted at
+                                 ``scan_out[33]``
+==========  ======  ===========  ============================================================
+
+Each stop's own four chains run from ``scan_in[i]`` to ``scan_out[i]`` of the
+stop, in strips of equal count from west to east. At the top, chain
+4s + i of the fabric enters through ``scan_in_port_`` and ``scan_in_stop_``
+and leaves through ``scan_out_stop_`` and ``scan_out_port_`` of that chain
+number, one flop of each pair at the foot of the channel between stops 1
+and 2 and the other in the spine beside the stop's pin. The first stage of
+every synchronizer is followed on its chain by its own second stage. The
+chains hold all 66,893 flops of the fabric.
+
+5.2 Shift
+---------
+
+In the ``shift`` mode both clocks run at 10 ns and ``scan_en`` is 1. Every
+port other than the APB port has 2 ns of input and output delay, and the APB
+port keeps its 4 ns. The longest chain takes 2,046 shift cycles, 20.5 us.
+The scan shift simulation (``make check-scan`` and ``make check-scan-top``)
+shifts a pattern through every chain and back after a capture, and passes on
+the routed stop (13 checks, run 5) and on the routed top with that stop (103
+checks, runs 5 and 8). Shift setup is met in the flat design, and shift hold
+at FF misses as the functional mode does (section 7).
+
+6 Resets
+========
+
+6.1 fclk reset alone
+--------------------
+
+``frst_n`` is an asynchronous input. It enters the synchronizer
+``u_fclk_reset_sync`` in the spine, and the synchronized reset reaches the
+top's fclk logic and the ``rst_n`` pin of every stop. The path from the
+synchronizer to the stops and the number of ``fclk`` edges between
+``frst_n`` and the ports' response, on entry and on release, are given in
+section 5.2 of the specification. The wire from the port to the
+synchronizer is bounded to two ``fclk`` periods.
+
+A reset of the fclk domain alone empties the rings, the injection buffers,
+the eject queues, the arrival bits and the drain, and clears the sticky
+flags and the fclk side of every clear. The beats held in the fabric are
+lost. While the domain is in reset, ``slice_ready``, ``client_valid`` and
+``client_credit_valid`` are 0. The APB registers keep their values and the
+APB port keeps working. The slices and the clients must share this reset. A
+slice drops the beat that it was presenting, a client starts again from
+tag 0. A beat may be presented in the first cycle after the reset ends, and
+it is accepted as soon as ``slice_ready`` rises.
+
+6.2 pclk reset alone
+--------------------
+
+``prst_n`` is an asynchronous input that enters ``u_pclk_reset_sync`` and
+resets the pclk registers of the APB block, with its wire bounded to one
+``pclk`` period. A reset of the pclk domain alone returns ``CTRL`` to
+0x00000001 and abandons any clear in progress. Traffic continues, and the
+sticky flags are kept because they live in the stops. While the domain is in
+reset, ``apb_pready`` is 0, and an APB access may start in the first cycle
+after the reset ends. The cycle counts are given in section 4.2 of the
+interface document.
+
+7 Flat checks
+=============
+
+7.1 Checks
+----------
+
+Sign-off judges each level on its own, with the stops as abstracts at the
+top. Three checks of the project time the flat design, with the routed
+netlist of the stop linked at each of the eight instances and the extracted
+parasitics of both levels, and a chip integrator must repeat them on the
+fabric as placed in the chip. The make fragment ``scripts/flat.mk`` runs
+them, and ``FLAT_TOP_NETLIST``, ``FLAT_TOP_SPEF``, ``FLAT_STOP_NETLIST`` and
+``FLAT_STOP_SPEF`` point them at other netlists. They are listed in the
+following table.
+
+==========================  =================================  =============================================================
+Target                      Script                             What it checks
+==========================  =================================  =============================================================
+``make flat-timing``        ``scripts/flat_timing.tcl``        Setup at SS and hold at FF in both modes, with 5% derates
+                                                               (10% on the SRAMs), by path class: inside a stop, stop to
+                                                               stop, through a turnaround, top to stop, stop to top, top
+                                                               alone and I/O. Every failing endpoint must fall in a class.
+``make clock-figures``      ``scripts/clock_figures.tcl``      The late fclk arrival from the port at every register and
+                                                               SRAM at SS and FF, against 595 ps of insertion, 100 ps of
+                                                               skew, 10 ps between the stops' clock pins, and the port
+                                                               registers within 5% of the period, or 30 ps if that is
+                                                               more, of their mean
+``make budget-contexts``    ``scripts/budget_contexts.tcl``    The time used outside each stop at every port group in its
+                                                               eight places, against the stop's budgets (section 2), at SS
+                                                               for the maximum and at FF for the minimum
+==========================  =================================  =============================================================
+
+Each check has a ``-bad`` target that must fail on a damaged input.
+
+7.2 Results
+-----------
+
+The results on the routed stop of run 5 inside the routed top of run 8 are
+listed in the following table. No check passes yet, and every miss stands on
+the sign-off pending list.
+
+==========================  =============================================  ====================================================
+Check                       Passes                                         Fails
+==========================  =============================================  ====================================================
+Flat timing, func, SS       Stop to stop (+99.1 ps), turnaround, top to    Inside a stop -76.2 ps (609 endpoints), I/O -45.3 ps
+                            stop, stop to top, top alone                   (7,308 endpoints, top inputs into the stops' drain
+                                                                           and injector)
+Flat timing, func, FF       Stop to stop (+110.1 ps), turnaround           Inside a stop -18.2 ps (8), I/O -7.2 ps (48)
+                            (+11.5 ps), top to stop, stop to top, top
+                            alone
+Flat timing, shift, SS      Every class
+Flat timing, shift, FF      As func at FF                                  Inside a stop -18.2 ps, I/O -7.1 ps
+Clock figures, SS           Stop pins within 5.0 ps, port registers        Insertion 595.7 ps, skew 115.5 ps
+                            within 35.6 ps of 45.4 ps
+Clock figures, FF           Insertion 432.0 ps, port registers within      Skew 120.3 ps, stop pins 10.8 ps apart
+                            30.3 ps
+Budget contexts, SS         38 of 74 port groups                           Slice, client and ring output groups up to 61 ps
+                                                                           over, south groups of the outer stops up to 158 ps
+                                                                           over
+Budget contexts, FF         45 of 74 port groups                           North and south inputs up to 18 ps before the mean
+                                                                           clock arrival, ring and scan outputs that need up
+                                                                           to 37 ps of hold outside
+==========================  =============================================  ====================================================
+
+The misses inside a stop are the stop's own (run 5). The I/O misses and the
+budget misses come from the stop's paths from ``client_ready`` and the slice
+ports, which use more than their budgets in context, and from ``rst_n``,
+which reaches the outer stops through the buffer tree that also serves the
+top's own registers. The per-stop figures are given in section 2.5.
+
+8 Hand-off views
+================
+
+8.1 Views
+---------
+
+Both levels go to chip integration as one folder of views, which ``make
+handoff`` writes from the final databases into ``build/handoff``, or into the
+folder named by ``HANDOFF_DIR``. The views are listed in the following table.
+
+============  ========  ============================================  ===========  ==========================================
+Level         Kind      File                                          Corner       Written by
+============  ========  ============================================  ===========  ==========================================
+ring_stop     GDS       ``ring_stop.gds``                                          ``stop-gds``, KLayout from the final DEF
+ring_stop     LEF       ``ring_stop.lef``                                          ``stop-views``, ``write_abstract_lef``
+ring_stop     Liberty   ``ring_stop_SS.lib``,                         SS, TT, FF   ``stop-views``, one openroad run per corner
+                        ``ring_stop_TT.lib``, ``ring_stop_FF.lib``
+ring_stop     Netlist   ``ring_stop.v``                                            ``stop-views``
+ring_stop     SPEF      ``ring_stop.spef``                            Nominal      ``stop-final``, OpenRCX
+ring_stop     SDC       ``ring_stop_func.sdc``,                       func, shift  ``scripts/handoff_sdc.tcl``
+                        ``ring_stop_shift.sdc``
+ring_fabric   GDS       ``ring_fabric.gds``                                        ``top-gds``, with the stop's GDS merged
+ring_fabric   Netlist   ``ring_fabric.v``                                          ``top-final``
+ring_fabric   SPEF      ``ring_fabric.spef``                          Nominal      ``top-final``, OpenRCX
+ring_fabric   SDC       ``ring_fabric_func.sdc``,                     func, shift  ``scripts/handoff_sdc.tcl``
+                        ``ring_fabric_shift.sdc``
+============  ========  ============================================  ===========  ==========================================
+
+The folder also holds ``MANIFEST.csv``, with one row for each view: its
+level, kind, corner or mode, file, size in bytes and SHA-256, the commit and
+whether the work tree was dirty, and the database and log of the run that
+wrote it, with their dates. The target fails and names the view when a view
+is missing, empty or older than its database, when the stop's LEF or Liberty
+differs from the one the top was built with, or when the top's GDS lacks the
+stop's layout.
+
+The kit has one set of extraction rules, so each level has one SPEF at
+nominal RC, which every timing corner reads. The SRAMs
+(``fakeram7_64x256``) have no layout in the kit and stay empty cells in both
+GDS files.
+
+8.2 Constraints
+---------------
+
+The flow's constraints set the clocks propagated only once the tree is built,
+and count the port delays from the mean clock arrival, which the sign-off
+tool's SDC procedure measures while the design is loaded. The hand-off copies stand alone.
+``scripts/handoff_sdc.tcl`` reads the routed database with its SPEF at the
+SS, TT and FF corners and sources the flow's constraints as the flow does
+after the tree. It then writes a copy in which every clock is propagated and
+every port delay refers to the register clock pin that this procedure chose, for
+example ``u_turn_west.cw_out_flit[65]$_DFF_P_/CLK`` for ``fclk`` at the top.
+The copy is then read alone in a second openroad run, and must give the same worst
+and total negative slack for setup and hold at every corner as the flow's
+constraints gave in the first. Note that these pins belong to flops named by
+synthesis, so a timer other than OpenSTA may need their names escaped.
+
+8.3 Builds
+----------
+
+Only missing inputs are built, each through its normal target. A final
+database that exists is taken as it is, even where make rates an earlier
+stage as newer, because the hand-off must describe the signed-off run. On a
+clean checkout the stop is built first and the top in a later make, so that
+the top's abstract and GDS are made from the routed stop. On existing
+databases the target takes about five minutes, most of it in the eight
+constraint runs, which go two at a time with one thread each.
+``make handoff-bad`` runs the manifest step once with an empty stop LEF and
+once with the top's netlist missing, and passes only when both runs fail.
