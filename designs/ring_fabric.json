@@ -9,6 +9,7 @@
     "rtl/check_generator.sv",
     "rtl/sticky_flags.sv",
     "rtl/starvation_counter.sv",
+    "rtl/slot_select.sv",
     "rtl/ring_slot.sv",
     "rtl/stop_injector.sv",
     "rtl/eject_queue.sv",

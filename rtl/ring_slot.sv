@@ -40,7 +40,22 @@ module ring_slot (
     logic [1:0]   passing_lap;
     logic [287:0] passing_flit;
 
-    // Stage A, no logic in front of the data
+    // Stage B multiplexer slices
+    localparam int SLICES      = 8;
+    localparam int SLICE_WIDTH = 288 / SLICES;
+
+    logic [SLICES-1:0]       valid_copy;
+    logic [3*SLICES-1:0]     dest_copy;
+    logic                    lapped;
+    logic [SLICES-1:0]       slice_passing;
+    logic [SLICES-1:0]       slice_not_passing;
+
+    // Stage A, no logic in front of the data. Each slice of the stage B
+    // multiplexer takes its select from its own copy of the valid bit and
+    // destination, so that no select net drives more than one slice. Every
+    // one of these registers is kept, because synthesis would otherwise merge
+    // the equal ones into a single register.
+    (* keep *)
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             stage_a_valid <= 1'b0;
@@ -49,8 +64,25 @@ module ring_slot (
         end
     end
 
+    (* keep *)
     always_ff @(posedge clk) begin
         stage_a_flit <= in_flit;
+    end
+
+    for (genvar slice = 0; slice < SLICES; slice++) begin : gen_copy
+        (* keep *)
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                valid_copy[slice] <= 1'b0;
+            end else begin
+                valid_copy[slice] <= in_valid;
+            end
+        end
+
+        (* keep *)
+        always_ff @(posedge clk) begin
+            dest_copy[3*slice +: 3] <= in_flit[258:256];
+        end
     end
 
     // Header fields
@@ -89,8 +121,28 @@ module ring_slot (
         end
     end
 
+    // Slice selects, each equal to passing
+    assign lapped = (stage_a_lap != 2'd0);
+
+    for (genvar slice = 0; slice < SLICES; slice++) begin : gen_slice
+        slot_select u_select (
+            .valid       (valid_copy[slice]),
+            .dest        (dest_copy[3*slice +: 3]),
+            .stop_id     (stop_id),
+            .fifo_room   (fifo_room),
+            .lap_room    (lap_room),
+            .lapped      (lapped),
+            .passing     (slice_passing[slice]),
+            .not_passing (slice_not_passing[slice])
+        );
+    end
+
     always_ff @(posedge clk) begin
-        out_flit <= passing ? passing_flit : inject_flit;
+        for (int slice = 0; slice < SLICES; slice++) begin
+            out_flit[slice*SLICE_WIDTH +: SLICE_WIDTH] <=
+                ({SLICE_WIDTH{slice_passing[slice]}} & passing_flit[slice*SLICE_WIDTH +: SLICE_WIDTH])
+                | ({SLICE_WIDTH{slice_not_passing[slice]}} & inject_flit[slice*SLICE_WIDTH +: SLICE_WIDTH]);
+        end
     end
 
 endmodule
