@@ -38,9 +38,7 @@ module eject_queue #(
     localparam int COUNT_BITS   = $clog2(DEPTH + 1);
 
     logic [9:0]              entry_age  [DEPTH];
-    logic                    entry_beat [DEPTH];
     logic [6:0]              entry_tag  [DEPTH];
-    logic [255:0]            entry_data [DEPTH];
     logic [9:0]              lap_age;
     logic                    lap_beat;
     logic [6:0]              lap_tag;
@@ -53,6 +51,16 @@ module eject_queue #(
     logic                    fifo_kept;
     logic                    lap_kept;
     logic [8:0]              expected_check;
+
+    // Read multiplexer slices over the granted entry's address and data
+    localparam int READ_WIDTH  = 6 + 256;
+    localparam int SLICES      = 8;
+    localparam int SLICE_WIDTH = (READ_WIDTH + SLICES - 1) / SLICES;
+
+    logic [READ_WIDTH-1:0]     entry_read [DEPTH];
+    logic [READ_WIDTH-1:0]     lap_read;
+    logic [READ_WIDTH-1:0]     fifo_read;
+    logic [SLICES*DEPTH-1:0]   read_select;
 
     function automatic logic [POINTER_BITS-1:0] advance(input logic [POINTER_BITS-1:0] pointer);
         if (pointer == POINTER_BITS'(DEPTH - 1)) begin
@@ -88,9 +96,8 @@ module eject_queue #(
         end
 
         assign entry_age[index]  = stored_age;
-        assign entry_beat[index] = stored_beat;
         assign entry_tag[index]  = stored_tag;
-        assign entry_data[index] = stored_data;
+        assign entry_read[index] = {stored_tag[6:2], stored_beat, stored_data};
     end
 
     // Lap buffer
@@ -131,6 +138,21 @@ module eject_queue #(
 
     assign second_pointer = advance(read_pointer);
 
+    // One-hot copies of the read pointer, one for each slice of the read
+    // multiplexer, so that no pointer bit drives more than one slice. They
+    // are kept because synthesis would otherwise merge the equal registers.
+    (* keep *)
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            read_select <= {SLICES{DEPTH'(1)}};
+        end else if (pop_fifo) begin
+            for (int slice = 0; slice < SLICES; slice++) begin
+                read_select[slice*DEPTH +: DEPTH] <= DEPTH'(read_select[slice*DEPTH +: DEPTH] << 1)
+                                                   | (read_select[slice*DEPTH +: DEPTH] >> (DEPTH - 1));
+            end
+        end
+    end
+
     // Heads after this edge, for the arbiter. An empty FIFO or lap buffer
     // takes the flit that is ejected on the same edge.
     assign fifo_kept = (count != '0) && ((count != COUNT_BITS'(1)) || !pop_fifo);
@@ -143,9 +165,20 @@ module eject_queue #(
     assign next_lap_age    = lap_kept ? lap_age : write_age;
     assign next_lap_bank   = lap_kept ? lap_tag[1:0] : write_tag[1:0];
 
-    // Granted entry to the bank stages
-    assign out_data    = pop_lap ? lap_data : entry_data[read_pointer];
-    assign out_address = pop_lap ? {lap_tag[6:2], lap_beat} : {entry_tag[read_pointer][6:2], entry_beat[read_pointer]};
+    // Granted entry to the bank stages, AND-OR over the one-hot selects
+    always_comb begin
+        fifo_read = '0;
+        for (int bit_index = 0; bit_index < READ_WIDTH; bit_index++) begin
+            for (int index = 0; index < DEPTH; index++) begin
+                fifo_read[bit_index] |= read_select[(bit_index / SLICE_WIDTH) * DEPTH + index]
+                                      & entry_read[index][bit_index];
+            end
+        end
+    end
+
+    assign lap_read = {lap_tag[6:2], lap_beat, lap_data};
+
+    assign {out_address, out_data} = pop_lap ? lap_read : fifo_read;
 
     // Check bits of a flit leaving the ring
     check_generator u_check (
