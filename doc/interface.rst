@@ -196,8 +196,8 @@ in its own clock domain, and every register uses the result synchronously.
 4.1 fclk reset alone
 --------------------
 
-The fclk domain enters reset by the third rising edge of ``fclk`` after
-``frst_n`` falls and leaves it on the fourth rising edge after ``frst_n``
+The fclk domain enters reset by the fourth rising edge of ``fclk`` after
+``frst_n`` falls and leaves it on the fifth rising edge after ``frst_n``
 rises. While it is in reset, ``slice_ready``, ``client_valid`` and
 ``client_credit_valid`` are 0. The reset empties the rings, the injection
 buffers, the eject queues, the arrival bits and the drain, and clears the

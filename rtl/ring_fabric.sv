@@ -40,6 +40,10 @@ module ring_fabric (
 
     logic         fclk_rst_n;
     logic         pclk_rst_n;
+    logic [7:0]   stop_rst_n;
+    logic         turn_east_rst_n;
+    logic         turn_west_rst_n;
+    logic         spine_rst_n;
 
     logic [7:0]   cw_link_valid;
     logic [287:0] cw_link_flit [8];
@@ -82,6 +86,28 @@ module ring_fabric (
     );
 
     // =========================================================================
+    // fclk reset tree
+    // =========================================================================
+
+    // Each stop's rst_n comes from a register of its own, which can stand at
+    // the stop's pin. The turnarounds and the spine logic take the same single
+    // stage, so the whole fclk domain leaves reset on one edge. The registers
+    // are kept because synthesis would otherwise merge them into one.
+    for (genvar stop = 0; stop < 8; stop++) begin : gen_stop_reset
+        (* keep *)
+        always_ff @(posedge fclk) begin
+            stop_rst_n[stop] <= fclk_rst_n;
+        end
+    end
+
+    (* keep *)
+    always_ff @(posedge fclk) begin
+        turn_east_rst_n <= fclk_rst_n;
+        turn_west_rst_n <= fclk_rst_n;
+        spine_rst_n     <= fclk_rst_n;
+    end
+
+    // =========================================================================
     // Stops
     // =========================================================================
 
@@ -89,7 +115,7 @@ module ring_fabric (
 
     ring_stop u_stop_0 (
         .fclk                (fclk),
-        .rst_n               (fclk_rst_n),
+        .rst_n               (stop_rst_n[0]),
 
         .cw_in_valid         (west_cw_valid),
         .cw_in_flit          (west_cw_flit),
@@ -133,7 +159,7 @@ module ring_fabric (
 
     ring_stop u_stop_1 (
         .fclk                (fclk),
-        .rst_n               (fclk_rst_n),
+        .rst_n               (stop_rst_n[1]),
 
         .cw_in_valid         (cw_link_valid[0]),
         .cw_in_flit          (cw_link_flit[0]),
@@ -177,7 +203,7 @@ module ring_fabric (
 
     ring_stop u_stop_2 (
         .fclk                (fclk),
-        .rst_n               (fclk_rst_n),
+        .rst_n               (stop_rst_n[2]),
 
         .cw_in_valid         (cw_link_valid[1]),
         .cw_in_flit          (cw_link_flit[1]),
@@ -221,7 +247,7 @@ module ring_fabric (
 
     ring_stop u_stop_3 (
         .fclk                (fclk),
-        .rst_n               (fclk_rst_n),
+        .rst_n               (stop_rst_n[3]),
 
         .cw_in_valid         (cw_link_valid[2]),
         .cw_in_flit          (cw_link_flit[2]),
@@ -265,7 +291,7 @@ module ring_fabric (
 
     ring_stop u_stop_4 (
         .fclk                (fclk),
-        .rst_n               (fclk_rst_n),
+        .rst_n               (stop_rst_n[4]),
 
         .cw_in_valid         (east_cw_valid),
         .cw_in_flit          (east_cw_flit),
@@ -309,7 +335,7 @@ module ring_fabric (
 
     ring_stop u_stop_5 (
         .fclk                (fclk),
-        .rst_n               (fclk_rst_n),
+        .rst_n               (stop_rst_n[5]),
 
         .cw_in_valid         (cw_link_valid[4]),
         .cw_in_flit          (cw_link_flit[4]),
@@ -353,7 +379,7 @@ module ring_fabric (
 
     ring_stop u_stop_6 (
         .fclk                (fclk),
-        .rst_n               (fclk_rst_n),
+        .rst_n               (stop_rst_n[6]),
 
         .cw_in_valid         (cw_link_valid[5]),
         .cw_in_flit          (cw_link_flit[5]),
@@ -397,7 +423,7 @@ module ring_fabric (
 
     ring_stop u_stop_7 (
         .fclk                (fclk),
-        .rst_n               (fclk_rst_n),
+        .rst_n               (stop_rst_n[7]),
 
         .cw_in_valid         (cw_link_valid[6]),
         .cw_in_flit          (cw_link_flit[6]),
@@ -445,7 +471,7 @@ module ring_fabric (
 
     turnaround u_turn_east (
         .fclk          (fclk),
-        .rst_n         (fclk_rst_n),
+        .rst_n         (turn_east_rst_n),
         .cw_in_valid   (cw_link_valid[3]),
         .cw_in_flit    (cw_link_flit[3]),
         .cw_out_valid  (east_cw_valid),
@@ -458,7 +484,7 @@ module ring_fabric (
 
     turnaround u_turn_west (
         .fclk          (fclk),
-        .rst_n         (fclk_rst_n),
+        .rst_n         (turn_west_rst_n),
         .cw_in_valid   (cw_link_valid[7]),
         .cw_in_flit    (cw_link_flit[7]),
         .cw_out_valid  (west_cw_valid),
@@ -475,13 +501,13 @@ module ring_fabric (
 
     age_timebase u_timebase (
         .fclk  (fclk),
-        .rst_n (fclk_rst_n),
+        .rst_n (spine_rst_n),
         .age   (age)
     );
 
     inject_pause u_inject_pause (
         .fclk       (fclk),
-        .rst_n      (fclk_rst_n),
+        .rst_n      (spine_rst_n),
         .starve_cw  (status_starve_cw),
         .starve_ccw (status_starve_ccw),
         .pause_cw   (cfg_pause_cw),
@@ -492,7 +518,7 @@ module ring_fabric (
         .pclk             (pclk),
         .pclk_rst_n       (pclk_rst_n),
         .fclk             (fclk),
-        .fclk_rst_n       (fclk_rst_n),
+        .fclk_rst_n       (spine_rst_n),
         .psel             (apb_psel),
         .penable          (apb_penable),
         .pwrite           (apb_pwrite),

@@ -466,7 +466,7 @@ module ring_fabric_tb;
 
     function automatic void check_reset_outputs();
         bit in_reset;
-        in_reset = (!frst_n && freset_low_edges >= 4) || (frst_n && freset_high_edges <= 3);
+        in_reset = (!frst_n && freset_low_edges >= 5) || (frst_n && freset_high_edges <= 4);
         if (in_reset) begin
             if (slice_ready !== 8'h00) begin
                 report_error($sformatf("slice_ready %02h while the fclk domain is in reset", slice_ready));

@@ -247,7 +247,7 @@ module xstate_tb;
     endfunction
 
     always @(negedge fclk) begin
-        if (fclk_edges >= 3) begin
+        if (fclk_edges >= 4) begin
             note(0, $isunknown(slice_ready), fclk_cycles, $sformatf("%b", slice_ready));
             note(1, $isunknown(client_valid), fclk_cycles, $sformatf("%b", client_valid));
             note(2, $isunknown(client_credit_valid), fclk_cycles, $sformatf("%b", client_credit_valid));
