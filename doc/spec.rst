@@ -57,16 +57,51 @@ each is tied at the top to its number.
 1.3 Size and eject depth
 ------------------------
 
-The planned size is about 24,000 placed cells for each stop and 11,000 for the
-top, about 203,000 in all, with 32 SRAM macros (four in each stop).
+The fabric holds 32 SRAM macros, four in each stop. The plan estimated about
+24,000 cells for each stop and 11,000 for the top, about 203,000 in all. The
+measured sizes at ``EJECT_DEPTH`` = 2 with four-entry injection buffers are
+listed in the following table, in standard cells without taps, fillers and
+SRAMs. Run numbers here and below are those of the run table (Skomer-NOC ring
+fabric: runs, section 1).
+
+==========  ===========================  ===========  ===========  ==============
+Level       Synthesis                    Placed       Routed       Runs
+==========  ===========================  ===========  ===========  ==============
+Stop        36,896 (8,168 flops)         37,636       42,995       3, 5, 11
+Top         3,242 (1,421 flops)          10,961       11,164       8, 9
+Fabric      298,410                      312,049      355,124      Sums
+==========  ===========================  ===========  ===========  ==============
+
+The stop's synthesis count is the sign-off figure of run 11, on the netlist
+that runs 3 to 5 placed and routed. The top's is that of run 9, and its placed
+and routed counts are those of run 8.
+
+The stop is about 13,000 cells over the plan, for two reasons. The plan's
+two-entry injection buffers cannot reach 0.7 beats per cycle at any eject
+depth (section 3.3), and the four-entry buffers add about 1,150 flops and
+their multiplexers, 8,300 cells at synthesis (28,213 against 36,530 cells
+at depth 2, first synthesis, RTL of run 1). The kit's flops also have an
+inverted output only, and the inverters that restore the polarity add about
+3,600 cells that the estimate did not count. The registered south inputs
+and the head-register output FIFO of run 3 add about 370 cells more. Section
+13.1 derives the outline from these counts.
+
+The top holds at synthesis only its own logic, the four turnaround registers
+(1,156 of its 1,421 flops), the timebase, the APB block, the pause block and
+the synchronizers, about 3,200 cells. The plan's 11,000 is close to its placed
+count, because placement adds 4,458 port buffers, the 128 retiming flops of
+the stop scan chains (section 12), 96 scan repeaters and about 3,000 repair
+buffers on the long spine and column wires (run 8).
 
 The eject queue depth ``EJECT_DEPTH`` moves the size most. It is a parameter
 of ``ring_stop`` with a default of 2, and the stop passes it to both eject
 queues. A depth from 1 to 4 is allowed when the Python reference model gives
 at least 0.7 beats per cycle at the slowest client and no more than two laps
-(section 7). After the first synthesis the default is set to the allowed depth
-whose stop is nearest 24,000 cells. The depth is changed by editing that
-default only, and no logic is added or removed to reach a size.
+(section 7). With four-entry injection buffers depths 2 to 4 are allowed, and
+the default is the allowed depth whose stop comes nearest 24,000 cells, which
+is 2. Each step of depth adds about 550 flops and 1,600 cells to a stop. The
+depth is changed by editing that default only, and no logic is added or
+removed to reach a size.
 
 2 Flits
 =======
@@ -276,6 +311,13 @@ drain starts a read only while the FIFO occupancy plus the reads in flight is
 below four. ``client_valid`` and the beat are driven from the FIFO head
 register.
 
+The drain issues a read in the cycle after the SRAM write edge that sets the
+second arrival bit of its tag, and a beat that the client takes in that
+cycle counts as gone from the FIFO. The issue is registered before it
+reaches the arbiter, so the read is granted its bank in the next cycle, and
+a writer of that bank waits in that cycle. Beat 0 is therefore on
+``client_valid`` 4 cycles after the later write edge of its tag.
+
 With ``client_ready`` held at 1, a FIFO entry is reused four cycles after the
 grant of the read that filled it, so four entries cover the loop and the
 drain sustains one beat per cycle. Two entries would give 0.5 beats per
@@ -410,12 +452,35 @@ stop. The wait of any beat stays well below the 512 cycles of the age window.
 5.2 Reset of the fclk domain alone
 ----------------------------------
 
-``frst_n`` is synchronized by ``u_fclk_reset_sync``. Its output drives the
-top's fclk logic and the ``rst_n`` port of every stop. Each stop registers
-``rst_n`` once more in a local reset flop and uses that flop's output
-synchronously. ``slice_ready``, ``client_valid`` and ``client_credit_valid``
-are ANDed with it, so they are 0 from the third ``fclk`` edge after ``frst_n``
-falls. There is no asynchronous reset anywhere.
+``frst_n`` is synchronized by ``u_fclk_reset_sync``. Its output feeds a reset
+tree of one register stage: a register for the ``rst_n`` port of each stop
+(``stop_rst_n[k]``), one for each turnaround and one for the rest of the
+top's fclk logic (``spine_rst_n``). The stop registers are meant to be placed
+at the stops' pins. Because every branch has the same single stage, the
+top's fclk logic and the stops' ``rst_n`` ports see the reset on the same
+edge. Each stop registers ``rst_n`` once more in a local reset flop and uses
+that flop's output synchronously. ``slice_ready``, ``client_valid`` and
+``client_credit_valid`` are ANDed with it. There is no asynchronous reset
+anywhere.
+
+The following table gives the rising edge of ``fclk`` by which each stage
+follows ``frst_n``, counted from the change of ``frst_n``. The same counts
+hold for a fall and a rise.
+
+===================================================  ======
+Stage                                                Edge
+===================================================  ======
+``u_fclk_reset_sync`` output                         2
+Reset tree registers, stop ``rst_n`` ports           3
+Stop local reset flops, the three outputs held at 0  4
+Top fclk registers reset or released                 4
+Stop registers reset or released                     5
+===================================================  ======
+
+The fclk domain is therefore in reset from the fourth edge after ``frst_n``
+falls and leaves it on the fifth edge after ``frst_n`` rises. The testbench
+checks that the three outputs are 0 from the fourth edge after the fall up to
+the third edge after the rise.
 
 Only control registers are reset. In the stops these are the valid bits of
 both ring stages, the buffer and queue counts, the lap buffer's valid bit, the
@@ -509,18 +574,18 @@ and highest lap count for each eject depth under uniform returns.
 =======  ======================  ==========  =========
 Depth    Slowest client rate     Most laps   Allowed
 =======  ======================  ==========  =========
-1        0.623                   2           no
-2        0.714                   2           yes
-3        0.760                   1           yes
-4        0.773                   1           yes
+1        0.621                   2           no
+2        0.720                   2           yes
+3        0.765                   2           yes
+4        0.767                   1           yes
 =======  ======================  ==========  =========
 
 The figures are for four-entry injection buffers and a two-entry bypass
 buffer, 20,000 cycles and seed 1 (``make -C model figures``). With the plan's
-two-entry injection buffers no depth is allowed, the best being 0.661 at depth
-4 (runs/synthesis_depth.rst). Depth 2 is the allowed depth nearest 24,000
-cells and is the default. Its margin is about 2%, and the testbench's workload
-run measures 0.787 on the RTL.
+two-entry injection buffers no depth is allowed, the best being 0.653 at
+depths 3 and 4. Depth 2 is the allowed depth nearest 24,000 cells and is the
+default. Its margin is 1% to 3% over seeds 1 to 3, and the testbench's
+workload run measures 0.787 on the RTL.
 
 8 Murphi models
 ===============
@@ -569,24 +634,28 @@ of the column to the next stop.
 The slice, client and credit pins sit on the die edge over the stop pins that
 they feed. The clock, reset, APB and scan pins enter on the north edge over
 the channel between stops 1 and 2 and run down it to the spine. The stops
-route on M1 to M6 and the top on M1 to M7. M8 and M9 carry the top's power
-grid.
+route on M1 to M6 and the top on M1 to M7, with M1 for pin access only, and
+the top's clock keeps to M6 and M7. M8 and M9 carry the top's power grid.
+The die is 833.544 x 277.290 um (section 13.3).
 
 9.2 Stop
 --------
 
-The stop is a rectangle of about 172 x 115 um, about 1.5:1 along the ring,
-planned at 52% utilization. Utilization is the area of standard cells, taps
-and macros over the core area, measured after placement of the scan netlist
-and before clock tree synthesis.
+The stop's die is 186.894 x 125.820 um, with a core of 184.734 x 123.660 um,
+1.5:1 along the ring, sized for 52% utilization (section 13.1). Utilization
+is the area of standard cells, taps and macros over the core area, measured
+after placement of the scan netlist and before clock tree synthesis. It
+reads 53.3% there and 56.4% after routing (runs 3 and 5).
 
 The four SRAMs form one row along the south edge, banks 0 to 3 from west to
 east. All signal pins of a macro lie on one 46.8 um edge on M4, and each macro
 is placed at R0 or MY so that this edge faces a channel of logic holding that
 bank's write stage and read multiplexer. The logic band above the SRAM row,
-about 68 um high, holds the CW slot and CW eject queue at the west edge, the
-CCW slot and CCW eject queue at the east edge, and the injector and drain in
-the middle under the north ports.
+74.7 um high, holds the CW slot in a 16 um strip at the west edge and the CCW
+slot in one at the east edge. The eject queues, the injector, the arbiter and
+the drain are placed freely in the rest of the band, because eject queues
+held beside their slots stretched the arbitration path across the band
+(integration notes, section 1.3).
 
 Ring ports sit on the west and east sides, slice, client and credit ports on
 the north side, and clock, reset, age, configuration, status and scan ports on
@@ -615,19 +684,42 @@ end columns. Ring neighbours share as much of the tree as the topology
 allows, so on-chip variation acts on less of their paths. ``pclk`` clocks the
 APB block in the spine only.
 
-The insertion budget at SS is listed in the following table. Section 13.4
-derives the totals.
+As built, the trunk runs on M6 and M7 and has four taps along the spine,
+each serving the stop pair whose clock pins face each other across it (stops
+k and 7 - k), and the outer taps also serve the end columns. Every tap feeds
+its stops through a buffer of its own, which the balancing pads to the
+latest stop.
 
-=============================================  ======================================
-Segment                                        Budget
-=============================================  ======================================
-Top clock pin to each stop's clock pin         220 ps, matched within 10 ps
-Stop clock pin to its flops                    200 ps, within 20 ps
-Stop clock pin to its SRAM clock pins          30 ps earlier than its flops
-Top clock pin to top flops                     Matched to the stops' flops
-Insertion, any flop or macro clock pin         About 420 ps (595 ps allowed)
-Skew over all stops and the top                About 70 ps (100 ps allowed)
-=============================================  ======================================
+The insertion budget at SS is listed in the following table, with the late
+arrivals measured at SS on extracted parasitics. Section 13.4 derives the
+totals.
+
+=====================================  ============================  ================================  =======
+Segment                                Budget                        Measured                          Runs
+=====================================  ============================  ================================  =======
+Top clock pin to each stop's clock     220 ps, matched within        261.8 to 267.4 ps, within         8
+pin                                    10 ps                         5.6 ps
+Stop clock pin to its flops            200 ps, within 20 ps          255 ps mean, 50 ps between the    5
+                                                                     1st and 99th percentile, 100 ps
+                                                                     in all
+Stop clock pin to its SRAM clock       30 ps earlier than its        Banks 0 and 1 with the flops,     5
+pins                                   flops                         banks 2 and 3 18 ps earlier
+Top clock pin to top flops             Matched to the stops' flops   513.3 ps mean, 60 ps spread       8
+Insertion, any flop or macro clock     About 420 ps (595 ps          595.7 ps                          5 and 8
+pin                                    allowed)
+Skew over all stops and the top        About 70 ps (100 ps           115.5 ps (120.3 ps at FF)         5 and 8
+                                       allowed)
+=====================================  ============================  ================================  =======
+
+The last two rows come from the flat clock check (``make clock-figures``)
+on the routed stop of run 5 inside the routed top of run 8. The top meets its
+budget to the stop pins in spread but not in delay, and the stop misses
+its own by about 55 ps in delay and 80 ps in spread. The write-stage flops
+of each bank are spread from the channel between banks 0 and 1 to their own
+SRAM, so their gated leaves span macros and their routed wire is far longer
+than the tree's estimate. Insertion therefore misses the 595 ps limit by
+0.7 ps and skew misses the 100 ps limit by 15.5 ps. Both stand on the
+sign-off pending list.
 
 The hand-off gives each stop's clock-latency target from its clock pin, the
 top tree's measured arrival at every stop's clock pin, and the mean arrival at
@@ -642,6 +734,12 @@ advance shrinks to about 17 ps, so each SRAM input still needs about two hold
 cells, sized with FF delays. The macros have only a typical timing view, so
 these figures are estimates, and their setup paths carry 10% derate.
 
+The clock-tree script feeds each SRAM clock pin from the tree net whose
+arrival comes nearest 30 ps ahead of the flops. It met the advance on the
+tree's estimate, but after routing banks 0 and 1 are clocked with the flops
+(+1 ps) and banks 2 and 3 18 ps before them at SS (run 5). The hold repair
+covers the difference at the SRAM inputs.
+
 10.4 Hold on ring links
 -----------------------
 
@@ -655,15 +753,35 @@ The turnaround links get their delay from the column run and any padding at
 the top. The stop's input budget is set by the stop-to-stop link, and no stop
 pays for the turnarounds.
 
+The flat hold check at FF on runs 5 and 8 finds every link met. The links
+between stops keep at least 110.1 ps and the paths through a turnaround
+11.5 ps. The padding at the stage A inputs is set by the stop's own
+constraints rather than by the link (section 13.5), which leaves the links
+between stops far more margin than they need.
+
 10.5 Setup
 ----------
 
 Setup at SS counts 27 ps of uncertainty, the derates of sections 10.1 and
 10.3, scan flops and clock gates. Hold counts 8 ps of uncertainty. The RTL is
 pipelined for 909 ps at SS, about 20 to 25 gate levels per cycle. The paths
-expected to bind are the bank write path (three 288-bit writers into four
+expected to bind were the bank write path (three 288-bit writers into four
 macros), the SRAM read path through the read multiplexer, and the
 gated-clock enables of the eject queues.
+
+The paths that bind as built are listed in the following table, with the
+worst setup slack at SS after extraction.
+
+=====================================  ==========  ======  ============================================
+Path                                   Slack       Run     Cause
+=====================================  ==========  ======  ============================================
+Stop number register through the CCW   -76.2 ps    5       The eject select fans out to 289 flit bits
+slot's eject decision to stage B                           spread over 35 um of the slot, and 72 ps
+                                                           of the miss is clock skew
+Top ``client_ready`` port into the     -10.2 ps    9       The 30 ps between the top's and the stop's
+stop's ``client_ready``                                    budgets does not cover the port buffer and
+                                                           the early derate on the stop's insertion
+=====================================  ==========  ======  ============================================
 
 10.6 Top I/O budgets
 --------------------
@@ -700,44 +818,102 @@ and the slice inputs would need about 32,000 hold cells at FF.
 
 The port budgets of ``ring_stop`` are derived from the placed stop. One set
 must hold in all eight placed contexts, including both turnarounds and the
-rotated row.
+rotated row. The budgets and their derivation are given in section 2 of the
+integration notes, and the budget-contexts check (``make budget-contexts``)
+times them in the eight contexts of the flat design. On the routed stop of
+run 5 inside the routed top of run 8 the set does not hold yet. At SS the
+slice, client and ring output ports use up to 61 ps more than their budgets,
+and the south inputs of the outer stops up to 158 ps more, because ``rst_n``
+reaches them through the buffer tree that also serves the top's own
+registers. At FF the north and south inputs arrive up to 18 ps before the
+stop's mean clock arrival, against a minimum budget of 0.
 
 11 Power and IR drop
 ====================
 
-The static IR drop may reach 3% of the supply on each rail. The drops of the
-two levels add, so the limit is split between them as listed in the following
-table, at the TT supply of 0.7 V.
+The static IR drop may reach 3% of the 0.7 V TT supply on each rail. The
+drops of the two levels add, so the limit is split between them, 0.5% for
+the stop and 2.5% for the top. They add because the top's analysis takes
+each stop as a block that draws its power through its M6 supply pins and
+measures the drop at those pins, while the stop's own analysis takes its
+pins as ideal supplies. The top carries every stop's current across the
+die from the bumps, so it takes most of the limit, and it is fed at
+pad-sized bump areas rather than single points.
 
-==========  =======  ========
-Level       Share    Drop
-==========  =======  ========
-Stop        0.5%     3.5 mV
-Top         2.5%     17.5 mV
-Total       3.0%     21 mV
-==========  =======  ========
-
-Each reorder macro is taken at 5 mW, 20 mW for each stop. The SRAM row of a
-stop (about 172 x 50 um) then reaches about 2 W/mm2, and the eight rows lie
-beside the spine. The top carries every stop's current across the die from
-the bumps, so it takes most of the limit, and it is fed at pad-sized bump
-areas rather than single points.
+Each reorder macro is taken at 5 mW, as the requirement assumes. On the
+testbench's workload at TT a stop draws 63.2 mW (run 5), 32.5 mW of it in
+its four SRAMs, which add the internal power of their Liberty view to the
+5 mW. The SRAM row of a stop (about 187 x 50 um) then reaches about
+3.5 W/mm2, and the eight rows lie beside the spine. The fabric draws 525 mW,
+505.7 mW of it in the stops, so each rail carries about 750 mA (run 9).
 
 The stop grid uses the M1 and M2 rails with M5 and M6 straps, crosses the
 SRAMs' M4 power pins on M5, and has the M6 straps as its pins. The top joins
-them through M7 from an M8 and M9 mesh fed at modelled bump sites.
+them through M7 straps from an M8 and M9 mesh fed at 198 modelled bump sites.
+The grid and the feed points are described in section 3.4 of the
+integration notes.
+
+The measured drops are listed in the following table, as the worse of the
+two rails.
+
+==========  =======  ==========  ==========================  ============
+Level       Share    Allowed     Measured                    Runs
+==========  =======  ==========  ==========================  ============
+Stop        0.5%     3.5 mV      0.47% (3.27 mV)             5, 11
+Top         2.5%     17.5 mV     2.70% (18.9 mV)             12
+Total       3.0%     21 mV       3.17% (22.2 mV)             5 and 12
+==========  =======  ==========  ==========================  ============
+
+The stop keeps its share. The top dropped 4.31% with mesh straps of 1.6 um
+every 12 um (run 9) and 2.70% with 2 um straps every 6 um, the widest that
+the kit allows on M8 and M9 (run 12). Its worst points lie at the supply
+pins of stops 3 and 5, and the drop that is left lies in the M7 straps over
+the stops and their vias down to the stops' M6 pins. Added at the worst
+point of each level, the drops exceed the 3% limit by 0.17%, and the top
+exceeds its share by 0.2%. Run 12 has been analysed for IR drop alone, and
+the top's miss stands on the sign-off pending list.
 
 12 Scan and threshold voltage
 =============================
 
-Scan is full, with scan flops swapped in after synthesis. The RTL has the scan
-ports and ties ``scan_out`` to 0. The chains are stitched after synthesis and
-ordered by placement. Each stop has four chains and the top has two, one for each clock.
-Every clock gate has its test enable on ``scan_en``. No chain ends on the
-first stage of a synchronizer. Shift runs at 100 MHz.
+Scan is full. Every flop is replaced after synthesis by the scan flop
+(``SDFH``) of the same drive and Vt, with its scan enable on ``scan_en``, and
+every clock gate has its test enable on ``scan_en``. The RTL has the scan
+ports and ties ``scan_out`` to 0. The chains are stitched after global
+placement in placement order, and shift runs at 100 MHz.
 
-Flip-flops and clock buffers are LVT. SLVT is used on binding paths only and
-is kept to at most 28% of cells.
+Each stop has four chains of 2,042 flops. The flops are cut into four strips
+of equal count from west to east, and each chain starts at its ``scan_in`` pin
+on the south edge and runs north through bands of twenty rows, each band in
+the other direction from the one before. At the top, each stop chain passes
+through two retiming flops at each end, one at the foot of the channel between
+stops 1 and 2 and one in the spine beside the stop's pin, so no scan path runs
+from a port to a far stop in one cycle. The top's own flops form one chain for
+each clock. The 34 chains at the fabric's ports are listed in the following
+table.
+
+==========  ============================  ======  ==============================================
+Chains      Ports                         Flops   Content
+==========  ============================  ======  ==============================================
+0 to 31     ``scan_in[4s + i]``,          2,046   Chain i of stop s and its four retiming
+            ``scan_out[4s + i]``                  flops
+32          ``scan_in[32]``,              1,244   Every ``fclk`` flop of the top
+            ``scan_out[32]``
+33          ``scan_in[33]``,              177     Every ``pclk`` flop of the top
+            ``scan_out[33]``
+==========  ============================  ======  ==============================================
+
+The first stage of every synchronizer shifts straight into its own second
+stage, so no first stage feeds another flop or ends a chain. The longest
+chain takes 2,046 shift cycles, 20.5 us at 100 MHz. The scan shift
+simulation passes on every chain of the routed stop (13 checks, run 5) and of
+the routed top with that stop (103 checks, runs 5 and 8), where the chains
+hold all 66,893 flops of the fabric.
+
+Flip-flops and clock buffers are LVT. The repair may use SLVT only for the
+endpoints that LVT leaves failing, and SLVT is kept to at most 28% of cells.
+The routed stop has 5 SLVT cells of 42,995 (0.01%, run 5) and the routed top
+48 of 11,164 (0.4%, run 8).
 
 13 Derivation of sizes and margins
 ==================================
@@ -778,71 +954,123 @@ Edge and flag registers    60      ``age``, ``cfg_*``, ``status_*``, flags
 Total                      8,180
 =========================  ======  ============================================
 
-The first synthesis (runs/synthesis_depth.rst) gives 8,159 flops and 36,530
-cells at ``EJECT_DEPTH`` = 2, with the four-entry injection buffers. The count
-is about 1,650 flops above the plan's estimate, most of it in the deeper
-injection buffers. The outline is therefore set from the synthesized netlist
-and not from this estimate (section 9). Each step of ``EJECT_DEPTH`` adds about
-550 flops and their multiplexers to a stop.
+The first synthesis (run 1) gave 8,159 flops and 36,530 cells at
+``EJECT_DEPTH`` = 2 with the four-entry injection buffers, and the netlist of
+runs 3 to 5 has 8,168 flops in 36,896 cells. The flops match the unit count,
+and the estimate's 6,500 was short by the deeper injection buffers. The other
+cells are 28,700 against 17,500 (section 1.3). The outline is therefore set
+from the synthesized netlist and not from this estimate.
+
+The floorplan script computes the outline from the scan netlist on every run.
+Its figures for the netlist of runs 3 to 5 are listed in the following table.
+
+=================================  ===========
+Item                               Area (um2)
+=================================  ===========
+Standard cells, scan netlist       5,528.1
+Taps, 2,596 estimated              75.7
+SRAM macros, 4                     6,224.4
+Total                              11,828.2
+Core at 52%                        22,746.5
+=================================  ===========
+
+At 1.5:1 along the ring, with the height rounded to an even number of rows
+and the width to whole sites, the core is 184.734 x 123.660 um. A margin of
+1.08 um on every side gives a die of 186.894 x 125.820 um (23,515 um2), and
+the specification's goal on the stop's die area (23,750 um2) leaves 1% for
+that rounding. After placement the repair buffers raise the standard cells
+to 5,883.6 um2, and utilization reads 53.3% (run 3).
 
 13.2 Stop pins
 --------------
 
-The pins of the stop are counted against its edges in the following table.
-The west and east pins are placed on M4 and M6 and the north pins on M5, at
-one pin every second track.
+The pins of the stop are counted against its edges in the following table,
+as the floorplan script places them and as the routed abstract of run 5
+shows them.
 
-=========  ======  ===============  ====================
-Side       Pins    Edge used        Places
-=========  ======  ===============  ====================
-West       578     68 um (logic)    1,239 (M4 and M6)
-East       578     68 um (logic)    1,239 (M4 and M6)
-North      543     172 um           1,791 (M5)
-South      38      172 um           1,791 (M5)
-=========  ======  ===============  ====================
+========  ======  =====  ==========  ============================================
+Side      Pins    Layer  Pitch (um)  Edge used
+========  ======  =====  ==========  ============================================
+West      578     M4     0.096       55.5 um, centred on the 74.7 um logic band
+East      578     M4     0.096       55.5 um, centred on the 74.7 um logic band
+North     543     M3     0.324       175.6 um of the 184.7 um core width
+South     38      M3     0.288       The two bank channels and the middle gap
+Supply    2       M6     5.4         23 straps of each net across the core
+========  ======  =====  ==========  ============================================
 
-The 578 ring wires that cross the stop take about a quarter of the M4 and M6
-tracks over the logic band.
+A pin on the west or east side is reached by a horizontal wire, and one on
+the north or south side by a vertical wire, so each side takes a layer of
+that preferred direction. In ASAP7, M2, M4 and M6 run horizontally and M3,
+M5 and M7 vertically. M1 and M2 carry the cell rails and pin access. M5 and M6
+carry the stop's supply straps every 5.4 um, and the M6 straps are also its
+supply pins, which the top's M7 straps join through via arrays. The ring
+pins therefore take M4 and the north and south pins M3, the lowest free
+layer of each direction. The plan's M6 for ring pins and M5 for north pins
+would have put signal pins among the straps.
+
+The ring pins stand on every second M4 track, and a flit bit leaves on the
+east at the height at which it enters on the west. The top's links then
+cross each 12 um channel on M4 in a straight line in both rows, and the
+slice and client pins of the top stand on the M3 track of the stop pin that
+they feed. The top's clock runs on M6 and M7 and its mesh on M8 and M9,
+above the layers of the stops' signal pins. The north pitch of nine M3
+tracks spreads the 543 north pins over the core width, which leaves room
+for the port buffers under each pin at the top (integration notes, section
+3.3).
 
 13.3 Die size
 -------------
 
-The die is built up from the stop outline in the following table.
+The die is built up from the stop outline in the following table. The
+floorplan script reads the stop's abstract and derives these sizes on every
+run, snapped to the site (0.054 um) and the row (0.270 um).
 
-===============================  ====================  ===========
-Direction                        Parts                 Length (um)
-===============================  ====================  ===========
-Along the rows                   4 stops x 172         688
-                                 3 channels x 12       36
-                                 2 end columns x 25    50
-                                 Total                 774
-Across the rows                  2 stops x 115         230
-                                 Spine                 20
-                                 Total                 250
-===============================  ====================  ===========
+===============================  =============================  ===========
+Direction                        Parts                          Length (um)
+===============================  =============================  ===========
+Along the rows                   4 stops x 186.894              747.576
+                                 3 channels x 11.988            35.964
+                                 2 end columns x 25.002         50.004
+                                 Total                          833.544
+Across the rows                  2 stops x 125.820              251.640
+                                 Spine                          20.250
+                                 2 edge bands x 2.160           4.320
+                                 2 margins x 0.540              1.080
+                                 Total                          277.290
+===============================  =============================  ===========
 
-A gap of a few rows at the north and south edges carries the wires from the
-top pins to the stops' north pins. The die is therefore about 774 x 252 um,
-and it is set again with the stop outline.
+The channel is the widest whole number of sites within 12 um, and the end
+column and the spine are 25 um and 20 um rounded up to whole sites and rows.
+Each edge band of eight rows holds the port buffers between a row of stops
+and the die edge, and the margin of two rows outside the core lets the
+outermost rails reach the M5 straps. The die of 231,133 um2 (run 9) is
+within the specification's goal of 233,450 um2, which leaves 1% for the
+rounding. The plan's 800 x 270 um grew with the stop outline.
 
 13.4 Clock budget
 -----------------
 
 The insertion is 220 ps to a stop's clock pin plus 200 ps inside the stop,
 about 420 ps, which leaves 175 ps of the 595 ps allowed. The skew adds up as
-listed in the following table.
+listed in the following table, with the figures measured at SS beside the
+budget.
 
-============================================  ========
-Contribution                                  Skew
-============================================  ========
-Mismatch between stop clock pins              10 ps
-Spread of the flops inside a stop             20 ps
-SRAM clock pins ahead of the flops            30 ps
-Top flops matched to the stops' flops         10 ps
-Total                                         70 ps
-============================================  ========
+============================================  ========  ==============  ==========
+Contribution                                  Budget    Measured        Runs
+============================================  ========  ==============  ==========
+Mismatch between stop clock pins              10 ps     5.0 ps          5 and 8
+Spread of the flops inside a stop             20 ps     100 ps          5
+SRAM clock pins ahead of the flops            30 ps     0 to 18 ps      5
+Top flops matched to the stops' flops         10 ps     60 ps spread    8
+Total                                         70 ps     115.5 ps        5 and 8
+============================================  ========  ==============  ==========
 
-The total leaves 30 ps of the 100 ps allowed.
+The budget leaves 30 ps of the 100 ps allowed. The measured contributions
+overlap and do not add, and the measured total is the flat skew. As built, the
+flat insertion of 595.7 ps is made of about 270 ps to a stop's clock pin,
+about 250 ps on average inside the stop and 73 ps more to the latest flop, and
+the flop spread inside a stop alone takes the whole skew allowance (section
+10.2).
 
 13.5 Hold budget of a ring link
 -------------------------------
@@ -866,6 +1094,14 @@ Padding at the stage A inputs                 23 ps
 A hold cell (``HB1xp67``) adds about 10 to 14 ps at FF, so each ring input
 takes about two cells.
 
+As built, the stop's constraints count every input delay from the mean clock
+arrival at its registers, and the 5% derates act on the whole latency of the
+launching and capturing registers with no common path. Once the clock tree
+was built, every input path of the stop therefore missed hold by 40 to 60 ps
+before repair (run 4). The repair used ``HB4xp67`` (about 29 ps at FF) for
+it, and the flat hold check at FF finds every link between stops met by at
+least 110.1 ps (runs 5 and 8).
+
 13.6 Hold cells
 ---------------
 
@@ -873,3 +1109,7 @@ Each stop has 578 ring inputs and 4 x 264 SRAM inputs, each taking about two
 hold cells. These 3,270 cells at 0.058 um2 come to about 190 um2, about 5% of
 the stop's cell area. Hold cells are planned at about 7% of cell area, against
 the 10% allowed, which leaves room for the top's own links.
+
+The routed stop holds 4,600 hold cells in 469.2 um2, 7.1% of its cell area
+(run 5), for the reason given in section 13.5. The routed top holds 11,
+0.06% of its cell area (run 8).
