@@ -5,7 +5,9 @@
 # The flops are cut into four strips of equal count, west to east, one chain
 # each. A chain starts at its scan_in pin on the south edge and snakes north
 # through bands of twenty rows. The RTL ties the scan_out ports low, so each
-# port is moved to a new net driven by a buffer from the last flop.
+# port is moved to a new net driven by a buffer from the last flop. Within a
+# strip the flops of each gated clock are stitched together, so that a chain
+# crosses between the gated and free trees only once for each gate.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -27,7 +29,8 @@ foreach inst [$block getInsts] {
         set box [$inst getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        lappend flops [list $x $y $inst]
+        set clock [[[$inst findITerm CLK] getNet] getName]
+        lappend flops [list $x $y $inst $clock]
     }
 }
 set flops [lsort -integer -index 0 $flops]
@@ -39,19 +42,18 @@ set report {}
 for {set chain 0} {$chain < $chains} {incr chain} {
     set strip [lrange $flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
 
-    # Serpentine order
-    set keyed {}
+    # Serpentine order in each clock domain, the free clock first
+    set domains [dict create fclk {}]
     foreach flop $strip {
-        lassign $flop x y inst
+        lassign $flop x y inst clock
         set row [expr {$y / $band}]
         set along [expr {$row % 2 ? -$x : $x}]
-        lappend keyed [list $row $along $inst]
+        dict lappend domains $clock [list $row $along $inst]
     }
     set order {}
-    foreach item [lsort -integer -index 1 $keyed] {
-        lappend order $item
+    dict for {clock keyed} $domains {
+        lappend order {*}[lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
     }
-    set order [lsort -integer -index 0 $order]
 
     # Scan input
     set scan_in [$block findBTerm "scan_in\[$chain\]"]

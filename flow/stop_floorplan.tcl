@@ -165,7 +165,7 @@ set gap_right [lindex $sram_x 2]
 # its output pins across the whole stop, and that wire gives every link its
 # hold delay. The eject queues stay free to sit between their slot and the
 # bank channels, which shortens the arbitration and bank write paths.
-set edge_width 16.0
+set edge_width 20.0
 set band_bottom [expr {$core_margin + $sram_height + $halo}]
 set band_top [expr {$core_margin + $core_height}]
 set core_right [expr {$core_margin + $core_width}]
@@ -201,6 +201,65 @@ unit_region $block $dbu clockwise \
 unit_region $block $dbu counterclockwise \
     [list [expr {$core_right - $edge_width}] $band_bottom $core_right $band_top] \
     {u_ccw_slot}
+
+# -----------------------------------------------------------------------------
+# Bank input stages
+# -----------------------------------------------------------------------------
+
+# Left free, the placer drew part of bank 3's data registers into the west
+# channel, 100 um from their SRAM, and their gated clock ran across the SRAM
+# row. Each bank's registers and clock gate are held in the half of the
+# channel that its pins face and a strip of rows above its own SRAM, which
+# leaves the placer the write multiplexers and the rest of the channel.
+set stage_rise 14.0
+proc bank_region {block dbu bank boxes} {
+    global core_margin site_width row_height
+    set name bank_$bank
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    foreach box $boxes {
+        lassign $box left bottom right top
+        set left [snap_up $left $core_margin $site_width]
+        set right [expr {$core_margin + $site_width * floor(($right - $core_margin) / $site_width + 1e-6)}]
+        set bottom [snap_up $bottom $core_margin $row_height]
+        set top [expr {$core_margin + $row_height * floor(($top - $core_margin) / $row_height + 1e-6)}]
+        odb::dbBox_create $region [expr {round($left * $dbu)}] [expr {round($bottom * $dbu)}] \
+            [expr {round($right * $dbu)}] [expr {round($top * $dbu)}]
+    }
+    set group [odb::dbGroup_create $region $name]
+    set prefix "u_reorder/gen_bank\[$bank\]."
+    set members 0
+    foreach inst [$block getInsts] {
+        set key [string map {\\ ""} [$inst getName]]
+        if {![[$inst getMaster] isBlock] && [string equal -length [string length $prefix] $prefix $key]} {
+            $group addInst $inst
+            incr members
+        }
+    }
+    puts [format "  region %-12s %5d cells" $name $members]
+}
+
+set stage_top [expr {$band_bottom + $stage_rise}]
+foreach pair {{0 1} {2 3}} {
+    lassign $pair west east
+    set channel_left [expr {[lindex $sram_x $west] + $sram_width}]
+    set channel_right [lindex $sram_x $east]
+    set middle [expr {($channel_left + $channel_right) / 2}]
+    bank_region $block $dbu $west [list \
+        [list $channel_left $core_margin $middle $band_bottom] \
+        [list [lindex $sram_x $west] $band_bottom $middle $stage_top]]
+    bank_region $block $dbu $east [list \
+        [list $middle $core_margin $channel_right $band_bottom] \
+        [list $middle $band_bottom [expr {$channel_right + $sram_width}] $stage_top]]
+}
+
+# The gap between banks 1 and 2 drew the read multiplexer, whose inputs then
+# crossed the SRAMs on M6 and overflowed it. A soft blockage keeps the
+# placer out of the gap above the south pins' buffers.
+set gap_blockage [odb::dbBlockage_create $block [expr {round($gap_left * $dbu)}] \
+    [expr {round(($core_margin + 8.0) * $dbu)}] [expr {round($gap_right * $dbu)}] \
+    [expr {round($band_bottom * $dbu)}]]
+$gap_blockage setSoft
 
 # -----------------------------------------------------------------------------
 # Pins

@@ -17,7 +17,7 @@ foreach lib [corner_libs ss] {
 }
 read_sdc $sdc
 source $platform_dir/setRC.tcl
-set_routing_layers -signal $min_route_layer-$max_route_layer -clock M4-$max_route_layer
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock M5-$max_route_layer
 
 # Scan flops may be resized, plain flops never come back.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* DFFHQN* SDFL* ICG*}
@@ -30,9 +30,10 @@ proc join_regions {} {
     set block [ord::get_db_block]
     set regions {}
     foreach region [$block getRegions] {
-        set box [lindex [$region getBoundaries] 0]
-        lappend regions [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-            [lindex [$region getGroups] 0]]
+        foreach box [$region getBoundaries] {
+            lappend regions [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+                [lindex [$region getGroups] 0]]
+        }
     }
     set joined 0
     foreach inst [$block getInsts] {
@@ -68,6 +69,12 @@ source $flow_dir/scan_stitch.tcl
 
 global_placement -density $density -timing_driven
 
+# Port buffers, the clock aside. The scan enable is under case analysis,
+# which buffer_ports would skip.
+unset_case_analysis [get_ports scan_en]
+buffer_ports -inputs -outputs
+set_case_analysis 0 [get_ports scan_en]
+
 estimate_parasitics -placement
 
 # The scan enable is constant in both modes, so its tree is buffered for
@@ -77,6 +84,75 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 
 # Cells left in a halo or over an SRAM move up to the band above it.
+join_regions
+detailed_placement -max_displacement {30 60}
+
+# -----------------------------------------------------------------------------
+# Slot spreading
+# -----------------------------------------------------------------------------
+
+# About 1,100 wires cross the inner edge of a slot region (ring input and
+# output, eject and inject data), and the horizontal layers need about 24 um
+# of height for them at full use. A slot that the placement packs into a band
+# over 75% full overflows global routing there, so its cells are spread in
+# their vertical order to 50% over a span centred on the slot's ring pins.
+# This is done ahead of timing repair and the clock tree, which then see the
+# slot where it stays.
+proc spread_slot {block group prefix} {
+    set dbu [$block getDbUnitsPerMicron]
+    set box [lindex [[$group getRegion] getBoundaries] 0]
+    set width [expr {double([$box getDX])}]
+    set band [expr {4.0 * $dbu}]
+
+    set cells {}
+    set total 0.0
+    array set filled {}
+    foreach inst [$group getInsts] {
+        set master [$inst getMaster]
+        set area [expr {double([$master getWidth]) * [$master getHeight]}]
+        set y [lindex [$inst getLocation] 1]
+        set index [expr {int(($y - [$box yMin]) / $band)}]
+        set filled($index) [expr {[info exists filled($index)] ? $filled($index) + $area : $area}]
+        lappend cells [list $y $area $inst]
+        set total [expr {$total + $area}]
+    }
+    set densest 0.0
+    foreach index [array names filled] {
+        set densest [expr {max($densest, $filled($index) / ($width * $band))}]
+    }
+    if {$densest <= 0.75} {
+        puts [format "spread_slot: %s densest band %.0f%%, kept" [$group getName] [expr {100 * $densest}]]
+        return
+    }
+
+    set pins {}
+    foreach bterm [$block getBTerms] {
+        if {[string match ${prefix}_in_* [$bterm getName]] || [string match ${prefix}_out_* [$bterm getName]]} {
+            lappend pins [[lindex [$bterm getBPins] 0] getBBox]
+        }
+    }
+    set center [expr {[tcl::mathop::+ {*}[lmap pin $pins {expr {([$pin yMin] + [$pin yMax]) / 2.0}}]] / [llength $pins]}]
+    set span [expr {$total / ($width * 0.50)}]
+    set low [expr {max([$box yMin], min($center - $span / 2, [$box yMax] - $span))}]
+
+    set done 0.0
+    foreach cell [lsort -real -index 0 $cells] {
+        lassign $cell y area inst
+        set x [lindex [$inst getLocation] 0]
+        $inst setLocation $x [expr {round($low + $span * ($done + $area / 2) / $total)}]
+        set done [expr {$done + $area}]
+    }
+    puts [format "spread_slot: %s densest band %.0f%%, spread over %.1f um from %.1f um" \
+        [$group getName] [expr {100 * $densest}] [expr {$span / $dbu}] [expr {$low / $dbu}]]
+}
+
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+    set rings {clockwise cw counterclockwise ccw}
+    if {[dict exists $rings [$group getName]]} {
+        spread_slot $block $group [dict get $rings [$group getName]]
+    }
+}
 join_regions
 detailed_placement -max_displacement {30 60}
 

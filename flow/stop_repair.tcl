@@ -29,7 +29,7 @@ proc load_constraints {sdc} {
     set ::clock_tree_built 1
     source $sdc
     source $platform_dir/setRC.tcl
-    set_wire_rc -clock -layer M5
+    set_wire_rc -clock -layers {M5 M6}
 }
 
 # -----------------------------------------------------------------------------
@@ -42,9 +42,10 @@ proc join_regions {} {
     set block [ord::get_db_block]
     set regions {}
     foreach region [$block getRegions] {
-        set box [lindex [$region getBoundaries] 0]
-        lappend regions [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-            [lindex [$region getGroups] 0]]
+        foreach box [$region getBoundaries] {
+            lappend regions [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+                [lindex [$region getGroups] 0]]
+        }
     }
     set joined 0
     foreach inst [$block getInsts] {
@@ -133,7 +134,7 @@ proc report_stop {stage reports} {
             dict set areas cells [expr {[dict get $areas cells] + $area}]
             if {[string match SDF* $name]} { dict incr counts flops }
             if {[string match *_SL $name]} { dict incr counts slvt }
-            if {[regexp {^(clkbuf|delaybuf|clock_feed)_} [$inst getName]]} {
+            if {[regexp {^(clkbuf|delaybuf|clock_feed|clock_relay)_} [$inst getName]]} {
                 dict incr counts clock_buffers
             }
             if {[regexp {(^|/)hold[0-9]+$} [$inst getName]]} {

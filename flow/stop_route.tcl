@@ -24,8 +24,8 @@ set_dont_use [concat $backend_dont_use $slvt_cells]
 # Global route
 # -----------------------------------------------------------------------------
 
-# Stops route on M2 to M6 and the top takes M7. The clock stays on M4 to M6.
-set_routing_layers -signal $min_route_layer-$max_route_layer -clock M4-$max_route_layer
+# Stops route on M2 to M6 and the top takes M7. Clock trunks stay on M5 and M6.
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock M5-$max_route_layer
 
 # Congestion sits in the horizontal layers of the bank channels, where the
 # SRAM pins, their write stages and hold cells meet. M2 keeps 40% back for the
