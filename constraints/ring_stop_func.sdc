@@ -62,13 +62,16 @@ set slice_inputs [get_ports {slice_valid slice_dest[*] slice_tag[*] slice_beat s
 set client_outputs [get_ports {slice_ready client_valid client_tag[*] client_beat client_data[*]}]
 set credit_outputs [get_ports {client_credit_valid client_credit_tag[*]}]
 
-set_input_delay  {*}$outside -max 390 $slice_inputs
+# Each budget is the top's, plus 30 ps for the top's port buffer and wire and
+# 30 ps for the 5% early and late derates on the 600 ps from the fabric's
+# clock port to the stop's flops, which neither level's budget counts alone.
+set_input_delay  {*}$outside -max 420 $slice_inputs
 set_input_delay  {*}$outside -min 0   $slice_inputs
-set_input_delay  {*}$outside -max 480 [get_ports client_ready]
+set_input_delay  {*}$outside -max 510 [get_ports client_ready]
 set_input_delay  {*}$outside -min 0   [get_ports client_ready]
-set_output_delay {*}$outside -max 480 $client_outputs
+set_output_delay {*}$outside -max 510 $client_outputs
 set_output_delay {*}$outside -min 0   $client_outputs
-set_output_delay {*}$outside -max 440 $credit_outputs
+set_output_delay {*}$outside -max 470 $credit_outputs
 set_output_delay {*}$outside -min 0   $credit_outputs
 
 # -----------------------------------------------------------------------------

@@ -125,21 +125,23 @@ stop. Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output carries
 
 The budgets in the functional mode are listed in the following table, with
 the time that each leaves inside the stop and the worst slack after the
-first placement at SS (run 1).
+first placement at SS (run 1). The north ports' budgets were raised by 30 ps
+after run 9 (section 2.3), and the slack column keeps run 1's figures for
+the budgets of that run.
 
 ==========================================  =====  ========  ========  =============
 Ports                                       Kind   Budget    Inside    Placed slack
 ==========================================  =====  ========  ========  =============
 ``cw_in_*``, ``ccw_in_*``                   In     500 ps    382 ps    310 ps
 ``cw_out_*``, ``ccw_out_*``                 Out    400 ps    482 ps    158 ps
-``slice_valid``, ``slice_dest``,            In     390 ps    492 ps    22 ps
+``slice_valid``, ``slice_dest``,            In     420 ps    462 ps    22 ps
 ``slice_tag``, ``slice_beat``,
 ``slice_data``
-``client_ready``                            In     480 ps    402 ps    70 ps
-``slice_ready``, ``client_valid``,          Out    480 ps    402 ps    -2.8 ps
+``client_ready``                            In     510 ps    372 ps    70 ps
+``slice_ready``, ``client_valid``,          Out    510 ps    372 ps    -2.8 ps
 ``client_tag``, ``client_beat``,
 ``client_data``
-``client_credit_valid``,                    Out    440 ps    442 ps    263 ps
+``client_credit_valid``,                    Out    470 ps    412 ps    263 ps
 ``client_credit_tag``
 ``rst_n``, ``age``, ``cfg_*``,              In     450 ps    432 ps    24 ps
 ``scan_en``, ``scan_in``
@@ -192,18 +194,24 @@ minimum output delay of 0 asks nothing of the downstream stop beyond that.
 
 The slice, client and credit ports face the die edge, where each top port
 drives or receives the stop pin through the top's port buffer and a few
-micrometres of wire. That buffer and wire are taken as 30 ps at SS and added
-to the top's I/O budget of each port, as listed in the following table.
+micrometres of wire. That buffer and wire are taken as 30 ps at SS. Each
+level's budgets count from the mean clock arrival at the stop's registers,
+and neither counts the 5% early and late derates on the clock's own path,
+about 600 ps from the fabric's clock port to the stop's flops at SS. The
+derates move the capture edge 30 ps against the top's path in the worst
+case, which left ``client_ready`` 10.2 ps short at the top in run 9. Both
+30 ps terms are added to the top's I/O budget of each port, as listed in the
+following table, so the stop keeps its paths 30 ps shorter than before.
 
 =========================================================  =====  ==========  ===========
 Ports                                                      Kind   Top budget  Stop budget
 =========================================================  =====  ==========  ===========
-``slice_valid``, ``slice_dest``, ``slice_tag``,            In     360 ps      390 ps
+``slice_valid``, ``slice_dest``, ``slice_tag``,            In     360 ps      420 ps
 ``slice_beat``, ``slice_data``
-``client_ready``                                           In     450 ps      480 ps
-``slice_ready``, ``client_valid``, ``client_tag``,         Out    450 ps      480 ps
+``client_ready``                                           In     450 ps      510 ps
+``slice_ready``, ``client_valid``, ``client_tag``,         Out    450 ps      510 ps
 ``client_beat``, ``client_data``
-``client_credit_valid``, ``client_credit_tag``             Out    410 ps      440 ps
+``client_credit_valid``, ``client_credit_tag``             Out    410 ps      470 ps
 =========================================================  =====  ==========  ===========
 
 The stop's registers are the fabric's port registers for these ports, so the

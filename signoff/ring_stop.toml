@@ -34,27 +34,27 @@ output_ns = [0.0, 0.4]
 [[timing.port]]
 name = ["slice_ready"]
 modes = ["func"]
-output_ns = [0.0, 0.48]
+output_ns = [0.0, 0.51]
 
 [[timing.port]]
 name = ["slice_*"]
 modes = ["func"]
-input_ns = [0.0, 0.39]
+input_ns = [0.0, 0.42]
 
 [[timing.port]]
 name = ["client_ready"]
 modes = ["func"]
-input_ns = [0.0, 0.48]
+input_ns = [0.0, 0.51]
 
 [[timing.port]]
 name = ["client_credit_*"]
 modes = ["func"]
-output_ns = [0.0, 0.44]
+output_ns = [0.0, 0.47]
 
 [[timing.port]]
 name = ["client_*"]
 modes = ["func"]
-output_ns = [0.0, 0.48]
+output_ns = [0.0, 0.51]
 
 [[timing.port]]
 name = ["rst_n", "age*", "cfg_*", "scan_en", "scan_in*"]
