@@ -331,6 +331,45 @@ foreach {name upstream downstream ring side end} $turnaround_regions {
     add_region $name [list $x0 $y0 $x1 $y1] $cells
 }
 
+# Each stop's reset comes from a register of its own, which stands in the
+# spine beside the stop's rst_n pin. From the centre of the spine the reset
+# reached the outer stops' pins 158 ps after their 450 ps budget.
+set reset_insts {}
+foreach index {0 1 2 3 4 5 6 7} {
+    set pin [[$block findInst u_stop_$index] findITerm rst_n]
+    set cells {}
+    set net [$pin getNet]
+    while {$net ne "NULL"} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL" || [[$driver getMaster] isBlock]} break
+        lappend cells $driver
+        if {[is_register $driver]} break
+        set net NULL
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                set net [$iterm getNet]
+            }
+        }
+    }
+    set box [$pin getBBox]
+    set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    if {[um [$box yMin]] > ($north_y + $south_y + $stop_height) / 2} {
+        set y1 [expr {$north_y - 1.0}]
+        set y0 [expr {$y1 - 4.0}]
+    } else {
+        set y0 [expr {$south_y + $stop_height + 1.0}]
+        set y1 [expr {$y0 + 4.0}]
+    }
+    add_region reset_$index [list [snap_down [expr {$x - 4.0}] $site_width] [snap_up $y0 $row_height] \
+        [snap_up [expr {$x + 4.0}] $site_width] [snap_down $y1 $row_height]] $cells
+    lappend reset_insts {*}$cells
+}
+
 # Every other cell of the top's own logic goes to the centre of the spine,
 # under the channel with the APB and reset ports. The timebase, the reset
 # synchronizers and the configuration registers each drive all eight stops,
@@ -341,7 +380,7 @@ set spine_cells {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] ne "CORE"} continue
-    if {$inst in $turnaround_insts} continue
+    if {$inst in $turnaround_insts || $inst in $reset_insts} continue
     lappend spine_cells $inst
 }
 set spine_y0 [expr {$south_y + $stop_height + 1.0}]
