@@ -75,11 +75,11 @@ scenarios: $(BUILD)/scenarios.txt
 
 $(BUILD)/scenarios.txt: ring_model.py | $(BUILD)
 	rm -f $@.part
-	for name in lap starve drain; do \
+	for name in lap starve drain hotspots; do \
 	  $(PYTHON) ring_model.py --scenario $$name >> $@.part || exit 1; \
 	done
 	mv $@.part $@
-	grep -E "^(scenario|most_laps)" $@
+	grep -E "^(scenario|most_laps|expect)" $@
 
 clean:
 	rm -f $(MODELS:%=$(BUILD)/%.c) $(MODELS:%=$(BUILD)/%.verifier)

@@ -134,6 +134,8 @@ class Stop:
         # drain and client
         self.drain_tag = 0
         self.drain_beat = 0
+        self.drain_grant = None
+        self.pending = 0
         self.fifo = deque()
         self.credit = None
         self.expected_tag = 0
@@ -142,6 +144,8 @@ class Stop:
         self.delivered = 0
         self.delivered_in_window = 0
         self.delivered_serials = set()
+        self.lap_flags = [False] * (LAP_FIELD_MAX + 1)
+        self.deliveries = []
 
     def offered(self, ring, stats):
         queue = self.queues[ring]
@@ -241,6 +245,7 @@ class Fabric:
                 stats.error("stop %d cycle %d: beat delivered twice"
                             % (number, cycle))
             stop.delivered_serials.add(flit.serial)
+            stop.deliveries.append((cycle, flit.tag, flit.beat))
             self.in_fabric.pop(flit.serial, None)
             stop.delivered += 1
             if cycle >= warmup:
@@ -259,19 +264,23 @@ class Fabric:
             requests.append((number, tag))
         stop.credit = credit_next
 
-        # drain request, decided one cycle ahead of the bank access
-        in_flight = sum(1 for entry in stop.stages
-                        if entry is not None and entry[0] == "R")
-        if stop.read_data is not None:
-            in_flight += 1
+        # Drain issue. It counts the entry taken in this cycle, and it is
+        # registered before it reaches the arbiter, so the read wins its bank
+        # in the next cycle and loads the bank stage on the edge after that.
         drain_request = None
-        if len(stop.fifo) + in_flight < FIFO_DEPTH:
+        if stop.pending != FIFO_DEPTH or fifo_pop:
             tag = stop.drain_tag
             if stop.drain_beat == 0:
                 if stop.arrival[tag][0] and stop.arrival[tag][1]:
                     drain_request = (tag, 0)
             else:
                 drain_request = (tag, 1)
+        drain_grant = stop.drain_grant
+        stop.drain_grant = drain_request
+        stop.pending += (drain_request is not None) - fifo_pop
+        if stop.pending > FIFO_DEPTH:
+            stats.error("stop %d cycle %d: reads in flight and FIFO exceed %d"
+                        % (number, cycle, FIFO_DEPTH))
 
         # writers: CW queue, CCW queue, bypass, in tie order
         writers = []
@@ -284,8 +293,8 @@ class Fabric:
         stages_next = [None] * BANKS
         granted = [False, False, False]
         for bank in range(BANKS):
-            if drain_request is not None and drain_request[0] % BANKS == bank:
-                stages_next[bank] = ("R", drain_request[0], drain_request[1])
+            if drain_grant is not None and drain_grant[0] % BANKS == bank:
+                stages_next[bank] = ("R", drain_grant[0], drain_grant[1])
                 continue
             best = None
             for index, (flit, _, _) in enumerate(writers):
@@ -298,10 +307,6 @@ class Fabric:
                 granted[best] = True
 
         # bank edge: write sets arrival, read goes to the capture register
-        if stop.read_data is not None:
-            if len(stop.fifo) - (1 if fifo_pop else 0) >= FIFO_DEPTH:
-                stats.error("stop %d cycle %d: output FIFO overflow"
-                            % (number, cycle))
         capture = stop.read_data
         read_next = None
         for bank in range(BANKS):
@@ -320,9 +325,10 @@ class Fabric:
                     stats.longest_lifetime = lifetime
             else:
                 read_next = stop.memory[entry[1]][entry[2]]
+        if drain_grant is not None:
+            stop.arrival[drain_grant[0]][drain_grant[1]] = False
         if drain_request is not None:
             tag, beat = drain_request
-            stop.arrival[tag][beat] = False
             if beat == 0:
                 stop.drain_beat = 1
             else:
@@ -359,6 +365,7 @@ class Fabric:
                     ejected = True
                 else:
                     flit.lap = min(flit.lap + 1, LAP_FIELD_MAX)
+                    stop.lap_flags[flit.lap] = True
                     flit.laps += 1
                 if ejected:
                     histogram = stats.lap_histogram
@@ -445,6 +452,9 @@ class Fabric:
             for entry in stop.stages:
                 if entry is not None and entry[0] == "R":
                     located.add(stop.memory[entry[1]][entry[2]].serial)
+            if stop.drain_grant is not None:
+                tag, beat = stop.drain_grant
+                located.add(stop.memory[tag][beat].serial)
         for ring in self.rings:
             located.update(flit.serial for flit in ring.regs
                            if flit is not None)
@@ -457,6 +467,42 @@ class Fabric:
 # Directed scenarios
 # -----------------------------------------------------------------------------
 
+class ScenarioRandom:
+    # xorshift32, repeated by the testbench to build the same traffic
+    def __init__(self, seed):
+        self.state = seed
+
+    def next(self):
+        state = self.state
+        state ^= (state << 13) & 0xFFFFFFFF
+        state ^= state >> 17
+        state ^= (state << 5) & 0xFFFFFFFF
+        self.state = state
+        return state
+
+
+def spread_tags(generator, start, client, count, mask):
+    # tags 0 to count - 1 of one client, each beat from a drawn slice
+    beats = []
+    for tag in range(count):
+        for beat in (0, 1):
+            while True:
+                source = generator.next() % STOPS
+                if mask >> source & 1:
+                    break
+            beats.append((start, source, client, tag, beat))
+    return beats
+
+
+def hotspot_beats(seed, clients, gap):
+    # every slice returns 128 tags to one client after another
+    generator = ScenarioRandom(seed)
+    beats = []
+    for index, client in enumerate(clients):
+        beats += spread_tags(generator, index * gap, client, TAGS, 0xFF)
+    return beats
+
+
 # Each scenario lists (cycle, slice, client, tag, beat): the slice starts to
 # present the beat in that cycle, behind any beat it already holds.
 SCENARIOS = {
@@ -465,16 +511,17 @@ SCENARIOS = {
     "lap": {
         "watch": 0,
         "cycles": 30,
-        "beats": [(0, 1, 0, 4, 0), (0, 1, 0, 4, 1), (0, 1, 0, 8, 0),
-                  (0, 0, 0, 0, 0), (0, 0, 0, 0, 1)],
+        "beats": [(0, 0, 0, 0, 0), (0, 0, 0, 0, 1), (1, 1, 0, 4, 0),
+                  (1, 1, 0, 4, 1), (1, 1, 0, 8, 0)],
     },
-    # slice 0 streams beats two hops clockwise past stop 1, whose one beat
-    # for client 3 starves until the pause opens a slot
+    # slice 0 streams beats two hops clockwise past stop 1, whose beat for
+    # client 3 starves until the pause opens a slot, and slice 3 returns the
+    # other beat of the tag by its bypass
     "starve": {
         "watch": 1,
-        "cycles": 50,
+        "cycles": 150,
         "beats": [(0, 0, 2, tag, beat) for tag in range(40) for beat in (0, 1)]
-                 + [(5, 1, 3, 0, 0)],
+                 + [(5, 1, 3, 0, 0), (5, 3, 3, 0, 1)],
     },
     # beat 1 of tag 0 comes one hop counter-clockwise and beat 0 by the
     # bypass, and both ask for bank 0 in the same cycle
@@ -482,6 +529,13 @@ SCENARIOS = {
         "watch": 0,
         "cycles": 14,
         "beats": [(0, 1, 0, 0, 1), (3, 0, 0, 0, 0)],
+    },
+    # every slice returns all tags of each client in turn, so that flits lap
+    # at every stop and contending ages straddle the timebase's boundaries
+    "hotspots": {
+        "watch": 6,
+        "cycles": 2800,
+        "beats": hotspot_beats(5, (6, 5, 1, 0, 2, 3, 4, 7), 330),
     },
 }
 
@@ -526,6 +580,8 @@ def run_scenario(name, depth, buffer_depth):
                     label, watch.waited[ring],
                     " starve" if watch.starve[ring] else "",
                     " pause" if watch.pause[ring] else ""))
+        if watch.drain_grant is not None:
+            events.append("drain grant t%d.%d" % watch.drain_grant)
         for bank, entry in enumerate(watch.stages):
             if entry is not None and entry[0] == "W":
                 events.append("bank %d write %s" % (bank, describe(entry[1])))
@@ -546,7 +602,34 @@ def run_scenario(name, depth, buffer_depth):
     laps = max(fabric.stats.lap_histogram) if fabric.stats.lap_histogram else 0
     print("most_laps %d, longest_inject_wait %d, errors %d"
           % (laps, fabric.stats.longest_wait, len(fabric.stats.errors)))
+    print_expectation(name, scenario["cycles"], fabric)
     return 1 if fabric.stats.errors else 0
+
+
+def print_expectation(name, cycles, fabric):
+    # Figures that the testbench compares: the lap flags of each stop, one
+    # octal digit per stop with stop 0 last, and for each client the number
+    # of beats taken in the window, the cycle of the last one and a
+    # signature over the cycle, tag and beat of each.
+    flags = 0
+    for stop in fabric.stops:
+        for lap in range(1, LAP_FIELD_MAX + 1):
+            if stop.lap_flags[lap]:
+                flags |= 1 << (3 * stop.number + lap - 1)
+    counts, lasts, signatures = [], [], []
+    for stop in fabric.stops:
+        signature = 0x811C9DC5
+        for cycle, tag, beat in stop.deliveries:
+            value = cycle * 256 + tag * 2 + beat
+            signature = ((signature ^ value) * 16777619) & 0xFFFFFFFF
+        counts.append(len(stop.deliveries))
+        lasts.append(stop.deliveries[-1][0] if stop.deliveries else -1)
+        signatures.append(signature)
+    print("expect %s window %d flags %08o" % (name, cycles, flags))
+    print("expect %s counts %s" % (name, " ".join("%d" % n for n in counts)))
+    print("expect %s lasts %s" % (name, " ".join("%d" % n for n in lasts)))
+    print("expect %s signatures %s"
+          % (name, " ".join("%08x" % n for n in signatures)))
 
 
 # -----------------------------------------------------------------------------
