@@ -311,12 +311,13 @@ drain starts a read only while the FIFO occupancy plus the reads in flight is
 below four. ``client_valid`` and the beat are driven from the FIFO head
 register.
 
-The drain issues a read in the cycle after the SRAM write edge that sets the
-second arrival bit of its tag, and a beat that the client takes in that
-cycle counts as gone from the FIFO. The issue is registered before it
-reaches the arbiter, so the read is granted its bank in the next cycle, and
-a writer of that bank waits in that cycle. Beat 0 is therefore on
-``client_valid`` 4 cycles after the later write edge of its tag.
+The drain can issue the read of beat 0 in the cycle right after the SRAM
+write edge of the tag's later beat, and a beat that the client takes in the
+cycle of an issue counts as gone from the FIFO. The issue is registered
+before it reaches the arbiter, so the read is granted its bank in the next
+cycle, and a writer of that bank waits in that cycle. When the drain is
+waiting for the tag, beat 0 is therefore on ``client_valid`` 4 cycles after
+the later write edge.
 
 With ``client_ready`` held at 1, a FIFO entry is reused four cycles after the
 grant of the read that filled it, so four entries cover the loop and the

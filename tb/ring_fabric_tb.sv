@@ -266,6 +266,27 @@ module ring_fabric_tb;
     int        starve_deliver_cycle = -1;
     string     starve_delays = "";
 
+    // model scenarios: beats released at set cycles, deliveries signed
+    typedef struct {
+        int        start;
+        int        slice;
+        beat_ref_t entry;
+    } scenario_beat_t;
+
+    typedef int          stop_numbers_t    [STOPS];
+    typedef logic [31:0] stop_signatures_t [STOPS];
+
+    scenario_beat_t   scenario_beats [$];
+    bit               scenario_armed = 1'b0;
+    bit               scenario_on    = 1'b0;
+    int               scenario_cycle = 0;
+    int               scenario_window = 0;
+    logic [31:0]      scenario_state = 32'h1;
+    stop_numbers_t    scenario_count;
+    stop_numbers_t    scenario_first;
+    stop_numbers_t    scenario_last;
+    stop_signatures_t scenario_signature;
+
     // =========================================================================
     // Utilities
     // =========================================================================
@@ -607,6 +628,7 @@ module ring_fabric_tb;
                     credit_due[c] = 1'b1;
                     credit_due_tag[c] = 7'(expected_tag);
                 end
+                if (scenario_on) sign_scenario_beat(c, tag, beat);
                 deliver_count[c]++;
                 total_beats[c]++;
                 if (window_on) window_beats[c]++;
@@ -618,6 +640,85 @@ module ring_fabric_tb;
                 if (starve_watch && c == starve_client && starve_deliver_cycle < 0 && expected_beat == 0) begin
                     starve_deliver_cycle = cycle;
                 end
+            end
+        end
+    endfunction
+
+    // =========================================================================
+    // Model scenarios
+    // =========================================================================
+
+    // Scenario cycle n is the cycle before edge n + 1, as in the reference
+    // model. A beat released in cycle n joins its slice's queue in that
+    // cycle, and a client beat is signed with the cycle of its transfer
+    // until the window closes.
+    function automatic void sign_scenario_beat(input int client, input logic [6:0] tag, input logic beat);
+        logic [31:0] value;
+        value = 32'(scenario_cycle) * 256 + 32'(tag) * 2 + 32'(beat);
+        scenario_signature[client] = (scenario_signature[client] ^ value) * 32'd16777619;
+        if (scenario_count[client] == 0) scenario_first[client] = scenario_cycle;
+        scenario_last[client] = scenario_cycle;
+        scenario_count[client]++;
+    endfunction
+
+    function automatic void release_scenario_beats();
+        if (scenario_armed) begin
+            scenario_armed = 1'b0;
+            scenario_on = 1'b1;
+            scenario_cycle = 0;
+        end else if (scenario_on) begin
+            scenario_cycle++;
+            if (scenario_cycle == scenario_window) scenario_on = 1'b0;
+        end
+        if (!scenario_on) return;
+        while (scenario_beats.size() != 0 && scenario_beats[0].start <= scenario_cycle) begin
+            slice_queue[scenario_beats[0].slice].push_back(scenario_beats[0].entry);
+            void'(scenario_beats.pop_front());
+        end
+    endfunction
+
+    // xorshift32, the same sequence as the model's scenario traffic
+    function automatic logic [31:0] scenario_random();
+        scenario_state = scenario_state ^ (scenario_state << 13);
+        scenario_state = scenario_state ^ (scenario_state >> 17);
+        scenario_state = scenario_state ^ (scenario_state << 5);
+        return scenario_state;
+    endfunction
+
+    // Opens the next tag of a client in the scoreboard
+    function automatic void claim_scenario_tag(input int client);
+        int tag;
+        tag = request_count[client] % TAGS;
+        tag_outstanding[client][tag] = 1'b1;
+        beat_accepted[client][tag][0] = 1'b0;
+        beat_accepted[client][tag][1] = 1'b0;
+        expected_data[client][tag][0] = random_data();
+        expected_data[client][tag][1] = random_data();
+        request_count[client]++;
+        outstanding_count[client]++;
+    endfunction
+
+    function automatic void add_scenario_beat(input int start, input int slice, input int client, input int tag, input int beat);
+        scenario_beat_t item;
+        while (request_count[client] <= tag) claim_scenario_tag(client);
+        item.start = start;
+        item.slice = slice;
+        item.entry.client = 3'(client);
+        item.entry.tag = 7'(tag);
+        item.entry.beat = beat[0];
+        scenario_beats.push_back(item);
+    endfunction
+
+    // Tags 0 to count - 1 of one client, each beat from a slice of the mask
+    // drawn by the scenario's random sequence
+    function automatic void add_spread_tags(input int start, input int client, input int count, input logic [7:0] mask);
+        int slice;
+        for (int tag = 0; tag < count; tag++) begin
+            for (int beat = 0; beat < 2; beat++) begin
+                do begin
+                    slice = int'(scenario_random() % 32'd8);
+                end while (!mask[slice]);
+                add_scenario_beat(start, slice, client, tag, beat);
             end
         end
     endfunction
@@ -728,6 +829,7 @@ module ring_fabric_tb;
             check_credits();
             check_clients();
             if (window_on) window_cycles++;
+            release_scenario_beats();
             release_race_beats();
             request_tags();
             drive_slices();
@@ -1735,31 +1837,121 @@ module ring_fabric_tb;
         wait_fclk(4);
     endtask
 
-    // Takes the kept-back beat of a client, tag and beat index
-    function automatic bit take_held(input int client, input int tag, input int beat, output beat_ref_t entry);
-        for (int i = 0; i < held_queue.size(); i++) begin
-            if (held_queue[i].client == 3'(client) && held_queue[i].tag == 7'(tag) && held_queue[i].beat == beat[0]) begin
-                entry = held_queue[i];
-                held_queue.delete(i);
-                return 1'b1;
+    // The scenarios of the reference model, beat for beat as it lists them
+    function automatic void build_scenario(input string name);
+        case (name)
+            "drain": begin
+                add_scenario_beat(0, 1, 0, 0, 1);
+                add_scenario_beat(3, 0, 0, 0, 0);
             end
-        end
-        report_error($sformatf("no kept-back beat for client %0d tag %0d beat %0d", client, tag, beat));
-        return 1'b0;
+            "lap": begin
+                add_scenario_beat(0, 0, 0, 0, 0);
+                add_scenario_beat(0, 0, 0, 0, 1);
+                add_scenario_beat(1, 1, 0, 4, 0);
+                add_scenario_beat(1, 1, 0, 4, 1);
+                add_scenario_beat(1, 1, 0, 8, 0);
+            end
+            "starve": begin
+                for (int tag = 0; tag < 40; tag++) begin
+                    add_scenario_beat(0, 0, 2, tag, 0);
+                    add_scenario_beat(0, 0, 2, tag, 1);
+                end
+                add_scenario_beat(5, 1, 3, 0, 0);
+                add_scenario_beat(5, 3, 3, 0, 1);
+            end
+            "hotspots": begin
+                scenario_state = 32'd5;
+                add_spread_tags(0, 6, TAGS, 8'hFF);
+                add_spread_tags(330, 5, TAGS, 8'hFF);
+                add_spread_tags(660, 1, TAGS, 8'hFF);
+                add_spread_tags(990, 0, TAGS, 8'hFF);
+                add_spread_tags(1320, 2, TAGS, 8'hFF);
+                add_spread_tags(1650, 3, TAGS, 8'hFF);
+                add_spread_tags(1980, 4, TAGS, 8'hFF);
+                add_spread_tags(2310, 7, TAGS, 8'hFF);
+            end
+            default: report_error($sformatf("unknown scenario %s", name));
+        endcase
     endfunction
 
-    task automatic send_held(input int slice, input int client, input int tag, input int beat);
+    // Beats of a scenario's tags that the scenario leaves out, sent once its
+    // window has closed so that every client can drain
+    task automatic send_scenario_rest();
+        bit sent [STOPS][TAGS][2];
         beat_ref_t entry;
-        if (take_held(client, tag, beat, entry)) slice_queue[slice].push_back(entry);
+        foreach (sent[c, t, b]) sent[c][t][b] = 1'b0;
+        for (int s = 0; s < STOPS; s++) begin
+            foreach (slice_queue[s][i]) sent[slice_queue[s][i].client][slice_queue[s][i].tag][slice_queue[s][i].beat] = 1'b1;
+            if (slice_busy[s]) sent[slice_current[s].client][slice_current[s].tag][slice_current[s].beat] = 1'b1;
+        end
+        for (int c = 0; c < STOPS; c++) begin
+            for (int t = 0; t < TAGS; t++) begin
+                if (!tag_outstanding[c][t]) continue;
+                for (int b = 0; b < 2; b++) begin
+                    if (beat_accepted[c][t][b] || sent[c][t][b]) continue;
+                    entry.client = 3'(c);
+                    entry.tag = 7'(t);
+                    entry.beat = b[0];
+                    slice_queue[(c + 2) % STOPS].push_back(entry);
+                end
+            end
+        end
     endtask
 
-    // The directed cases of the reference models, cycle by cycle as the
-    // models give them, then random traffic in which the two beats of each
-    // tag come from two slices.
-    task automatic run_model_cases();
-        logic [31:0] value;
-        int          accepts_before;
+    // Runs a scenario of the reference model from an fclk reset and compares
+    // every client's beats, cycle by cycle, and every stop's lap flags with
+    // the figures that the model prints for it. The flags are read once the
+    // window has closed and before the left-out beats are sent.
+    task automatic run_model_scenario(input string name, input int window,
+                                      input logic [23:0] expected_flags, input stop_numbers_t expected_count,
+                                      input stop_numbers_t expected_last, input stop_signatures_t expected_signature);
+        logic [31:0] values [STOPS];
+        logic [23:0] flags;
 
+        restart_for_case();
+        for (int c = 0; c < STOPS; c++) begin
+            scenario_count[c] = 0;
+            scenario_first[c] = -1;
+            scenario_last[c] = -1;
+            scenario_signature[c] = 32'h811C_9DC5;
+        end
+        scenario_beats.delete();
+        build_scenario(name);
+        scenario_window = window;
+        scenario_armed = 1'b1;
+        wait_fclk(1);
+        while (scenario_armed || scenario_on) wait_fclk(1);
+        if (scenario_beats.size() != 0) report_error($sformatf("scenario %s: %0d beats not released", name, scenario_beats.size()));
+
+        wait_pclk(6);
+        read_all_status(values);
+        for (int k = 0; k < STOPS; k++) flags[3*k +: 3] = values[k][3:1];
+        $display("model_cases %s: lap flags of stops 7 to 0 %03b %03b %03b %03b %03b %03b %03b %03b", name,
+                 flags[23:21], flags[20:18], flags[17:15], flags[14:12], flags[11:9], flags[8:6], flags[5:3], flags[2:0]);
+        for (int k = 0; k < STOPS; k++) begin
+            if (flags[3*k +: 3] !== expected_flags[3*k +: 3]) begin
+                report_error($sformatf("scenario %s: STATUS%0d lap flags %03b, the model gives %03b", name, k,
+                                       flags[3*k +: 3], expected_flags[3*k +: 3]));
+            end
+        end
+        for (int c = 0; c < STOPS; c++) begin
+            if (scenario_count[c] != expected_count[c] || scenario_last[c] != expected_last[c] ||
+                scenario_signature[c] !== expected_signature[c]) begin
+                report_error($sformatf("scenario %s: client %0d took %0d beats, first in cycle %0d, last in cycle %0d, signature %08h; the model gives %0d beats, last in cycle %0d, signature %08h",
+                                       name, c, scenario_count[c], scenario_first[c], scenario_last[c], scenario_signature[c],
+                                       expected_count[c], expected_last[c], expected_signature[c]));
+            end
+        end
+
+        send_scenario_rest();
+        drain_traffic(4000);
+    endtask
+
+    // The scenarios of the reference model, each from an fclk reset with old
+    // data in the banks, then random traffic in which the two beats of each
+    // tag come from two slices. The expected figures are those printed by
+    // ring_model.py --scenario NAME.
+    task automatic run_model_cases();
         // old data in every bank
         set_uniform_traffic();
         request_on = 1'b1;
@@ -1767,76 +1959,38 @@ module ring_fabric_tb;
         drain_traffic(4000);
 
         // Drain and write on one bank: beat 1 from one hop counter-clockwise
-        // in cycle 0, beat 0 by the bypass in cycle 3. The client must get
-        // the new data of both beats (R5).
-        restart_for_case();
-        set_requests(8'b0000_0001, 1);
-        hold_rule = HOLD_BOTH;
-        request_on = 1'b1;
-        wait_fclk(3);
-        latency_beats[0] = 2;
-        send_held(1, 0, 0, 1);
-        wait_fclk(3);
-        send_held(0, 0, 0, 0);
-        drain_traffic(400);
-        $display("model_cases drain: tag 0 delivered with new data");
+        // in cycle 0, beat 0 by the bypass in cycle 3, both with new data (R5)
+        run_model_scenario("drain", 14, 24'o00000000,
+                           '{2, 0, 0, 0, 0, 0, 0, 0},
+                           '{12, -1, -1, -1, -1, -1, -1, -1},
+                           '{32'hff176b3a, 32'h811c9dc5, 32'h811c9dc5, 32'h811c9dc5,
+                             32'h811c9dc5, 32'h811c9dc5, 32'h811c9dc5, 32'h811c9dc5});
 
-        // Lap on a bank held by the drain: tags 0, 4 and 8 of client 0 share
-        // bank 0, and tag 8 beat 0 may meet a full counter-clockwise queue.
-        // Whether it laps depends on pipeline timing that the interface
-        // leaves open, so the flags are printed and only their nesting is
-        // checked.
-        restart_for_case();
-        set_requests(8'b0000_0001, 9);
-        hold_rule = HOLD_BOTH;
-        request_on = 1'b1;
-        wait_fclk(12);
-        send_held(0, 0, 0, 0);
-        send_held(0, 0, 0, 1);
-        send_held(1, 0, 4, 0);
-        send_held(1, 0, 4, 1);
-        send_held(1, 0, 8, 0);
-        wait_fclk(60);
-        while (held_queue.size() != 0) slice_queue[2].push_back(held_queue.pop_front());
-        drain_traffic(400);
-        wait_pclk(6);
-        apb_read(status_address(0), value);
-        $display("model_cases lap: STATUS0 lap flags %b", value[3:1]);
-        if ((value[3] && !value[2]) || (value[2] && !value[1])) begin
-            report_error($sformatf("STATUS0 lap flags %b are not nested", value[3:1]));
-        end
+        // Lap on a bank held by the drain: tag 8 beat 0 meets the CCW queue
+        // of stop 0 full of tag 4 while the drain reads tag 0, and laps once
+        run_model_scenario("lap", 30, 24'o00000001,
+                           '{2, 0, 0, 0, 0, 0, 0, 0},
+                           '{9, -1, -1, -1, -1, -1, -1, -1},
+                           '{32'hfcae533a, 32'h811c9dc5, 32'h811c9dc5, 32'h811c9dc5,
+                             32'h811c9dc5, 32'h811c9dc5, 32'h811c9dc5, 32'h811c9dc5});
 
-        // Starvation and pause: slice 0 streams to client 2 two hops
-        // clockwise in every cycle. Slice 1 presents one beat for client 3
-        // in cycle 5, and it must be placed while the stream goes on.
-        restart_for_case();
-        starve_victim = 1;
-        starve_client = 3;
-        starve_present_cycle = -1;
-        starve_deliver_cycle = -1;
-        set_requests(8'b0000_1100, -1);
-        request_budget[3] = 1;
-        slice_mask[2] = 8'b0000_0001;
-        slice_mask[3] = 8'b0000_1000;
-        hold_rule = HOLD_STARVE;
-        request_on = 1'b1;
-        wait_fclk(5);
-        starve_watch = 1'b1;
-        send_held(1, 3, 0, 0);
-        accepts_before = total_accepts[0];
-        for (int i = 0; i < 320 && starve_deliver_cycle < 0; i++) wait_fclk(1);
-        if (starve_deliver_cycle < 0) begin
-            report_error("beat of slice 1 for client 3 not delivered in 300 cycles");
-        end else begin
-            $display("model_cases starve: beat of slice 1 delivered %0d cycles after it was presented",
-                     starve_deliver_cycle - starve_present_cycle);
-        end
-        wait_fclk(50);
-        if (total_accepts[0] - accepts_before < 40) begin
-            report_error($sformatf("stream of slice 0 stopped: %0d beats", total_accepts[0] - accepts_before));
-        end
-        starve_watch = 1'b0;
-        drain_traffic(4000);
+        // Starvation and pause: slice 0 streams to client 2 in every cycle,
+        // and the beat of slice 1 for client 3 from cycle 5 must be placed
+        run_model_scenario("starve", 150, 24'o00000000,
+                           '{0, 0, 80, 2, 0, 0, 0, 0},
+                           '{-1, -1, 97, 55, -1, -1, -1, -1},
+                           '{32'h811c9dc5, 32'h811c9dc5, 32'h26491555, 32'h33041f3a,
+                             32'h811c9dc5, 32'h811c9dc5, 32'h811c9dc5, 32'h811c9dc5});
+        $display("model_cases starve: beat of slice 1 delivered %0d cycles after it was presented", scenario_first[3] - 5);
+
+        // Every slice returns 128 tags to each client in turn, a new client
+        // every 330 cycles, so that flits lap at every stop and contending
+        // beats straddle the timebase's 512-cycle boundaries
+        run_model_scenario("hotspots", 2800, 24'o17331333,
+                           '{256, 256, 256, 256, 256, 256, 256, 256},
+                           '{1329, 987, 1642, 1984, 2338, 658, 336, 2651},
+                           '{32'hd1ecaec5, 32'h881aacc5, 32'h7f4842c5, 32'haf6d6cc5,
+                             32'h53ae84c5, 32'h1091e2c5, 32'hcf9e18c5, 32'he3d8c2c5});
 
         // random traffic, two slices for each tag, with back-pressure
         set_uniform_traffic();
