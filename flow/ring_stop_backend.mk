@@ -45,7 +45,7 @@ stop-views: $(STOP_VIEW_FILES)
 # -----------------------------------------------------------------------------
 
 $(STOP_BUILD)/stamps/cts: FORCE
-	@scripts/content_stamp.sh $@ flow/stop_cts.tcl $(STOP_SDC) $(BACKEND_COMMON)
+	@scripts/content_stamp.sh $@ flow/stop_cts.tcl flow/stop_clock.tcl $(STOP_SDC) $(BACKEND_COMMON)
 
 $(STOP_BUILD)/stamps/route: FORCE
 	@scripts/content_stamp.sh $@ flow/stop_route.tcl $(STOP_SDC) $(BACKEND_COMMON)
