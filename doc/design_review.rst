@@ -122,8 +122,8 @@ specification) and the run that covers it.
      - Turnaround registers sit at the upstream end of their column, the top
        pads its own links, and hold cells are planned at about 7% of cell
        area.
-     - The hold-buffer area script after routing: 7.13% of the stop's cell
-       area (run 5) and 0.06% of the top's (run 8), against 10%.
+     - The hold-buffer area script after routing: 3.08% of the stop's cell
+       area (run 14) and 4.43% of the top's (run 16), against 10%.
    * - R12 IR-drop split
      - The SRAM rows beside the spine reach about 2 W/mm2, so the top, not
        the stop, needs most of the 3%.

@@ -50,7 +50,7 @@ for component in section.split(";"):
     if not found:
         continue
     name, master, x, y, orient = found.groups()
-    if master not in sizes or master.startswith("TAPCELL"):
+    if master not in sizes or master.startswith(("TAPCELL", "FILLER")):
         continue
     width, height = sizes[master]
     if orient in ("E", "W", "FE", "FW"):

@@ -16,15 +16,15 @@ ring_fabric,timed_endpoints,24614
 ring_fabric,wire_length_um,478765
 ring_stop,bench_most_laps,1
 ring_stop,bench_slowest_client_rate,0.787
-ring_stop,cell_area_um2,6575.92
+ring_stop,cell_area_um2,6407.17
 ring_stop,core_area_um2,22844.2
 ring_stop,die_area_um2,23515
 ring_stop,excepted_endpoints,0
 ring_stop,exceptions,2
-ring_stop,hold_slack_ns,-0.018227
+ring_stop,hold_slack_ns,-0.00796
 ring_stop,period_ns,0.909
-ring_stop,power_mw,63.2064
-ring_stop,setup_slack_ns,-0.076164
-ring_stop,synth_cells,36896
-ring_stop,timed_endpoints,36528
-ring_stop,wire_length_um,623103
+ring_stop,power_mw,64.1422
+ring_stop,setup_slack_ns,-0.028478
+ring_stop,synth_cells,35588
+ring_stop,timed_endpoints,36912
+ring_stop,wire_length_um,741940
