@@ -105,7 +105,7 @@ specification) and the run that covers it.
      - A flat 2 ns in shift mode would loosen the APB ports' 4 ns.
      - Minor
      - APB keeps 4 ns in every mode.
-     - ``signoff`` sdc check on the routed top (run 9), which passes in both
+     - ``signoff`` sdc check on the routed top (run 17), which passes in both
        modes with the APB ports at 4 ns.
    * - R10 Stop logic area underestimated
      - 18,000 non-flop cells cannot fit in 1,000 um2, so the outline was
@@ -130,9 +130,10 @@ specification) and the run that covers it.
      - Minor
      - 0.5% for the stop and 2.5% for the top, with the top fed at pad-sized
        bump areas.
-     - ``signoff`` ir: the stop drops 0.47% fed at its pins (run 5), and the
-       top 4.31% fed at its bumps (run 9) and 2.70% with a wider mesh
-       (run 12), over the 2.5% given to it (see ``signoff/pending``).
+     - ``signoff`` ir: the stop drops 0.47% fed at its pins (run 15), and
+       the top 1.45% fed at its bumps with M7 straps every 5.4 um over the
+       stops (run 17), against 4.31% (run 9) and 2.70% (run 12) before.
+       Added, the two levels drop 1.92% against 3%.
    * - S1 Through traffic blocks an injector
      - Stage A at a stop can be full in every cycle with flits for further
        stops while a beat there waits for the same ring, so the beat can wait
@@ -147,10 +148,11 @@ specification) and the run that covers it.
      - The delays count from the mean clock arrival at the port registers,
        stated in the specification (section 10.6) and handed over for each
        corner.
-     - ``signoff`` clocks and slack at the top level (run 9): port skew and
-       hold pass, and setup misses by 10.2 ps on ``client_ready`` (see
-       ``signoff/pending``). The hold-buffer area script gives 7.13% and
-       0.06% of cell area at the stop and the top.
+     - ``signoff`` clocks and slack at the top level (run 17): clocks
+       pass, setup misses by 2.4 ps on a slice input and hold by 8.3 ps on
+       ``client_ready`` (see ``signoff/pending``). The hold-buffer area
+       script gives 3.08% and 4.43% of cell area at the stop and the top
+       (runs 14 and 16).
    * - S3 Write-1-to-clear handshake loses or sticks
      - A clear held for as long as the request level is high loses a new
        error that arrives in that time. A clear on the request's rising edge

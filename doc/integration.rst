@@ -239,31 +239,32 @@ budget as the other south inputs.
 The budget-contexts check (``make budget-contexts``) times every stop's
 ports in its eight places in the flat design and compares the time used
 outside the stop with the budgets above. The results on the routed stop of
-run 5 inside the routed top of run 8 are listed in the following table (SS,
-worst of the eight stops).
+run 14 inside the routed top of run 16 are listed in the following table
+(SS, worst of the eight stops). 48 of the 74 port groups pass at SS and 49
+at FF, against 38 and 45 on runs 5 and 8.
 
 ==========================================  ========  ===========  =========
 Ports                                       Budget    Used         Stops over
 ==========================================  ========  ===========  =========
-``cw_in_*``, ``ccw_in_*``                   500 ps    461 ps       0
-``cw_out_*``, ``ccw_out_*``                 400 ps    431 ps       6
-``slice_*`` inputs                          390 ps    448 ps       8
-``client_ready``                            480 ps    512 ps       8
-``slice_ready``                             480 ps    466 ps       0
-``client_*`` outputs                        480 ps    510 ps       8
-``client_credit_*``                         440 ps    431 ps       0
-``rst_n``, ``age``, ``cfg_*``, scan inputs  450 ps    608 ps       4
-``status_*``, ``scan_out``                  450 ps    488 ps       2
+``cw_in_*``, ``ccw_in_*``                   500 ps    530 ps       6
+``cw_out_*``, ``ccw_out_*``                 400 ps    286 ps       0
+``slice_*`` inputs                          420 ps    511 ps       8
+``client_ready``                            510 ps    521 ps       8
+``slice_ready``                             510 ps    461 ps       0
+``client_*`` outputs                        510 ps    471 ps       0
+``client_credit_*``                         470 ps    424 ps       0
+``rst_n``, ``age``, ``cfg_*``, scan inputs  450 ps    474 ps       2
+``status_*``, ``scan_out``                  450 ps    498 ps       2
 ==========================================  ========  ===========  =========
 
-The north budgets leave 30 ps for the top's port buffer and wire, which
-those take, but the 5% derates on both clock trees count against the same
-30 ps, since the top's ports and the stop's registers have no clock path in
-common beyond the trunk. ``rst_n`` reaches the farthest stops through the
-buffer tree that also serves the top's own registers, which takes about
-600 ps. The next pass must either widen these budgets at the stop's expense
-or shorten the paths inside the stop, and the reset to the stops needs a
-tree of its own.
+The registered reset tree brought ``rst_n`` from 608 ps to within the
+budget, and the raised north budgets cover the client outputs. The slice
+inputs carry the top's hold padding, delay cells of up to 77 ps at SS that
+the top adds for hold at FF, and every north input counts from an I/O
+reference on the west-north column band, which arrives about 40 ps after the
+stops' flops. Six stops' ring inputs exceed 500 ps by up to 30 ps, all on
+``ccw_in_flit[3]``, whose driving output ``ccw_out_flit[3]`` also misses its
+own budget by 12.2 ps inside the stop (run 15).
 
 3 Top floorplan and clock
 =========================
