@@ -33,9 +33,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # up to 12 mA a segment and the stops' pins dropped 4.2%. The straps are now
 # as wide as the kit allows, 2 um, every 6 um. With that mesh the stops' pins
 # still dropped 2.7%, most of it in M7 and its vias to the stops' M6 pins.
-# M7 now takes 1 um straps at the stops' own 5.4 um strap pitch, which gives
-# each stop four times the V6 cuts and 3.7 times the M7 width of straps of
-# 0.544 um every 10.8 um.
+# M7 now takes its straps at the stops' own 5.4 um strap pitch, twice as
+# often, which doubles the V6 cuts and the M7 width over each stop. Straps
+# of 1 um gave 1.45%, but the deck allows M7 no wider than 0.64 um.
 set mesh_pitch 6.0
 
 define_pdn_grid -name core -voltage_domains CORE
@@ -43,7 +43,7 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 1.0   -spacing 1.7   -pitch 5.4  -offset 2.7
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4  -offset 2.7
 add_pdn_stripe -grid core -layer M8 -width 2.0   -spacing 1.0   -pitch $mesh_pitch -offset 3.0
 add_pdn_stripe -grid core -layer M9 -width 2.0   -spacing 1.0   -pitch $mesh_pitch -offset 3.0
 
