@@ -260,11 +260,41 @@ Ports                                       Budget    Used         Stops over
 The registered reset tree brought ``rst_n`` from 608 ps to within the
 budget, and the raised north budgets cover the client outputs. The slice
 inputs carry the top's hold padding, delay cells of up to 77 ps at SS that
-the top adds for hold at FF, and every north input counts from an I/O
-reference on the west-north column band, which arrives about 40 ps after the
-stops' flops. Six stops' ring inputs exceed 500 ps by up to 30 ps, all on
+the top adds for hold at FF, and every north input counts from the top's
+I/O reference, a column-band register that arrives after the stops' flops
+(section 2.6). Six stops' ring inputs exceed 500 ps by up to 30 ps, all on
 ``ccw_in_flit[3]``, whose driving output ``ccw_out_flit[3]`` also misses its
 own budget by 12.2 ps inside the stop (run 15).
+
+2.6 Clock latency
+-----------------
+
+The stop's clock targets count from its ``fclk`` pin: about 200 ps to the
+flops at SS (at most 220 ps), the flops within 30 ps, and each SRAM clock
+pin 20 to 40 ps ahead of the flop mean. The routed stop of run 14 and the
+top of run 16 give the figures in the following table, as late arrivals at
+SS and early ones at FF.
+
+===========================================  ======================  ======================
+Figure                                       SS                      FF
+===========================================  ======================  ======================
+Stop pin to flops, mean (spread)             281.0 ps (88.4 ps)      158.9 ps (62.0 ps)
+Stop pin to flops, port registers, mean      260.0 ps (run 15)       172.2 ps (run 15)
+Stop pin to SRAM clock pins, banks 0 to 3    272.0, 252.6, 290.9,    163.4, 150.2, 183.8,
+                                             235.6 ps                142.6 ps
+Top clock port to stop pins, stops 0 to 7    265.3, 267.1, 262.9,    165.3, 162.0, 158.4,
+                                             268.2, 268.9, 263.8,    166.5, 167.2, 159.2,
+                                             267.8, 266.2 ps         162.7, 166.2 ps
+Top clock port to the top's own flops        519.2 ps (68.2 ps)      310.9 ps (67.9 ps)
+I/O reference register, sign-off (run 17)    524.5 ps                not read
+===========================================  ======================  ======================
+
+The stop's port-register mean is the sign-off's figure at TT and FF as
+well as SS (203.8 ps at TT). Neither the stop's 200 ps nor its 30 ps spread
+is met yet. The I/O reference that the sign-off picks lies on the
+east-south column band, 10 ps after the stops' flops through their views
+(about 515 ps), and the flow's own pick on the west-north band arrives at
+558.7 ps.
 
 3 Top floorplan and clock
 =========================

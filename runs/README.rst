@@ -19,6 +19,14 @@ failing item is open on the list, and the run fails only because the
 list's row for ``record`` had nothing under it once the figures were
 written, so that row is gone. Run 12 is run 8 with the wider M8 and M9
 mesh, on which only the ``ir`` check has run (2.65% on VDD, 2.70% on VSS).
+Run 13 stands for the trials of the third stop pass, each judged at the tree
+or at a global route of three congestion iterations (its record, section 6);
+its row gives the trial that was taken, before repair. Runs 14 and 15 are
+the third stop pass, on the RTL with the duplicated selects and the reset
+tree, and run 16 is the top rebuilt on it, signed off as run 17, whose
+304 DRC markers are M7 straps of 1 um over the deck's 0.64 um width limit.
+Sign-off's TNS (runs 15 and 17) counts only failing endpoints, the flow's
+(runs 14 and 16) every endpoint at its worst path.
 
 =====  ============  ========  ==========  ========  ========  =========  =========  ===========  =====================
 Run    Level         Commit    Stage       WNS ps    TNS ps    Hold ps    Overflow   DRC          Cell area um2
@@ -35,6 +43,11 @@ Run    Level         Commit    Stage       WNS ps    TNS ps    Hold ps    Overfl
 10     ring_stop     078c95f   signoff     -259.4    -77255.8  -23.4      896        0            6,492
 11     ring_stop     610e971   signoff     -76.2     -2895.6   -18.2      0          0            6,576
 12     ring_fabric   05f3482   route       -8.3      -36.0     +4.6       0          0 (router)   top cells 1,766
+13     ring_stop     e123708   cts, grt    -66.9     -5,158.1  -12.1      531                     6,214 (trials)
+14     ring_stop     1602ec5   route       -28.5     -855.9    -8.0       0          0 (router)   6,407
+15     ring_stop     1602ec5   signoff     -28.5     -177.7    -8.0       0          0            6,407
+16     ring_fabric   1602ec5   route       -36.6     -13939.2  +7.3       0          0 (router)   top cells 1,900
+17     ring_fabric   1602ec5   signoff     -2.4      -16.4     -8.3       0          304          top cells 1,900
 =====  ============  ========  ==========  ========  ========  =========  =========  ===========  =====================
 
 2 Records
@@ -53,4 +66,9 @@ Record                             Decision
                                    entries fixed between the runs
 ``ring_stop_second_pass.rst``      Bank regions fix the clock slew but overflow routing; the
                                    mainline keeps the first pass's stop flow
+``ring_stop_third_pass.rst``       Clock tree without the split buffer, bank registers beside
+                                   their SRAMs and repair on global-route parasitics: setup
+                                   -28.5 ps and hold -8.0 ps, every miss on the pending list
+``ring_fabric_second_pass.rst``    Top rebuilt on the third stop pass: reset registers at the
+                                   stops' pins and denser M7 straps
 =================================  ============================================================

@@ -42,7 +42,7 @@ Placement slack uses ideal clocks with the planned arrivals. The stops and
 the top's cells fill 82.6% of the core, and the top's own cells and taps
 take 5.0% of the area that the stops leave free. Hold cells are 0.06% of the
 top's cell area and SLVT cells 0.4% of its cells (``make check-hold-area-top
-check-vt-top``). The picture ``ring_fabric_routed.png`` shows run 8 with
+check-vt-top``). The picture ``ring_fabric_first_pass.png`` shows run 8 with
 the stops as blocks, the spine between the two rows and the end columns.
 
 2 Flow

@@ -1,19 +1,19 @@
 name,figure,value
 ring_fabric,bench_most_laps,1
 ring_fabric,bench_slowest_client_rate,0.787
-ring_fabric,cell_area_um2,1766.48
+ring_fabric,cell_area_um2,1899.67
 ring_fabric,core_area_um2,230233
 ring_fabric,die_area_um2,231133
 ring_fabric,excepted_endpoints,364
 ring_fabric,exceptions,18
-ring_fabric,hold_slack_ns,0.007187
+ring_fabric,hold_slack_ns,-0.00834
 ring_fabric,max_delays_ns,12.727
 ring_fabric,period_ns,0.909
-ring_fabric,power_mw,524.986
-ring_fabric,setup_slack_ns,-0.01021
-ring_fabric,synth_cells,3242
-ring_fabric,timed_endpoints,24614
-ring_fabric,wire_length_um,478765
+ring_fabric,power_mw,531.718
+ring_fabric,setup_slack_ns,-0.002364
+ring_fabric,synth_cells,3232
+ring_fabric,timed_endpoints,24658
+ring_fabric,wire_length_um,468473
 ring_stop,bench_most_laps,1
 ring_stop,bench_slowest_client_rate,0.787
 ring_stop,cell_area_um2,6407.17

@@ -13,24 +13,31 @@ APB on pclk at 100 MHz.
 
 ![Routed ring_fabric](runs/ring_fabric_routed.png)
 
-The routed top (832.7 x 276.2 um die in run 8): two rows of four stops
+The routed top of run 16 (833.5 x 277.3 um die): two rows of four stops
 around the spine, the south row at R180, with the turnaround registers in
 the end columns.
 
-**Status: not signed off.** Both levels are routed and have a GDS, and
-`signoff run` has run in full on each. Neither passes. The stop (run 5, and
-again as run 11 with the pending list) fails slack, clocks, electrical and
-rtl, with 23 checks passing and DRC clean. The top (run 9, on run 5's stop)
-fails slack, electrical, ir and levels, with 26 checks passing and DRC
-clean. Every miss is listed with its figure and cause in `signoff/pending`
-and in the run records under `runs/`. A second stop pass (run 10) fixed the
-clock slew, port buffers and rtl items but lost setup, so the mainline flow
-stays with the first pass.
+**Status: not signed off, and release 1.0 not made.** The stop's third
+back-end pass (runs 14 and 15, commit 1602ec5) routes clean and ends `signoff
+run` OPEN: 25 checks pass, and slack (setup -28.5 ps, hold -8.0 ps), clock
+slew and signal slew are open on the pending list. The top was rebuilt on it
+(run 16) and misses setup by 36.6 ps at its stops' inputs, because its I/O
+reference sits on a column band that arrives 40 ps late. Its `signoff run`
+(run 17) ends FAIL with 25 checks passing: slack (setup -2.4 ps, hold
+-8.3 ps), four scan-input slews and `levels` are open, DRC finds 304 markers
+on M7 straps of 1 um that exceed the deck's 0.64 um width, and the `ir` row
+of the pending list had nothing left under it. Its clocks pass, and IR fell
+to 1.45% on those straps. The flow now draws 0.544 um straps every 5.4 um,
+which have not been through sign-off.
+Every miss is listed with its figure and cause in `signoff/pending` and in
+the run records under `runs/`.
 
-**RTL freeze: declared at commit e0fe0ab.** From that commit on, an RTL
-change needs a reason from a report, a review or a failing test. The last
-change (e0fe0ab) was asked for by the stop's sign-off `rtl` check, whose
-register names of the injector's bypass beat bits were swapped.
+**RTL freeze: declared at commit e0fe0ab.** After it, three changes were made
+at the request of the layout reports, each naming its run: a duplicated
+destination compare in each ring slot (run 5), one-hot read pointer copies in
+each eject queue (run 10) and a registered reset tree for the stops (runs 5
+and 8), which makes the fclk domain leave reset one edge later (specification,
+section 5.2).
 
 ## Targets and results
 
@@ -41,16 +48,22 @@ Figures marked (estimate) rest on the SRAM's typical-only timing view.
 |---|---|---|---|
 | Slowest client rate, uniform returns | at least 0.7 beats/cycle | 0.787 | bench `+test=workload`, in every sign-off run |
 | Most laps of any flit, uniform returns | at most 2 | 1 | same |
-| Reference model at the chosen depths | at least 0.7, at most 2 laps | 0.714, 2 laps | `model/ring_model.py --depth 2 --inject-depth 4`, commit 705e872 |
-| Stop setup and hold, routed | met at SS and FF | setup -76.2 ps, hold -18.2 ps (estimate) | run 5 (run 10: -259.4 ps, -23.4 ps) |
-| Top setup and hold, routed, stop views | met | setup -10.2 ps on `client_ready`, hold +7.2 ps | run 9 |
-| Flat setup and hold, both levels, both modes | met | setup -76.2 ps inside the stops and -45.3 ps on inputs into them; hold -18.2 ps and -7.2 ps; shift setup met | `make flat-timing` on runs 5 and 8 |
-| Clock insertion, top port to any pin, flat | at most 595 ps | 595.7 ps at SS | `make clock-figures` on runs 5 and 8 |
-| Skew over all partitions and the top, flat | at most 100 ps | 115.5 ps at SS, 120.3 ps at FF | same |
-| Hold buffers | at most 10% of cell area | 7.13% stop, 0.06% top | `make check-hold-area`, runs 5 and 8 |
-| SLVT share of cells | at most 28% | 0.01% stop, 0.4% top | `make check-vt`, runs 5 and 8 |
-| Static IR drop | 0.5% stop, 2.5% top | 0.47% stop (run 5); top 4.31% (run 9), 2.70% with the wider mesh (run 12, ir alone) | `signoff` ir |
-| Stop utilization | 52% | 53.3% placed, 56.4% routed | runs 3 and 5 |
+| Reference model at the chosen depths | at least 0.7, at most 2 laps | 0.720, 2 laps | `model/ring_model.py --depth 2 --inject-depth 4`, commit aa24315 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 (ring_fabric) | `signoff` mutants, commit 0aadec2 |
+| Stop setup and hold, routed | met at SS and FF | setup -28.5 ps, hold -8.0 ps (estimate) | run 15 (run 5: -76.2 ps, -18.2 ps) |
+| Stop clock, pin to flops, routed | about 200 ps, at most 220 ps | 260.0 ps mean at the port registers (sign-off), 281.0 ps over all flops | runs 15 and 14 |
+| Stop flop spread, routed | within 30 ps | 88.4 ps (68.0 ps between the 1st and 99th percentile) | run 14 |
+| Stop SRAM clock pins | 20 to 40 ps before the flop mean | 45 ps before to 10 ps after | run 14 |
+| Top setup and hold, routed, stop views | met | sign-off: setup -2.4 ps on slice inputs, hold -8.3 ps on `client_ready`; the flow's own timing: setup -36.6 ps, hold +7.3 ps | runs 17 and 16 |
+| Top stop clock pins | within 10 ps at SS and FF | 6.0 ps at SS, 8.8 ps at FF | run 16 |
+| Flat setup and hold, both levels, both modes | met | setup -28.5 ps inside the stops and -49.6 ps on inputs into them; hold -8.0, -8.3 and -3.0 ps; shift setup met | `make flat-timing` on runs 14 and 16 |
+| Clock insertion, top port to any pin, flat | at most 595 ps | 584.7 ps at SS, 403.5 ps at FF | `make clock-figures` on runs 14 and 16 |
+| Skew over all partitions and the top, flat | at most 100 ps | 96.4 ps at SS, 89.9 ps at FF | same |
+| Stop port budgets in eight contexts | 74 of 74 | 48 of 74 at SS, 49 of 74 at FF | `make budget-contexts` on runs 14 and 16 |
+| Hold buffers | at most 10% of cell area | 3.08% stop, 4.43% top | `make check-hold-area`, runs 14 and 16 |
+| SLVT share of cells | at most 28% | 1.5% stop, 0.3% top | `make check-vt`, runs 14 and 16 |
+| Static IR drop | 0.5% stop, 2.5% top, 3% in all | 0.47% stop (run 15); top 1.45% on both rails with 1 um M7 straps every 5.4 um, which break the M7 width rule (run 17; 2.70% in run 12); 1.92% in all | `signoff` ir |
+| Die area at 52% of the scan netlist | stop 23,750 um2, fabric 233,450 um2 | stop 23,515 um2 (run 15) | `signoff` goals |
 
 ## Own checks
 
@@ -62,13 +75,14 @@ marked so).
 |---|---|---|---|---|
 | Floorplan and scan order of the placed stop | `make check-floorplan` | `check-floorplan-bad` (CI) | pass | CI |
 | Four-state reset simulation | `make check-xstate` | `check-xstate-bad` (CI) | pass | CI |
-| Scan shift, stop, four chains | `make check-scan` | `check-scan-bad` (CI) | 13 passed, 0 failed on the routed stop | run 5 |
-| Scan shift, top, 34 chains through the stops | `make check-scan-top` | `check-scan-top-bad` | 103 passed, 0 failed | run 8 with run 5's stop |
-| SLVT share | `make check-vt`, `check-vt-top` | `check-vt-bad` | pass at both levels | runs 5 and 8 |
-| Hold-buffer area | `make check-hold-area`, `check-hold-area-top` | `check-hold-area-bad` | pass at both levels | runs 5 and 8 |
-| Flat timing, SS and FF, both modes | `make flat-timing` | `flat-timing-bad` | fails inside the stops and on inputs into them; the other six classes pass | runs 5 and 8 |
-| Flat clock insertion, skew and stop pins | `make clock-figures` | `clock-figures-bad` | insertion and skew fail, stop pins within 5.0 ps at SS and 10.8 ps at FF | runs 5 and 8 |
-| Stop port budgets in all eight contexts | `make budget-contexts` | `budget-contexts-bad` | 38 of 74 pass at SS (integration notes, section 2.5) | runs 5 and 8 |
+| Scan shift, stop, four chains | `make check-scan` | `check-scan-bad` (CI) | 13 passed, 0 failed on the routed stop | run 14 |
+| Scan shift, top, 34 chains through the stops | `make check-scan-top` | `check-scan-top-bad` | 103 passed, 0 failed | run 16 with run 14's stop |
+| SLVT share | `make check-vt`, `check-vt-top` | `check-vt-bad` | pass, 1.5% at the stop and 0.3% at the top | runs 14 and 16 |
+| Hold-buffer area | `make check-hold-area`, `check-hold-area-top` | `check-hold-area-bad` | pass, 3.08% at the stop and 4.43% at the top | runs 14 and 16 |
+| Flat timing, SS and FF, both modes | `make flat-timing` | `flat-timing-bad` | fails inside the stops (-28.5 ps, -8.0 ps hold), on inputs into them (-49.6 ps) and on two scan links into stop 5 (-3.0 ps hold); shift setup met | runs 14 and 16 |
+| Flat clock insertion, skew and stop pins | `make clock-figures` | `clock-figures-bad` | insertion 584.7 ps and skew 96.4 ps pass; at FF the stop pins lie within 10.3 ps and the port registers within 49.2 ps, over their 10 ps and 45.4 ps | runs 14 and 16 |
+| Stop port budgets in all eight contexts | `make budget-contexts` | `budget-contexts-bad` | 48 of 74 at SS, 49 of 74 at FF | runs 14 and 16 |
+| Hand-off views and manifest | `make handoff` | `handoff-bad` | all 14 views and the manifest written in 257 s | runs 14 and 16 |
 
 ## Building
 
@@ -89,6 +103,7 @@ command, which the project needs and does not contain.
 | `make stop-gds stop-views` | `ring_stop` through clock tree, routing and finish to GDS, and its views |
 | `make top-place` | `ring_fabric` through placement on the stop's abstract |
 | `make top-gds` | `ring_fabric` through clock tree, routing and finish to GDS |
+| `make handoff` | Every view of both levels and a manifest, from the final databases |
 | `make signoff` | Every level rebuilt to GDS, both `signoff` runs and every own check |
 
 Each stage writes a database under `build/` and reruns only when the content
