@@ -26,7 +26,9 @@ the third stop pass, on the RTL with the duplicated selects and the reset
 tree, and run 16 is the top rebuilt on it, signed off as run 17, whose
 304 DRC markers are M7 straps of 1 um over the deck's 0.64 um width limit.
 Sign-off's TNS (runs 15 and 17) counts only failing endpoints, the flow's
-(runs 14 and 16) every endpoint at its worst path.
+(runs 14 and 16) every endpoint at its worst path. Run 18 is the top
+routed again with 0.544 um M7 straps every 5.4 um, on which only the ``ir``
+check has run (1.67% on VDD, 1.65% on VSS).
 
 =====  ============  ========  ==========  ========  ========  =========  =========  ===========  =====================
 Run    Level         Commit    Stage       WNS ps    TNS ps    Hold ps    Overflow   DRC          Cell area um2
@@ -48,6 +50,7 @@ Run    Level         Commit    Stage       WNS ps    TNS ps    Hold ps    Overfl
 15     ring_stop     1602ec5   signoff     -28.5     -177.7    -8.0       0          0            6,407
 16     ring_fabric   1602ec5   route       -36.6     -13939.2  +7.3       0          0 (router)   top cells 1,900
 17     ring_fabric   1602ec5   signoff     -2.4      -16.4     -8.3       0          304          top cells 1,900
+18     ring_fabric   0c20bfe   route, ir   -13.4                +7.1       0                       ir 1.67% alone
 =====  ============  ========  ==========  ========  ========  =========  =========  ===========  =====================
 
 2 Records

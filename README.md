@@ -28,7 +28,7 @@ reference sits on a column band that arrives 40 ps late. Its `signoff run`
 on M7 straps of 1 um that exceed the deck's 0.64 um width, and the `ir` row
 of the pending list had nothing left under it. Its clocks pass, and IR fell
 to 1.45% on those straps. The flow now draws 0.544 um straps every 5.4 um,
-which have not been through sign-off.
+which drop 1.67% (run 18, `ir` alone) and have not been through DRC.
 Every miss is listed with its figure and cause in `signoff/pending` and in
 the run records under `runs/`.
 
