@@ -93,17 +93,46 @@ check-vt-top:
 check-hold-area-top:
 	$(MAKE) --no-print-directory check-hold-area CHECK_HOLD_DB=$(TOP_BUILD)/7_final.odb CHECKS_BUILD=$(BUILD)/checks/top
 
-# Both sign-off runs and every own check run to the end, and the target
-# fails if any of them failed.
-SIGNOFF_CHECKS := check-floorplan check-scan check-scan-top check-xstate \
-                  check-vt check-hold-area check-vt-top check-hold-area-top \
-                  flat-timing clock-figures budget-contexts
+# The release sequence. The top is built in a make of its own once the stop
+# is final, because its rules pick the stop's database and GDS when they are
+# read. The stop's sign-off runs beside the top's flow, and the own checks and
+# the hand-off beside the top's sign-off, whose DRC is most of its time. Both
+# sign-off runs write their figures to runs/signoff.csv. Every step runs to
+# the end, the target fails if any of them failed, and each step's start and
+# end are written to $(SIGNOFF_LOG) for the run's record.
+SIGNOFF_LOGS := $(BUILD)/release
+SIGNOFF_LOG  := $(SIGNOFF_LOGS)/steps.txt
+SIGNOFF_JOBS ?= 6
 
-signoff: stop-gds stop-views top-gds
-	@status=0; \
-	$(SIGNOFF) run signoff/ring_stop.toml -j $(THREADS) || status=1; \
-	$(SIGNOFF) run signoff/ring_fabric.toml -j $(THREADS) || status=1; \
-	for check in $(SIGNOFF_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check CHECK_STOP_DB=$(STOP_BUILD)/7_final.odb || status=1; \
+signoff:
+	@mkdir -p $(SIGNOFF_LOGS); : > $(SIGNOFF_LOG); status=0; \
+	mark() { echo "$$(date -u +%FT%TZ) $$*" | tee -a $(SIGNOFF_LOG); }; \
+	mark "start stop-flow"; \
+	$(MAKE) --no-print-directory stop-gds stop-views > $(SIGNOFF_LOGS)/stop_flow.log 2>&1 \
+	    || { tail -30 $(SIGNOFF_LOGS)/stop_flow.log; mark "FAIL stop-flow"; exit 1; }; \
+	mark "end stop-flow"; \
+	mark "start signoff-ring_stop"; \
+	( $(SIGNOFF) run signoff/ring_stop.toml -j $(SIGNOFF_JOBS) --record > $(SIGNOFF_LOGS)/signoff_ring_stop.log 2>&1; \
+	  code=$$?; mark "end signoff-ring_stop exit $$code"; exit $$code ) & stop_pid=$$!; \
+	mark "start top-flow"; \
+	$(MAKE) --no-print-directory top-gds > $(SIGNOFF_LOGS)/top_flow.log 2>&1 \
+	    || { tail -30 $(SIGNOFF_LOGS)/top_flow.log; mark "FAIL top-flow"; wait $$stop_pid; exit 1; }; \
+	mark "end top-flow"; \
+	wait $$stop_pid || status=1; \
+	tail -3 $(SIGNOFF_LOGS)/signoff_ring_stop.log; \
+	mark "start signoff-ring_fabric"; \
+	( $(SIGNOFF) run signoff/ring_fabric.toml -j $(SIGNOFF_JOBS) --record > $(SIGNOFF_LOGS)/signoff_ring_fabric.log 2>&1; \
+	  code=$$?; mark "end signoff-ring_fabric exit $$code"; exit $$code ) & top_pid=$$!; \
+	for check in $(SIGNOFF_CHECKS) handoff; do \
+	    mark "start $$check"; \
+	    if $(MAKE) --no-print-directory $$check CHECK_STOP_DB=$(STOP_BUILD)/7_final.odb \
+	           > $(SIGNOFF_LOGS)/$$check.log 2>&1; then \
+	        mark "end $$check pass"; \
+	    else \
+	        status=1; tail -10 $(SIGNOFF_LOGS)/$$check.log; mark "end $$check FAIL"; \
+	    fi; \
 	done; \
+	wait $$top_pid || status=1; \
+	tail -3 $(SIGNOFF_LOGS)/signoff_ring_fabric.log; \
+	mark "end release status $$status"; \
 	exit $$status

@@ -259,6 +259,15 @@ grants it, and the room rule of section 3.2 counts a FIFO entry granted in the
 same cycle, so a full FIFO whose head is granted still takes an arriving
 flit.
 
+The queue's output multiplexer, 262 bits of address and data towards the bank
+stages, is cut into eight slices. Each slice takes its FIFO select from its
+own one-hot copy of the read pointer, and its lap-buffer select from its own
+register copy of the arbiter's lap grant, loaded one cycle ahead. A copy of
+the lap grant differs from the grant itself only when the drain read takes
+the grant back, and the bank stages then take no data from the queue, so the
+copies change no cycle at the ports. They cut the select nets' fan-out from
+262 bits to about 33.
+
 3.5 Bank arbiter
 ----------------
 

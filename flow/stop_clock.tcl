@@ -306,3 +306,135 @@ proc balance_clock {clock_net gates srams first_pass last_pass prepare refresh} 
         }
     }
 }
+
+# -----------------------------------------------------------------------------
+# Wide leaves and far sinks
+# -----------------------------------------------------------------------------
+
+# Routed, a leaf net whose sinks spread over more than about 55 um of half
+# perimeter, or a flop hung on a branch net far from its driver, gave clock
+# slews of 60 to 125 ps at TT (run 15: 31 sinks over 57 um on a gated leaf of
+# the counter-clockwise queue, and the reset input register 100 um from its
+# branch buffer). Each wide leaf is split at the median of its longer side
+# into two nets, the second driven by a copy of the leaf buffer from the same
+# input; each far flop gets a buffer of its own halfway along the run.
+proc inst_center {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc clock_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend sinks $iterm
+        }
+    }
+    return $sinks
+}
+
+proc is_clock_buffer {inst} {
+    return [string match BUF* [[$inst getMaster] getName]]
+}
+
+proc split_clock_leaves {block max_span far_distance} {
+    set dbu [$block getDbUnitsPerMicron]
+    set split 0
+    set far 0
+    set nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "CLOCK"} {
+            lappend nets $net
+        }
+    }
+    foreach net $nets {
+        set driver [driver_iterm $net]
+        if {$driver eq "NULL" || ![is_clock_buffer [$driver getInst]]} {
+            continue
+        }
+        set driver_inst [$driver getInst]
+        set sinks [clock_sinks $net]
+        set buffered 0
+        foreach iterm $sinks {
+            if {[is_clock_buffer [$iterm getInst]]} {
+                incr buffered
+            }
+        }
+        lassign [inst_center $driver_inst] dx dy
+        if {$buffered > 0} {
+            # Branch net: flops far from the driver get a buffer halfway
+            foreach iterm $sinks {
+                set inst [$iterm getInst]
+                if {![string match SDF* [[$inst getMaster] getName]]} {
+                    continue
+                }
+                lassign [inst_center $inst] x y
+                if {abs($x - $dx) + abs($y - $dy) <= $far_distance * $dbu} {
+                    continue
+                }
+                incr far
+                set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L] clkbuf_far_$far]
+                set far_net [odb::dbNet_create $block clknet_far_$far]
+                $far_net setSigType CLOCK
+                $iterm disconnect
+                $iterm connect $far_net
+                [$buffer findITerm A] connect $net
+                [$buffer findITerm Y] connect $far_net
+                $buffer setLocation [expr {($x + $dx) / 2}] [expr {($y + $dy) / 2}]
+                $buffer setPlacementStatus PLACED
+                puts [format "far sink %s: %.1f um from %s, buffer halfway" [$inst getName] \
+                    [expr {(abs($x - $dx) + abs($y - $dy)) / double($dbu)}] [$driver_inst getName]]
+            }
+            continue
+        }
+        if {[llength $sinks] < 4} {
+            continue
+        }
+        set xs {}
+        set ys {}
+        set points {}
+        foreach iterm $sinks {
+            lassign [inst_center [$iterm getInst]] x y
+            lappend xs $x
+            lappend ys $y
+            lappend points [list $x $y $iterm]
+        }
+        set xs [lsort -integer $xs]
+        set ys [lsort -integer $ys]
+        set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+        set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+        if {$width + $height <= $max_span * $dbu} {
+            continue
+        }
+        set axis [expr {$width >= $height ? 0 : 1}]
+        set points [lsort -integer -index $axis $points]
+        set half [expr {[llength $points] / 2}]
+        set first [lrange $points 0 [expr {$half - 1}]]
+        set second [lrange $points $half end]
+        incr split
+        set input_net [[$driver_inst findITerm A] getNet]
+        set copy [odb::dbInst_create $block [$driver_inst getMaster] clkbuf_split_$split]
+        set copy_net [odb::dbNet_create $block clknet_split_$split]
+        $copy_net setSigType CLOCK
+        [$copy findITerm A] connect $input_net
+        [$copy findITerm Y] connect $copy_net
+        foreach point $second {
+            set iterm [lindex $point 2]
+            $iterm disconnect
+            $iterm connect $copy_net
+        }
+        foreach group [list $first $second] inst [list $driver_inst $copy] {
+            set sx 0
+            set sy 0
+            foreach point $group {
+                incr sx [lindex $point 0]
+                incr sy [lindex $point 1]
+            }
+            $inst setLocation [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
+            $inst setPlacementStatus PLACED
+        }
+        puts [format "wide leaf %s: %d sinks over %.1f um, split in two" [$net getName] \
+            [llength $points] [expr {($width + $height) / double($dbu)}]]
+    }
+    puts "clock sinks: $split wide leaves split, $far far flops buffered"
+}

@@ -154,6 +154,7 @@ foreach gate $gates {
     [$gate findITerm CLK] connect $root_net
 }
 puts "clock gates taken off their tree, $pruned unloaded buffers removed"
+split_clock_leaves $block 55 40
 legalize
 estimate_parasitics -placement
 

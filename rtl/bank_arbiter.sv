@@ -29,6 +29,8 @@ module bank_arbiter (
     output logic       grant_ccw_fifo,
     output logic       grant_ccw_lap,
     output logic       grant_bypass,
+    output logic       grant_cw_lap_next,
+    output logic       grant_ccw_lap_next,
     output logic [3:0] select_cw,
     output logic [3:0] select_ccw,
     output logic [3:0] select_bypass
@@ -157,6 +159,12 @@ module bank_arbiter (
     assign grant_ccw_fifo = writer_grant[CCW_FIFO] && !drain_conflict[CCW_FIFO];
     assign grant_ccw_lap  = writer_grant[CCW_LAP] && !drain_conflict[CCW_LAP];
     assign grant_bypass   = writer_grant[BYPASS] && !drain_conflict[BYPASS];
+
+    // The lap buffers' grants of the next cycle, before the drain is applied,
+    // for the registered copies that steer each eject queue's output. A lap
+    // grant that the drain takes back selects no bank, so its data is unused.
+    assign grant_cw_lap_next  = grant[CW_LAP];
+    assign grant_ccw_lap_next = grant[CCW_LAP];
 
     assign select_cw     = writer_select_cw & ~drain_select;
     assign select_ccw    = writer_select_ccw & ~drain_select;

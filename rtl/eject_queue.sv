@@ -29,6 +29,7 @@ module eject_queue #(
     output logic [1:0]   next_lap_bank,
     input  logic         pop_fifo,
     input  logic         pop_lap,
+    input  logic         pop_lap_next,
 
     output logic [255:0] out_data,
     output logic [5:0]   out_address
@@ -60,7 +61,9 @@ module eject_queue #(
     logic [READ_WIDTH-1:0]     entry_read [DEPTH];
     logic [READ_WIDTH-1:0]     lap_read;
     logic [READ_WIDTH-1:0]     fifo_read;
+    logic [READ_WIDTH-1:0]     queue_read;
     logic [SLICES*DEPTH-1:0]   read_select;
+    logic [SLICES-1:0]         lap_select;
 
     function automatic logic [POINTER_BITS-1:0] advance(input logic [POINTER_BITS-1:0] pointer);
         if (pointer == POINTER_BITS'(DEPTH - 1)) begin
@@ -153,6 +156,24 @@ module eject_queue #(
         end
     end
 
+    // Copies of the lap buffer's grant, registered from the arbiter's
+    // decision a cycle ahead, one for each slice of the output multiplexer,
+    // so that no grant net drives more than one slice (run 15: the combined
+    // grant drove 262 bits through three buffer levels). A copy differs from
+    // pop_lap only when the drain takes the grant back, and the bank stage
+    // then selects no data from this queue. Kept for the same reason as the
+    // read pointer copies.
+    for (genvar slice = 0; slice < SLICES; slice++) begin : gen_lap_copy
+        (* keep *)
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                lap_select[slice] <= 1'b0;
+            end else begin
+                lap_select[slice] <= pop_lap_next;
+            end
+        end
+    end
+
     // Heads after this edge, for the arbiter. An empty FIFO or lap buffer
     // takes the flit that is ejected on the same edge.
     assign fifo_kept = (count != '0) && ((count != COUNT_BITS'(1)) || !pop_fifo);
@@ -178,7 +199,15 @@ module eject_queue #(
 
     assign lap_read = {lap_tag[6:2], lap_beat, lap_data};
 
-    assign {out_address, out_data} = pop_lap ? lap_read : fifo_read;
+    always_comb begin
+        queue_read = '0;
+        for (int bit_index = 0; bit_index < READ_WIDTH; bit_index++) begin
+            queue_read[bit_index] = lap_select[bit_index / SLICE_WIDTH] ? lap_read[bit_index]
+                                                                        : fifo_read[bit_index];
+        end
+    end
+
+    assign {out_address, out_data} = queue_read;
 
     // Check bits of a flit leaving the ring
     check_generator u_check (

@@ -171,6 +171,7 @@ module ring_stop #(
     logic [1:0]   cw_next_lap_bank;
     logic         grant_cw_fifo;
     logic         grant_cw_lap;
+    logic         grant_cw_lap_next;
     logic [255:0] cw_queue_data;
     logic [5:0]   cw_queue_address;
 
@@ -224,6 +225,7 @@ module ring_stop #(
         .next_lap_bank   (cw_next_lap_bank),
         .pop_fifo        (grant_cw_fifo),
         .pop_lap         (grant_cw_lap),
+        .pop_lap_next    (grant_cw_lap_next),
         .out_data        (cw_queue_data),
         .out_address     (cw_queue_address)
     );
@@ -252,6 +254,7 @@ module ring_stop #(
     logic [1:0]   ccw_next_lap_bank;
     logic         grant_ccw_fifo;
     logic         grant_ccw_lap;
+    logic         grant_ccw_lap_next;
     logic [255:0] ccw_queue_data;
     logic [5:0]   ccw_queue_address;
 
@@ -305,6 +308,7 @@ module ring_stop #(
         .next_lap_bank   (ccw_next_lap_bank),
         .pop_fifo        (grant_ccw_fifo),
         .pop_lap         (grant_ccw_lap),
+        .pop_lap_next    (grant_ccw_lap_next),
         .out_data        (ccw_queue_data),
         .out_address     (ccw_queue_address)
     );
@@ -355,6 +359,8 @@ module ring_stop #(
         .grant_ccw_fifo (grant_ccw_fifo),
         .grant_ccw_lap  (grant_ccw_lap),
         .grant_bypass   (grant_bypass),
+        .grant_cw_lap_next  (grant_cw_lap_next),
+        .grant_ccw_lap_next (grant_ccw_lap_next),
         .select_cw      (select_cw),
         .select_ccw     (select_ccw),
         .select_bypass  (select_bypass)
