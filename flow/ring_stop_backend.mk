@@ -31,11 +31,12 @@ STOP_VIEW_FILES := $(BACKEND_VIEWS)/ring_stop.lef $(BACKEND_VIEWS)/ring_stop.v \
                    $(BACKEND_VIEWS)/ring_stop.spef $(BACKEND_VIEWS)/ring_stop_SS.lib \
                    $(BACKEND_VIEWS)/ring_stop_TT.lib $(BACKEND_VIEWS)/ring_stop_FF.lib
 
-.PHONY: stop-cts stop-route stop-final stop-gds stop-views FORCE
+.PHONY: stop-cts stop-route stop-eco stop-final stop-gds stop-views FORCE
 FORCE:
 
 stop-cts:   $(STOP_BUILD)/5_cts.odb
 stop-route: $(STOP_BUILD)/6_route.odb
+stop-eco:   $(STOP_BUILD)/6_eco.odb
 stop-final: $(STOP_BUILD)/7_final.odb
 stop-gds:   $(STOP_BUILD)/final.gds
 stop-views: $(STOP_VIEW_FILES)
@@ -49,6 +50,9 @@ $(STOP_BUILD)/stamps/cts: FORCE
 
 $(STOP_BUILD)/stamps/route: FORCE
 	@scripts/content_stamp.sh $@ flow/stop_route.tcl $(STOP_SDC) $(BACKEND_COMMON)
+
+$(STOP_BUILD)/stamps/eco: FORCE
+	@scripts/content_stamp.sh $@ flow/stop_eco.tcl $(STOP_SDC) $(BACKEND_COMMON)
 
 $(STOP_BUILD)/stamps/final: FORCE
 	@scripts/content_stamp.sh $@ flow/stop_finish.tcl $(STOP_SDC) $(BACKEND_COMMON)
@@ -78,7 +82,10 @@ $(STOP_BUILD)/5_cts.odb: $(STOP_BUILD)/4_place.odb $(STOP_BUILD)/stamps/cts
 $(STOP_BUILD)/6_route.odb: $(STOP_BUILD)/5_cts.odb $(STOP_BUILD)/stamps/route
 	$(call backend_stage,flow/stop_route.tcl,6_route)
 
-$(STOP_BUILD)/7_final.odb: $(STOP_BUILD)/6_route.odb $(STOP_BUILD)/stamps/final
+$(STOP_BUILD)/6_eco.odb: $(STOP_BUILD)/6_route.odb $(STOP_BUILD)/stamps/eco
+	$(call backend_stage,flow/stop_eco.tcl,6_eco)
+
+$(STOP_BUILD)/7_final.odb: $(STOP_BUILD)/6_eco.odb $(STOP_BUILD)/stamps/final
 	$(call backend_stage,flow/stop_finish.tcl,7_final)
 
 # The technology file lists the LEFs relative to the DEF's folder, as KLayout

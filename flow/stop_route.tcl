@@ -47,10 +47,13 @@ report_stop 6_grt $reports
 # -----------------------------------------------------------------------------
 
 # Legalizing the new cells in the full bank channels moves some of them far
-# enough to break paths again, so the repair runs up to three rounds. The
-# few tracks that a round's new cells leave over are left to the detailed
-# router, which stopped the stage when they were an error.
-for {set round 1} {$round <= 3} {incr round} {
+# enough to break paths again, so the repair runs two rounds, and the ECO
+# stage repairs the rest on extracted parasitics. The few tracks that a
+# round's new cells leave over are left to the detailed router, which
+# stopped the stage when they were an error. A third round stopped the
+# stage inside the resizer's incremental route (GRT-0229, an edge usage of
+# 65533 against 2600) on the netlist with the lap-grant copies.
+for {set round 1} {$round <= 2} {incr round} {
     global_route -start_incremental
     repair_design
     repair_stop 5 5
