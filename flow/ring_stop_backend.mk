@@ -82,10 +82,13 @@ $(STOP_BUILD)/5_cts.odb: $(STOP_BUILD)/4_place.odb $(STOP_BUILD)/stamps/cts
 $(STOP_BUILD)/6_route.odb: $(STOP_BUILD)/5_cts.odb $(STOP_BUILD)/stamps/route
 	$(call backend_stage,flow/stop_route.tcl,6_route)
 
+# The ECO stage is not part of the chain: on run 14's database its new
+# route gave setup -47.1 ps against -28.5 ps. It is kept as a target of its
+# own and reads and writes the databases named here.
 $(STOP_BUILD)/6_eco.odb: $(STOP_BUILD)/6_route.odb $(STOP_BUILD)/stamps/eco
 	$(call backend_stage,flow/stop_eco.tcl,6_eco)
 
-$(STOP_BUILD)/7_final.odb: $(STOP_BUILD)/6_eco.odb $(STOP_BUILD)/stamps/final
+$(STOP_BUILD)/7_final.odb: $(STOP_BUILD)/6_route.odb $(STOP_BUILD)/stamps/final
 	$(call backend_stage,flow/stop_finish.tcl,7_final)
 
 # The technology file lists the LEFs relative to the DEF's folder, as KLayout

@@ -47,22 +47,28 @@ report_stop 6_grt $reports
 # -----------------------------------------------------------------------------
 
 # Legalizing the new cells in the full bank channels moves some of them far
-# enough to break paths again, so the repair runs two rounds, and the ECO
-# stage repairs the rest on extracted parasitics. The few tracks that a
-# round's new cells leave over are left to the detailed router, which
-# stopped the stage when they were an error. A third round stopped the
-# stage inside the resizer's incremental route (GRT-0229, an edge usage of
-# 65533 against 2600) on the netlist with the lap-grant copies.
+# enough to break paths again, so the repair runs two rounds. Each round
+# ends with a new global route of the whole block, with any overflow left to
+# the detailed router. The resizer's incremental route stopped two release
+# runs of the netlist with the lap-grant copies (GRT-0229, an edge usage of
+# 65533 against 2600, once in the first round and once in the third).
+# A round that the resizer stops anyway ends the repair there, and the block
+# is routed globally again from what that round left.
 for {set round 1} {$round <= 2} {incr round} {
-    global_route -start_incremental
-    repair_design
-    repair_stop 5 5
+    set stopped [catch {
+        repair_design
+        repair_stop 5 5
+    } message]
+    if {$stopped} {
+        puts "repair round $round stopped: $message"
+    }
     legalize
-    global_route -end_incremental -allow_congestion -congestion_report_file $reports/6_congestion_repair.rpt
+    global_route -congestion_iterations 50 -allow_congestion \
+        -congestion_report_file $reports/6_congestion_repair.rpt
     estimate_parasitics -global_routing
     puts [format "repair round %d: setup %.1f ps at SS, hold %.1f ps at FF" $round \
         [worst_slack -corner ss -max] [worst_slack -corner ff -min]]
-    if {[worst_slack -max] >= 0.0 && [worst_slack -min] >= 0.0} {
+    if {$stopped || ([worst_slack -max] >= 0.0 && [worst_slack -min] >= 0.0)} {
         break
     }
 }
