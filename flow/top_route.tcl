@@ -43,11 +43,22 @@ close $stream
 # Repair on global-route parasitics
 # =============================================================================
 
+# Nets longer than 80 um get repeaters on every run. The north input-port
+# buffers drive the spine logic 133 um away, and the routed wires of such
+# nets came out far slower than their global routes: run 17 signed off four
+# slews of up to 368 ps against 320 ps, and a slew margin of 25% on the
+# global-route parasitics left another such net at 390 ps.
+repair_design -slew_margin 25 -max_wire_length 80
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/6_congestion_slew.rpt
+estimate_parasitics -global_routing
+
 for {set round 1} {$round <= 2} {incr round} {
     if {[worst_slack -corner ss -max] >= 0.0 && [worst_slack -corner ff -min] >= 0.0} {
         break
     }
-    repair_design
+    repair_design -slew_margin 25 -max_wire_length 80
     set_dont_use $slvt_cells
     repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_last_gasp -skip_buffer_removal
     unset_case_analysis [get_ports scan_en]
