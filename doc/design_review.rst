@@ -131,11 +131,10 @@ specification) and the run that covers it.
      - 0.5% for the stop and 2.5% for the top, with the top fed at pad-sized
        bump areas.
      - ``signoff`` ir: the stop drops 0.47% fed at its pins (run 15), and
-       the top 1.45% fed at its bumps with 1 um M7 straps every 5.4 um over
-       the stops (run 17), against 4.31% (run 9) and 2.70% (run 12) before.
-       Added, the two levels drop 1.92% against 3%. Those straps break the
-       deck's 0.64 um M7 width rule, and the narrower straps that replace
-       them have not been signed off (see ``signoff/pending``).
+       the top 1.67% on VDD and 1.65% on VSS fed at its bumps with 0.544 um
+       M7 straps every 5.4 um over the stops (run 18, ``ir`` and ``drc``
+       run alone, the deck finding no marker), against 4.31% (run 9) and
+       2.70% (run 12) before. Added, the two levels drop 2.14% against 3%.
    * - S1 Through traffic blocks an injector
      - Stage A at a stop can be full in every cycle with flits for further
        stops while a beat there waits for the same ring, so the beat can wait

@@ -47,24 +47,29 @@ report_stop 6_grt $reports
 # -----------------------------------------------------------------------------
 
 # Legalizing the new cells in the full bank channels moves some of them far
-# enough to break paths again, so the repair runs two rounds. Each round
-# ends with a new global route of the whole block, with any overflow left to
-# the detailed router. The resizer's incremental route stopped two release
-# runs of the netlist with the lap-grant copies (GRT-0229, an edge usage of
-# 65533 against 2600, once in the first round and once in the third).
-# A round that the resizer stops anyway ends the repair there, and the block
-# is routed globally again from what that round left.
+# enough to break paths again, so the repair runs two rounds, each inside an
+# incremental global route. The few tracks that a round's new cells leave
+# over are left to the detailed router. The resizer's incremental route can
+# stop with GRT-0229 (an edge usage of 65533 against 2600, runs 19, 20 and
+# 25). Such a round ends the repair, and the block is then routed globally
+# afresh, which reads far worse (run 25: -102.7 ps against -6.0 ps after the
+# round before) but lets the stage finish. A fresh global route after every
+# round (run 24) read -182.3 ps and -105.6 ps.
 for {set round 1} {$round <= 2} {incr round} {
+    global_route -start_incremental
     set stopped [catch {
         repair_design
         repair_stop 5 5
     } message]
+    legalize
     if {$stopped} {
         puts "repair round $round stopped: $message"
+        global_route -congestion_iterations 50 -allow_congestion \
+            -congestion_report_file $reports/6_congestion_repair.rpt
+    } else {
+        global_route -end_incremental -allow_congestion \
+            -congestion_report_file $reports/6_congestion_repair.rpt
     }
-    legalize
-    global_route -congestion_iterations 50 -allow_congestion \
-        -congestion_report_file $reports/6_congestion_repair.rpt
     estimate_parasitics -global_routing
     puts [format "repair round %d: setup %.1f ps at SS, hold %.1f ps at FF" $round \
         [worst_slack -corner ss -max] [worst_slack -corner ff -min]]

@@ -28,7 +28,31 @@ tree, and run 16 is the top rebuilt on it, signed off as run 17, whose
 Sign-off's TNS (runs 15 and 17) counts only failing endpoints, the flow's
 (runs 14 and 16) every endpoint at its worst path. Run 18 is the top
 routed again with 0.544 um M7 straps every 5.4 um, on which only the ``ir``
-check has run (1.67% on VDD, 1.65% on VSS).
+check has run (1.67% on VDD, 1.65% on VSS). Runs 19 and 20 are release
+attempts of ``make signoff`` from an empty build folder, on the RTL with the
+lap-grant copies and the split clock leaves. Both stopped in the stop's route
+stage inside the resizer's incremental global route (``GRT-0229``, an edge
+usage of 65533 or 65534 against 2600), run 19 in its third repair round after
+the second had read -6.0 ps and -3.3 ps, and run 20 in its first, whose row
+gives its global route before repair. Their
+placements differ in seven flipped cells, so the stages after placement do
+not repeat exactly from run to run. Run 21 is the ECO stage tried on run 14's
+database, which the flow does not use. Runs 22 and 23 are the top of run 18
+routed again, run 22 with a 25% slew margin on global-route parasitics (a
+trial, not committed) and run 23 with repeaters on nets over 80 um, which the
+flow keeps. Run 23's sign-off items slack, electrical and clocks were run
+alone: electrical passes, setup is met and hold misses 12.7 ps at FF on the
+``client_ready`` inputs. Run 24 is the third release attempt, at 608e800,
+whose route stage ends each repair round with a fresh global route of the
+whole block. Its rounds read -182.3 ps and -105.6 ps at SS, and its
+detailed route had not finished after its 41st iteration (5 markers), 2 h
+50 min after the run started, so it has no result. Run 25 repeats run 19's
+incremental rounds on run 24's clock tree (the same as run 19's) with a
+third round that catches ``GRT-0229`` and routes the block afresh. It
+reproduced run 19 exactly (-17.8 and -6.0 ps, then the same error at the same
+edge), and the fresh global route read -102.7 ps, so a fresh route after
+repair, not the repair, costs about 100 ps there. Its detailed route had not
+finished either (3 markers).
 
 =====  ============  ========  ==========  ========  ========  =========  =========  ===========  =====================
 Run    Level         Commit    Stage       WNS ps    TNS ps    Hold ps    Overflow   DRC          Cell area um2
@@ -51,6 +75,13 @@ Run    Level         Commit    Stage       WNS ps    TNS ps    Hold ps    Overfl
 16     ring_fabric   1602ec5   route       -36.6     -13939.2  +7.3       0          0 (router)   top cells 1,900
 17     ring_fabric   1602ec5   signoff     -2.4      -16.4     -8.3       0          304          top cells 1,900
 18     ring_fabric   0c20bfe   route, ir   -13.4                +7.1       0                       ir 1.67% alone
+19     ring_stop     5fde0ef   grt         -6.0                 -3.3                               stopped, GRT-0229
+20     ring_stop     6e981fd   grt         -74.5                -20.5                              stopped, GRT-0229
+21     ring_stop     6e981fd   eco         -47.1     -9081.6    -7.4       0          0 (router)   6,507
+22     ring_fabric   (trial)   route       -13.5     -1331.8    +7.3       0          0 (router)   top cells 1,902
+23     ring_fabric   0eb7b19   route       -13.7     -1246.0    +7.7       0          0 (router)   top cells 2,362
+24     ring_stop     608e800   grt         -105.6               -30.0      0                       route unfinished
+25     ring_stop     (trial)   grt         -102.7               -12.4      0                       route unfinished
 =====  ============  ========  ==========  ========  ========  =========  =========  ===========  =====================
 
 2 Records
@@ -74,4 +105,6 @@ Record                             Decision
                                    -28.5 ps and hold -8.0 ps, every miss on the pending list
 ``ring_fabric_second_pass.rst``    Top rebuilt on the third stop pass: reset registers at the
                                    stops' pins and denser M7 straps
+``closure_attempts.rst``           Every documented attempt on each open miss, with its runs,
+                                   figures and whether it was kept
 =================================  ============================================================

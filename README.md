@@ -20,24 +20,29 @@ the end columns.
 **Status: not signed off, and release 1.0 not made.** The stop's third
 back-end pass (runs 14 and 15, commit 1602ec5) routes clean and ends `signoff
 run` OPEN: 25 checks pass, and slack (setup -28.5 ps, hold -8.0 ps), clock
-slew and signal slew are open on the pending list. The top was rebuilt on it
-(run 16) and misses setup by 36.6 ps at its stops' inputs, because its I/O
-reference sits on a column band that arrives 40 ps late. Its `signoff run`
-(run 17) ends FAIL with 25 checks passing: slack (setup -2.4 ps, hold
--8.3 ps), four scan-input slews and `levels` are open, DRC finds 304 markers
-on M7 straps of 1 um that exceed the deck's 0.64 um width, and the `ir` row
-of the pending list had nothing left under it. Its clocks pass, and IR fell
-to 1.45% on those straps. The flow now draws 0.544 um straps every 5.4 um,
-which drop 1.67% (run 18, `ir` alone) and have not been through DRC.
-Every miss is listed with its figure and cause in `signoff/pending` and in
-the run records under `runs/`.
+slew and signal slew are open on the pending list. The top built on it (runs
+16 and 17) ends FAIL. Since then the top's flow bounds long nets (run 23:
+electrical passes, setup is met, hold misses 12.7 ps at FF on `client_ready`)
+and draws 0.544 um M7 straps, which pass DRC and drop 1.67% (run 18). The
+stop's RTL gained registered copies of the lap grant and its tree splits wide
+leaves (5fde0ef), which took its repair at global route from -11.9 ps to
+-6.0 ps (run 19), but no run with them has finished routing. Three clean
+`make signoff` attempts (runs 19, 20 and 24) stopped or stalled in the stop's
+route stage: twice on an error inside the resizer's incremental global route
+(`GRT-0229`), and once in detailed routing after rounds that route the block
+afresh, which read 100 ps worse. The route stage now keeps the incremental
+rounds and routes afresh only when that error stops a round. Every miss is
+listed with its figure and cause in `signoff/pending`, the attempts on each
+in `runs/closure_attempts.rst`, and the runs in `runs/README.rst`.
 
-**RTL freeze: declared at commit e0fe0ab.** After it, three changes were made
+**RTL freeze: declared at commit e0fe0ab.** After it, four changes were made
 at the request of the layout reports, each naming its run: a duplicated
 destination compare in each ring slot (run 5), one-hot read pointer copies in
-each eject queue (run 10) and a registered reset tree for the stops (runs 5
+each eject queue (run 10), a registered reset tree for the stops (runs 5
 and 8), which makes the fclk domain leave reset one edge later (specification,
-section 5.2).
+section 5.2), and registered copies of the lap-buffer grant in each eject
+queue (run 15, specification section 3.4), which change no cycle at the
+ports.
 
 ## Targets and results
 
@@ -54,7 +59,7 @@ Figures marked (estimate) rest on the SRAM's typical-only timing view.
 | Stop clock, pin to flops, routed | about 200 ps, at most 220 ps | 260.0 ps mean at the port registers (sign-off), 281.0 ps over all flops | runs 15 and 14 |
 | Stop flop spread, routed | within 30 ps | 88.4 ps (68.0 ps between the 1st and 99th percentile) | run 14 |
 | Stop SRAM clock pins | 20 to 40 ps before the flop mean | 45 ps before to 10 ps after | run 14 |
-| Top setup and hold, routed, stop views | met | sign-off: setup -2.4 ps on slice inputs, hold -8.3 ps on `client_ready`; the flow's own timing: setup -36.6 ps, hold +7.3 ps | runs 17 and 16 |
+| Top setup and hold, routed, stop views | met | sign-off: setup +12.5 ps, hold -12.7 ps on `client_ready` (run 23, slack alone); run 17: setup -2.4 ps, hold -8.3 ps | runs 23 and 17 |
 | Top stop clock pins | within 10 ps at SS and FF | 6.0 ps at SS, 8.8 ps at FF | run 16 |
 | Flat setup and hold, both levels, both modes | met | setup -28.5 ps inside the stops and -49.6 ps on inputs into them; hold -8.0, -8.3 and -3.0 ps; shift setup met | `make flat-timing` on runs 14 and 16 |
 | Clock insertion, top port to any pin, flat | at most 595 ps | 584.7 ps at SS, 403.5 ps at FF | `make clock-figures` on runs 14 and 16 |
@@ -62,7 +67,7 @@ Figures marked (estimate) rest on the SRAM's typical-only timing view.
 | Stop port budgets in eight contexts | 74 of 74 | 48 of 74 at SS, 49 of 74 at FF | `make budget-contexts` on runs 14 and 16 |
 | Hold buffers | at most 10% of cell area | 3.08% stop, 4.43% top | `make check-hold-area`, runs 14 and 16 |
 | SLVT share of cells | at most 28% | 1.5% stop, 0.3% top | `make check-vt`, runs 14 and 16 |
-| Static IR drop | 0.5% stop, 2.5% top, 3% in all | 0.47% stop (run 15); top 1.45% on both rails with 1 um M7 straps every 5.4 um, which break the M7 width rule (run 17; 2.70% in run 12); 1.92% in all | `signoff` ir |
+| Static IR drop | 0.5% stop, 2.5% top, 3% in all | 0.47% stop (run 15); top 1.67% on VDD and 1.65% on VSS with 0.544 um M7 straps every 5.4 um, which pass DRC (run 18, `ir` and `drc` alone); 2.14% in all | `signoff` ir |
 | Die area at 52% of the scan netlist | stop 23,750 um2, fabric 233,450 um2 | stop 23,515 um2 (run 15) | `signoff` goals |
 
 ## Own checks
