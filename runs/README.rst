@@ -45,14 +45,15 @@ alone: electrical passes, setup is met and hold misses 12.7 ps at FF on the
 ``client_ready`` inputs. Run 24 is the third release attempt, at 608e800,
 whose route stage ends each repair round with a fresh global route of the
 whole block. Its rounds read -182.3 ps and -105.6 ps at SS, and its
-detailed route had not finished after its 41st iteration (5 markers), 2 h
-50 min after the run started, so it has no result. Run 25 repeats run 19's
+detailed route was stopped in its 41st iteration (5 markers), 2 h 55 min
+after the run started, so it has no result. Run 25 repeats run 19's
 incremental rounds on run 24's clock tree (the same as run 19's) with a
 third round that catches ``GRT-0229`` and routes the block afresh. It
 reproduced run 19 exactly (-17.8 and -6.0 ps, then the same error at the same
 edge), and the fresh global route read -102.7 ps, so a fresh route after
-repair, not the repair, costs about 100 ps there. Its detailed route had not
-finished either (3 markers).
+repair, not the repair, costs about 100 ps there. Its detailed route was
+stopped in its 41st iteration at 3 markers, where run 24's had stalled at 5
+for over 20 minutes.
 
 =====  ============  ========  ==========  ========  ========  =========  =========  ===========  =====================
 Run    Level         Commit    Stage       WNS ps    TNS ps    Hold ps    Overflow   DRC          Cell area um2
