@@ -70,3 +70,37 @@ set site_name     asap7sc7p5t
 
 set min_route_layer M2
 set max_route_layer M6
+
+# -----------------------------------------------------------------------------
+# Detailed routing with a bounded tail
+# -----------------------------------------------------------------------------
+
+# The router's violation report names each marker as "violation type: ..."
+# followed by a "srcs:" line with the nets and instances it touches.
+proc drc_report_markers {file} {
+    set count 0
+    set fh [open $file r]
+    while {[gets $fh line] >= 0} {
+        if {[regexp {^\s*violation type:} $line]} {
+            incr count
+        }
+    }
+    close $fh
+    return $count
+}
+
+proc drc_report_nets {file} {
+    set nets {}
+    set fh [open $file r]
+    while {[gets $fh line] >= 0} {
+        if {[regexp {^\s*srcs:\s*(.*)$} $line -> srcs]} {
+            foreach src [split [string trim $srcs]] {
+                if {[string match net:* $src]} {
+                    lappend nets [string range $src 4 end]
+                }
+            }
+        }
+    }
+    close $fh
+    return [lsort -unique $nets]
+}

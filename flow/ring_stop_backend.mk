@@ -49,7 +49,7 @@ $(STOP_BUILD)/stamps/cts: FORCE
 	@scripts/content_stamp.sh $@ flow/stop_cts.tcl flow/stop_clock.tcl $(STOP_SDC) $(BACKEND_COMMON)
 
 $(STOP_BUILD)/stamps/route: FORCE
-	@scripts/content_stamp.sh $@ flow/stop_route.tcl $(STOP_SDC) $(BACKEND_COMMON)
+	@scripts/content_stamp.sh $@ flow/stop_route.tcl flow/route_clean.tcl $(STOP_SDC) $(BACKEND_COMMON)
 
 $(STOP_BUILD)/stamps/eco: FORCE
 	@scripts/content_stamp.sh $@ flow/stop_eco.tcl $(STOP_SDC) $(BACKEND_COMMON)
@@ -76,11 +76,27 @@ define backend_stage
 	echo "$(2) $$(( $$(date +%s) - start )) s" >> $(BACKEND_LOGS)/backend_times.txt
 endef
 
+# One pass on the router's markers: database in, report in, database out,
+# report out, log name.
+define route_clean
+	@start=$$(date +%s); \
+	ROUTE_IN=$(STOP_BUILD)/$(1) ROUTE_DRC_IN=$(STOP_BUILD)/reports/$(2) \
+	ROUTE_OUT=$(STOP_BUILD)/$(3) ROUTE_DRC_OUT=$(STOP_BUILD)/reports/$(4) \
+	$(BACKEND_OPENROAD) flow/route_clean.tcl > $(BACKEND_LOGS)/$(5).log 2>&1 \
+	    || { tail -20 $(BACKEND_LOGS)/$(5).log; exit 1; }; \
+	grep '^route_clean:' $(BACKEND_LOGS)/$(5).log; \
+	echo "$(5) $$(( $$(date +%s) - start )) s" >> $(BACKEND_LOGS)/backend_times.txt
+endef
+
 $(STOP_BUILD)/5_cts.odb: $(STOP_BUILD)/4_place.odb $(STOP_BUILD)/stamps/cts
 	$(call backend_stage,flow/stop_cts.tcl,5_cts)
 
+# The detailed route is bounded, and two passes of flow/route_clean.tcl, each
+# an openroad run of its own, route the nets of the markers left again.
 $(STOP_BUILD)/6_route.odb: $(STOP_BUILD)/5_cts.odb $(STOP_BUILD)/stamps/route
 	$(call backend_stage,flow/stop_route.tcl,6_route)
+	$(call route_clean,6_route_dr.odb,6_route_drc.rpt,6_route_clean1.odb,6_route_drc_clean1.rpt,6_route_clean1)
+	$(call route_clean,6_route_clean1.odb,6_route_drc_clean1.rpt,6_route.odb,6_route_drc_final.rpt,6_route_clean2)
 
 # The ECO stage is not part of the chain: on run 14's database its new
 # route gave setup -47.1 ps against -28.5 ps. It is kept as a target of its
