@@ -31,12 +31,13 @@ STOP_VIEW_FILES := $(BACKEND_VIEWS)/ring_stop.lef $(BACKEND_VIEWS)/ring_stop.v \
                    $(BACKEND_VIEWS)/ring_stop.spef $(BACKEND_VIEWS)/ring_stop_SS.lib \
                    $(BACKEND_VIEWS)/ring_stop_TT.lib $(BACKEND_VIEWS)/ring_stop_FF.lib
 
-.PHONY: stop-cts stop-route stop-eco stop-final stop-gds stop-views FORCE
+.PHONY: stop-cts stop-route stop-route-clean stop-eco stop-final stop-gds stop-views FORCE
 FORCE:
 
 stop-cts:   $(STOP_BUILD)/5_cts.odb
 stop-route: $(STOP_BUILD)/6_route.odb
 stop-eco:   $(STOP_BUILD)/6_eco.odb
+stop-route-clean: $(STOP_BUILD)/6_route_clean1.odb
 stop-final: $(STOP_BUILD)/7_final.odb
 stop-gds:   $(STOP_BUILD)/final.gds
 stop-views: $(STOP_VIEW_FILES)
@@ -91,12 +92,16 @@ endef
 $(STOP_BUILD)/5_cts.odb: $(STOP_BUILD)/4_place.odb $(STOP_BUILD)/stamps/cts
 	$(call backend_stage,flow/stop_cts.tcl,5_cts)
 
-# The detailed route is bounded, and two passes of flow/route_clean.tcl, each
-# an openroad run of its own, route the nets of the markers left again.
+# The detailed route is bounded at 40 iterations. flow/route_clean.tcl, which
+# routes the nets of the markers left again in a session of its own, is not
+# part of the chain: on run 27 its pass stopped with DRT-1231 (a scan-enable
+# pin without access point on a net it had not touched). It is kept as a
+# target of its own on the bounded route.
 $(STOP_BUILD)/6_route.odb: $(STOP_BUILD)/5_cts.odb $(STOP_BUILD)/stamps/route
 	$(call backend_stage,flow/stop_route.tcl,6_route)
-	$(call route_clean,6_route_dr.odb,6_route_drc.rpt,6_route_clean1.odb,6_route_drc_clean1.rpt,6_route_clean1)
-	$(call route_clean,6_route_clean1.odb,6_route_drc_clean1.rpt,6_route.odb,6_route_drc_final.rpt,6_route_clean2)
+
+$(STOP_BUILD)/6_route_clean1.odb: $(STOP_BUILD)/6_route.odb
+	$(call route_clean,6_route.odb,6_route_drc.rpt,6_route_clean1.odb,6_route_drc_clean1.rpt,6_route_clean1)
 
 # The ECO stage is not part of the chain: on run 14's database its new
 # route gave setup -47.1 ps against -28.5 ps. It is kept as a target of its

@@ -94,13 +94,13 @@ write_db $build/6_grt.odb
 # -----------------------------------------------------------------------------
 
 # Run 14 routed in 20 iterations; runs 24 to 26 spent over an hour past the
-# 40th on two to five markers. The route is bounded at 40 iterations, and the
-# markers left go to flow/route_clean.tcl, which routes their nets again in a
-# session of its own (a second detailed_route in the same session keeps them).
+# 40th on two to five markers. The route is bounded at 40 iterations (run 27:
+# 2 markers left), and sign-off's DRC judges what is left. flow/route_clean.tcl
+# is a separate target that routes the markers' nets again.
 detailed_route -output_drc $reports/6_route_drc.rpt -output_maze $build/6_maze.log \
     -droute_end_iter 40 -drc_report_iter_step 10 -verbose 1
 puts "detailed route: [drc_report_markers $reports/6_route_drc.rpt] markers"
 
 check_antennas -report_file $reports/6_antenna.txt
 
-write_db $build/6_route_dr.odb
+write_db $build/6_route.odb

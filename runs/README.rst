@@ -53,7 +53,27 @@ reproduced run 19 exactly (-17.8 and -6.0 ps, then the same error at the same
 edge), and the fresh global route read -102.7 ps, so a fresh route after
 repair, not the repair, costs about 100 ps there. Its detailed route was
 stopped in its 41st iteration at 3 markers, where run 24's had stalled at 5
-for over 20 minutes.
+for over 20 minutes. Run 26 is main's route stage at 983c2c3 on run 24's
+clock tree: its rounds read -17.8 ps and -6.0 ps at SS, and its detailed
+route was stopped at 2 markers after about 1 h 40 min, so it has no result.
+Run 27 is the fourth release attempt, at e566dfe, whose detailed route is
+bounded at 40 iterations and followed by two passes that route the nets of
+the markers left again in sessions of their own. Its stop reached the tree in
+15 min (5_cts 192 s) and its repair rounds read -17.8 ps and -6.0 ps at SS
+(hold -6.9 ps and -3.3 ps at FF, no overflow, no ``GRT-0229``), the same as
+runs 19 and 26. Its detailed route went from 23,116 violations to 5 by the
+25th iteration and held at 2 from the 30th, and ended at the bound with 2
+shorts at the east edge (M3 and M2, near x = 174 um, y = 67 um; stage 7,300
+s). The first pass of ``flow/route_clean.tcl`` removed the wires of the three
+nets named and then stopped with ``DRT-1231`` (a scan-enable pin of the
+counter-clockwise slot without access point), which failed the release at
+16:38 UTC, so run 27 has no routed stop, no sign-off and no top. The pass is
+taken out of the chain since: the route stage now writes its database after
+the bounded route, and sign-off's DRC judges the markers left. Run 28 is a trial on run 27's tree with
+``repair_timing -skip_buffer_removal`` in both setup calls of each round: the
+rounds read -15.1 ps and -0.9 ps at SS, hold -6.9 ps both times; it did not
+meet ``GRT-0229`` either, so the error's cause stays unknown, and it was
+not routed further.
 
 =====  ============  ========  ==========  ========  ========  =========  =========  ===========  =====================
 Run    Level         Commit    Stage       WNS ps    TNS ps    Hold ps    Overflow   DRC          Cell area um2
@@ -83,6 +103,9 @@ Run    Level         Commit    Stage       WNS ps    TNS ps    Hold ps    Overfl
 23     ring_fabric   0eb7b19   route       -13.7     -1246.0    +7.7       0          0 (router)   top cells 2,362
 24     ring_stop     608e800   grt         -105.6               -30.0      0                       route unfinished
 25     ring_stop     (trial)   grt         -102.7               -12.4      0                       route unfinished
+26     ring_stop     983c2c3   grt         -6.0                 -3.3       0                       route unfinished
+27     ring_stop     e566dfe   route       -6.0 (grt)           -3.3 (grt) 0          2 (router)   release failed
+28     ring_stop     (trial)   grt         -0.9                 -6.9       0                       not routed
 =====  ============  ========  ==========  ========  ========  =========  =========  ===========  =====================
 
 2 Records

@@ -114,6 +114,10 @@ GRT-0229 and then route the block   tree; the flow's route stage    19)         
 afresh                              since                                                       round; detailed route
                                                                                                 unfinished
 
+repair_timing -skip_buffer_removal  Run 28, a trial on run 27's     -6.0 ps after round 2 (run  -15.1 and -0.9 ps after         Not kept yet:
+in both setup calls of each round   tree (e566dfe)                  27, same tree)              rounds 1 and 2, hold -6.9 ps    not routed
+                                                                                                at FF against -3.3 ps
+
 ==================================  ==============================  ==========================  ==============================  ============
 
 No attempt has been made on the output budget of ccw_out_flit[3].
