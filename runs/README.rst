@@ -104,7 +104,7 @@ Run    Level         Commit    Stage       WNS ps    TNS ps    Hold ps    Overfl
 24     ring_stop     608e800   grt         -105.6               -30.0      0                       route unfinished
 25     ring_stop     (trial)   grt         -102.7               -12.4      0                       route unfinished
 26     ring_stop     983c2c3   grt         -6.0                 -3.3       0                       route unfinished
-27     ring_stop     e566dfe   route       -6.0 (grt)           -3.3 (grt) 0          2 (router)   release failed
+27     ring_stop     e566dfe   grt, route  -6.0                 -3.3       0          2 (router)   release failed
 28     ring_stop     (trial)   grt         -0.9                 -6.9       0                       not routed
 =====  ============  ========  ==========  ========  ========  =========  =========  ===========  =====================
 
