@@ -75,7 +75,7 @@ scenarios: $(BUILD)/scenarios.txt
 
 $(BUILD)/scenarios.txt: ring_model.py | $(BUILD)
 	rm -f $@.part
-	for name in lap starve drain hotspots; do \
+	for name in lap starve drain hotspots bypass_ccw bypass_cw; do \
 	  $(PYTHON) ring_model.py --scenario $$name >> $@.part || exit 1; \
 	done
 	mv $@.part $@

@@ -503,6 +503,32 @@ def hotspot_beats(seed, clients, gap):
     return beats
 
 
+def older_bypass_beats(lap_ring, far_count, near_count, bypass_cycle,
+                       lap_slice, lap_cycle, partner_slice):
+    # Client 5 gets tag 0 by its bypass first, so that the drain waits for
+    # tag 1 next. Bank 0 tags 4 to 124 flood stop 5 from three slices on each
+    # ring, the ring of the lapping beat taking the later ones. Tag 124 beat 1
+    # follows by the bypass, and tag 1 beat 0 (bank 1) from a slice on the
+    # lapping ring.
+    clockwise, counter = (2, 3, 4), (6, 7, 0)
+    if lap_ring == CCW:
+        far, near = clockwise, counter
+    else:
+        far, near = counter, clockwise
+    beats = [(0, 5, 5, 0, 0), (0, 5, 5, 0, 1), (0, partner_slice, 5, 1, 1)]
+    flood = [(tag, beat) for tag in range(BANKS, TAGS, BANKS) for beat in (0, 1)]
+    last_tag, last_beat = flood.pop()
+    for index in range(far_count):
+        tag, beat = flood[index]
+        beats.append((0, far[index % 3], 5, tag, beat))
+    for index in range(near_count):
+        tag, beat = flood[far_count + index]
+        beats.append((0, near[index % 3], 5, tag, beat))
+    beats.append((bypass_cycle, 5, 5, last_tag, last_beat))
+    beats.append((lap_cycle, lap_slice, 5, 1, 0))
+    return beats
+
+
 # Each scenario lists (cycle, slice, client, tag, beat): the slice starts to
 # present the beat in that cycle, behind any beat it already holds.
 SCENARIOS = {
@@ -536,6 +562,20 @@ SCENARIOS = {
         "watch": 6,
         "cycles": 2800,
         "beats": hotspot_beats(5, (6, 5, 1, 0, 2, 3, 4, 7), 330),
+    },
+    # tag 1 beat 0 laps at stop 5 and waits in the CCW lap buffer while the
+    # older tag 124 beat 1 waits in the bypass buffer for bank 0, which the
+    # CW queue holds
+    "bypass_ccw": {
+        "watch": 5,
+        "cycles": 120,
+        "beats": older_bypass_beats(CCW, 22, 38, 12, 0, 13, 4),
+    },
+    # the same with the rings swapped, tag 1 beat 0 in the CW lap buffer
+    "bypass_cw": {
+        "watch": 5,
+        "cycles": 120,
+        "beats": older_bypass_beats(CW, 24, 32, 22, 2, 23, 6),
     },
 }
 

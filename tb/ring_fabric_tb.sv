@@ -723,6 +723,36 @@ module ring_fabric_tb;
         end
     endfunction
 
+    // Client 5 takes tag 0 by its bypass, bank 0 tags 4 to 124 from three
+    // slices on each ring, tag 124 beat 1 by the bypass and tag 1 beat 0 from
+    // the ring that laps it
+    function automatic void add_older_bypass(input bit lap_clockwise, input int far_count, input int near_count,
+                                             input int bypass_cycle, input int lap_slice, input int lap_cycle,
+                                             input int partner_slice);
+        int far  [3];
+        int near [3];
+        int flood_tag;
+        int flood_beat;
+        if (lap_clockwise) begin
+            far = '{6, 7, 0};
+            near = '{2, 3, 4};
+        end else begin
+            far = '{2, 3, 4};
+            near = '{6, 7, 0};
+        end
+        add_scenario_beat(0, 5, 5, 0, 0);
+        add_scenario_beat(0, 5, 5, 0, 1);
+        add_scenario_beat(0, partner_slice, 5, 1, 1);
+        for (int index = 0; index < far_count + near_count; index++) begin
+            flood_tag = 4 + 4 * (index / 2);
+            flood_beat = index % 2;
+            if (index < far_count) add_scenario_beat(0, far[index % 3], 5, flood_tag, flood_beat);
+            else add_scenario_beat(0, near[(index - far_count) % 3], 5, flood_tag, flood_beat);
+        end
+        add_scenario_beat(bypass_cycle, 5, 5, 124, 1);
+        add_scenario_beat(lap_cycle, lap_slice, 5, 1, 0);
+    endfunction
+
     // =========================================================================
     // Slice and client models
     // =========================================================================
@@ -1870,6 +1900,8 @@ module ring_fabric_tb;
                 add_spread_tags(1980, 4, TAGS, 8'hFF);
                 add_spread_tags(2310, 7, TAGS, 8'hFF);
             end
+            "bypass_ccw": add_older_bypass(1'b0, 22, 38, 12, 0, 13, 4);
+            "bypass_cw":  add_older_bypass(1'b1, 24, 32, 22, 2, 23, 6);
             default: report_error($sformatf("unknown scenario %s", name));
         endcase
     endfunction
@@ -1991,6 +2023,20 @@ module ring_fabric_tb;
                            '{1329, 987, 1642, 1984, 2338, 658, 336, 2651},
                            '{32'hd1ecaec5, 32'h881aacc5, 32'h7f4842c5, 32'haf6d6cc5,
                              32'h53ae84c5, 32'h1091e2c5, 32'hcf9e18c5, 32'he3d8c2c5});
+
+        // A lapped beat for bank 1 meets an older bypass beat for bank 0 at
+        // stop 5, and must not wait for it. The bypass beat waits behind the
+        // older flood on the other ring while tag 1 beat 0 laps once.
+        run_model_scenario("bypass_ccw", 120, 24'o00300000,
+                           '{0, 0, 0, 0, 0, 4, 0, 0},
+                           '{-1, -1, -1, -1, -1, 47, -1, -1},
+                           '{32'h811c9dc5, 32'h811c9dc5, 32'h811c9dc5, 32'h811c9dc5,
+                             32'h811c9dc5, 32'h18c8d3b1, 32'h811c9dc5, 32'h811c9dc5});
+        run_model_scenario("bypass_cw", 120, 24'o00100000,
+                           '{0, 0, 0, 0, 0, 4, 0, 0},
+                           '{-1, -1, -1, -1, -1, 57, -1, -1},
+                           '{32'h811c9dc5, 32'h811c9dc5, 32'h811c9dc5, 32'h811c9dc5,
+                             32'h811c9dc5, 32'hec5013b1, 32'h811c9dc5, 32'h811c9dc5});
 
         // random traffic, two slices for each tag, with back-pressure
         set_uniform_traffic();
