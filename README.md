@@ -54,7 +54,7 @@ Figures marked (estimate) rest on the SRAM's typical-only timing view.
 | Slowest client rate, uniform returns | at least 0.7 beats/cycle | 0.787 | bench `+test=workload`, in every sign-off run |
 | Most laps of any flit, uniform returns | at most 2 | 1 | same |
 | Reference model at the chosen depths | at least 0.7, at most 2 laps | 0.720, 2 laps | `model/ring_model.py --depth 2 --inject-depth 4`, commit aa24315 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 (ring_fabric) | `signoff` mutants, commit 0aadec2 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 (ring_fabric) | `signoff` mutants alone, commit 1255b0b (29 of 30 at 0aadec2) |
 | Stop setup and hold, routed | met at SS and FF | setup -28.5 ps, hold -8.0 ps (estimate) | run 15 (run 5: -76.2 ps, -18.2 ps) |
 | Stop clock, pin to flops, routed | about 200 ps, at most 220 ps | 260.0 ps mean at the port registers (sign-off), 281.0 ps over all flops | runs 15 and 14 |
 | Stop flop spread, routed | within 30 ps | 88.4 ps (68.0 ps between the 1st and 99th percentile) | run 14 |
