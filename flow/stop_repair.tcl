@@ -90,16 +90,16 @@ proc repair_hold {margin} {
     set_dont_use $hold_cells
 }
 
-proc repair_stop {setup_margin hold_margin} {
+proc repair_stop {setup_margin hold_margin {setup_options {}}} {
     global slvt_cells
 
     set_dont_use $slvt_cells
-    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp {*}$setup_options
     repair_hold $hold_margin
 
     if {[worst_slack -max] < 0.0} {
         unset_dont_use $slvt_cells
-        repair_timing -setup -setup_margin 0 -repair_tns 100
+        repair_timing -setup -setup_margin 0 -repair_tns 100 {*}$setup_options
         set_dont_use $slvt_cells
         repair_hold $hold_margin
     }

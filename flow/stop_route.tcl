@@ -55,11 +55,17 @@ report_stop 6_grt $reports
 # afresh, which reads far worse (run 25: -102.7 ps against -6.0 ps after the
 # round before) but lets the stage finish. A fresh global route after every
 # round (run 24) read -182.3 ps and -105.6 ps.
+#
+# The rounds skip buffer removal. Every round that stopped with GRT-0229
+# had removed buffers (runs 19, 20, 25 and 29), and a usage of 65533 or
+# 65534 reads as a count gone below zero in 16 bits. Rounds without removal
+# never met the error (runs 28 and 30, run 30 on the placement that stopped
+# run 29) and read -0.9 and -0.1 ps at SS after round 2.
 for {set round 1} {$round <= 2} {incr round} {
     global_route -start_incremental
     set stopped [catch {
         repair_design
-        repair_stop 5 5
+        repair_stop 5 5 -skip_buffer_removal
     } message]
     legalize
     if {$stopped} {

@@ -114,9 +114,12 @@ GRT-0229 and then route the block   tree; the flow's route stage    19)         
 afresh                              since                                                       round; detailed route
                                                                                                 unfinished
 
-repair_timing -skip_buffer_removal  Run 28, a trial on run 27's     -6.0 ps after round 2 (run  -15.1 and -0.9 ps after         Not kept yet:
-in both setup calls of each round   tree (e566dfe)                  27, same tree)              rounds 1 and 2, hold -6.9 ps    not routed
-                                                                                                at FF against -3.3 ps
+repair_timing -skip_buffer_removal  Run 28, a trial on run 27's     -6.0 ps after round 2 (run  -15.1 and -0.9 ps after         Kept in
+in both setup calls of each round   tree (e566dfe), and run 30, a   27, same tree), and         rounds 1 and 2, hold -6.9 ps    the route
+                                    trial on run 29's tree          GRT-0229 in round 1 (run    at FF (run 28); -82.3 and -0.1  stage
+                                    (366cbec)                       29, same tree), then        ps, hold -15.4 ps (run 30); no
+                                                                    -172.0 ps after the fresh   GRT-0229 in either
+                                                                    global route
 
 ==================================  ==============================  ==========================  ==============================  ============
 
