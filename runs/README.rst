@@ -73,7 +73,15 @@ the bounded route, and sign-off's DRC judges the markers left. Run 28 is a trial
 ``repair_timing -skip_buffer_removal`` in both setup calls of each round: the
 rounds read -15.1 ps and -0.9 ps at SS, hold -6.9 ps both times; it did not
 meet ``GRT-0229`` either, so the error's cause stays unknown, and it was
-not routed further.
+not routed further. Run 29 is the fifth release attempt, at 366cbec, with its
+own record. Its placement was of run 20's kind (-74.5 ps before repair), its
+first repair round stopped with ``GRT-0229``, and the fresh global route read
+-172.0 ps. The stop then routed to 0 router violations, reached GDS and its
+views, and was signed off as FAIL (setup -163.4 ps, hold -27.7 ps, IR 0.527%
+against 0.5%, the clock items all met). Run 30 is a trial on run 29's clock
+tree with buffer removal skipped in the repair rounds, as the route stage has
+done since ebcdec7: no ``GRT-0229``, and its rounds read -82.3 ps and -0.1 ps
+at SS, with hold -15.4 ps at FF.
 
 =====  ============  ========  ==========  ========  ========  =========  =========  ===========  =====================
 Run    Level         Commit    Stage       WNS ps    TNS ps    Hold ps    Overflow   DRC          Cell area um2
@@ -106,6 +114,8 @@ Run    Level         Commit    Stage       WNS ps    TNS ps    Hold ps    Overfl
 26     ring_stop     983c2c3   grt         -6.0                 -3.3       0                       route unfinished
 27     ring_stop     e566dfe   grt, route  -6.0                 -3.3       0          2 (router)   release failed
 28     ring_stop     (trial)   grt         -0.9                 -6.9       0                       not routed
+29     ring_stop     366cbec   signoff     -163.4    -16814.8  -27.7      0          0            6,333
+30     ring_stop     (trial)   grt         -0.1                 -15.4      0                       route unfinished
 =====  ============  ========  ==========  ========  ========  =========  =========  ===========  =====================
 
 2 Records
@@ -129,6 +139,8 @@ Record                             Decision
                                    -28.5 ps and hold -8.0 ps, every miss on the pending list
 ``ring_fabric_second_pass.rst``    Top rebuilt on the third stop pass: reset registers at the
                                    stops' pins and denser M7 straps
+``release_run_29.rst``             Fifth release attempt: the stop reaches GDS and sign-off
+                                   after ``GRT-0229`` and a fresh global route (-163.4 ps)
 ``closure_attempts.rst``           Every documented attempt on each open miss, with its runs,
                                    figures and whether it was kept
 =================================  ============================================================

@@ -19,10 +19,11 @@ each miss is given in the following table.
 ===========================  ========================================  =========
 Miss                         Latest figure                             Attempts
 ===========================  ========================================  =========
-Stop setup at SS             -28.5 ps (run 15)                         12
+Stop setup at SS             -28.5 ps (run 15), -163.4 ps (run 29)     12
 Stop hold at FF              -8.0 ps (run 15)                          6
-Stop clock slew at TT        125.1 ps against 60 ps (run 15)           3
+Stop clock slew at TT        met (run 29), 125.1 ps in run 15          3
 Stop signal slews            359 pins at SS, worst 432 ps (run 15)     3
+Stop IR drop                 0.527% against 0.5% (run 29)              0
 Stop clock insertion         281.0 ps at SS, routed (run 14)           1
 Stop flop spread             88.4 ps at SS, routed (run 14)            4
 Stop SRAM clock advance      -45 to +10 ps (run 14)                    4
@@ -93,9 +94,9 @@ router, three repair rounds on      ring_stop, section 2            stopped by G
 global-route parasitics
 
 A registered copy of the lap grant  Runs 19 and 25, 5fde0ef and     -103.4 and -11.9 ps after   -17.8 and -6.0 ps after the     Kept
-for each eject-queue output slice   its clock tree                  repair rounds 1 and 2 at    same rounds; no routed figure,
-                                                                    global route (run 14)       since no run with it finished
-                                                                                                routing
+for each eject-queue output slice   its clock tree                  repair rounds 1 and 2 at    same rounds; routed only in
+                                                                    global route (run 14)       run 29, after GRT-0229 and a
+                                                                                                fresh global route: -163.4 ps
 
 ECO stage on run 14's database:     Run 21, script of 6e981fd       -28.5 ps (run 15)           -3.4 ps after the edits, -47.1  Dropped
 repair on extracted parasitics,     before scan_en was freed.                                   ps once routed again (0 router  (608e800)
@@ -186,9 +187,10 @@ registers and gate beside its SRAM  1602ec5. Run record: third                  
                                     back-end pass of ring_stop,
                                     sections 3, 4 and 7
 
-Leaves spanning over 55 um split,   5fde0ef, tree estimate only     125.1 ps (run 15)           Not measured. Five leaves       Kept,
-flops over 40 um from a branch                                                                  split and the reset input       unmeasured
-buffer given a buffer halfway                                                                   register buffered
+Leaves spanning over 55 um split,   5fde0ef, measured by run 29     125.1 ps (run 15)           Met: sign-off's clock items     Kept
+flops over 40 um from a branch      (366cbec). Run record: fifth                                all pass. Five leaves split
+buffer given a buffer halfway       release attempt, section 3                                  and the reset input register
+                                                                                                buffered
 ==================================  ==============================  ==========================  ==============================  ============
 
 5 Stop signal slews

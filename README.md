@@ -26,14 +26,19 @@ electrical passes, setup is met, hold misses 12.7 ps at FF on `client_ready`)
 and draws 0.544 um M7 straps, which pass DRC and drop 1.67% (run 18). The
 stop's RTL gained registered copies of the lap grant and its tree splits wide
 leaves (5fde0ef), which took its repair at global route from -11.9 ps to
--6.0 ps (run 19), but no run with them has finished routing. Three clean
-`make signoff` attempts (runs 19, 20 and 24) stopped or stalled in the stop's
-route stage: twice on an error inside the resizer's incremental global route
-(`GRT-0229`), and once in detailed routing after rounds that route the block
-afresh, which read 100 ps worse. The route stage now keeps the incremental
-rounds and routes afresh only when that error stops a round. Every miss is
-listed with its figure and cause in `signoff/pending`, the attempts on each
-in `runs/closure_attempts.rst`, and the runs in `runs/README.rst`.
+-6.0 ps (run 19). Four clean `make signoff` attempts (runs 19, 20, 24 and 27)
+stopped or stalled in the stop's route stage, on an error inside the
+resizer's incremental global route (`GRT-0229`), in detailed routing, or in a
+pass on the router's last markers. The fifth (run 29, commit 366cbec) took
+the stop to GDS, its views and its sign-off for the first time, with no router
+violation, but its first repair round met `GRT-0229`, and after the fresh
+global route that follows the stop ended FAIL with setup -163.4 ps and hold
+-27.7 ps, IR 0.527% against 0.5%, and every clock item met. The route stage
+now skips buffer removal in its repair rounds (commit ebcdec7), which avoided
+`GRT-0229` on the same clock tree and read -0.1 ps at global route (run 30),
+but no run with it has been routed to the end. Every miss is listed with its
+figure and cause in `signoff/pending`, the attempts on each in
+`runs/closure_attempts.rst`, and the runs in `runs/README.rst`.
 
 **RTL freeze: declared at commit e0fe0ab.** After it, four changes were made
 at the request of the layout reports, each naming its run: a duplicated
