@@ -81,7 +81,15 @@ views, and was signed off as FAIL (setup -163.4 ps, hold -27.7 ps, IR 0.527%
 against 0.5%, the clock items all met). Run 30 is a trial on run 29's clock
 tree with buffer removal skipped in the repair rounds, as the route stage has
 done since ebcdec7: no ``GRT-0229``, and its rounds read -82.3 ps and -0.1 ps
-at SS, with hold -15.4 ps at FF.
+at SS, with hold -15.4 ps at FF. Its detailed route reached 0 violations in
+33 iterations (3 h 12 min on six threads, a route stage of 4 h 4 min), and
+routed and extracted it reads -31.5 ps at SS, mostly on the
+counter-clockwise ring outputs and the fan-out of ``stop_id[0]``, and hold
+-17.8 ps at FF. Run 31 is a trial of the top on run 29's stop, with its hold
+margin raised by the offset at FF between the flow's I/O reference register
+and the mean of the top's fclk registers. The offset read only 3.1 ps and 2.4
+ps, and the trial was stopped in detailed routing. Run 32 is ``signoff run``
+of run 30's stop, as a trial, outside the release sequence.
 
 =====  ============  ========  ==========  ========  ========  =========  =========  ===========  =====================
 Run    Level         Commit    Stage       WNS ps    TNS ps    Hold ps    Overflow   DRC          Cell area um2
@@ -115,7 +123,8 @@ Run    Level         Commit    Stage       WNS ps    TNS ps    Hold ps    Overfl
 27     ring_stop     e566dfe   grt, route  -6.0                 -3.3       0          2 (router)   release failed
 28     ring_stop     (trial)   grt         -0.9                 -6.9       0                       not routed
 29     ring_stop     366cbec   signoff     -163.4    -16814.8  -27.7      0          0            6,333
-30     ring_stop     (trial)   grt         -0.1                 -15.4      0                       route unfinished
+30     ring_stop     (trial)   route       -31.5     -914.9    -17.8      0          0 (router)   6,331
+31     ring_fabric   (trial)   grt         -5.7                 -4.2                               route stopped
 =====  ============  ========  ==========  ========  ========  =========  =========  ===========  =====================
 
 2 Records

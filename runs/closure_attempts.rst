@@ -28,7 +28,7 @@ Stop clock insertion         281.0 ps at SS, routed (run 14)           1
 Stop flop spread             88.4 ps at SS, routed (run 14)            4
 Stop SRAM clock advance      -45 to +10 ps (run 14)                    4
 Top setup on slice inputs    met at SS (run 23), -2.4 ps (run 17)      2
-Top hold on client_ready     -12.7 ps at FF (run 23)                   0
+Top hold on client_ready     -12.7 ps at FF (run 23)                   1
 Top slews                    none (run 23), 4 pins in run 17           3
 Top DRC on M7 width          none (run 18), 304 markers in run 17      1
 Top levels                   stop verdict OPEN (run 15)                0
@@ -119,8 +119,9 @@ repair_timing -skip_buffer_removal  Run 28, a trial on run 27's     -6.0 ps afte
 in both setup calls of each round   tree (e566dfe), and run 30, a   27, same tree), and         rounds 1 and 2, hold -6.9 ps    the route
                                     trial on run 29's tree          GRT-0229 in round 1 (run    at FF (run 28); -82.3 and -0.1  stage
                                     (366cbec)                       29, same tree), then        ps, hold -15.4 ps (run 30); no
-                                                                    -172.0 ps after the fresh   GRT-0229 in either
-                                                                    global route
+                                                                    -172.0 ps after the fresh   GRT-0229 in either. Run 30
+                                                                    global route, -175.1 ps     routed to 0 violations: -31.5
+                                                                    routed                      ps at SS, hold -17.8 ps at FF
 
 ==================================  ==============================  ==========================  ==============================  ============
 
@@ -341,8 +342,8 @@ so it is not counted as an attempt.
 10 Top hold on client_ready
 ===========================
 
-The top misses hold by 8.3 ps at FF in run 17 on the 9 client_ready inputs. No
-attempt is documented, as the following table shows.
+The top misses hold by 8.3 ps at FF in run 17 on the 9 client_ready inputs.
+One attempt is documented, as the following table shows.
 
 ==================================  ==============================  ==========================  ==============================  ============
 Attempt                             Runs and commit                 Before                      After                           Kept
@@ -350,6 +351,15 @@ Attempt                             Runs and commit                 Before      
 None documented                     Run 17, 1602ec5. Run record:    -8.3 ps at FF
                                     ring_fabric on the third stop
                                     pass, section 5
+
+Hold margin raised by the offset    Run 31, a trial on run 29's     -12.7 ps at FF (run 23)     The offset read 3.1 ps after    Dropped, not
+at FF between the flow's I/O        stop, not committed                                         the tree and 2.4 ps in the      committed
+reference register and the mean                                                                 route rounds, too little for
+of the top's fclk registers                                                                     12.7 ps. Flow hold -4.2 ps
+                                                                                                after the rounds (run 29's
+                                                                                                top: -8.0 ps); stopped in
+                                                                                                detailed routing, not signed
+                                                                                                off
 ==================================  ==============================  ==========================  ==============================  ============
 
 The scan_in[19] hold miss of run 7 (-1.9 ps at SS) passed in run 9 with no
@@ -365,6 +375,12 @@ with its reference register at 323.8 ps, and sign-off read -8.3 ps on the
 same paths of run 17, which an earlier reference would explain; sign-off's
 reference at FF was not read. The band drift comes partly from the
 west-north column net, which the router took 56 um onto M4.
+
+Run 31 read the flow's side of that difference on run 29's stop. The flow's
+reference register clocked 3.1 ps after the mean of the top's fclk registers
+at FF after the tree, and 2.4 ps after it in the route rounds, on the flow's
+parasitics. The flow's pick alone therefore does not explain a 12.7 ps miss,
+and sign-off's reference at FF on extracted parasitics is still unread.
 
 11 Top scan-input slews
 =======================

@@ -111,4 +111,5 @@ sign-off names.
 The route stage now skips buffer removal in its repair rounds (ebcdec7).
 Run 30 repeated the route stage on this run's clock tree with that change: no
 ``GRT-0229``, and its rounds read -82.3 ps and then -0.1 ps at SS, with hold
--15.4 ps at FF.
+-15.4 ps at FF. It routed to 0 violations and reads -31.5 ps at SS and -17.8
+ps at FF once extracted, against -175.1 ps and -27.7 ps here.

@@ -35,8 +35,9 @@ violation, but its first repair round met `GRT-0229`, and after the fresh
 global route that follows the stop ended FAIL with setup -163.4 ps and hold
 -27.7 ps, IR 0.527% against 0.5%, and every clock item met. The route stage
 now skips buffer removal in its repair rounds (commit ebcdec7), which avoided
-`GRT-0229` on the same clock tree and read -0.1 ps at global route (run 30),
-but no run with it has been routed to the end. Every miss is listed with its
+`GRT-0229` on the same clock tree and read -0.1 ps at global route and
+-31.5 ps (hold -17.8 ps) routed and extracted (run 30, a trial outside the
+release sequence). Every miss is listed with its
 figure and cause in `signoff/pending`, the attempts on each in
 `runs/closure_attempts.rst`, and the runs in `runs/README.rst`.
 
