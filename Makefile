@@ -103,6 +103,9 @@ check-hold-area-top:
 SIGNOFF_LOGS := $(BUILD)/release
 SIGNOFF_LOG  := $(SIGNOFF_LOGS)/steps.txt
 SIGNOFF_JOBS ?= 6
+SIGNOFF_CHECKS := check-floorplan check-scan check-scan-top check-xstate \
+                  check-vt check-hold-area check-vt-top check-hold-area-top \
+                  flat-timing clock-figures budget-contexts
 
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS); : > $(SIGNOFF_LOG); status=0; \

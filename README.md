@@ -118,8 +118,9 @@ command, which the project needs and does not contain.
 | `make signoff` | Every level rebuilt to GDS, both `signoff` runs and every own check |
 
 Each stage writes a database under `build/` and reruns only when the content
-of its inputs changes. A full rebuild takes about three hours on eight
-threads, most of it in the stop's detailed routing and the top's sign-off.
+of its inputs changes. In run 29 the stop alone took 3 h 27 min from an
+empty build folder on eight threads, 3 h 2 min of it in the route stage, and
+its sign-off 34 min. The top's flow and sign-off come on top of that.
 
 ## Layout of the repository
 
