@@ -16,8 +16,11 @@ to reach GDS, its views and its sign-off, and its detailed route ended with no
 router violation. The stop's timing is far worse than in run 15, because the
 first repair round stopped with ``GRT-0229`` and the block was then routed
 globally afresh, which the route stage does in that case. Its sign-off says
-FAIL. The top level was built on this stop, and the run had not finished
-when this record was written (section 4).
+FAIL. The top level was built on this stop and routed with no router
+violation, and the hand-off views were written. The release sequence ran no
+own check, because their list had been lost from the Makefile in 5fde0ef
+(restored in 3afbf65), so they were started by hand on the same databases.
+The top's sign-off had not finished when this record was written (section 5).
 
 2 Stages
 ========
@@ -34,7 +37,10 @@ Route stage (``6_route``)       10,913 s     0 router violations after 21 iterat
 Finish (``7_final``)            157 s
 GDS, picture and views          about 4 min  Stop flow ended at 21:17 UTC
 ``signoff run`` of the stop     34 min       FAIL (section 3)
-Top flow                        running      Started at 21:17 UTC beside the stop's sign-off
+Top flow                        72 min       Started at 21:17 UTC beside the stop's sign-off;
+                                             route stage 3,536 s, 0 router violations
+``make handoff``                9 min        14 views and the manifest written
+``signoff run`` of the top      running      Started at 22:29 UTC
 ==============================  ===========  =============================================
 
 The global route before repair needed 25 extra congestion iterations (27.5
@@ -97,15 +103,40 @@ The picture ``ring_stop_run29.png`` shows the routed stop's cells by unit,
 drawn by ``flow/stop_picture.py`` from the final DEF, with the four SRAMs in
 grey.
 
-4 What was not run
+4 Top level
+===========
+
+The top was built on this stop's views. Its flow reads the figures in the
+following table, on its own extraction of the routed top with the stops'
+timing views.
+
+==================================  ==========================================
+Figure                              Run 29's top
+==================================  ==========================================
+Setup WNS at SS                     +8.7 ps
+Hold WNS at FF                      -11.6 ps (TNS -260.3 ps), ``slice_data``
+                                    inputs into the stops
+Shift mode hold at FF               -11.1 ps
+Stop clock pins, SS                 254.9 to 261.5 ps (6.6 ps apart)
+Stop clock pins, FF                 152.5 to 161.8 ps (9.3 ps apart)
+Top fclk flops, SS                  496.3 to 552.5 ps, mean 524.6 ps
+Top cell area                       2,311.7 um2, hold cells 1.0% of it
+Router violations                   0 after 7 iterations
+==================================  ==========================================
+
+The stop's view of this run asks 140.9 ps of hold at its ``slice_data``
+inputs at FF. The top's hold repair left those paths 7.1 ps short after the
+tree and 8.0 ps short after the route rounds, and 11.6 ps once routed. Why
+the repair stopped short of them was not read from its log.
+
+5 What was not run
 ==================
 
-The record was written before the top level's route, sign-off, the own
-checks and the hand-off views of this run had finished, so none of their
-figures is given here. The IR miss was not analysed beyond the location that
-sign-off names.
+The top's sign-off and the own checks had not finished when this record was
+written, so none of their verdicts is given here. The IR miss of the stop
+was not analysed beyond the location that sign-off names.
 
-5 What followed
+6 What followed
 ===============
 
 The route stage now skips buffer removal in its repair rounds (ebcdec7).
