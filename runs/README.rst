@@ -89,7 +89,13 @@ counter-clockwise ring outputs and the fan-out of ``stop_id[0]``, and hold
 margin raised by the offset at FF between the flow's I/O reference register
 and the mean of the top's fclk registers. The offset read only 3.1 ps and 2.4
 ps, and the trial was stopped in detailed routing. Run 32 is ``signoff run``
-of run 30's stop, as a trial, outside the release sequence.
+of run 30's stop, as a trial outside the release sequence. Its items that had
+ended when this table was written read setup -31.2 ps at SS (the fan-out of
+``stop_id[0]`` into the arbiter's writer select) and -20.1 ps on the ring
+outputs, hold -17.8 ps at FF on 7 scan links of the counter-clockwise slot,
+280 slew misses at SS (worst 657 ps), IR 0.558% at the same clock buffer as
+run 29, and every clock item met. Its DRC, LVS and the remaining items had
+not ended.
 
 =====  ============  ========  ==========  ========  ========  =========  =========  ===========  =====================
 Run    Level         Commit    Stage       WNS ps    TNS ps    Hold ps    Overflow   DRC          Cell area um2
@@ -125,6 +131,7 @@ Run    Level         Commit    Stage       WNS ps    TNS ps    Hold ps    Overfl
 29     ring_stop     366cbec   signoff     -163.4    -16814.8  -27.7      0          0            6,333
 30     ring_stop     (trial)   route       -31.5     -914.9    -17.8      0          0 (router)   6,331
 31     ring_fabric   (trial)   grt         -5.7                 -4.2                               route stopped
+32     ring_stop     (trial)   signoff     -31.2     -4287.3   -17.8      0          0 (router)   unfinished
 =====  ============  ========  ==========  ========  ========  =========  =========  ===========  =====================
 
 2 Records

@@ -129,12 +129,30 @@ inputs at FF. The top's hold repair left those paths 7.1 ps short after the
 tree and 8.0 ps short after the route rounds, and 11.6 ps once routed. Why
 the repair stopped short of them was not read from its log.
 
-5 What was not run
-==================
+5 Own checks and what was not run
+=================================
 
-The top's sign-off and the own checks had not finished when this record was
-written, so none of their verdicts is given here. The IR miss of the stop
-was not analysed beyond the location that sign-off names.
+The own checks were run by hand on this run's databases after the hand-off.
+Their results are listed in the following table.
+
+===============================  ==========================================================
+Check                            Result
+===============================  ==========================================================
+``check-floorplan``              Pass
+``check-scan``                   13 passed, 0 failed
+``check-scan-top``               103 passed, 0 failed
+``check-xstate``                 11 passed, 0 failed
+``check-vt``, ``-top``           Pass, 0.6% SLVT at the stop and 0.1% at the top
+``check-hold-area``, ``-top``    Pass, 2.60% at the stop and 1.01% at the top
+``flat-timing``                  Failed to run: its report folder did not exist (made by
+                                 ``scripts/flat.mk`` since), started again by hand
+``clock-figures``                Failed to run for the same reason
+``budget-contexts``              Failed to run for the same reason
+===============================  ==========================================================
+
+The top's sign-off and the three flat checks started again had not finished
+when this record was written, so none of their verdicts is given here. The IR
+miss of the stop was not analysed beyond the location that sign-off names.
 
 6 What followed
 ===============

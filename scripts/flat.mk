@@ -61,6 +61,7 @@ endef
         budget-contexts budget-contexts-bad
 
 flat-inputs:
+	@mkdir -p $(FLAT_BUILD)
 	$(if $(filter $(FLAT_BUILD)/%,$(FLAT_STOP_NETLIST)),$(call flat_write_level,$(FLAT_STOP_DB),$(FLAT_STOP_NETLIST),$(FLAT_STOP_SPEF)))
 	$(if $(filter $(FLAT_BUILD)/%,$(FLAT_TOP_NETLIST)),$(call flat_write_level,$(FLAT_TOP_DB),$(FLAT_TOP_NETLIST),$(FLAT_TOP_SPEF)))
 
