@@ -94,8 +94,10 @@ ended when this table was written read setup -31.2 ps at SS (the fan-out of
 ``stop_id[0]`` into the arbiter's writer select) and -20.1 ps on the ring
 outputs, hold -17.8 ps at FF on 7 scan links of the counter-clockwise slot,
 280 slew misses at SS (worst 657 ps), IR 0.558% at the same clock buffer as
-run 29, and every clock item met. Its DRC, LVS and the remaining items had
-not ended.
+run 29, and every clock item met. It ends ``SIGNOFF FAIL ring_stop (not
+signed off): 25 passed; failed: ir, clocks; open: slack, electrical``, where
+clocks fails only on the clock-slew pending row that main has since removed,
+and DRC and LVS pass.
 
 =====  ============  ========  ==========  ========  ========  =========  =========  ===========  =====================
 Run    Level         Commit    Stage       WNS ps    TNS ps    Hold ps    Overflow   DRC          Cell area um2
@@ -131,7 +133,7 @@ Run    Level         Commit    Stage       WNS ps    TNS ps    Hold ps    Overfl
 29     ring_stop     366cbec   signoff     -163.4    -16814.8  -27.7      0          0            6,333
 30     ring_stop     (trial)   route       -31.5     -914.9    -17.8      0          0 (router)   6,331
 31     ring_fabric   (trial)   grt         -5.7                 -4.2                               route stopped
-32     ring_stop     (trial)   signoff     -31.2     -4287.3   -17.8      0          0 (router)   unfinished
+32     ring_stop     (trial)   signoff     -31.2     -4287.3   -17.8      0          0            6,331
 =====  ============  ========  ==========  ========  ========  =========  =========  ===========  =====================
 
 2 Records
