@@ -103,13 +103,13 @@ $(STOP_BUILD)/6_route.odb: $(STOP_BUILD)/5_cts.odb $(STOP_BUILD)/stamps/route
 $(STOP_BUILD)/6_route_clean1.odb: $(STOP_BUILD)/6_route.odb
 	$(call route_clean,6_route.odb,6_route_drc.rpt,6_route_clean1.odb,6_route_drc_clean1.rpt,6_route_clean1)
 
-# The ECO stage is not part of the chain: on run 14's database its new
-# route gave setup -47.1 ps against -28.5 ps. It is kept as a target of its
-# own and reads and writes the databases named here.
+# The ECO stage swaps LVT cells on failing setup paths of the routed,
+# extracted stop for their SLVT twins, which keep every wire, and keeps the
+# routed database when the result is worse.
 $(STOP_BUILD)/6_eco.odb: $(STOP_BUILD)/6_route.odb $(STOP_BUILD)/stamps/eco
 	$(call backend_stage,flow/stop_eco.tcl,6_eco)
 
-$(STOP_BUILD)/7_final.odb: $(STOP_BUILD)/6_route.odb $(STOP_BUILD)/stamps/final
+$(STOP_BUILD)/7_final.odb: $(STOP_BUILD)/6_eco.odb $(STOP_BUILD)/stamps/final
 	$(call backend_stage,flow/stop_finish.tcl,7_final)
 
 # The technology file lists the LEFs relative to the DEF's folder, as KLayout

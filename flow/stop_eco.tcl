@@ -1,6 +1,18 @@
 # =============================================================================
-# stop_eco.tcl : repair on extracted parasitics of the routed stop
+# stop_eco.tcl : threshold swap on extracted parasitics of the routed stop
 # =============================================================================
+
+# Reads the routed database, extracts it and repairs setup by swapping LVT
+# cells on failing paths for their SLVT twins. An SLVT cell has the LVT
+# cell's outline and pins (the kit's LEFs differ only in the threshold
+# implant layers), so every wire stays and the router is not run again.
+# Writes ECO_OUTPUT, or copies the input there when the swap leaves the worse
+# of setup and hold slack worse than before.
+#
+# A repair that adds or resizes cells needs the router again, and a router
+# started in a new session on this routed database reports over a million
+# violations in its first iteration (runs 21 and 33), so slew and hold are
+# not repaired here.
 
 set flow_dir [file dirname [info script]]
 source $flow_dir/common.tcl
@@ -21,13 +33,30 @@ read_db $input
 load_corners {ss ff}
 load_constraints $sdc
 set_dont_use [concat $backend_dont_use $slvt_cells]
-set_routing_layers -signal $min_route_layer-$max_route_layer -clock M5-$max_route_layer
 
 set block [ord::get_db_block]
 
 proc eco_summary {label} {
-    puts [format "%s: setup %.1f ps at SS, hold %.1f ps at FF" $label \
-        [worst_slack -corner ss -max] [worst_slack -corner ff -min]]
+    puts [format "%s: setup %.1f ps (TNS %.1f ps) at SS, hold %.1f ps at FF" $label \
+        [worst_slack -corner ss -max] [total_negative_slack -corner ss -max] \
+        [worst_slack -corner ff -min]]
+}
+
+proc slvt_share {} {
+    set cells 0
+    set slvt 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        set name [$master getName]
+        if {[$master isBlock] || [string match TAPCELL* $name] || [string match FILLER* $name]} {
+            continue
+        }
+        incr cells
+        if {[string match *_SL $name]} {
+            incr slvt
+        }
+    }
+    return [expr {double($slvt) / $cells}]
 }
 
 # -----------------------------------------------------------------------------
@@ -35,17 +64,27 @@ proc eco_summary {label} {
 # -----------------------------------------------------------------------------
 
 # The timer reads extracted parasitics only from a SPEF, and each corner
-# reads it on its own.
-set spef $build/6_eco_input.spef
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $spef
+# reads it on its own. Extraction drops the router's patches from the
+# database in memory, so it runs in a session of its own and this one keeps
+# the routed database as read.
+set spef $build/6_eco.spef
+set extract_script $build/6_eco_extract.tcl
+set stream [open $extract_script w]
+puts $stream [list read_db $input]
+puts $stream [list extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules]
+puts $stream [list write_spef $spef]
+close $stream
+file delete $spef
+exec openroad -threads $thread_count -exit -no_init $extract_script >@ stdout 2>@ stderr
+if {![file exists $spef]} {
+    error "stop_eco: extraction wrote no $spef"
+}
 foreach corner {ss ff} {
     read_spef -corner $corner $spef
 }
 eco_summary "routed, extracted"
-set eco_setup_routed [worst_slack -corner ss -max]
-set eco_hold_routed  [worst_slack -corner ff -min]
-report_check_types -max_slew -max_capacitance -violators > $reports/6_eco_drv_before.txt
+set setup_before [worst_slack -corner ss -max]
+set hold_before  [worst_slack -corner ff -min]
 
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -53,109 +92,158 @@ foreach inst [$block getInsts] {
 }
 
 # -----------------------------------------------------------------------------
-# Edits
+# Threshold swap
 # -----------------------------------------------------------------------------
 
-# The repairs read the extracted wires of the nets they keep and estimates
-# for the ones they add, and their margins cover the drift of a full detailed
-# route. Slew and hold are repaired with scan_en free: held at 0, its own
-# net is a constant to the resizer, and run 15 signed off 433 ps of slew on
-# the scan enable of bank 2's registers in shift mode.
+# The swap alone, with no pin swap (a swapped pin would meet the other net's
+# wire), no sizing and no buffering. Run 30's database read -31.5 ps before
+# and -0.3 ps after one such pass, and +4.8 ps after a second.
+# The swap marks nets for the global router, which needs its incremental
+# mode open (without it, swapMaster stopped the session with signal 11 in
+# GlobalRouter::addDirtyNet). The mode is never closed: closing it routes
+# the marked nets again and removes their detailed wires, which left 622
+# nets open in run 35.
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock M5-$max_route_layer
 global_route -start_incremental
-unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 15
-set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_last_gasp -max_passes 20
-unset_case_analysis [get_ports scan_en]
-repair_hold 10
-set_case_analysis 0 [get_ports scan_en]
-eco_summary "after the edits"
+unset_dont_use $slvt_cells
+for {set pass 1} {$pass <= 3} {incr pass} {
+    if {[worst_slack -corner ss -max] >= 0.005} {
+        break
+    }
+    repair_timing -setup -setup_margin 8 -repair_tns 100 -sequence "vt_swap" -max_passes 50 \
+        -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_size_down
+    eco_summary "threshold swap pass $pass"
+}
+set_dont_use $slvt_cells
 
-# Only new and resized cells may move in legalization.
-set changed {}
+# The swap move may also size a cell that is already SLVT (run 35: one
+# BUFx6f became a BUFx12f), which would need the router. Such a cell takes
+# its old master back.
+set db [ord::get_db]
+set reverted 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
-        if {![$inst isFixed]} {
-            $inst setPlacementStatus LOCKED
-        }
-    } else {
-        lappend changed $inst
-    }
-}
-legalize
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus PLACED
-    }
-}
-global_route -end_incremental -allow_congestion
-puts "eco: [llength $changed] cells new or resized"
-
-# -----------------------------------------------------------------------------
-# Detailed route
-# -----------------------------------------------------------------------------
-
-# A routed database keeps its wires as obstacles while the router follows the
-# guides of every net, which gave over a million violations in the first
-# iteration. Every signal wire is removed, and the router takes the whole
-# block again along the kept and updated guides.
-set removed 0
-foreach net [$block getNets] {
-    if {[$net isSpecial]} {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $before $name]} {
         continue
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr removed
+    set old [dict get $before $name]
+    if {$old ne $master && [string map {_SL _L} $old] ne [string map {_SL _L} $master]} {
+        $inst swapMaster [$db findMaster $old]
+        incr reverted
     }
 }
-puts "eco: wires of $removed nets removed"
+puts "stop_eco: $reverted sized cells given their old masters back"
+eco_summary "after reverting sized cells"
 
-detailed_route -output_drc $reports/6_eco_drc.rpt -drc_report_iter_step 10 -verbose 1
-check_antennas -report_file $reports/6_eco_antenna.txt
+# What is left is swapped path by path: every LVT cell on the worst path,
+# flops included, takes its SLVT twin, until setup is met or the worst path
+# has no LVT cell left.
+proc slvt_twin {master} {
+    if {![string match *_ASAP7_75t_L $master]} {
+        return ""
+    }
+    set twin [string range $master 0 end-1]SL
+    if {[[ord::get_db] findMaster $twin] eq "NULL"} {
+        return ""
+    }
+    return $twin
+}
+for {set round 1} {$round <= 50} {incr round} {
+    if {[worst_slack -corner ss -max] >= 0.0} {
+        break
+    }
+    set path [lindex [find_timing_paths -path_delay max -group_path_count 1] 0]
+    set changed 0
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set cell [get_cells -of_objects $pin]
+        if {$cell eq "" || [get_property $cell is_hierarchical]} {
+            continue
+        }
+        set inst [sta::sta_to_db_inst $cell]
+        if {$inst eq "NULL" || $inst eq "" || [string match clk* [$inst getName]]} {
+            continue
+        }
+        set twin [slvt_twin [[$inst getMaster] getName]]
+        if {$twin ne ""} {
+            $inst swapMaster [$db findMaster $twin]
+            incr changed
+        }
+    }
+    if {$changed == 0} {
+        break
+    }
+    eco_summary "path swap round $round, $changed cells"
+}
+
+# Every change must be a swap between threshold twins.
+set swapped 0
+set swaps {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $before $name]} {
+        error "stop_eco: the swap added $name ($master)"
+    }
+    set old [dict get $before $name]
+    if {$old ne $master} {
+        if {[string map {_SL _L} $old] ne [string map {_SL _L} $master]} {
+            error "stop_eco: $name changed from $old to $master, not its threshold twin"
+        }
+        incr swapped
+        lappend swaps [list $name $master]
+    }
+}
+if {[dict size $before] != [llength [$block getInsts]]} {
+    error "stop_eco: the swap removed cells"
+}
 
 # -----------------------------------------------------------------------------
 # Result
 # -----------------------------------------------------------------------------
 
-# Extraction drops the router's patches, so the database is written first.
-# The routed database before the ECO is kept instead when the router leaves
-# violations or when the worse of setup and hold slack gets worse.
-write_db $output
-
-set markers 0
-if {[file exists $reports/6_eco_drc.rpt]} {
-    set stream [open $reports/6_eco_drc.rpt]
-    foreach line [split [read $stream] \n] {
-        if {[string match "violation type:*" [string trim $line]]} {
-            incr markers
-        }
-    }
-    close $stream
-}
-
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/6_eco_output.spef
-foreach corner {ss ff} {
-    read_spef -corner $corner $build/6_eco_output.spef
-}
-eco_summary "after the ECO, extracted"
-report_check_types -max_slew -max_capacitance -violators > $reports/6_eco_drv.txt
-
 set setup_after [worst_slack -corner ss -max]
 set hold_after  [worst_slack -corner ff -min]
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+    -fields {fanout capacitance slew} -digits 1 -format full_clock_expanded -corner ss \
+    > $reports/6_eco_setup.txt
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 \
+    -fields {fanout capacitance slew} -digits 1 -format full_clock_expanded -corner ff \
+    > $reports/6_eco_hold.txt
+
 set stream [open $reports/6_eco_result.txt w]
-puts $stream [format "before the ECO  setup %7.1f ps  hold %7.1f ps" $eco_setup_routed $eco_hold_routed]
-puts $stream [format "after the ECO   setup %7.1f ps  hold %7.1f ps  router markers %d" $setup_after $hold_after $markers]
-set worst_before [expr {min($eco_setup_routed, $eco_hold_routed)}]
-set worst_after  [expr {min($setup_after, $hold_after)}]
-if {$markers > 0 || $worst_after < $worst_before} {
-    puts $stream "ECO rejected, the routed database is kept"
+puts $stream [format "before the swap  setup %7.1f ps  hold %7.1f ps" $setup_before $hold_before]
+puts $stream [format "after the swap   setup %7.1f ps  hold %7.1f ps  %d cells swapped  SLVT %.1f %%" \
+    $setup_after $hold_after $swapped [expr {100.0 * [slvt_share]}]]
+if {min($setup_after, $hold_after) < min($setup_before, $hold_before)} {
+    puts $stream "swap rejected, the routed database is kept"
+    close $stream
     file copy -force $input $output
 } else {
-    puts $stream "ECO kept"
+    puts $stream "swap kept"
+    close $stream
+    # The resizer's own incremental updates in this session rerouted the
+    # swapped cells' nets globally and removed their detailed wires (run 35:
+    # 618 nets open, with the global router's incremental mode never
+    # closed). The swaps are therefore applied in a session of its own, to
+    # the routed database as read, by the database alone.
+    set swap_script $build/6_eco_apply.tcl
+    set stream [open $swap_script w]
+    puts $stream [list read_db $input]
+    puts $stream {set block [ord::get_db_block]}
+    puts $stream {set db [ord::get_db]}
+    foreach swap $swaps {
+        lassign $swap name master
+        puts $stream [format {[$block findInst %s] swapMaster [$db findMaster %s]} \
+            [list $name] [list $master]]
+    }
+    puts $stream [list write_db $output]
+    close $stream
+    file delete $output
+    exec openroad -threads 1 -exit -no_init $swap_script >@ stdout 2>@ stderr
+    if {![file exists $output]} {
+        error "stop_eco: the swap session wrote no $output"
+    }
 }
-close $stream
 puts [exec cat $reports/6_eco_result.txt]
