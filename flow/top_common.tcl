@@ -87,6 +87,75 @@ proc repair_hold {margin} {
     set_dont_use $hold_cells
 }
 
+# The resizer leaves the hold misses whose endpoint is a stop's input pin
+# (RSZ-0064): run 29's top kept -11.6 ps at FF on slice_data pins that had
+# 84 ps of setup slack at SS. Each such pin gets a delay cell of its own in
+# front of it, the smallest whose FF delay covers the miss, where the pin's
+# setup slack keeps the cell's SS delay and the margin. The delays are the
+# kit's tables at about 2.4 fF, a stop pin and its wire: a delay cell is
+# about twice as slow at SS as at FF (HB4xp67 read 93.4 ps at SS on run 29's
+# top against 29 ps in the table at FF and 0.4 fF). Returns the number of
+# cells inserted.
+set stop_pad_cells {BUFx2_ASAP7_75t_L   12.0 22.0
+                    HB1xp67_ASAP7_75t_L 16.0 33.0
+                    HB2xp67_ASAP7_75t_L 23.0 45.0
+                    HB3xp67_ASAP7_75t_L 30.0 60.0
+                    HB4xp67_ASAP7_75t_L 38.0 93.0}
+
+proc pad_stop_inputs {margin} {
+    global stop_pad_cells
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set inserted 0
+    set short 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getIoType] ne "INPUT" || [$iterm getSigType] ne "SIGNAL"} {
+                continue
+            }
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                continue
+            }
+            set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+            if {$pin eq "NULL" || $pin eq ""} {
+                continue
+            }
+            set hold [get_property $pin slack_min]
+            # Slacks read in the constraints' unit, ps.
+            if {$hold >= $margin} {
+                continue
+            }
+            set setup [get_property $pin slack_max]
+            set need [expr {$margin - $hold}]
+            set chosen ""
+            foreach {cell delay slow} $stop_pad_cells {
+                if {$delay >= $need} {
+                    set chosen $cell
+                    break
+                }
+            }
+            if {$chosen eq ""} {
+                lassign [lrange $stop_pad_cells end-2 end] chosen delay slow
+            }
+            if {$setup < $slow + $margin} {
+                incr short
+                continue
+            }
+            lassign [$iterm getAvgXY] found x y
+            incr inserted
+            insert_buffer -buffer_cell $chosen -net [get_nets -of_objects $pin] -load_pins $pin \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                -buffer_name stop_hold_$inserted -net_name stop_hold_net_$inserted
+        }
+    }
+    puts "pad_stop_inputs: $inserted delay cells inserted, $short pins left for lack of setup slack"
+    return $inserted
+}
+
 # =============================================================================
 # Clock report
 # =============================================================================

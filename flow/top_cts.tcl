@@ -420,6 +420,12 @@ puts [exec cat $reports/5_cts_clock.txt]
 # parasitics once the branches have been edited outside the router.
 load_constraints $sdc
 estimate_parasitics -placement
+# The budgets' reference register is picked on the parasitics in force when
+# the constraints are read, so they are read again on the estimates (the
+# stop's run 36 read its reference 11.4 ps apart from sign-off's when it was
+# picked without parasitics).
+load_constraints $sdc
+estimate_parasitics -placement
 
 puts [format "after the tree: setup %.1f ps at SS, hold %.1f ps at FF" \
     [worst_slack -corner ss -max] [worst_slack -corner ff -min]]

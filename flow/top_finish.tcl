@@ -64,10 +64,12 @@ write_verilog -remove_cells {FILLER* TAPCELL*} $build/7_final.v
 # own, or the fast corner keeps the slow one's annotation.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build/7_final.spef
-load_constraints $sdc
 foreach corner {ss ff} {
     read_spef -corner $corner $build/7_final.spef
 }
+# The budgets' reference register is picked on the extracted wires, as in
+# sign-off.
+load_constraints $sdc
 report_top 7_final $reports
 
 set stream [open $reports/7_final_clock.txt w]

@@ -33,6 +33,10 @@ set_routing_layers -signal M2-M7 -clock M6-M7
 
 global_route -congestion_iterations 50 -congestion_report_file $reports/6_congestion.rpt -verbose
 estimate_parasitics -global_routing
+# The budgets' reference register is picked on the parasitics in force when
+# the constraints are read: read again on the global route.
+load_constraints $sdc
+estimate_parasitics -global_routing
 report_top 6_grt $reports
 
 set stream [open $reports/6_grt_clock.txt w]
@@ -70,6 +74,20 @@ for {set round 1} {$round <= 2} {incr round} {
     estimate_parasitics -global_routing
     puts [format "repair round %d: setup %.1f ps at SS, hold %.1f ps at FF" $round \
         [worst_slack -corner ss -max] [worst_slack -corner ff -min]]
+}
+# Hold at the stops' input pins, which the resizer leaves, in up to three
+# rounds on global-route parasitics.
+for {set round 1} {$round <= 3} {incr round} {
+    global_route -start_incremental
+    set padded [pad_stop_inputs 5.0]
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $reports/6_congestion_pad.rpt
+    estimate_parasitics -global_routing
+    puts [format "stop pin padding round %d: %d cells, setup %.1f ps at SS, hold %.1f ps at FF" \
+        $round $padded [worst_slack -corner ss -max] [worst_slack -corner ff -min]]
+    if {$padded == 0} {
+        break
+    }
 }
 report_top 6_grt_repair $reports
 
