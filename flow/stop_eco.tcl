@@ -82,6 +82,12 @@ if {![file exists $spef]} {
 foreach corner {ss ff} {
     read_spef -corner $corner $spef
 }
+# The port budgets count from the mean clock arrival at the registers, which
+# the constraints compute when they are read. Read before the SPEF, they
+# took another reference register than sign-off's: run 36 read +1.7 ps here
+# and -9.8 ps in sign-off on slice_dest[2], whose reference clocked 11.4 ps
+# later in sign-off. They are read again on the extracted wires.
+load_constraints $sdc
 eco_summary "routed, extracted"
 set setup_before [worst_slack -corner ss -max]
 set hold_before  [worst_slack -corner ff -min]

@@ -54,4 +54,7 @@ write_spef $build/7_final.spef
 foreach corner {ss ff} {
     read_spef -corner $corner $build/7_final.spef
 }
+# The budgets' reference register is picked on the extracted wires, as in
+# sign-off (run 36: 11.4 ps apart when picked before the SPEF).
+load_constraints $sdc
 report_stop 7_final $reports

@@ -98,6 +98,19 @@ run 29, and every clock item met. It ends ``SIGNOFF FAIL ring_stop (not
 signed off): 25 passed; failed: ir, clocks; open: slack, electrical``, where
 clocks fails only on the clock-slew pending row that main has since removed,
 and DRC and LVS pass.
+Runs 33 to 36 repair run 30's routed stop and have their own record
+(``ring_stop_eco.rst``). Run 33 repairs slew, setup and hold on its
+extracted wires (the row gives the edits) and routes the changed nets again
+in a new session, where the router met over a million violations in its
+first iteration, with or without the kept nets' guides; it was stopped.
+Run 34 tries a minimum input delay of -30 ps on the stop's north and south
+inputs: the hold repair took setup to -108.3 ps, and the trial was dropped.
+Run 35 swaps LVT cells for their SLVT twins only, and its sign-off found 618
+nets open, whose wires the resizer's incremental route had removed. Run 36
+applies the same swaps in a session of its own (commit 27973da, the flow's
+``6_eco`` stage since) and is signed off: setup -9.8 ps at SS, hold -17.8 ps
+at FF, 278 slew misses, IR 0.558%, LVS and DRC pass, ``SIGNOFF FAIL`` only
+on ``record``, since it was not run with ``--record``.
 
 =====  ============  ========  ==========  ========  ========  =========  =========  ===========  =====================
 Run    Level         Commit    Stage       WNS ps    TNS ps    Hold ps    Overflow   DRC          Cell area um2
@@ -134,6 +147,10 @@ Run    Level         Commit    Stage       WNS ps    TNS ps    Hold ps    Overfl
 30     ring_stop     (trial)   route       -31.5     -914.9    -17.8      0          0 (router)   6,331
 31     ring_fabric   (trial)   grt         -5.7                 -4.2                               route stopped
 32     ring_stop     (trial)   signoff     -31.2     -4287.3   -17.8      0          0            6,331
+33     ring_stop     (trial)   eco         +4.8                +6.0                               routing stopped
+34     ring_stop     (trial)   eco         -108.3              0.0                                dropped, not routed
+35     ring_stop     (trial)   eco         +1.7                -17.8                              618 nets open
+36     ring_stop     27973da   signoff     -9.8      -302.0    -17.8      0          0            6,331
 =====  ============  ========  ==========  ========  ========  =========  =========  ===========  =====================
 
 2 Records
@@ -159,6 +176,8 @@ Record                             Decision
                                    stops' pins and denser M7 straps
 ``release_run_29.rst``             Fifth release attempt: the stop reaches GDS and sign-off
                                    after ``GRT-0229`` and a fresh global route (-163.4 ps)
+``ring_stop_eco.rst``              Threshold swap on the routed stop kept as stage ``6_eco``;
+                                   a routed repair needs the routing session
 ``closure_attempts.rst``           Every documented attempt on each open miss, with its runs,
                                    figures and whether it was kept
 =================================  ============================================================

@@ -19,16 +19,16 @@ each miss is given in the following table.
 ===========================  ========================================  =========
 Miss                         Latest figure                             Attempts
 ===========================  ========================================  =========
-Stop setup at SS             -28.5 ps (run 15), -163.4 ps (run 29)     12
-Stop hold at FF              -8.0 ps (run 15)                          6
+Stop setup at SS             -9.8 ps (run 36), -28.5 ps (run 15)       14
+Stop hold at FF              -8.0 ps (run 15), -17.8 ps (run 36)       8
 Stop clock slew at TT        met (run 29), 125.1 ps in run 15          3
-Stop signal slews            359 pins at SS, worst 432 ps (run 15)     3
-Stop IR drop                 0.527% against 0.5% (run 29)              0
+Stop signal slews            278 pins at SS, worst 657 ps (run 36)     4
+Stop IR drop                 0.558% against 0.5% (runs 32 and 36)      0
 Stop clock insertion         281.0 ps at SS, routed (run 14)           1
 Stop flop spread             88.4 ps at SS, routed (run 14)            4
 Stop SRAM clock advance      -45 to +10 ps (run 14)                    4
 Top setup on slice inputs    met at SS (run 23), -2.4 ps (run 17)      2
-Top hold on client_ready     -12.7 ps at FF (run 23)                   1
+Top hold on client_ready     -12.7 ps at FF (run 23)                   2
 Top slews                    none (run 23), 4 pins in run 17           3
 Top DRC on M7 width          none (run 18), 304 markers in run 17      1
 Top levels                   stop verdict OPEN (run 15)                0
@@ -40,11 +40,11 @@ budget_contexts              48 of 74 at SS                            3
 Top IR drop                  1.67% with 0.544 um straps (run 18)       4
 ===========================  ========================================  =========
 
-Three of the eighteen rows are now met in a run of their own: the top's slews
-and setup (run 23) and its M7 width (run 18). Eleven rows have fewer than three
-documented attempts, and five have none. No run with the stop's newest RTL and
-clock tree has finished routing (runs 19, 20, 24 and 25), so the stop's rows
-keep the figures of run 15.
+Four of the nineteen rows are now met in a run of their own: the top's slews
+and setup (run 23), its M7 width (run 18) and the stop's clock slew (runs 29
+and 32). Ten rows have fewer than three documented attempts, and five have
+none. Runs 29, 30 and 36 routed the stop's newest RTL and clock tree; run 36
+is the best routed stop for setup and run 15 for hold.
 
 2 Stop setup at SS
 ==================
@@ -123,6 +123,15 @@ in both setup calls of each round   tree (e566dfe), and run 30, a   27, same tre
                                                                     global route, -175.1 ps     routed to 0 violations: -31.5
                                                                     routed                      ps at SS, hold -17.8 ps at FF
 
+Repair of the routed stop on its    Run 33, a trial on run 30.      -31.5 ps (run 30)           +4.8 ps after the edits; not    Dropped
+extracted wires, changed nets       Run record: repair of the                                   routed: over a million router
+routed again in a new session       routed stop, section 2                                      violations in the first
+                                                                                                iteration
+
+Threshold swap on the routed        Run 36, 27973da. Run record:    -31.2 ps in sign-off (run   -9.8 ps in sign-off, +1.7 ps    Kept
+stop, applied in a session of       repair of the routed stop,      32)                         in the flow; the budgets'
+its own (stage 6_eco)               section 4                                                   reference register differs by
+                                                                                                11.4 ps
 ==================================  ==============================  ==========================  ==============================  ============
 
 No attempt has been made on the output budget of ccw_out_flit[3].
@@ -164,6 +173,13 @@ ECO stage on run 14's database,     Run 21, as above                -8.0 ps (run
 hold margin 10 ps at FF, 567 delay                                                              ps once routed again            (608e800)
 cells
 
+Minimum input delay of -30 ps on    Run 34, a trial on run 30.      -17.8 ps (run 30)           0.0 ps after the edits, setup   Dropped
+the north and south inputs, so      Run record: repair of the                                   -108.3 ps; not routed
+that the stop pads them             routed stop, section 3
+
+Hold repair of the routed stop      Run 33, as above                -17.8 ps (run 30)           +6.0 ps after the edits; not    Dropped
+with delay cells, changed nets                                                                  routed
+routed again in a new session
 ==================================  ==============================  ==========================  ==============================  ============
 
 The second pass read -23.4 ps at FF (run 10) but made no change aimed at hold,
@@ -220,6 +236,9 @@ slew margin 15%                                                     slew report 
                                                                                                 registers (439 ps), which the
                                                                                                 trial held at 0
 
+Slew repair of the routed stop,     Run 33, as above                280 pins at SS (run 32)     Not routed                      Dropped
+228 buffers, changed nets
+routed again in a new session
 ==================================  ==============================  ==========================  ==============================  ============
 
 Commit 5fde0ef duplicates the lap grant behind the present worst nets, but its
@@ -360,6 +379,12 @@ of the top's fclk registers                                                     
                                                                                                 top: -8.0 ps); stopped in
                                                                                                 detailed routing, not signed
                                                                                                 off
+
+A delay cell in front of each       84f217f, tried on run 29's      -4.8 ps at FF (run 29,      +2.0 ps with 48 cells, setup    Kept
+stop input pin that the             routed top with placement       same estimates)             unchanged at -2.0 ps; run 38
+resizer leaves short, where         estimates; run 38                                           in section 10
+setup at SS allows; budgets'
+reference read on the wires
 ==================================  ==============================  ==========================  ==============================  ============
 
 The scan_in[19] hold miss of run 7 (-1.9 ps at SS) passed in run 9 with no
