@@ -98,7 +98,7 @@ run 29, and every clock item met. It ends ``SIGNOFF FAIL ring_stop (not
 signed off): 25 passed; failed: ir, clocks; open: slack, electrical``, where
 clocks fails only on the clock-slew pending row that main has since removed,
 and DRC and LVS pass.
-Runs 33 to 36 repair run 30's routed stop and have their own record
+Runs 33 to 37 repair run 30's routed stop and have their own record
 (``ring_stop_eco.rst``). Run 33 repairs slew, setup and hold on its
 extracted wires (the row gives the edits) and routes the changed nets again
 in a new session, where the router met over a million violations in its
@@ -110,7 +110,12 @@ nets open, whose wires the resizer's incremental route had removed. Run 36
 applies the same swaps in a session of its own (commit 27973da, the flow's
 ``6_eco`` stage since) and is signed off: setup -9.8 ps at SS, hold -17.8 ps
 at FF, 278 slew misses, IR 0.558%, LVS and DRC pass, ``SIGNOFF FAIL`` only
-on ``record``, since it was not run with ``--record``.
+on ``record``, since it was not run with ``--record``. Run 37 routes run
+30's repaired placement again after a fresh global route (7 threads, 0
+router violations; -81.9 ps and -32.4 ps with the constraints read on the
+extracted wires) to repair it in the routing session; the script stopped
+before its repair, and a test on a small block showed that a second route
+in the same session routes every net again.
 
 =====  ============  ========  ==========  ========  ========  =========  =========  ===========  =====================
 Run    Level         Commit    Stage       WNS ps    TNS ps    Hold ps    Overflow   DRC          Cell area um2
@@ -151,6 +156,7 @@ Run    Level         Commit    Stage       WNS ps    TNS ps    Hold ps    Overfl
 34     ring_stop     (trial)   eco         -108.3              0.0                                dropped, not routed
 35     ring_stop     (trial)   eco         +1.7                -17.8                              618 nets open
 36     ring_stop     27973da   signoff     -9.8      -302.0    -17.8      0          0            6,331
+37     ring_stop     (trial)   route       -81.9               -32.4      0          0 (router)   repair not reached
 =====  ============  ========  ==========  ========  ========  =========  =========  ===========  =====================
 
 2 Records

@@ -19,7 +19,7 @@ each miss is given in the following table.
 ===========================  ========================================  =========
 Miss                         Latest figure                             Attempts
 ===========================  ========================================  =========
-Stop setup at SS             -9.8 ps (run 36), -28.5 ps (run 15)       14
+Stop setup at SS             -9.8 ps (run 36), -28.5 ps (run 15)       15
 Stop hold at FF              -8.0 ps (run 15), -17.8 ps (run 36)       8
 Stop clock slew at TT        met (run 29), 125.1 ps in run 15          3
 Stop signal slews            278 pins at SS, worst 657 ps (run 36)     4
@@ -132,6 +132,11 @@ Threshold swap on the routed        Run 36, 27973da. Run record:    -31.2 ps in 
 stop, applied in a session of       repair of the routed stop,      32)                         in the flow; the budgets'
 its own (stage 6_eco)               section 4                                                   reference register differs by
                                                                                                 11.4 ps
+
+Repair on the extracted wires in    Run 37, a trial on run 30's     -81.9 ps, routed afresh     Not measured: the script        Dropped
+the session of the detailed         repaired placement. Run                                     stopped; a second route in a
+route, routed again there           record: repair of the routed                                session routes every net again
+                                    stop, section 6
 ==================================  ==============================  ==========================  ==============================  ============
 
 No attempt has been made on the output budget of ccw_out_flit[3].

@@ -1,16 +1,16 @@
 ..
    =============================================================================
-   ring_stop_eco.rst : repair of the routed stop, runs 33 to 36
+   ring_stop_eco.rst : repair of the routed stop, runs 33 to 37
    =============================================================================
 
 ==========================================================
-Run record: repair of the routed stop (runs 33 to 36)
+Run record: repair of the routed stop (runs 33 to 37)
 ==========================================================
 
 1 Result
 ========
 
-Runs 33 to 36 start from run 30's routed stop (the route stage of ebcdec7 on
+Runs 33 to 37 start from run 30's routed stop (the route stage of ebcdec7 on
 run 29's clock tree: setup -31.5 ps at SS and hold -17.8 ps at FF in the
 flow, -31.2 ps and -17.8 ps in sign-off as run 32, 280 slew misses). They
 test three ways of repairing it on its extracted wires, and a tighter input
@@ -21,6 +21,9 @@ budget that would let the stop absorb the top's hold misses.
 - A threshold swap keeps every wire. It took sign-off setup from -31.2 ps to
   -9.8 ps, with LVS, DRC and hold unchanged (run 36). The flow chains it as
   the stage ``6_eco`` since commit 27973da.
+- A second detailed route in the routing session routes the whole block
+  again as well (run 37 and a test on the platform's small example), so a
+  routed repair needs another way (section 7).
 - A stop minimum input delay of -30 ps for the north and south inputs cannot
   be padded inside the stop: those inputs have only 5 to 25 ps of setup slack
   at SS (run 34).
@@ -140,3 +143,42 @@ and finish stages of the top. The stop's part of that change has not run.
   straps stand 5.4 um apart, and M5 is 37% used at global route (run 30),
   so a pitch of 2.7 um is within reach; it changes the grid and needs a new
   placement, so it has not been tried.
+
+6 Repair in the session of the detailed route (run 37)
+=======================================================
+
+The stock flow repairs antennas after the detailed route and routes again in
+the same session, so the router might route again only what the repair
+changed. A script run after the detailed route wrote the block as first
+routed, extracted it in a session of its own (extraction in the routing
+session drops the router's patches), read the constraints again on the
+extracted wires, and was to repair slew, setup and hold, legalize the new
+cells and route again. It was not committed.
+
+Run 37 tried it on run 30's repaired placement (``6_grt.odb``), routed
+globally afresh and then in detail with 7 threads: 0 router violations after
+the detailed route, which then read -81.9 ps at SS and -32.4 ps at FF on
+the extracted wires with the constraints read again (run 30 read -31.5 ps
+and -17.8 ps with the constraints read before the wires). The script then
+stopped on an undefined variable before its first repair, and the session
+ended, so the repair was not measured.
+
+The same sequence was then tried on the flow platform's ``gcd`` example
+(441 nets): a first detailed route of 73 s, 20 buffers inserted, the block
+legalized and routed globally again, which removed the wires of 229 nets,
+and a second detailed route in the same session of 83 s, which read every
+net's guides again (3,153 against 2,933) and assigned tracks for every
+wire. The second route ended with no violation and no net unrouted, but it
+routes the whole block again. On the stop that is the three hours of the
+first route, so the repair in the routing session was given up.
+
+7 What follows
+==============
+
+A routed repair of the stop needs a router that leaves the kept wires
+alone. The way that remains is to route the changed nets in a scratch
+session where every kept net is a special net with its wires as special
+wires, and to splice the new wiring into the routed block. It has not been
+written. Until then the stop's slew, hold and the last setup paths have to
+be met before the detailed route, on global-route parasitics with margins
+that cover the drift measured here.
