@@ -115,7 +115,15 @@ on ``record``, since it was not run with ``--record``. Run 37 routes run
 router violations; -81.9 ps and -32.4 ps with the constraints read on the
 extracted wires) to repair it in the routing session; the script stopped
 before its repair, and a test on a small block showed that a second route
-in the same session routes every net again.
+in the same session routes every net again. Run 38 is the top of commit
+84f217f built on run 36's stop, with the budgets' reference read again on
+the parasitics and a delay cell in front of each stop input pin that the
+resizer left short (123 cells in two rounds on global-route parasitics, hold
+-15.4 ps to +5.1 ps at FF with setup kept at +5.0 ps). Routed in 62 min to
+one router marker (M2 spacing beside ``u_stop_4``), its flow reads +11.4 ps
+at SS and +1.2 ps at FF, and sign-off's slack and electrical items, run
+alone, pass: setup +10.7 ps at SS and hold +0.6 ps at FF, no slew or load
+miss. Its picture is ``ring_fabric_run38.png``.
 
 =====  ============  ========  ==========  ========  ========  =========  =========  ===========  =====================
 Run    Level         Commit    Stage       WNS ps    TNS ps    Hold ps    Overflow   DRC          Cell area um2
@@ -157,6 +165,7 @@ Run    Level         Commit    Stage       WNS ps    TNS ps    Hold ps    Overfl
 35     ring_stop     (trial)   eco         +1.7                -17.8                              618 nets open
 36     ring_stop     27973da   signoff     -9.8      -302.0    -17.8      0          0            6,331
 37     ring_stop     (trial)   route       -81.9               -32.4      0          0 (router)   repair not reached
+38     ring_fabric   84f217f   route, so   +10.7               +0.6       0          1 (router)   top cells 2,341
 =====  ============  ========  ==========  ========  ========  =========  =========  ===========  =====================
 
 2 Records

@@ -28,7 +28,7 @@ Stop clock insertion         281.0 ps at SS, routed (run 14)           1
 Stop flop spread             88.4 ps at SS, routed (run 14)            4
 Stop SRAM clock advance      -45 to +10 ps (run 14)                    4
 Top setup on slice inputs    met at SS (run 23), -2.4 ps (run 17)      2
-Top hold on client_ready     -12.7 ps at FF (run 23)                   2
+Top hold on client_ready     met, +0.6 ps at FF (run 38)               2
 Top slews                    none (run 23), 4 pins in run 17           3
 Top DRC on M7 width          none (run 18), 304 markers in run 17      1
 Top levels                   stop verdict OPEN (run 15)                0
@@ -40,9 +40,9 @@ budget_contexts              48 of 74 at SS                            3
 Top IR drop                  1.67% with 0.544 um straps (run 18)       4
 ===========================  ========================================  =========
 
-Four of the nineteen rows are now met in a run of their own: the top's slews
-and setup (run 23), its M7 width (run 18) and the stop's clock slew (runs 29
-and 32). Ten rows have fewer than three documented attempts, and five have
+Five of the nineteen rows are now met in a run of their own: the top's slews
+and setup (run 23), its M7 width (run 18), the stop's clock slew (runs 29
+and 32) and the top's hold (run 38). Ten rows have fewer than three documented attempts, and five have
 none. Runs 29, 30 and 36 routed the stop's newest RTL and clock tree; run 36
 is the best routed stop for setup and run 15 for hold.
 
@@ -405,6 +405,15 @@ with its reference register at 323.8 ps, and sign-off read -8.3 ps on the
 same paths of run 17, which an earlier reference would explain; sign-off's
 reference at FF was not read. The band drift comes partly from the
 west-north column net, which the router took 56 um onto M4.
+
+Run 38 (commit 84f217f on run 36's stop) settles it. The flow reads its
+constraints again once parasitics exist, so that it picks the reference
+register on them as sign-off does, and it puts a delay cell in front of each
+stop input pin that the resizer leaves short, where setup at SS allows: 123
+cells in two rounds on global-route parasitics took hold from -15.4 ps to
++5.1 ps with setup kept at +5.0 ps. Sign-off's slack item, run alone on the
+routed top, passes at every corner and in both modes: hold +0.6 ps at FF and
+setup +10.7 ps at SS, and the pending row is removed.
 
 Run 31 read the flow's side of that difference on run 29's stop. The flow's
 reference register clocked 3.1 ps after the mean of the top's fclk registers

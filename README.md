@@ -11,35 +11,33 @@ four `fakeram7_64x256` SRAMs and a drain, so the fabric carries 32 SRAMs. It
 is built in ASAP7 for fclk at 1.1 GHz (909 ps at SS, 0.63 V, 100 C), with
 APB on pclk at 100 MHz.
 
-![Routed ring_fabric](runs/ring_fabric_routed.png)
+![Routed ring_fabric](runs/ring_fabric_run38.png)
 
-The routed top of run 16 (833.5 x 277.3 um die): two rows of four stops
+The routed top of run 38 (833.5 x 277.3 um die): two rows of four stops
 around the spine, the south row at R180, with the turnaround registers in
 the end columns.
 
-**Status: not signed off, and release 1.0 not made.** The stop's third
-back-end pass (runs 14 and 15, commit 1602ec5) routes clean and ends `signoff
-run` OPEN: 25 checks pass, and slack (setup -28.5 ps, hold -8.0 ps), clock
-slew and signal slew are open on the pending list. The top built on it (runs
-16 and 17) ends FAIL. Since then the top's flow bounds long nets (run 23:
-electrical passes, setup is met, hold misses 12.7 ps at FF on `client_ready`)
-and draws 0.544 um M7 straps, which pass DRC and drop 1.67% (run 18). The
-stop's RTL gained registered copies of the lap grant and its tree splits wide
-leaves (5fde0ef), which took its repair at global route from -11.9 ps to
--6.0 ps (run 19). Four clean `make signoff` attempts (runs 19, 20, 24 and 27)
-stopped or stalled in the stop's route stage, on an error inside the
-resizer's incremental global route (`GRT-0229`), in detailed routing, or in a
-pass on the router's last markers. The fifth (run 29, commit 366cbec) took
-the stop to GDS, its views and its sign-off for the first time, with no router
-violation, but its first repair round met `GRT-0229`, and after the fresh
-global route that follows the stop ended FAIL with setup -163.4 ps and hold
--27.7 ps, IR 0.527% against 0.5%, and every clock item met. The route stage
-now skips buffer removal in its repair rounds (commit ebcdec7), which avoided
-`GRT-0229` on the same clock tree and read -0.1 ps at global route and
--31.5 ps (hold -17.8 ps) routed and extracted (run 30, a trial outside the
-release sequence). Every miss is listed with its
-figure and cause in `signoff/pending`, the attempts on each in
-`runs/closure_attempts.rst`, and the runs in `runs/README.rst`.
+**Status: not signed off, and release 1.0 not made.** The best routed stop
+is run 36: run 30's routed block (the route stage of ebcdec7, 0 router
+violations) after the flow's threshold-swap stage `6_eco` (commit 27973da),
+which swaps 274 LVT cells on failing setup paths for their SLVT twins and
+keeps every wire. Its `signoff run` reads setup -9.8 ps at SS on the
+`slice_dest` fan-out into the injector's write enables (from -31.2 ps in run
+32), hold -17.8 ps at FF on a scan link of the counter-clockwise slot, 278
+slew misses and IR 0.558% against 0.5%; LVS, DRC, the clock items and 25
+checks pass, and it ends FAIL only on `record`, as it was not run with
+`--record`. A repair that adds cells to the routed stop cannot be routed
+again without routing the whole block (runs 33 and 37), so slew, hold and the
+last setup paths stay open. The top built on run 36's stop (run 38, commit
+84f217f) pads hold at the stops' input pins and picks its budget reference on
+the parasitics as sign-off does; its sign-off slack and electrical items,
+run alone, pass (setup +10.7 ps, hold +0.6 ps), which closes the top's
+`client_ready` hold miss. No clean `make
+signoff` has finished all its steps: the fifth attempt (run 29) is the only
+one to reach the stop's sign-off, the top and the hand-off. Every miss is
+listed with its figure and cause in `signoff/pending`, the attempts on each
+in `runs/closure_attempts.rst`, the repair of the routed stop in
+`runs/ring_stop_eco.rst`, and the runs in `runs/README.rst`.
 
 **RTL freeze: declared at commit e0fe0ab.** After it, four changes were made
 at the request of the layout reports, each naming its run: a duplicated
@@ -61,19 +59,19 @@ Figures marked (estimate) rest on the SRAM's typical-only timing view.
 | Most laps of any flit, uniform returns | at most 2 | 1 | same |
 | Reference model at the chosen depths | at least 0.7, at most 2 laps | 0.720, 2 laps | `model/ring_model.py --depth 2 --inject-depth 4`, commit aa24315 |
 | Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 (ring_fabric) | `signoff` mutants alone, commit 1255b0b (29 of 30 at 0aadec2) |
-| Stop setup and hold, routed | met at SS and FF | setup -28.5 ps, hold -8.0 ps (estimate) | run 15 (run 5: -76.2 ps, -18.2 ps) |
+| Stop setup and hold, routed | met at SS and FF | setup -9.8 ps, hold -17.8 ps (estimate) | run 36 (run 15: -28.5 ps, -8.0 ps) |
 | Stop clock, pin to flops, routed | about 200 ps, at most 220 ps | 260.0 ps mean at the port registers (sign-off), 281.0 ps over all flops | runs 15 and 14 |
 | Stop flop spread, routed | within 30 ps | 88.4 ps (68.0 ps between the 1st and 99th percentile) | run 14 |
 | Stop SRAM clock pins | 20 to 40 ps before the flop mean | 45 ps before to 10 ps after | run 14 |
-| Top setup and hold, routed, stop views | met | sign-off: setup +12.5 ps, hold -12.7 ps on `client_ready` (run 23, slack alone); run 17: setup -2.4 ps, hold -8.3 ps | runs 23 and 17 |
-| Top stop clock pins | within 10 ps at SS and FF | 6.0 ps at SS, 8.8 ps at FF | run 16 |
+| Top setup and hold, routed, stop views | met | sign-off, slack alone: setup +10.7 ps at SS, hold +0.6 ps at FF, both modes; electrical passes | run 38 (run 23: hold -12.7 ps on `client_ready`) |
+| Top stop clock pins | within 10 ps at SS and FF | 6.6 ps at SS, 9.1 ps at FF | run 38 (flow) |
 | Flat setup and hold, both levels, both modes | met | setup -28.5 ps inside the stops and -49.6 ps on inputs into them; hold -8.0, -8.3 and -3.0 ps; shift setup met | `make flat-timing` on runs 14 and 16 |
 | Clock insertion, top port to any pin, flat | at most 595 ps | 584.7 ps at SS, 403.5 ps at FF | `make clock-figures` on runs 14 and 16 |
 | Skew over all partitions and the top, flat | at most 100 ps | 96.4 ps at SS, 89.9 ps at FF | same |
 | Stop port budgets in eight contexts | 74 of 74 | 48 of 74 at SS, 49 of 74 at FF | `make budget-contexts` on runs 14 and 16 |
-| Hold buffers | at most 10% of cell area | 3.08% stop, 4.43% top | `make check-hold-area`, runs 14 and 16 |
-| SLVT share of cells | at most 28% | 1.5% stop, 0.3% top | `make check-vt`, runs 14 and 16 |
-| Static IR drop | 0.5% stop, 2.5% top, 3% in all | 0.47% stop (run 15); top 1.67% on VDD and 1.65% on VSS with 0.544 um M7 straps every 5.4 um, which pass DRC (run 18, `ir` and `drc` alone); 2.14% in all | `signoff` ir |
+| Hold buffers | at most 10% of cell area | 2.65% stop (run 36), 2.05% top (run 38) | `make check-hold-area` |
+| SLVT share of cells | at most 28% | 1.6% stop (run 36), 0.2% top (run 38) | `make check-vt` |
+| Static IR drop | 0.5% stop, 2.5% top, 3% in all | 0.558% stop (run 36; 0.47% in run 15); top 1.67% on VDD and 1.65% on VSS with 0.544 um M7 straps every 5.4 um, which pass DRC (run 18, `ir` and `drc` alone); 2.23% in all (runs 36 and 18) | `signoff` ir |
 | Die area at 52% of the scan netlist | stop 23,750 um2, fabric 233,450 um2 | stop 23,515 um2 (run 15) | `signoff` goals |
 
 ## Own checks
@@ -86,10 +84,10 @@ marked so).
 |---|---|---|---|---|
 | Floorplan and scan order of the placed stop | `make check-floorplan` | `check-floorplan-bad` (CI) | pass | CI |
 | Four-state reset simulation | `make check-xstate` | `check-xstate-bad` (CI) | pass | CI |
-| Scan shift, stop, four chains | `make check-scan` | `check-scan-bad` (CI) | 13 passed, 0 failed on the routed stop | run 14 |
+| Scan shift, stop, four chains | `make check-scan` | `check-scan-bad` (CI) | 13 passed, 0 failed on the routed stop | run 36 (run 14 before) |
 | Scan shift, top, 34 chains through the stops | `make check-scan-top` | `check-scan-top-bad` | 103 passed, 0 failed | run 16 with run 14's stop |
-| SLVT share | `make check-vt`, `check-vt-top` | `check-vt-bad` | pass, 1.5% at the stop and 0.3% at the top | runs 14 and 16 |
-| Hold-buffer area | `make check-hold-area`, `check-hold-area-top` | `check-hold-area-bad` | pass, 3.08% at the stop and 4.43% at the top | runs 14 and 16 |
+| SLVT share | `make check-vt`, `check-vt-top` | `check-vt-bad` | pass, 1.6% at the stop and 0.2% at the top | runs 36 and 38 |
+| Hold-buffer area | `make check-hold-area`, `check-hold-area-top` | `check-hold-area-bad` | pass, 2.65% at the stop and 2.05% at the top | runs 36 and 38 |
 | Flat timing, SS and FF, both modes | `make flat-timing` | `flat-timing-bad` | fails inside the stops (-28.5 ps, -8.0 ps hold), on inputs into them (-49.6 ps) and on two scan links into stop 5 (-3.0 ps hold); shift setup met | runs 14 and 16 |
 | Flat clock insertion, skew and stop pins | `make clock-figures` | `clock-figures-bad` | insertion 584.7 ps and skew 96.4 ps pass; at FF the stop pins lie within 10.3 ps and the port registers within 49.2 ps, over their 10 ps and 45.4 ps | runs 14 and 16 |
 | Stop port budgets in all eight contexts | `make budget-contexts` | `budget-contexts-bad` | 48 of 74 at SS, 49 of 74 at FF | runs 14 and 16 |
