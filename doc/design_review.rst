@@ -122,19 +122,21 @@ specification) and the run that covers it.
      - Turnaround registers sit at the upstream end of their column, the top
        pads its own links, and hold cells are planned at about 7% of cell
        area.
-     - The hold-buffer area script after routing: 3.08% of the stop's cell
-       area (run 14) and 4.43% of the top's (run 16), against 10%.
+     - The hold-buffer area script after routing: 2.65% of the stop's cell
+       area (run 36) and 2.05% of the top's (run 38), against 10% (3.08% and
+       4.43% in runs 14 and 16).
    * - R12 IR-drop split
      - The SRAM rows beside the spine reach about 2 W/mm2, so the top, not
        the stop, needs most of the 3%.
      - Minor
      - 0.5% for the stop and 2.5% for the top, with the top fed at pad-sized
        bump areas.
-     - ``signoff`` ir: the stop drops 0.47% fed at its pins (run 15), and
+     - ``signoff`` ir: the stop drops 0.558% fed at its pins (run 36; 0.47%
+       in run 15), over its 0.5%, and
        the top 1.67% on VDD and 1.65% on VSS fed at its bumps with 0.544 um
        M7 straps every 5.4 um over the stops (run 18, ``ir`` and ``drc``
        run alone, the deck finding no marker), against 4.31% (run 9) and
-       2.70% (run 12) before. Added, the two levels drop 2.14% against 3%.
+       2.70% (run 12) before. Added, the two levels drop 2.23% against 3%.
    * - S1 Through traffic blocks an injector
      - Stage A at a stop can be full in every cycle with flits for further
        stops while a beat there waits for the same ring, so the beat can wait
@@ -149,11 +151,13 @@ specification) and the run that covers it.
      - The delays count from the mean clock arrival at the port registers,
        stated in the specification (section 10.6) and handed over for each
        corner.
-     - ``signoff`` clocks and slack at the top level (run 17): clocks
-       pass, setup misses by 2.4 ps on a slice input and hold by 8.3 ps on
-       ``client_ready`` (see ``signoff/pending``). The hold-buffer area
-       script gives 3.08% and 4.43% of cell area at the stop and the top
-       (runs 14 and 16).
+     - ``signoff`` slack and clocks at the top level (run 38, run alone):
+       clocks pass, and setup reads +10.7 ps at SS and hold +0.6 ps at FF,
+       once the flow picks the reference register on the parasitics as
+       sign-off does and pads the stops' input pins; run 17 had missed by
+       2.4 ps and 8.3 ps. The hold-buffer area
+       script gives 2.65% and 2.05% of cell area at the stop and the top
+       (runs 36 and 38).
    * - S3 Write-1-to-clear handshake loses or sticks
      - A clear held for as long as the request level is high loses a new
        error that arrives in that time. A clear on the request's rising edge

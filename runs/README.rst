@@ -123,7 +123,14 @@ resizer left short (123 cells in two rounds on global-route parasitics, hold
 one router marker (M2 spacing beside ``u_stop_4``), its flow reads +11.4 ps
 at SS and +1.2 ps at FF, and sign-off's slack and electrical items, run
 alone, pass: setup +10.7 ps at SS and hold +0.6 ps at FF, no slew or load
-miss. Its picture is ``ring_fabric_run38.png``.
+miss; the clock items pass too. Its picture is ``ring_fabric_run38.png``.
+The own checks on runs 36 and 38 give: floorplan, stop scan (13 passed),
+reset, Vt (1.6% and 0.2% SLVT) and hold area (2.65% and 2.05%) pass;
+flat timing fails on I/O setup at SS (-52.4 ps) and inside the stops at FF
+(-17.8 ps hold), with the top-to-stop links met; clock figures pass
+insertion (593.9 ps) and skew (96.3 ps at SS, 98.9 ps at FF) and fail the
+port registers' spread (47.9 ps at SS, 55.2 ps at FF, against 45.4 ps) and
+the stop pins at FF (10.6 ps against 10 ps).
 
 =====  ============  ========  ==========  ========  ========  =========  =========  ===========  =====================
 Run    Level         Commit    Stage       WNS ps    TNS ps    Hold ps    Overflow   DRC          Cell area um2

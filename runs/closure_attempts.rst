@@ -32,17 +32,17 @@ Top hold on client_ready     met, +0.6 ps at FF (run 38)               2
 Top slews                    none (run 23), 4 pins in run 17           3
 Top DRC on M7 width          none (run 18), 304 markers in run 17      1
 Top levels                   stop verdict OPEN (run 15)                0
-flat_timing_inside_stop      -28.5 ps setup, -8.0 ps hold              0
-flat_timing_io               -49.6 ps setup, -8.3 ps hold              0
-flat_timing_top_to_stop      -3.0 ps hold                              0
-clock_figures_ff             10.3 ps against 10 ps                     2
+flat_timing_inside_stop      -17.8 ps hold at FF, setup met (run 38)   0
+flat_timing_io               -52.4 ps setup, hold met (run 38)         0
+flat_timing_top_to_stop      met (run 38), -3.0 ps hold before         0
+clock_figures_ff             port regs 55.2 ps at FF, 47.9 ps at SS    2
 budget_contexts              48 of 74 at SS                            3
 Top IR drop                  1.67% with 0.544 um straps (run 18)       4
 ===========================  ========================================  =========
 
-Five of the nineteen rows are now met in a run of their own: the top's slews
+Six of the nineteen rows are now met in a run of their own: the top's slews
 and setup (run 23), its M7 width (run 18), the stop's clock slew (runs 29
-and 32) and the top's hold (run 38). Ten rows have fewer than three documented attempts, and five have
+and 32), and the top's hold and the flat top-to-stop links (run 38). Ten rows have fewer than three documented attempts, and five have
 none. Runs 29, 30 and 36 routed the stop's newest RTL and clock tree; run 36
 is the best routed stop for setup and run 15 for hold.
 

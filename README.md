@@ -32,7 +32,9 @@ last setup paths stay open. The top built on run 36's stop (run 38, commit
 84f217f) pads hold at the stops' input pins and picks its budget reference on
 the parasitics as sign-off does; its sign-off slack and electrical items,
 run alone, pass (setup +10.7 ps, hold +0.6 ps), which closes the top's
-`client_ready` hold miss. No clean `make
+`client_ready` hold miss; its clock, IR, LVS and SDC items pass too, and
+the router left one M2 spacing marker beside `u_stop_4` that the routing
+item fails. No clean `make
 signoff` has finished all its steps: the fifth attempt (run 29) is the only
 one to reach the stop's sign-off, the top and the hand-off. Every miss is
 listed with its figure and cause in `signoff/pending`, the attempts on each
@@ -64,11 +66,11 @@ Figures marked (estimate) rest on the SRAM's typical-only timing view.
 | Stop flop spread, routed | within 30 ps | 88.4 ps (68.0 ps between the 1st and 99th percentile) | run 14 |
 | Stop SRAM clock pins | 20 to 40 ps before the flop mean | 45 ps before to 10 ps after | run 14 |
 | Top setup and hold, routed, stop views | met | sign-off, slack alone: setup +10.7 ps at SS, hold +0.6 ps at FF, both modes; electrical passes | run 38 (run 23: hold -12.7 ps on `client_ready`) |
-| Top stop clock pins | within 10 ps at SS and FF | 6.6 ps at SS, 9.1 ps at FF | run 38 (flow) |
-| Flat setup and hold, both levels, both modes | met | setup -28.5 ps inside the stops and -49.6 ps on inputs into them; hold -8.0, -8.3 and -3.0 ps; shift setup met | `make flat-timing` on runs 14 and 16 |
-| Clock insertion, top port to any pin, flat | at most 595 ps | 584.7 ps at SS, 403.5 ps at FF | `make clock-figures` on runs 14 and 16 |
-| Skew over all partitions and the top, flat | at most 100 ps | 96.4 ps at SS, 89.9 ps at FF | same |
-| Stop port budgets in eight contexts | 74 of 74 | 48 of 74 at SS, 49 of 74 at FF | `make budget-contexts` on runs 14 and 16 |
+| Top stop clock pins | within 10 ps at SS and FF | 6.5 ps at SS, 10.6 ps at FF (flat); 6.6 ps and 9.1 ps in the flow | `make clock-figures` on runs 36 and 38 |
+| Flat setup and hold, both levels, both modes | met | setup -52.4 ps on inputs into the stops at SS, met inside them; hold -17.8 ps inside the stops at FF, met on the I/O and top-to-stop paths; shift setup met | `make flat-timing` on runs 36 and 38 |
+| Clock insertion, top port to any pin, flat | at most 595 ps | 593.9 ps at SS, 413.2 ps at FF | `make clock-figures` on runs 36 and 38 |
+| Skew over all partitions and the top, flat | at most 100 ps | 96.3 ps at SS, 98.9 ps at FF | same |
+| Stop port budgets in eight contexts | 74 of 74 | 52 of 74 at SS | `make budget-contexts` on runs 36 and 38 (48 of 74 on runs 14 and 16) |
 | Hold buffers | at most 10% of cell area | 2.65% stop (run 36), 2.05% top (run 38) | `make check-hold-area` |
 | SLVT share of cells | at most 28% | 1.6% stop (run 36), 0.2% top (run 38) | `make check-vt` |
 | Static IR drop | 0.5% stop, 2.5% top, 3% in all | 0.558% stop (run 36; 0.47% in run 15); top 1.67% on VDD and 1.65% on VSS with 0.544 um M7 straps every 5.4 um, which pass DRC (run 18, `ir` and `drc` alone); 2.23% in all (runs 36 and 18) | `signoff` ir |
@@ -88,9 +90,9 @@ marked so).
 | Scan shift, top, 34 chains through the stops | `make check-scan-top` | `check-scan-top-bad` | 103 passed, 0 failed | run 16 with run 14's stop |
 | SLVT share | `make check-vt`, `check-vt-top` | `check-vt-bad` | pass, 1.6% at the stop and 0.2% at the top | runs 36 and 38 |
 | Hold-buffer area | `make check-hold-area`, `check-hold-area-top` | `check-hold-area-bad` | pass, 2.65% at the stop and 2.05% at the top | runs 36 and 38 |
-| Flat timing, SS and FF, both modes | `make flat-timing` | `flat-timing-bad` | fails inside the stops (-28.5 ps, -8.0 ps hold), on inputs into them (-49.6 ps) and on two scan links into stop 5 (-3.0 ps hold); shift setup met | runs 14 and 16 |
-| Flat clock insertion, skew and stop pins | `make clock-figures` | `clock-figures-bad` | insertion 584.7 ps and skew 96.4 ps pass; at FF the stop pins lie within 10.3 ps and the port registers within 49.2 ps, over their 10 ps and 45.4 ps | runs 14 and 16 |
-| Stop port budgets in all eight contexts | `make budget-contexts` | `budget-contexts-bad` | 48 of 74 at SS, 49 of 74 at FF | runs 14 and 16 |
+| Flat timing, SS and FF, both modes | `make flat-timing` | `flat-timing-bad` | fails on I/O paths into the stops at SS (setup -52.4 ps) and inside the stops at FF (hold -17.8 ps, the stop's own misses); the top-to-stop links, shift setup and I/O hold pass | runs 36 and 38 (runs 14 and 16 before) |
+| Flat clock insertion, skew and stop pins | `make clock-figures` | `clock-figures-bad` | insertion 593.9 ps and skew 96.3 ps at SS (413.2 ps and 98.9 ps at FF) pass; the port registers lie within 47.9 ps at SS and 55.2 ps at FF of their mean, over 45.4 ps, and at FF the stop pins within 10.6 ps, over 10 ps | runs 36 and 38 |
+| Stop port budgets in all eight contexts | `make budget-contexts` | `budget-contexts-bad` | 52 of 74 at SS; FF not recorded | runs 36 and 38 |
 | Hand-off views and manifest | `make handoff` | `handoff-bad` | all 14 views and the manifest written in 257 s | runs 14 and 16 |
 
 ## Building
