@@ -130,7 +130,9 @@ flat timing fails on I/O setup at SS (-52.4 ps) and inside the stops at FF
 (-17.8 ps hold), with the top-to-stop links met; clock figures pass
 insertion (593.9 ps) and skew (96.3 ps at SS, 98.9 ps at FF) and fail the
 port registers' spread (47.9 ps at SS, 55.2 ps at FF, against 45.4 ps) and
-the stop pins at FF (10.6 ps against 10 ps).
+the stop pins at FF (10.6 ps against 10 ps); the budgets hold in 52 of 74
+contexts at SS and 50 at FF; the top's scan shift passes (103 passed, 0
+failed).
 
 =====  ============  ========  ==========  ========  ========  =========  =========  ===========  =====================
 Run    Level         Commit    Stage       WNS ps    TNS ps    Hold ps    Overflow   DRC          Cell area um2

@@ -36,7 +36,7 @@ flat_timing_inside_stop      -17.8 ps hold at FF, setup met (run 38)   0
 flat_timing_io               -52.4 ps setup, hold met (run 38)         0
 flat_timing_top_to_stop      met (run 38), -3.0 ps hold before         0
 clock_figures_ff             port regs 55.2 ps at FF, 47.9 ps at SS    2
-budget_contexts              48 of 74 at SS                            3
+budget_contexts              52 of 74 at SS, 50 at FF (run 38)         3
 Top IR drop                  1.67% with 0.544 um straps (run 18)       4
 ===========================  ========================================  =========
 
