@@ -90,6 +90,69 @@ proc repair_hold {margin} {
     set_dont_use $hold_cells
 }
 
+# The resizer leaves a few hold endpoints in every round (RSZ-0064): run 36
+# signed off -17.8 ps at FF on the scan link u_ccw_slot/out_flit[192] to
+# out_flit[188], which had -15.4 ps after the route stage's repair and
+# hundreds of ps of setup slack. Each such endpoint pin gets a delay cell of
+# its own in front of it, the smallest whose FF delay covers the miss and the
+# margin, where the pin's setup slack at SS keeps the cell's SS delay and the
+# margin. The delays are the kit's tables at a few fF; a delay cell is about
+# twice as slow at SS as at FF. Ports are left to the top. Returns the number
+# of cells inserted.
+set mend_hold_cells {BUFx2_ASAP7_75t_L   12.0 22.0
+                     HB1xp67_ASAP7_75t_L 16.0 33.0
+                     HB2xp67_ASAP7_75t_L 23.0 45.0
+                     HB3xp67_ASAP7_75t_L 30.0 60.0
+                     HB4xp67_ASAP7_75t_L 38.0 93.0}
+
+proc mend_hold {margin {prefix mend_hold}} {
+    global mend_hold_cells
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set pins {}
+    foreach path [find_timing_paths -path_delay min -corner ff -slack_max $margin \
+                      -group_path_count 1000 -endpoint_path_count 1] {
+        set pin [get_property $path endpoint]
+        if {[get_property $pin is_port]} {
+            continue
+        }
+        lappend pins $pin
+    }
+    set inserted 0
+    set short 0
+    foreach pin $pins {
+        # Slacks read in the constraints' unit, ps.
+        set hold [get_property $pin slack_min]
+        if {$hold >= $margin} {
+            continue
+        }
+        set setup [get_property $pin slack_max]
+        set need [expr {$margin - $hold}]
+        set chosen ""
+        foreach {cell delay slow} $mend_hold_cells {
+            if {$delay >= $need} {
+                set chosen $cell
+                break
+            }
+        }
+        if {$chosen eq ""} {
+            lassign [lrange $mend_hold_cells end-2 end] chosen delay slow
+        }
+        if {$setup < $slow + $margin} {
+            incr short
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        lassign [$iterm getAvgXY] found x y
+        incr inserted
+        insert_buffer -buffer_cell $chosen -net [get_nets -of_objects $pin] -load_pins $pin \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name ${prefix}_$inserted -net_name ${prefix}_net_$inserted
+    }
+    puts "mend_hold: $inserted delay cells inserted, $short endpoints left for lack of setup slack"
+    return $inserted
+}
+
 proc repair_stop {setup_margin hold_margin {setup_options {}}} {
     global slvt_cells
 

@@ -40,6 +40,12 @@ set_global_routing_layer_adjustment M6 0.10
 
 global_route -congestion_iterations 50 -congestion_report_file $reports/6_congestion.rpt -verbose
 estimate_parasitics -global_routing
+# The port budgets count from the mean clock arrival at the registers, which
+# the constraints compute when they are read: read on the tree stage's
+# estimates, they took another reference register than sign-off's on the
+# extracted wires (run 36: 11.4 ps later in sign-off). They are read again on
+# the global routes, and again after each repair round.
+load_constraints $sdc
 report_stop 6_grt $reports
 
 # -----------------------------------------------------------------------------
@@ -63,8 +69,12 @@ report_stop 6_grt $reports
 # run 29) and read -0.9 and -0.1 ps at SS after round 2.
 for {set round 1} {$round <= 2} {incr round} {
     global_route -start_incremental
+    # Routed and extracted, run 36 signed off 278 slew misses at SS (up to
+    # 0.39 ns against 0.32 ns on the queues' and the injector's wide nets,
+    # and 0.66 ns on one), so slew and capacitance are repaired with a
+    # margin of 20% on the global routes.
     set stopped [catch {
-        repair_design
+        repair_design -slew_margin 20 -cap_margin 20
         repair_stop 5 5 -skip_buffer_removal
     } message]
     legalize
@@ -77,12 +87,25 @@ for {set round 1} {$round <= 2} {incr round} {
             -congestion_report_file $reports/6_congestion_repair.rpt
     }
     estimate_parasitics -global_routing
+    load_constraints $sdc
     puts [format "repair round %d: setup %.1f ps at SS, hold %.1f ps at FF" $round \
         [worst_slack -corner ss -max] [worst_slack -corner ff -min]]
     if {$stopped || ([worst_slack -max] >= 0.0 && [worst_slack -min] >= 0.0)} {
         break
     }
 }
+
+# The hold endpoints that the rounds leave (RSZ-0064) get a delay cell each,
+# with a margin of 6 ps: run 36 signed off -17.8 ps where the flow read
+# -15.4 ps before the detailed route.
+global_route -start_incremental
+mend_hold 6
+legalize
+global_route -end_incremental -allow_congestion \
+    -congestion_report_file $reports/6_congestion_mend.rpt
+estimate_parasitics -global_routing
+puts [format "hold mend: setup %.1f ps at SS, hold %.1f ps at FF" \
+    [worst_slack -corner ss -max] [worst_slack -corner ff -min]]
 report_stop 6_grt_repair $reports
 
 # ASAP7's technology LEF has no antenna rules, so the check finds nothing
