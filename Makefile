@@ -31,6 +31,7 @@ FORCE:
 
 include flow/ring_stop.mk
 include flow/ring_stop_backend.mk
+include flow/ring_stop_fix.mk
 include flow/ring_fabric.mk
 include scripts/checks.mk
 include scripts/flat.mk

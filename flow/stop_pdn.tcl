@@ -31,14 +31,16 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails on M1 and M2, straps on M5 and M6. The M6 straps are the supply pins
-# of the stop, which the top joins from M7. The M5 straps stand 2.7 um apart:
-# at 5.4 um the static drop read 0.558% against 0.5% at a clock buffer midway
-# between two straps (runs 32 and 36), where the M2 rail and one M2 to M5 via
-# stack carry its current, and M5 was only 37% used at global route (run 30).
+# of the stop, which the top joins from M7. The M5 straps stand 5.4 um apart.
+# At 2.7 um (run 39), meant for the static drop of 0.558% against 0.5% at a
+# clock buffer midway between two straps (runs 32 and 36), the via stacks to
+# the M2 rails took 4.6% of M3's tracks and 2.5% of M4's, the new placement
+# asked 11% more of M3, and the global route ended with 287 edges over
+# capacity (GRT-0116) after its 50 iterations.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

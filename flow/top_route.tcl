@@ -31,6 +31,33 @@ set_dont_use [concat $top_dont_use $slvt_cells]
 # mesh alone.
 set_routing_layers -signal M2-M7 -clock M6-M7
 
+# Run 38's one router marker sat on a stop input net that left its M4 pin on
+# the first M3 track outside the stop's east edge and dropped to M2 there: the
+# M2 pad of that via lay 13 nm from the stop's M2 obstruction, which covers
+# the stop up to its edge. A strip of M2 obstruction 30 nm wide along every
+# edge of each stop keeps such vias one track further out. The stops' halo
+# keeps cells 1 um away in x and 0.5 um in y, so no cell pin lies under it.
+set block [ord::get_db_block]
+set m2 [[$block getTech] findLayer M2]
+set strip [expr {round(0.030 * [$block getDbUnitsPerMicron])}]
+set strips 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "ring_stop"} {
+        continue
+    }
+    set box [$inst getBBox]
+    set x0 [$box xMin]
+    set y0 [$box yMin]
+    set x1 [$box xMax]
+    set y1 [$box yMax]
+    foreach edge [list [list [expr {$x0 - $strip}] $y0 $x0 $y1] [list $x1 $y0 [expr {$x1 + $strip}] $y1] \
+                      [list $x0 [expr {$y0 - $strip}] $x1 $y0] [list $x0 $y1 $x1 [expr {$y1 + $strip}]]] {
+        odb::dbObstruction_create $block $m2 {*}$edge
+        incr strips
+    }
+}
+puts "stop edges: $strips M2 strips of [expr {$strip / double([$block getDbUnitsPerMicron])}] um"
+
 global_route -congestion_iterations 50 -congestion_report_file $reports/6_congestion.rpt -verbose
 estimate_parasitics -global_routing
 # The budgets' reference register is picked on the parasitics in force when
@@ -110,3 +137,30 @@ detailed_route -output_drc $reports/6_route_drc.rpt -output_maze $build/6_maze.l
 check_antennas -report_file $reports/6_antenna.txt
 
 write_db $build/6_route.odb
+
+# =============================================================================
+# Marker passes
+# =============================================================================
+
+# Run 38's route left one M2 spacing marker beside u_stop_4, which sign-off's
+# routing check failed. A second detailed route in this session would route
+# every net again (run 37), so the nets of the markers left, and every net
+# near them, are routed again with every other wire held, up to three
+# passes. The result is kept when it has fewer markers.
+source $flow_dir/held_passes.tcl
+set markers [drc_report_markers $reports/6_route_drc.rpt]
+puts "detailed route: $markers markers"
+if {$markers > 0} {
+    set held_lefs [list $tech_lef [kit_lef LVT] [kit_lef RVT] [kit_lef SLVT] $::env(STOP_LEF)]
+    set held_layers M2-M7
+    set held_clock_layers M6-M7
+    set held_work $build/6_route_held
+    set held_drc_prefix $reports/6_route_drc
+    lassign [held_marker_passes $build/6_route.odb $reports/6_route_drc.rpt 3] \
+        database after passes nets
+    puts "marker passes: $passes passes, $nets nets routed again, $markers markers before and $after after"
+    if {$after < $markers} {
+        file copy -force $database $build/6_route.odb
+        file copy -force ${held_drc_prefix}_markers$passes.rpt $reports/6_route_drc_final.rpt
+    }
+}
