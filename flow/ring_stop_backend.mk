@@ -9,7 +9,7 @@
 STOP_BUILD      ?= build/ring_stop
 STOP_SDC        ?= constraints/ring_stop_func.sdc
 FLOW_HOME       ?= /opt/orfs/flow
-BACKEND_THREADS := 8
+BACKEND_THREADS := 12
 BACKEND_LOGS    := $(STOP_BUILD)/logs
 BACKEND_VIEWS   := $(STOP_BUILD)/views
 
