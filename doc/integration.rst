@@ -237,64 +237,83 @@ budget as the other south inputs.
 ----------------------
 
 The budget-contexts check (``make budget-contexts``) times every stop's
-ports in its eight places in the flat design and compares the time used
-outside the stop with the budgets above. The results on the routed stop of
-run 14 inside the routed top of run 16 are listed in the following table
-(SS, worst of the eight stops). 48 of the 74 port groups pass at SS and 49
-at FF, against 38 and 45 on runs 5 and 8.
+ports in its eight places in the flat design. At SS it compares the time
+used outside the stop with the budgets above, and at FF it compares the
+earliest input arrivals and the output hold needs with the minimum delays of
+0 ps. The results on the routed stop of run 36 inside the routed top of
+run 38 are listed in the following table, as the worst of the eight stops
+and the number of stops that miss. At FF the table gives the worst margin
+against 0 ps, so a negative figure is a miss. Of the 74 checks at each corner
+(nine port groups at each of the eight stops, and two on the stop's
+constraints and budget table), 52 pass at SS and 50 at FF.
 
-==========================================  ========  ===========  =========
-Ports                                       Budget    Used         Stops over
-==========================================  ========  ===========  =========
-``cw_in_*``, ``ccw_in_*``                   500 ps    530 ps       6
-``cw_out_*``, ``ccw_out_*``                 400 ps    286 ps       0
-``slice_*`` inputs                          420 ps    511 ps       8
-``client_ready``                            510 ps    521 ps       8
-``slice_ready``                             510 ps    461 ps       0
-``client_*`` outputs                        510 ps    471 ps       0
-``client_credit_*``                         470 ps    424 ps       0
-``rst_n``, ``age``, ``cfg_*``, scan inputs  450 ps    474 ps       2
-``status_*``, ``scan_out``                  450 ps    498 ps       2
-==========================================  ========  ===========  =========
+==========================================  ========  ==========  ==========  ============  ===========
+Ports                                       Budget    Used at SS  Stops over  Margin at FF  Stops below
+==========================================  ========  ==========  ==========  ============  ===========
+``cw_in_*``, ``ccw_in_*``                   500 ps    499.8 ps    0           64.7 ps       0
+``cw_out_*``, ``ccw_out_*``                 400 ps    374.9 ps    0           6.8 ps        0
+``slice_*`` inputs                          420 ps    509.6 ps    8           -19.2 ps      8
+``client_ready``                            510 ps    535.6 ps    8           -11.2 ps      8
+``slice_ready``                             510 ps    460.8 ps    0           39.1 ps       0
+``client_*`` outputs                        510 ps    470.5 ps    0           39.6 ps       0
+``client_credit_*``                         470 ps    423.7 ps    0           39.1 ps       0
+``rst_n``, ``age``, ``cfg_*``, scan inputs  450 ps    528.2 ps    4           -29.5 ps      8
+``status_*``, ``scan_out``                  450 ps    511.9 ps    2           12.7 ps       0
+==========================================  ========  ==========  ==========  ============  ===========
 
-The registered reset tree brought ``rst_n`` from 608 ps to within the
-budget, and the raised north budgets cover the client outputs. The slice
-inputs carry the top's hold padding, delay cells of up to 77 ps at SS that
-the top adds for hold at FF, and every north input counts from the top's
-I/O reference, a column-band register that arrives after the stops' flops
-(section 2.6). Six stops' ring inputs exceed 500 ps by up to 30 ps, all on
-``ccw_in_flit[3]``, whose driving output ``ccw_out_flit[3]`` also misses its
-own budget by 12.2 ps inside the stop (run 15).
+The slice inputs and ``client_ready`` miss at every stop at both corners.
+They use 501.4 to 509.6 ps and 513.7 to 535.6 ps outside the stop at SS
+against 420 and 510 ps, and arrive up to 19.2 and 11.2 ps before 0 ps at FF.
+The south inputs use up to 528.2 ps at stops 0, 3, 4 and 7 at SS (on
+``age[7]`` and ``cfg_pause_ccw``) and arrive up to 29.5 ps early on
+``scan_in`` at every stop at FF. The status outputs miss at stops 3 and 7
+at SS, where ``status_starve_cw`` uses 511.9 and 503.3 ps, and the ring links
+and the other outputs pass at both corners.
 
 2.6 Clock latency
 -----------------
 
 The stop's clock targets count from its ``fclk`` pin: about 200 ps to the
 flops at SS (at most 220 ps), the flops within 30 ps, and each SRAM clock
-pin 20 to 40 ps ahead of the flop mean. The routed stop of run 14 and the
-top of run 16 give the figures in the following table, as late arrivals at
-SS and early ones at FF.
+pin 20 to 40 ps ahead of the flop mean. The routed stop of run 36 inside the
+routed top of run 38 gives the figures in the following table. The rows
+marked late come from the clock-figures check (``make clock-figures``) on
+the flat design, which reads late arrivals at both corners. The other rows
+come from the top's final clock report of run 38, with late arrivals at SS
+and early ones at FF. Ranges run over the eight stops.
 
-===========================================  ======================  ======================
-Figure                                       SS                      FF
-===========================================  ======================  ======================
-Stop pin to flops, mean (spread)             281.0 ps (88.4 ps)      158.9 ps (62.0 ps)
-Stop pin to flops, port registers, mean      260.0 ps (run 15)       172.2 ps (run 15)
-Stop pin to SRAM clock pins, banks 0 to 3    272.0, 252.6, 290.9,    163.4, 150.2, 183.8,
-                                             235.6 ps                142.6 ps
-Top clock port to stop pins, stops 0 to 7    265.3, 267.1, 262.9,    165.3, 162.0, 158.4,
-                                             268.2, 268.9, 263.8,    166.5, 167.2, 159.2,
-                                             267.8, 266.2 ps         162.7, 166.2 ps
-Top clock port to the top's own flops        519.2 ps (68.2 ps)      310.9 ps (67.9 ps)
-I/O reference register, sign-off (run 17)    524.5 ps                not read
-===========================================  ======================  ======================
+================================================  ======================  ======================
+Figure                                            SS                      FF
+================================================  ======================  ======================
+Stop pin to flops, mean (spread), late            295.1 to 297.1 ps       197.2 to 198.1 ps
+                                                  (58.8 ps)               (51.4 ps)
+Stop pin to SRAM clock pins, four banks, late     244.2 to 270.6 ps       170.6 to 186.8 ps
+Stop pin to SRAM clock pins, each bank            not read                not read
+Stop pin to port registers, mean                  not read                not read
+Port registers, farthest from the mean            -47.9 ps (516.5 ps)     -55.2 ps (351.3 ps)
+Top clock port to stop pins, late                 254.3 to 260.8 ps       172.7 to 183.3 ps
+Top clock port to stop pins, stops 0 to 7         257.2, 258.2, 254.0,    159.0, 155.2, 151.9,
+                                                  259.9, 260.6, 254.6,    160.4, 161.0, 152.5,
+                                                  258.9, 258.0 ps         155.8, 159.8 ps
+Top clock port to the top's flops, mean (spread)  520.8 ps (58.1 ps)      307.7 ps (48.2 ps)
+Top clock port to the column bands' flops         537.7, 512.2, 521.6,    324.3, 304.5, 310.0,
+                                                  517.9 ps                307.3 ps
+Largest insertion, late                           593.9 ps                413.2 ps
+Skew over register and SRAM clock pins, late      96.3 ps                 98.9 ps
+I/O reference register                            not read                not read
+================================================  ======================  ======================
 
-The stop's port-register mean is the sign-off's figure at TT and FF as
-well as SS (203.8 ps at TT). Neither the stop's 200 ps nor its 30 ps spread
-is met yet. The I/O reference that the sign-off picks lies on the
-east-south column band, 10 ps after the stops' flops through their views
-(about 515 ps), and the flow's own pick on the west-north band arrives at
-558.7 ps.
+The port-register row gives the port register farthest from the mean
+midway latency of every ``fclk`` register, with that mean in parentheses.
+The column bands are listed west north, west south, east north and east
+south. Neither the stop's 200 ps nor its 30 ps spread is met by the stop of
+run 36 in the top of run 38, and the SRAM clock pins lead the flop mean of
+their stop by 26.5 to 50.9 ps at SS. The flat check meets its limits on the
+largest insertion (595 ps), the skew (100 ps) and the stop pins at SS
+(10 ps). It misses the stop pins at FF by 0.6 ps and the port registers at
+both corners against 45.4 ps (5% of the period), with ``scan_in_port_31``
+the farthest. At FF its late arrivals at the stop pins lie 20.8 to 22.4 ps
+after the top's early ones.
 
 3 Top floorplan and clock
 =========================

@@ -8,8 +8,8 @@
 # with every other wire held (flow/held_route.py, flow/splice_wires.py). It
 # keeps the swapped database when the router leaves markers or the result is
 # worse. It is not part of the chain to the finish: on run 36's stop the
-# router's violations fell from 16,915 after the first iteration to 1,322
-# after the fifth for the 1,877 nets around 189 changed cells (run 42).
+# router left 678 markers after 30 iterations (16,915 after the first) on
+# the 1,877 nets around 189 changed cells (run 42).
 
 .PHONY: stop-fix
 stop-fix: $(STOP_BUILD)/6_fix.odb

@@ -112,6 +112,8 @@ command, which the project needs and does not contain.
 | `make model` | Both Murphi models and the reference-model figures (outside CI) |
 | `make stop-place` | `ring_stop` through synthesis, scan, floorplan, power grid and placement |
 | `make stop-gds stop-views` | `ring_stop` through clock tree, routing and finish to GDS, and its views |
+| `make stop-fix` | Repair of the routed stop on its extracted wires, with only the changed nets routed again (outside the chain, `runs/ring_stop_held_route.rst`) |
+| `make stop-straps` | M5 strap pairs added to the routed stop where the flow's static drop is highest (outside the chain, same record) |
 | `make top-place` | `ring_fabric` through placement on the stop's abstract |
 | `make top-gds` | `ring_fabric` through clock tree, routing and finish to GDS |
 | `make handoff` | Every view of both levels and a manifest, from the final databases |
