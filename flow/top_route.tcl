@@ -32,31 +32,39 @@ set_dont_use [concat $top_dont_use $slvt_cells]
 set_routing_layers -signal M2-M7 -clock M6-M7
 
 # Run 38's one router marker sat on a stop input net that left its M4 pin on
-# the first M3 track outside the stop's east edge and dropped to M2 there: the
-# M2 pad of that via lay 13 nm from the stop's M2 obstruction, which covers
-# the stop up to its edge. A strip of M2 obstruction 30 nm wide along every
-# edge of each stop keeps such vias one track further out. The stops' halo
-# keeps cells 1 um away in x and 0.5 um in y, so no cell pin lies under it.
+# the first M3 track outside the stop's east edge and dropped to M2 on that
+# track: the via's M2 pad lay 13 nm from the stop's M2 obstruction, which
+# covers the stop up to its edge. A 30 nm M2 strip along the edges only moved
+# the marker to the strip (run 44). The first M3 track outside each stop's
+# east and west edges is therefore blocked, up to the spacing of the second,
+# so that vias there land one track further out. The ring pins on those edges
+# are on M4, and the north and south edges, whose pins are on M3, keep their
+# tracks.
 set block [ord::get_db_block]
-set m2 [[$block getTech] findLayer M2]
-set strip [expr {round(0.030 * [$block getDbUnitsPerMicron])}]
-set strips 0
+set m3 [[$block getTech] findLayer M3]
+set m3_grid [$block findTrackGrid $m3]
+lassign [$m3_grid getGridPatternX 0] track_origin track_count track_step
+set m3_half [expr {[$m3 getWidth] / 2}]
+set m3_space [$m3 getSpacing]
+set blocked 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "ring_stop"} {
         continue
     }
     set box [$inst getBBox]
-    set x0 [$box xMin]
-    set y0 [$box yMin]
-    set x1 [$box xMax]
-    set y1 [$box yMax]
-    foreach edge [list [list [expr {$x0 - $strip}] $y0 $x0 $y1] [list $x1 $y0 [expr {$x1 + $strip}] $y1] \
-                      [list $x0 [expr {$y0 - $strip}] $x1 $y0] [list $x0 $y1 $x1 [expr {$y1 + $strip}]]] {
-        odb::dbObstruction_create $block $m2 {*}$edge
-        incr strips
-    }
+    # First legal M3 track east of the edge, and the one after it
+    set east [$box xMax]
+    set first [expr {$track_origin + $track_step * int(ceil(double($east + $m3_space + $m3_half - $track_origin) / $track_step))}]
+    set second [expr {$first + $track_step}]
+    odb::dbObstruction_create $block $m3 $east [$box yMin] [expr {$second - $m3_half - $m3_space}] [$box yMax]
+    # First legal M3 track west of the edge, and the one before it
+    set west [$box xMin]
+    set first [expr {$track_origin + $track_step * int(floor(double($west - $m3_space - $m3_half - $track_origin) / $track_step))}]
+    set second [expr {$first - $track_step}]
+    odb::dbObstruction_create $block $m3 [expr {$second + $m3_half + $m3_space}] [$box yMin] $west [$box yMax]
+    incr blocked 2
 }
-puts "stop edges: $strips M2 strips of [expr {$strip / double([$block getDbUnitsPerMicron])}] um"
+puts "stop edges: first M3 track blocked on $blocked edges"
 
 global_route -congestion_iterations 50 -congestion_report_file $reports/6_congestion.rpt -verbose
 estimate_parasitics -global_routing
