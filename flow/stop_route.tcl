@@ -69,12 +69,12 @@ report_stop 6_grt $reports
 # run 29) and read -0.9 and -0.1 ps at SS after round 2.
 for {set round 1} {$round <= 2} {incr round} {
     global_route -start_incremental
-    # Routed and extracted, run 36 signed off 278 slew misses at SS (up to
-    # 0.39 ns against 0.32 ns on the queues' and the injector's wide nets,
-    # and 0.66 ns on one), so slew and capacitance are repaired with a
-    # margin of 20% on the global routes.
+    # A slew and capacitance margin of 20% here, meant for the 278 slew misses
+    # that run 36 signed off, inserted 543 buffers in the first round (261
+    # without it in run 30), left the incremental global route congested and
+    # read -126.2 ps after the round, against -82.3 ps (run 45).
     set stopped [catch {
-        repair_design -slew_margin 20 -cap_margin 20
+        repair_design
         repair_stop 5 5 -skip_buffer_removal
     } message]
     legalize
