@@ -133,6 +133,23 @@ port registers' spread (47.9 ps at SS, 55.2 ps at FF, against 45.4 ps) and
 the stop pins at FF (10.6 ps against 10 ps); the budgets hold in 52 of 74
 contexts at SS and 50 at FF; the top's scan shift passes (103 passed, 0
 failed).
+Runs 39 to 47 have their own record (``ring_stop_held_route.rst``). Run 39
+is the stop with M5 straps every 2.7 um, whose global route overflowed by
+287 edges and stopped the route stage. Runs 40 and 42 repair run 36's
+routed stop on its extracted wires and route only the changed nets, with
+every other wire held as special wires (stage ``stop-fix``); run 40 was
+stopped in the router's first iteration (45,958 violations), and run 42's
+route ended at its bound of 30 iterations with 678 markers, so the stage
+kept its input; its edits had read -11.6 ps at SS and +5.0 ps at FF before
+the route. Run 41 runs the same router on run 38's one marker, which moved
+to other nets of the same stop edge. Run 43 adds M5 straps where the flow's
+own drop is highest, which is not where sign-off's is; it was stopped. Run
+44 is the top with M2 strips along the stop edges, whose one marker moved
+onto a strip; it was stopped in the detailed route. Run 45 is the stop's
+route stage with a 20% slew margin, which read -126.2 ps after its first
+round and was stopped by mistake in its second. Runs 46 and 47 are the top
+with the first M3 track outside the stops blocked and the stop's route stage
+without the margin; their figures are in the record.
 
 =====  ============  ========  ==========  ========  ========  =========  =========  ===========  =====================
 Run    Level         Commit    Stage       WNS ps    TNS ps    Hold ps    Overflow   DRC          Cell area um2
@@ -175,6 +192,13 @@ Run    Level         Commit    Stage       WNS ps    TNS ps    Hold ps    Overfl
 36     ring_stop     27973da   signoff     -9.8      -302.0    -17.8      0          0            6,331
 37     ring_stop     (trial)   route       -81.9               -32.4      0          0 (router)   repair not reached
 38     ring_fabric   84f217f   route, so   +10.7               +0.6       0          1 (router)   top cells 2,341
+39     ring_stop     96e1a05   grt                                        287                     stopped (GRT-0116)
+40     ring_stop     (trial)   fix         -7.6                +5.0                  45,958       routing stopped
+41     ring_fabric   (trial)   markers                                               2 (router)   stopped
+42     ring_stop     (trial)   fix         -11.6     -233.1    +5.0                  678          kept the input
+43     ring_stop     (trial)   straps                                                             stopped
+44     ring_fabric   240626f   route                                      0          1 (router)   stopped
+45     ring_stop     4a4a586   grt         -126.2              -25.2      congested               stopped in round 2
 =====  ============  ========  ==========  ========  ========  =========  =========  ===========  =====================
 
 2 Records
@@ -202,6 +226,8 @@ Record                             Decision
                                    after ``GRT-0229`` and a fresh global route (-163.4 ps)
 ``ring_stop_eco.rst``              Threshold swap on the routed stop kept as stage ``6_eco``;
                                    a routed repair needs the routing session
+``ring_stop_held_route.rst``       Routed repairs with the kept wires held stay outside the
+                                   chain; the top blocks the first M3 track off the stop edges
 ``closure_attempts.rst``           Every documented attempt on each open miss, with its runs,
                                    figures and whether it was kept
 =================================  ============================================================

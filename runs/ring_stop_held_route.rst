@@ -1,10 +1,10 @@
 ..
    =============================================================================
-   ring_stop_held_route.rst : routed repairs with the kept wires held, runs 39 to 45
+   ring_stop_held_route.rst : routed repairs with the kept wires held, runs 39 to 47
    =============================================================================
 
 =====================================================================
-Run record: routed repairs with the kept wires held (runs 39 to 45)
+Run record: routed repairs with the kept wires held (runs 39 to 47)
 =====================================================================
 
 1 Result
@@ -28,9 +28,10 @@ chain to the finish.
 
 The same tool did not clear the top's one marker (run 41): every marker it
 met sat on the stop's east edge, where ring input nets leave their M4 pin on
-the first M3 track outside the stop and drop to M2 there. The top's route now
-keeps a 30 nm strip of M2 obstruction along every stop edge (commit 240626f,
-run 44).
+the first M3 track outside the stop and drop to M2 there. A 30 nm strip of
+M2 obstruction along every stop edge moved the marker onto the strip (run
+44). The top's route now blocks that first M3 track instead (commit
+ae6974e, run 46).
 
 Run 39 tried M5 supply straps every 2.7 um in the stop for its IR drop: the
 new placement overflowed the global route. Run 43 added strap pairs only
@@ -55,9 +56,15 @@ Run    Level        Commit    What                                          Resu
                               hold repair only
 43     ring_stop    (trial)   ``stop-straps`` on run 36 with the flow's     straps placed away from sign-off's
                               power at TT                                   hot spot, stopped
-44     ring_fabric  240626f   Top on run 36's stop with the M2 strips       see section 6
-45     ring_stop    4a4a586   Route stage and finish on run 30's tree,      see section 7
-                              12 threads
+44     ring_fabric  240626f   Top on run 36's stop with the M2 strips       1 marker on a strip from the 8th
+                                                                            iteration on, stopped about the 45th
+45     ring_stop    4a4a586   Route stage on run 30's tree, 12 threads,     -126.2 ps and -25.2 ps after round
+                              slew margin 20%                               1, stopped in round 2
+46     ring_fabric  ae6974e   Top on run 36's stop, first M3 track          see section 6
+                              outside the stops' east and west edges
+                              blocked
+47     ring_stop    6a9946d   Route stage on run 30's tree, no slew         see section 7
+                              margin, constraints read again, hold cells
 =====  ===========  ========  ============================================  ====================================
 
 3 Straps every 2.7 um (run 39)
@@ -131,15 +138,41 @@ stop's abstract covers M2 up to its edge, so the router's only legal drop is
 one track further out. The top's route stage now places a strip of M2
 obstruction 30 nm wide along every edge of each stop before the global route.
 
-6 Top with the M2 strips (run 44)
-=================================
+6 Top with blocked edge tracks (runs 44 and 46)
+===============================================
 
-Not yet measured.
+Run 44 placed the 30 nm M2 strips. Its detailed route fell from 6,272
+violations after the first iteration to 1 by the eighth and kept that one
+until it was stopped, at about the 45th. The marker had moved onto a strip, as
+the router's report at the 40th iteration shows.
 
-7 Route stage of 4a4a586 (run 45)
-=================================
+::
 
-Not yet measured.
+    violation type: Metal Spacing
+        srcs: obstruction:  net:net8806
+        bbox = (808.7700, 165.4200) - (808.7710, 165.4380) on Layer M2
+
+The via pad stood on the first M3 track again, now 1 nm from the strip.
+Commit ae6974e blocks that track on M3 instead, from each stop's east and
+west edge up to the spacing of the second track, so that the via lands on
+the second track, 49 nm from the stop's M2 obstruction. Run 46 is the top
+with that change. Not yet measured.
+
+7 Route stage with and without a slew margin (runs 45 and 47)
+=============================================================
+
+Run 45 is the route stage of 4a4a586 on run 30's tree, with slew and
+capacitance repaired at a 20% margin. Its first round inserted 543 buffers
+in 330 nets, against 261 in 139 nets in run 30, and its incremental global
+route ended congested (``GRT-0115``). It read -126.2 ps at SS and -25.2 ps
+at FF after the round, against -82.3 ps and -15.4 ps in run 30. The run was
+stopped by mistake in its second round, so it has no routed result. Commit
+6a9946d takes the margin out again. The hold repair left the scan link into
+``u_ccw_slot/out_flit[188]`` at -15.4 ps, as in run 30 (``RSZ-0064``).
+
+Run 47 is the route stage of 6a9946d on the same tree, with the constraints
+read again on the global routes and a delay cell in front of each hold
+endpoint that the rounds leave. Not yet measured.
 
 8 Straps where the flow's drop is highest (run 43)
 ==================================================

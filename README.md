@@ -27,19 +27,25 @@ keeps every wire. Its `signoff run` reads setup -9.8 ps at SS on the
 slew misses and IR 0.558% against 0.5%; LVS, DRC, the clock items and 25
 checks pass, and it ends FAIL only on `record`, as it was not run with
 `--record`. A repair that adds cells to the routed stop cannot be routed
-again without routing the whole block (runs 33 and 37), so slew, hold and the
-last setup paths stay open. The top built on run 36's stop (run 38, commit
+again without routing the whole block (runs 33 and 37). With every kept wire
+held as a special wire (stage `stop-fix`, outside the chain), a repair of 189
+cells still left 678 router markers after 30 iterations (run 42), so slew,
+hold and the last setup paths stay open. Straps every 2.7 um for the IR drop
+overflowed the global route (run 39). The top built on run 36's stop (run 38, commit
 84f217f) pads hold at the stops' input pins and picks its budget reference on
 the parasitics as sign-off does; its sign-off slack and electrical items,
 run alone, pass (setup +10.7 ps, hold +0.6 ps), which closes the top's
 `client_ready` hold miss; its clock, IR, LVS and SDC items pass too, and
 the router left one M2 spacing marker beside `u_stop_4` that the routing
-item fails. No clean `make
+item fails. That marker is a via pad on the first M3 track outside the stop's
+edge, which the top's route now blocks (commit ae6974e, not yet measured in
+a finished run). No clean `make
 signoff` has finished all its steps: the fifth attempt (run 29) is the only
 one to reach the stop's sign-off, the top and the hand-off. Every miss is
 listed with its figure and cause in `signoff/pending`, the attempts on each
-in `runs/closure_attempts.rst`, the repair of the routed stop in
-`runs/ring_stop_eco.rst`, and the runs in `runs/README.rst`.
+in `runs/closure_attempts.rst`, the repairs of the routed stop in
+`runs/ring_stop_eco.rst` and `runs/ring_stop_held_route.rst`, and the runs in
+`runs/README.rst`.
 
 **RTL freeze: declared at commit e0fe0ab.** After it, four changes were made
 at the request of the layout reports, each naming its run: a duplicated
@@ -122,7 +128,9 @@ command, which the project needs and does not contain.
 Each stage writes a database under `build/` and reruns only when the content
 of its inputs changes. In run 29 the stop alone took 3 h 27 min from an
 empty build folder on eight threads, 3 h 2 min of it in the route stage, and
-its sign-off 34 min. The top's flow and sign-off come on top of that.
+its sign-off 34 min. The top's flow and sign-off come on top of that. The
+stop's back end runs on 12 threads since commit 4a4a586, which no finished
+run has measured yet.
 
 ## Layout of the repository
 
