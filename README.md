@@ -68,9 +68,9 @@ Figures marked (estimate) rest on the SRAM's typical-only timing view.
 | Reference model at the chosen depths | at least 0.7, at most 2 laps | 0.720, 2 laps | `model/ring_model.py --depth 2 --inject-depth 4`, commit aa24315 |
 | Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 (ring_fabric) | `signoff` mutants alone, commit 1255b0b (29 of 30 at 0aadec2) |
 | Stop setup and hold, routed | met at SS and FF | setup -9.8 ps, hold -17.8 ps (estimate) | run 36 (run 15: -28.5 ps, -8.0 ps) |
-| Stop clock, pin to flops, routed | about 200 ps, at most 220 ps | 260.0 ps mean at the port registers (sign-off), 281.0 ps over all flops | runs 15 and 14 |
-| Stop flop spread, routed | within 30 ps | 88.4 ps (68.0 ps between the 1st and 99th percentile) | run 14 |
-| Stop SRAM clock pins | 20 to 40 ps before the flop mean | 45 ps before to 10 ps after | run 14 |
+| Stop clock, pin to flops, routed | about 200 ps, at most 220 ps | 295.1 to 297.1 ps mean over the eight stops at SS, late (197.2 to 198.1 ps at FF) | `make clock-figures` on runs 36 and 38 (281.0 ps in run 14) |
+| Stop flop spread, routed | within 30 ps | 58.8 ps at SS, 51.4 ps at FF | same (88.4 ps in run 14) |
+| Stop SRAM clock pins | 20 to 40 ps before the flop mean | 26.5 to 50.9 ps before at SS | same (45 ps before to 10 ps after in run 14) |
 | Top setup and hold, routed, stop views | met | sign-off, slack alone: setup +10.7 ps at SS, hold +0.6 ps at FF, both modes; electrical passes | run 38 (run 23: hold -12.7 ps on `client_ready`) |
 | Top stop clock pins | within 10 ps at SS and FF | 6.5 ps at SS, 10.6 ps at FF (flat); 6.6 ps and 9.1 ps in the flow | `make clock-figures` on runs 36 and 38 |
 | Flat setup and hold, both levels, both modes | met | setup -52.4 ps on inputs into the stops at SS, met inside them; hold -17.8 ps inside the stops at FF, met on the I/O and top-to-stop paths; shift setup met | `make flat-timing` on runs 36 and 38 |
