@@ -60,10 +60,11 @@ Run    Level        Commit    What                                          Resu
                                                                             iteration on, stopped about the 45th
 45     ring_stop    4a4a586   Route stage on run 30's tree, 12 threads,     -126.2 ps and -25.2 ps after round
                               slew margin 20%                               1, stopped in round 2
-46     ring_fabric  ae6974e   Top on run 36's stop, first M3 track          see section 6
+46     ring_fabric  ae6974e   Top on run 36's stop, first M3 track          0 router markers, finished to GDS
                               outside the stops' east and west edges
                               blocked
-47     ring_stop    6a9946d   Route stage on run 30's tree, no slew         see section 7
+47     ring_stop    6a9946d   Route stage on run 30's tree, no slew         -3.0 ps and +5.7 ps before the
+                                                                            detailed route, stopped in it
                               margin, constraints read again, hold cells
 =====  ===========  ========  ============================================  ====================================
 
@@ -156,7 +157,10 @@ The via pad stood on the first M3 track again, now 1 nm from the strip.
 Commit ae6974e blocks that track on M3 instead, from each stop's east and
 west edge up to the spacing of the second track, so that the via lands on
 the second track, 49 nm from the stop's M2 obstruction. Run 46 is the top
-with that change. Not yet measured.
+with that change on run 36's stop. Its detailed route went from 5,900
+violations after the first iteration to 0 after the seventh (route stage
+3,765 s), and the finish and GDS followed. Sign-off's routing check has not
+been run on it.
 
 7 Route stage with and without a slew margin (runs 45 and 47)
 =============================================================
@@ -172,7 +176,13 @@ stopped by mistake in its second round, so it has no routed result. Commit
 
 Run 47 is the route stage of 6a9946d on the same tree, with the constraints
 read again on the global routes and a delay cell in front of each hold
-endpoint that the rounds leave. Not yet measured.
+endpoint that the rounds leave. Its rounds read -49.1 ps and -3.0 ps at SS
+(run 30: -82.3 ps and -0.1 ps), and the hold endpoints that they left got
+26 delay cells, which took hold at FF from -15.4 ps to +5.7 ps before the
+detailed route, with setup kept at -3.0 ps. The detailed route on 12 threads
+went from 23,245 violations after the first iteration to 84 after the
+thirteenth, and had not finished when the run was stopped, so the run has
+no routed result.
 
 8 Straps where the flow's drop is highest (run 43)
 ==================================================

@@ -38,8 +38,8 @@ run alone, pass (setup +10.7 ps, hold +0.6 ps), which closes the top's
 `client_ready` hold miss; its clock, IR, LVS and SDC items pass too, and
 the router left one M2 spacing marker beside `u_stop_4` that the routing
 item fails. That marker is a via pad on the first M3 track outside the stop's
-edge, which the top's route now blocks (commit ae6974e, not yet measured in
-a finished run). No clean `make
+edge, which the top's route now blocks (commit ae6974e): run 46 routed with
+0 router markers, and sign-off has not been run on it. No clean `make
 signoff` has finished all its steps: the fifth attempt (run 29) is the only
 one to reach the stop's sign-off, the top and the hand-off. Every miss is
 listed with its figure and cause in `signoff/pending`, the attempts on each
