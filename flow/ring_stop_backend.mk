@@ -31,10 +31,11 @@ STOP_VIEW_FILES := $(BACKEND_VIEWS)/ring_stop.lef $(BACKEND_VIEWS)/ring_stop.v \
                    $(BACKEND_VIEWS)/ring_stop.spef $(BACKEND_VIEWS)/ring_stop_SS.lib \
                    $(BACKEND_VIEWS)/ring_stop_TT.lib $(BACKEND_VIEWS)/ring_stop_FF.lib
 
-.PHONY: stop-cts stop-route stop-route-clean stop-eco stop-final stop-gds stop-views FORCE
+.PHONY: stop-cts stop-grt stop-route stop-route-clean stop-eco stop-final stop-gds stop-views FORCE
 FORCE:
 
 stop-cts:   $(STOP_BUILD)/5_cts.odb
+stop-grt:   $(STOP_BUILD)/6_grt.odb
 stop-route: $(STOP_BUILD)/6_route.odb
 stop-eco:   $(STOP_BUILD)/6_eco.odb
 stop-route-clean: $(STOP_BUILD)/6_route_clean1.odb
@@ -49,8 +50,11 @@ stop-views: $(STOP_VIEW_FILES)
 $(STOP_BUILD)/stamps/cts: FORCE
 	@scripts/content_stamp.sh $@ flow/stop_cts.tcl flow/stop_clock.tcl $(STOP_SDC) $(BACKEND_COMMON)
 
+$(STOP_BUILD)/stamps/grt: FORCE
+	@scripts/content_stamp.sh $@ flow/stop_grt.tcl $(STOP_SDC) $(BACKEND_COMMON)
+
 $(STOP_BUILD)/stamps/route: FORCE
-	@scripts/content_stamp.sh $@ flow/stop_route.tcl flow/route_clean.tcl $(STOP_SDC) $(BACKEND_COMMON)
+	@scripts/content_stamp.sh $@ flow/stop_route.tcl flow/route_clean.tcl $(BACKEND_COMMON)
 
 $(STOP_BUILD)/stamps/eco: FORCE
 	@scripts/content_stamp.sh $@ flow/stop_eco.tcl $(STOP_SDC) $(BACKEND_COMMON)
@@ -97,7 +101,12 @@ $(STOP_BUILD)/5_cts.odb: $(STOP_BUILD)/4_place.odb $(STOP_BUILD)/stamps/cts
 # part of the chain: on run 27 its pass stopped with DRT-1231 (a scan-enable
 # pin without access point on a net it had not touched). It is kept as a
 # target of its own on the bounded route.
-$(STOP_BUILD)/6_route.odb: $(STOP_BUILD)/5_cts.odb $(STOP_BUILD)/stamps/route
+# Global route and repair on its parasitics, then the detailed route from the
+# saved global route in a session of its own.
+$(STOP_BUILD)/6_grt.odb: $(STOP_BUILD)/5_cts.odb $(STOP_BUILD)/stamps/grt
+	$(call backend_stage,flow/stop_grt.tcl,6_grt)
+
+$(STOP_BUILD)/6_route.odb: $(STOP_BUILD)/6_grt.odb $(STOP_BUILD)/stamps/route
 	$(call backend_stage,flow/stop_route.tcl,6_route)
 
 $(STOP_BUILD)/6_route_clean1.odb: $(STOP_BUILD)/6_route.odb
