@@ -438,3 +438,110 @@ proc split_clock_leaves {block max_span far_distance} {
     }
     puts "clock sinks: $split wide leaves split, $far far flops buffered"
 }
+
+# -----------------------------------------------------------------------------
+# Clock cells beside the supply straps
+# -----------------------------------------------------------------------------
+
+# The clock buffers and gates draw the largest currents of the workload: run
+# 36 signed off its worst static drop (0.558%) at a BUFx16f of the register
+# tree drawing 34.5 uW, 2.0 um from the nearest M5 strap pair, where the
+# current runs along the 18 nm M1 and M2 rails. Each clock buffer and clock
+# gate more than max_offset from the middle of an M5 strap pair is moved
+# there along its row before legalization; it moves by half a strap pitch
+# (2.7 um) at most, which the tree's estimate does not notice.
+proc strap_pair_centers {block layer_name} {
+    set vdd {}
+    set vss {}
+    foreach name {VDD VSS} {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "clock_cells_to_straps: no net $name"
+        }
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [[$box getTechLayer] getName] ne $layer_name} {
+                    continue
+                }
+                # Straps run upright: taller than wide.
+                if {[$box getDY] > 10 * [$box getDX]} {
+                    lappend [string tolower $name] [expr {([$box xMin] + [$box xMax]) / 2}]
+                }
+            }
+        }
+    }
+    set vdd [lsort -integer -unique $vdd]
+    set vss [lsort -integer -unique $vss]
+    if {![llength $vdd] || ![llength $vss]} {
+        error "clock_cells_to_straps: no upright $layer_name straps on VDD and VSS"
+    }
+    set centers {}
+    foreach x $vdd {
+        set nearest [lindex $vss 0]
+        foreach y $vss {
+            if {abs($y - $x) < abs($nearest - $x)} {
+                set nearest $y
+            }
+        }
+        lappend centers [expr {($x + $nearest) / 2}]
+    }
+    return $centers
+}
+
+proc nearest_offset {centers x} {
+    set best ""
+    foreach center $centers {
+        if {$best eq "" || abs($center - $x) < abs($best)} {
+            set best [expr {$center - $x}]
+        }
+    }
+    return $best
+}
+
+proc clock_cell_offsets {block centers} {
+    set offsets {}
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![string match BUF* $master] && ![string match ICG* $master]} {
+            continue
+        }
+        set output [output_iterm $inst]
+        if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+            continue
+        }
+        lappend offsets [list $inst [nearest_offset $centers [lindex [inst_center $inst] 0]]]
+    }
+    return $offsets
+}
+
+proc offset_summary {block offsets label} {
+    set dbu [$block getDbUnitsPerMicron]
+    set values [lsort -real [lmap entry $offsets {expr {abs([lindex $entry 1]) / double($dbu)}}]]
+    if {![llength $values]} {
+        error "clock_cells_to_straps: no clock cells found"
+    }
+    puts [format "clock cells to strap pairs, %s: %d cells, mean %.2f um, largest %.2f um" $label \
+        [llength $values] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [lindex $values end]]
+}
+
+proc clock_cells_to_straps {block max_offset legalize_body} {
+    set dbu [$block getDbUnitsPerMicron]
+    set site [[[lindex [$block getRows] 0] getSite] getWidth]
+    set centers [strap_pair_centers $block M5]
+    set offsets [clock_cell_offsets $block $centers]
+    offset_summary $block $offsets before
+    set moved 0
+    foreach entry $offsets {
+        lassign $entry inst offset
+        if {abs($offset) <= $max_offset * $dbu} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set x [expr {$x + $site * round(double($offset) / $site)}]
+        $inst setLocation $x $y
+        incr moved
+    }
+    puts "clock cells to strap pairs: $moved moved"
+    uplevel 1 $legalize_body
+    offset_summary $block [clock_cell_offsets $block $centers] after
+}

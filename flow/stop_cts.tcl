@@ -163,6 +163,11 @@ balance_clock $clock_net $gates $srams 0 4 {} {
     estimate_parasitics -placement
 }
 
+clock_cells_to_straps $block 0.5 {
+    legalize
+    estimate_parasitics -placement
+}
+
 # -----------------------------------------------------------------------------
 # Timing repair
 # -----------------------------------------------------------------------------
