@@ -122,17 +122,19 @@ specification) and the run that covers it.
      - Turnaround registers sit at the upstream end of their column, the top
        pads its own links, and hold cells are planned at about 7% of cell
        area.
-     - The hold-buffer area script after routing: 2.65% of the stop's cell
-       area (run 36) and 2.05% of the top's (run 38), against 10% (3.08% and
-       4.43% in runs 14 and 16).
+     - The hold-buffer area script after routing: 2.54% of the stop's cell
+       area (run 48, with hold met in its sign-off) and 2.05% of the top's
+       (run 38), against 10% (2.65% in run 36; 3.08% and 4.43% in runs 14
+       and 16).
    * - R12 IR-drop split
      - The SRAM rows beside the spine reach about 2 W/mm2, so the top, not
        the stop, needs most of the 3%.
      - Minor
      - 0.5% for the stop and 2.5% for the top, with the top fed at pad-sized
        bump areas.
-     - ``signoff`` ir: the stop drops 0.558% fed at its pins (run 36; 0.47%
-       in run 15), over its 0.5%, and
+     - ``signoff`` ir: the stop drops 0.525% on VDD and 0.574% on VSS fed
+       at its pins (run 48; 0.558% in run 36, 0.47% in run 15), over its
+       0.5%, and
        the top 1.67% on VDD and 1.65% on VSS fed at its bumps with 0.544 um
        M7 straps every 5.4 um over the stops (run 18, ``ir`` and ``drc``
        run alone, the deck finding no marker), against 4.31% (run 9) and

@@ -150,6 +150,15 @@ route stage with a 20% slew margin, which read -126.2 ps after its first
 round and was stopped by mistake in its second. Runs 46 and 47 are the top
 with the first M3 track outside the stops blocked and the stop's route stage
 without the margin; their figures are in the record.
+Runs 46 (its sign-off) and 48 to 50 have their own record
+(``ring_stop_route_split.rst``). Run 46's sign-off passes the routing check
+and the other checks whose results are in its record; its row gives the
+flow's final slack (setup +8.2 ps at SS, hold +3.5 ps at FF). Run 48 is run 47's
+global route routed in detail by the new stage of its own (0 markers), with
+the threshold swap, finish and views; its sign-off meets hold and misses
+setup by 5.5 ps, with 247 slew misses and a drop of 0.574%. Run 49 is the
+tree with the clock cells at the strap pairs, routed globally; run 50 is the
+top on run 48's stop.
 
 =====  ============  ========  ==========  ========  ========  =========  =========  ===========  =====================
 Run    Level         Commit    Stage       WNS ps    TNS ps    Hold ps    Overflow   DRC          Cell area um2
@@ -199,6 +208,10 @@ Run    Level         Commit    Stage       WNS ps    TNS ps    Hold ps    Overfl
 43     ring_stop     (trial)   straps                                                             stopped
 44     ring_fabric   240626f   route                                      0          1 (router)   stopped
 45     ring_stop     4a4a586   grt         -126.2              -25.2      congested               stopped in round 2
+46     ring_fabric   ae6974e   route, so   +8.2                +3.5       0          0            top cells 2,350
+47     ring_stop     6a9946d   grt         -3.0                +5.7       0                       route stopped
+48     ring_stop     66736aa   signoff     -5.5      -38.0     +0.3       0          0            6,349
+49     ring_stop     b24fecb   cts, grt    -10.3               +3.0       0                       not yet routed
 =====  ============  ========  ==========  ========  ========  =========  =========  ===========  =====================
 
 2 Records
@@ -228,6 +241,8 @@ Record                             Decision
                                    a routed repair needs the routing session
 ``ring_stop_held_route.rst``       Routed repairs with the kept wires held stay outside the
                                    chain; the top blocks the first M3 track off the stop edges
+``ring_stop_route_split.rst``      Detailed route in a stage of its own: run 48 meets hold
+                                   and misses setup by 5.5 ps; clock cells at the strap pairs
 ``closure_attempts.rst``           Every documented attempt on each open miss, with its runs,
                                    figures and whether it was kept
 =================================  ============================================================

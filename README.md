@@ -18,34 +18,27 @@ around the spine, the south row at R180, with the turnaround registers in
 the end columns.
 
 **Status: not signed off, and release 1.0 not made.** The best routed stop
-is run 36: run 30's routed block (the route stage of ebcdec7, 0 router
-violations) after the flow's threshold-swap stage `6_eco` (commit 27973da),
-which swaps 274 LVT cells on failing setup paths for their SLVT twins and
-keeps every wire. Its `signoff run` reads setup -9.8 ps at SS on the
-`slice_dest` fan-out into the injector's write enables (from -31.2 ps in run
-32), hold -17.8 ps at FF on a scan link of the counter-clockwise slot, 278
-slew misses and IR 0.558% against 0.5%; LVS, DRC, the clock items and 25
+is run 48 (commit 66736aa): the route stage of 6a9946d on run 30's tree,
+whose detailed route now runs in a stage of its own from the saved global
+route (0 router markers), followed by the threshold-swap stage `6_eco`. Its
+`signoff run` meets hold for the first time (+0.3 ps at FF, from -17.8 ps in
+run 36) and reads setup -5.5 ps at SS on 22 slice input paths into the
+injector, 247 slew misses at SS and a static drop of 0.574% against 0.5% at
+the same clock buffer as before; LVS, DRC, routing, the clock items and 24
 checks pass, and it ends FAIL only on `record`, as it was not run with
-`--record`. A repair that adds cells to the routed stop cannot be routed
-again without routing the whole block (runs 33 and 37). With every kept wire
-held as a special wire (stage `stop-fix`, outside the chain), a repair of 189
-cells still left 678 router markers after 30 iterations (run 42), so slew,
-hold and the last setup paths stay open. Straps every 2.7 um for the IR drop
-overflowed the global route (run 39). The top built on run 36's stop (run 38, commit
-84f217f) pads hold at the stops' input pins and picks its budget reference on
-the parasitics as sign-off does; its sign-off slack and electrical items,
-run alone, pass (setup +10.7 ps, hold +0.6 ps), which closes the top's
-`client_ready` hold miss; its clock, IR, LVS and SDC items pass too, and
-the router left one M2 spacing marker beside `u_stop_4` that the routing
-item fails. That marker is a via pad on the first M3 track outside the stop's
-edge, which the top's route now blocks (commit ae6974e): run 46 routed with
-0 router markers, and sign-off has not been run on it. No clean `make
-signoff` has finished all its steps: the fifth attempt (run 29) is the only
-one to reach the stop's sign-off, the top and the hand-off. Every miss is
-listed with its figure and cause in `signoff/pending`, the attempts on each
-in `runs/closure_attempts.rst`, the repairs of the routed stop in
-`runs/ring_stop_eco.rst` and `runs/ring_stop_held_route.rst`, and the runs in
-`runs/README.rst`.
+`--record`. The tree stage now places every clock buffer and clock gate at
+its nearest M5 strap pair (commit b24fecb) for that drop, which no routed
+stop has yet. A repair that adds cells to the routed stop cannot be routed
+again without routing the whole block (runs 33, 37 and 42), so the last
+slews and setup paths stay open. The top built on run 36's stop with the
+first M3 track off each stop edge blocked (run 46, commit ae6974e) passes
+sign-off's routing check, and its slack, electrical, clock, IR, LVS and SDC
+checks pass too; it fails `levels` only, because the stop is not signed off.
+No clean `make signoff` has finished all its steps: the fifth attempt (run
+29) is the only one to reach the stop's sign-off, the top and the hand-off.
+Every miss is listed with its figure and cause in `signoff/pending`, the
+attempts on each in `runs/closure_attempts.rst`, and the runs in
+`runs/README.rst` and their records.
 
 **RTL freeze: declared at commit e0fe0ab.** After it, four changes were made
 at the request of the layout reports, each naming its run: a duplicated
@@ -67,7 +60,7 @@ Figures marked (estimate) rest on the SRAM's typical-only timing view.
 | Most laps of any flit, uniform returns | at most 2 | 1 | same |
 | Reference model at the chosen depths | at least 0.7, at most 2 laps | 0.720, 2 laps | `model/ring_model.py --depth 2 --inject-depth 4`, commit aa24315 |
 | Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 (ring_fabric) | `signoff` mutants alone, commit 1255b0b (29 of 30 at 0aadec2) |
-| Stop setup and hold, routed | met at SS and FF | setup -9.8 ps, hold -17.8 ps (estimate) | run 36 (run 15: -28.5 ps, -8.0 ps) |
+| Stop setup and hold, routed | met at SS and FF | setup -5.5 ps on 22 endpoints, hold +0.3 ps (estimate) | run 48 (run 36: -9.8 ps, -17.8 ps) |
 | Stop clock, pin to flops, routed | about 200 ps, at most 220 ps | 295.1 to 297.1 ps mean over the eight stops at SS, late (197.2 to 198.1 ps at FF) | `make clock-figures` on runs 36 and 38 (281.0 ps in run 14) |
 | Stop flop spread, routed | within 30 ps | 58.8 ps at SS, 51.4 ps at FF | same (88.4 ps in run 14) |
 | Stop SRAM clock pins | 20 to 40 ps before the flop mean | 26.5 to 50.9 ps before at SS | same (45 ps before to 10 ps after in run 14) |
@@ -77,9 +70,9 @@ Figures marked (estimate) rest on the SRAM's typical-only timing view.
 | Clock insertion, top port to any pin, flat | at most 595 ps | 593.9 ps at SS, 413.2 ps at FF | `make clock-figures` on runs 36 and 38 |
 | Skew over all partitions and the top, flat | at most 100 ps | 96.3 ps at SS, 98.9 ps at FF | same |
 | Stop port budgets in eight contexts | 74 of 74 | 52 of 74 at SS, 50 of 74 at FF | `make budget-contexts` on runs 36 and 38 (48 of 74 on runs 14 and 16) |
-| Hold buffers | at most 10% of cell area | 2.65% stop (run 36), 2.05% top (run 38) | `make check-hold-area` |
-| SLVT share of cells | at most 28% | 1.6% stop (run 36), 0.2% top (run 38) | `make check-vt` |
-| Static IR drop | 0.5% stop, 2.5% top, 3% in all | 0.558% stop (run 36; 0.47% in run 15); top 1.67% on VDD and 1.65% on VSS with 0.544 um M7 straps every 5.4 um, which pass DRC (run 18, `ir` and `drc` alone); 2.23% in all (runs 36 and 18) | `signoff` ir |
+| Hold buffers | at most 10% of cell area | 2.54% stop (run 48), 2.05% top (run 38) | `make check-hold-area` |
+| SLVT share of cells | at most 28% | 2.6% stop (run 48), 0.2% top (run 38) | `make check-vt` |
+| Static IR drop | 0.5% stop, 2.5% top, 3% in all | 0.525% on VDD and 0.574% on VSS at the stop (run 48; 0.558% in run 36, 0.47% in run 15); top 1.67% on VDD and 1.65% on VSS with 0.544 um M7 straps every 5.4 um, which pass DRC (run 18, `ir` and `drc` alone); 2.23% in all (runs 36 and 18) | `signoff` ir |
 | Die area at 52% of the scan netlist | stop 23,750 um2, fabric 233,450 um2 | stop 23,515 um2 (run 15) | `signoff` goals |
 
 ## Own checks
@@ -92,10 +85,10 @@ marked so).
 |---|---|---|---|---|
 | Floorplan and scan order of the placed stop | `make check-floorplan` | `check-floorplan-bad` (CI) | pass | CI |
 | Four-state reset simulation | `make check-xstate` | `check-xstate-bad` (CI) | pass | CI |
-| Scan shift, stop, four chains | `make check-scan` | `check-scan-bad` (CI) | 13 passed, 0 failed on the routed stop | run 36 (run 14 before) |
+| Scan shift, stop, four chains | `make check-scan` | `check-scan-bad` (CI) | 13 passed, 0 failed on the routed stop | run 48 (runs 36 and 14 before) |
 | Scan shift, top, 34 chains through the stops | `make check-scan-top` | `check-scan-top-bad` | 103 passed, 0 failed | run 38 with run 36's stop (run 16 before) |
-| SLVT share | `make check-vt`, `check-vt-top` | `check-vt-bad` | pass, 1.6% at the stop and 0.2% at the top | runs 36 and 38 |
-| Hold-buffer area | `make check-hold-area`, `check-hold-area-top` | `check-hold-area-bad` | pass, 2.65% at the stop and 2.05% at the top | runs 36 and 38 |
+| SLVT share | `make check-vt`, `check-vt-top` | `check-vt-bad` | pass, 2.6% at the stop and 0.2% at the top | runs 48 and 38 |
+| Hold-buffer area | `make check-hold-area`, `check-hold-area-top` | `check-hold-area-bad` | pass, 2.54% at the stop and 2.05% at the top | runs 48 and 38 |
 | Flat timing, SS and FF, both modes | `make flat-timing` | `flat-timing-bad` | fails on I/O paths into the stops at SS (setup -52.4 ps) and inside the stops at FF (hold -17.8 ps, the stop's own misses); the top-to-stop links, shift setup and I/O hold pass | runs 36 and 38 (runs 14 and 16 before) |
 | Flat clock insertion, skew and stop pins | `make clock-figures` | `clock-figures-bad` | insertion 593.9 ps and skew 96.3 ps at SS (413.2 ps and 98.9 ps at FF) pass; the port registers lie within 47.9 ps at SS and 55.2 ps at FF of their mean, over 45.4 ps, and at FF the stop pins within 10.6 ps, over 10 ps | runs 36 and 38 |
 | Stop port budgets in all eight contexts | `make budget-contexts` | `budget-contexts-bad` | 52 of 74 at SS, 50 of 74 at FF | runs 36 and 38 |
@@ -117,7 +110,8 @@ command, which the project needs and does not contain.
 | `make bench` | The testbench's twelve runs on the RTL through `signoff` |
 | `make model` | Both Murphi models and the reference-model figures (outside CI) |
 | `make stop-place` | `ring_stop` through synthesis, scan, floorplan, power grid and placement |
-| `make stop-gds stop-views` | `ring_stop` through clock tree, routing and finish to GDS, and its views |
+| `make stop-grt` | `ring_stop` through clock tree, global route and the repair on its parasitics (`6_grt.odb`) |
+| `make stop-gds stop-views` | `ring_stop` through the detailed route, threshold swap and finish to GDS, and its views |
 | `make stop-fix` | Repair of the routed stop on its extracted wires, with only the changed nets routed again (outside the chain, `runs/ring_stop_held_route.rst`) |
 | `make stop-straps` | M5 strap pairs added to the routed stop where the flow's static drop is highest (outside the chain, same record) |
 | `make top-place` | `ring_fabric` through placement on the stop's abstract |
@@ -129,8 +123,9 @@ Each stage writes a database under `build/` and reruns only when the content
 of its inputs changes. In run 29 the stop alone took 3 h 27 min from an
 empty build folder on eight threads, 3 h 2 min of it in the route stage, and
 its sign-off 34 min. The top's flow and sign-off come on top of that. The
-stop's back end runs on 12 threads since commit 4a4a586, which no finished
-run has measured yet.
+stop's back end runs on 12 threads since commit 4a4a586: run 48's detailed
+route took 2 h 9 min from the saved global route (run 30's, on 8 threads,
+3 h 12 min), and its sign-off 26 min on 8 cores.
 
 ## Layout of the repository
 
