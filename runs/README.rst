@@ -158,7 +158,9 @@ global route routed in detail by the new stage of its own (0 markers), with
 the threshold swap, finish and views; its sign-off meets hold and misses
 setup by 5.5 ps, with 247 slew misses and a drop of 0.574%. Run 49 is the
 tree with the clock cells at the strap pairs, routed globally; run 50 is the
-top on run 48's stop.
+top on run 48's stop, routed to 0 violations, whose build folder was lost
+with its machine before it was measured. Run 46's DRC had not finished
+either, so that sign-off has no verdict.
 
 =====  ============  ========  ==========  ========  ========  =========  =========  ===========  =====================
 Run    Level         Commit    Stage       WNS ps    TNS ps    Hold ps    Overflow   DRC          Cell area um2

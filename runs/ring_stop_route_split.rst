@@ -45,7 +45,8 @@ Run    Level         Commit    What                                          Res
                                strap pairs on run 30's placement, then       after the rounds -10.3 ps at SS,
                                the global-route stage; detailed route        +3.0 ps at FF; route stopped, see
                                stopped                                       section 5
-50     ring_fabric   66736aa   Top on run 48's stop                          see section 6
+50     ring_fabric   66736aa   Top on run 48's stop                          route 0 violations; build lost
+                                                                             before it was measured (section 6)
 =====  ============  ========  ============================================  ======================================
 
 3 Top sign-off on the blocked edge tracks (run 46)
@@ -55,7 +56,10 @@ Run    Level         Commit    What                                          Res
 check passes (6 of 7 items; the seventh is the pending list's own item,
 which fails because its ``ring_fabric:routing`` row had nothing left under
 it), and so do slack, electrical, clocks, ir, lvs, sdc, crossings and the
-function checks. Section 6 gives the figures of the top on run 48's stop.
+function checks. Its DRC (on 3 cores) was still running after 3 h 50 min and
+the levels check had not reported when the run ended with its machine, so
+the run has no verdict; levels cannot pass while the stop is not signed
+off.
 
 4 The stop routed from its saved global route (run 48)
 ======================================================
@@ -137,4 +141,7 @@ the time left. Its drop is therefore not measured.
 6 Top on run 48's stop (run 50)
 ===============================
 
-Not yet measured.
+Not measured. Run 50's detailed route reached 0 violations, but the machine
+that held its build folder was replaced before its finish stage, sign-off
+and flat checks were read, and the build folder did not survive. The top has
+no routed database on run 48's stop.

@@ -33,7 +33,9 @@ again without routing the whole block (runs 33, 37 and 42), so the last
 slews and setup paths stay open. The top built on run 36's stop with the
 first M3 track off each stop edge blocked (run 46, commit ae6974e) passes
 sign-off's routing check, and its slack, electrical, clock, IR, LVS and SDC
-checks pass too; it fails `levels` only, because the stop is not signed off.
+checks pass too; its DRC had not finished when the run ended with its
+machine, so it has no verdict, and `levels` cannot pass while the stop is not
+signed off.
 No clean `make signoff` has finished all its steps: the fifth attempt (run
 29) is the only one to reach the stop's sign-off, the top and the hand-off.
 Every miss is listed with its figure and cause in `signoff/pending`, the
