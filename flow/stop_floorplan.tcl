@@ -248,18 +248,9 @@ foreach pair {{0 1} {2 3}} {
     bank_region $block $dbu $west [list \
         [list $channel_left $core_margin $middle $band_bottom] \
         [list [lindex $sram_x $west] $band_bottom $middle $stage_top]]
-    # Bank 3's strip stops at the counter-clockwise slot's region: that
-    # ring's pins lie in the lower half of the band, at the strip's height,
-    # and with both groups in the corner every late router marker of runs
-    # 30 and 48 lay there (x 160 to 187 um, y 60 to 90 um). The clockwise
-    # pins lie above bank 0's strip, which keeps its full width.
-    set strip_right [expr {$channel_right + $sram_width}]
-    if {$east == 3} {
-        set strip_right [expr {min($strip_right, $core_right - $edge_width)}]
-    }
     bank_region $block $dbu $east [list \
         [list $middle $core_margin $channel_right $band_bottom] \
-        [list $middle $band_bottom $strip_right $stage_top]]
+        [list $middle $band_bottom [expr {$channel_right + $sram_width}] $stage_top]]
 }
 
 # The gap between banks 1 and 2 drew the read multiplexer, whose inputs then
