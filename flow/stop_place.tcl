@@ -95,18 +95,9 @@ detailed_placement -max_displacement {30 60}
 # output, eject and inject data), and the horizontal layers need about 24 um
 # of height for them at full use. A slot that the placement packs into a band
 # over 75% full overflows global routing there, so its cells are spread in
-# their vertical order over a span centred on the slot's ring pins.
+# their vertical order to 50% over a span centred on the slot's ring pins.
 # This is done ahead of timing repair and the clock tree, which then see the
 # slot where it stays.
-#
-# The spread aims at 42%, the span that the clockwise slot takes by itself
-# (37 um between its 5th and 95th percentile rows for 309.6 um2 of cells in
-# the 20 um width, run 52), and starts above any other unit's region that
-# shares its rows: bank 3's strip takes the counter-clockwise region's
-# lowest 14 um, and the legalizer moved the cells that the spread had put
-# there up out of it, so that run 52's slot lay in 25 um (y 64.8 to 89.9 um)
-# and every router marker after the 10th iteration lay there (1,807 of
-# 1,843), as in runs 30 and 48.
 proc spread_slot {block group prefix} {
     set dbu [$block getDbUnitsPerMicron]
     set box [lindex [[$group getRegion] getBoundaries] 0]
@@ -141,20 +132,8 @@ proc spread_slot {block group prefix} {
         }
     }
     set center [expr {[tcl::mathop::+ {*}[lmap pin $pins {expr {([$pin yMin] + [$pin yMax]) / 2.0}}]] / [llength $pins]}]
-    set floor [$box yMin]
-    foreach region [$block getRegions] {
-        if {$region eq [$group getRegion]} {
-            continue
-        }
-        foreach other [$region getBoundaries] {
-            if {[$other xMax] > [$box xMin] && [$other xMin] < [$box xMax]
-                    && [$other yMin] <= [$box yMin] && [$other yMax] > $floor} {
-                set floor [$other yMax]
-            }
-        }
-    }
-    set span [expr {$total / ($width * 0.42)}]
-    set low [expr {max($floor, min($center - $span / 2, [$box yMax] - $span))}]
+    set span [expr {$total / ($width * 0.50)}]
+    set low [expr {max([$box yMin], min($center - $span / 2, [$box yMax] - $span))}]
 
     set done 0.0
     foreach cell [lsort -real -index 0 $cells] {
@@ -163,9 +142,8 @@ proc spread_slot {block group prefix} {
         $inst setLocation $x [expr {round($low + $span * ($done + $area / 2) / $total)}]
         set done [expr {$done + $area}]
     }
-    puts [format "spread_slot: %s densest band %.0f%%, spread over %.1f um from %.1f um (free from %.1f um)" \
-        [$group getName] [expr {100 * $densest}] [expr {$span / $dbu}] [expr {$low / $dbu}] \
-        [expr {$floor / $dbu}]]
+    puts [format "spread_slot: %s densest band %.0f%%, spread over %.1f um from %.1f um" \
+        [$group getName] [expr {100 * $densest}] [expr {$span / $dbu}] [expr {$low / $dbu}]]
 }
 
 set block [ord::get_db_block]
