@@ -160,7 +160,13 @@ setup by 5.5 ps, with 247 slew misses and a drop of 0.574%. Run 49 is the
 tree with the clock cells at the strap pairs, routed globally; run 50 is the
 top on run 48's stop, routed to 0 violations, whose build folder was lost
 with its machine before it was measured. Run 46's DRC had not finished
-either, so that sign-off has no verdict.
+either, so that sign-off has no verdict. Runs 51 to 53 start from an empty
+build folder on a new machine and have their own record
+(``ring_stop_strap_cells.rst``): run 52 repeats run 49 exactly to its global
+route, and its detailed route was stopped with its markers in the east
+corner; runs 51 and 53 are two fixes for that corner, bank 3's strip cut
+and the slot spread higher, which failed at global route and were
+reverted.
 
 =====  ============  ========  ==========  ========  ========  =========  =========  ===========  =====================
 Run    Level         Commit    Stage       WNS ps    TNS ps    Hold ps    Overflow   DRC          Cell area um2
@@ -214,6 +220,10 @@ Run    Level         Commit    Stage       WNS ps    TNS ps    Hold ps    Overfl
 47     ring_stop     6a9946d   grt         -3.0                +5.7       0                       route stopped
 48     ring_stop     66736aa   signoff     -5.5      -38.0     +0.3       0          0            6,349
 49     ring_stop     b24fecb   cts, grt    -10.3               +3.0       0                       not yet routed
+50     ring_fabric   66736aa   route                                                 0 (router)   build lost
+51     ring_stop     14fd468   grt                                        13,676                  stopped (GRT-0116)
+52     ring_stop     856e300   grt, route  -10.3               +3.0       0          1,152        route stopped; 6,363 at grt
+53     ring_stop     a6ca1e5   grt         -272.2              -40.1      congested               stopped in round 2
 =====  ============  ========  ==========  ========  ========  =========  =========  ===========  =====================
 
 2 Records
@@ -245,6 +255,9 @@ Record                             Decision
                                    chain; the top blocks the first M3 track off the stop edges
 ``ring_stop_route_split.rst``      Detailed route in a stage of its own: run 48 meets hold
                                    and misses setup by 5.5 ps; clock cells at the strap pairs
+``ring_stop_strap_cells.rst``      Runs 51 to 53 from an empty build folder: run 49 repeated,
+                                   its detailed route stalls in the east corner; two corner
+                                   fixes fail at global route
 ``closure_attempts.rst``           Every documented attempt on each open miss, with its runs,
                                    figures and whether it was kept
 =================================  ============================================================

@@ -36,6 +36,13 @@ sign-off's routing check, and its slack, electrical, clock, IR, LVS and SDC
 checks pass too; its DRC had not finished when the run ended with its
 machine, so it has no verdict, and `levels` cannot pass while the stop is not
 signed off.
+The stop was built again from an empty build folder
+on a new machine (runs 51 to 53, `runs/ring_stop_strap_cells.rst`): run 52
+repeats run 49's tree and global route exactly, but its detailed route
+stalled in the east corner of the counter-clockwise slot and was stopped,
+so the drop with the clock cells at the strap pairs is still not measured,
+and the two fixes for that corner that were tried (runs 51 and 53) failed
+at global route and were reverted.
 No clean `make signoff` has finished all its steps: the fifth attempt (run
 29) is the only one to reach the stop's sign-off, the top and the hand-off.
 Every miss is listed with its figure and cause in `signoff/pending`, the
