@@ -7,7 +7,7 @@
 # when their content does.
 
 STOP_BUILD   ?= build/ring_stop
-STOP_THREADS ?= 6
+STOP_THREADS ?= 4
 STOP_SDC     ?= constraints/ring_stop_func.sdc
 STOP_KEEP    ?= ring_slot stop_injector eject_queue bank_arbiter reorder_buffer stop_drain
 

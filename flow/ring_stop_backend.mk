@@ -9,7 +9,12 @@
 STOP_BUILD      ?= build/ring_stop
 STOP_SDC        ?= constraints/ring_stop_func.sdc
 FLOW_HOME       ?= /opt/orfs/flow
-BACKEND_THREADS := 12
+# Clock tree and global route run on four threads, so that three placements
+# can be judged side by side, and the detailed route and the stages after it
+# on twelve. Each count is fixed, so that a run repeats exactly; the
+# detailed route's count is private, so that its inputs keep four.
+BACKEND_THREADS := 4
+ROUTE_THREADS   := 12
 BACKEND_LOGS    := $(STOP_BUILD)/logs
 BACKEND_VIEWS   := $(STOP_BUILD)/views
 
@@ -105,6 +110,9 @@ $(STOP_BUILD)/5_cts.odb: $(STOP_BUILD)/4_place.odb $(STOP_BUILD)/stamps/cts
 # saved global route in a session of its own.
 $(STOP_BUILD)/6_grt.odb: $(STOP_BUILD)/5_cts.odb $(STOP_BUILD)/stamps/grt
 	$(call backend_stage,flow/stop_grt.tcl,6_grt)
+
+$(STOP_BUILD)/6_route.odb $(STOP_BUILD)/6_route_clean1.odb $(STOP_BUILD)/6_eco.odb \
+$(STOP_BUILD)/7_final.odb: private BACKEND_THREADS = $(ROUTE_THREADS)
 
 $(STOP_BUILD)/6_route.odb: $(STOP_BUILD)/6_grt.odb $(STOP_BUILD)/stamps/route
 	$(call backend_stage,flow/stop_route.tcl,6_route)

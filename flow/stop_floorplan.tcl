@@ -270,6 +270,12 @@ $gap_blockage setSoft
 # neighbours run straight in both rows of the fabric. The clockwise ring takes
 # the upper part of the logic band and the counter-clockwise ring the lower.
 # North and south pins are on M3.
+#
+# The pins stand at the top of the band, not centred on it: centred, the
+# counter-clockwise pins began at the height of bank 3's register strip
+# (band bottom plus 14 um), whose rows then held the lower part of that slot,
+# and its cells were packed into 25 um of rows, where the detailed route
+# stalled (run 52). Raised, both slots lie above the bank strips.
 proc bus_bits {name width} {
     set bits {}
     for {set i [expr {$width - 1}]} {$i >= 0} {incr i -1} {
@@ -312,7 +318,8 @@ set ccw_out [concat ccw_out_valid [bus_bits ccw_out_flit 288]]
 
 set ring_pitch [expr {2 * $m4_pitch}]
 set ring_span [expr {$ring_pitch * ([llength $cw_in] + [llength $ccw_in])}]
-set cw_top [snap [expr {($band_top + $band_bottom + $ring_span) / 2}] $m4_offset $m4_pitch]
+set ring_top_margin 2.0
+set cw_top [snap [expr {$band_top - $ring_top_margin}] $m4_offset $m4_pitch]
 set ccw_top [expr {$cw_top - $ring_pitch * [llength $cw_in]}]
 
 set west_x 0.12
