@@ -95,7 +95,8 @@ South     38     M3     0.288          In the channels and the middle gap, ``fcl
                                        middle gap
 ========  =====  =====  =============  ===================================================
 
-The ring pins take 55.5 um of the 74.7 um band, centred on it. The supply
+The ring pins take 55.5 um of the 74.7 um band, from 2 um below its top
+(67.4 to 122.7 um above the stop's lower edge). The supply
 pins ``VDD`` and ``VSS`` are the stop's 23 horizontal M6 straps of each net,
 0.288 um wide every 5.4 um across the core.
 

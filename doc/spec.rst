@@ -661,11 +661,14 @@ The four SRAMs form one row along the south edge, banks 0 to 3 from west to
 east. All signal pins of a macro lie on one 46.8 um edge on M4, and each macro
 is placed at R0 or MY so that this edge faces a channel of logic holding that
 bank's write stage and read multiplexer. The logic band above the SRAM row,
-74.7 um high, holds the CW slot in a 16 um strip at the west edge and the CCW
-slot in one at the east edge. The eject queues, the injector, the arbiter and
-the drain are placed freely in the rest of the band, because eject queues
-held beside their slots stretched the arbitration path across the band
-(integration notes, section 1.3).
+74.7 um high, holds the CW slot in a 20 um strip at the west edge and the CCW
+slot in one at the east edge, each placed against its ring pins. Each bank's
+data registers and clock gate are held in the half of its channel that the
+bank's pins face and in a strip of rows 14 um high above its own SRAM, the
+bank strip. The eject queues, the injector, the arbiter and the drain are
+placed freely in the rest of the band, because eject queues held beside
+their slots stretched the arbitration path across the band (integration
+notes, section 1.3).
 
 Ring ports sit on the west and east sides, slice, client and credit ports on
 the north side, and clock, reset, age, configuration, status and scan ports on
@@ -995,14 +998,15 @@ to 5,883.6 um2, and utilization reads 53.3% (run 3).
 --------------
 
 The pins of the stop are counted against its edges in the following table,
-as the floorplan script places them and as the routed abstract of run 5
-shows them.
+as the floorplan script places them. The routed abstract of run 5 showed
+the same counts, layers and pitches with the ring pins centred on the band;
+they stand at its top since run 54.
 
 ========  ======  =====  ==========  ============================================
 Side      Pins    Layer  Pitch (um)  Edge used
 ========  ======  =====  ==========  ============================================
-West      578     M4     0.096       55.5 um, centred on the 74.7 um logic band
-East      578     M4     0.096       55.5 um, centred on the 74.7 um logic band
+West      578     M4     0.096       55.5 um, from 2 um below the top of the 74.7 um logic band
+East      578     M4     0.096       55.5 um, from 2 um below the top of the 74.7 um logic band
 North     543     M3     0.324       175.6 um of the 184.7 um core width
 South     38      M3     0.288       The two bank channels and the middle gap
 Supply    2       M6     5.4         23 straps of each net across the core
@@ -1019,8 +1023,16 @@ layer of each direction. The plan's M6 for ring pins and M5 for north pins
 would have put signal pins among the straps.
 
 The ring pins stand on every second M4 track, and a flit bit leaves on the
-east at the height at which it enters on the west. The top's links then
-cross each 12 um channel on M4 in a straight line in both rows, and the
+east at the height at which it enters on the west. They stand at the top of
+the logic band rather than centred on it. Centred, the counter-clockwise
+pins began at the height of bank 3's register strip, the rows above bank
+3's SRAM that hold its data registers and clock gate (section 9.2), and
+the counter-clockwise slot, which is placed against its pins, was then
+packed into the rows above the strip, where the detailed route of run 52
+stalled. Raised, both rings' pins lie above the bank strips: the
+counter-clockwise pins from 67.4 to 95.0 um and the clockwise pins from
+95.1 to 122.7 um above the die's lower edge. The top's links then cross
+each 12 um channel on M4 in a straight line in both rows, and the
 slice and client pins of the top stand on the M3 track of the stop pin that
 they feed. The top's clock runs on M6 and M7 and its mesh on M8 and M9,
 above the layers of the stops' signal pins. The north pitch of nine M3

@@ -95,9 +95,13 @@ detailed_placement -max_displacement {30 60}
 # output, eject and inject data), and the horizontal layers need about 24 um
 # of height for them at full use. A slot that the placement packs into a band
 # over 75% full overflows global routing there, so its cells are spread in
-# their vertical order to 50% over a span centred on the slot's ring pins.
-# This is done ahead of timing repair and the clock tree, which then see the
-# slot where it stays.
+# their vertical order to 42% over a span centred on the slot's ring pins,
+# the density at which the clockwise slot places itself. With the ring pins
+# at the top of the band, run 55 (42%) was the one of three placements whose
+# two repair rounds both finished without congesting the global route; at
+# 50%, run 54's first round stopped in legalization and run 56's rounds
+# congested the corner. This is done ahead of timing repair and the clock
+# tree, which then see the slot where it stays.
 proc spread_slot {block group prefix} {
     set dbu [$block getDbUnitsPerMicron]
     set box [lindex [[$group getRegion] getBoundaries] 0]
@@ -132,7 +136,7 @@ proc spread_slot {block group prefix} {
         }
     }
     set center [expr {[tcl::mathop::+ {*}[lmap pin $pins {expr {([$pin yMin] + [$pin yMax]) / 2.0}}]] / [llength $pins]}]
-    set span [expr {$total / ($width * 0.50)}]
+    set span [expr {$total / ($width * 0.42)}]
     set low [expr {max([$box yMin], min($center - $span / 2, [$box yMax] - $span))}]
 
     set done 0.0
