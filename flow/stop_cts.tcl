@@ -16,6 +16,7 @@ suppress_message STA 1212
 suppress_message STA 1140
 
 read_db $build/4_place.odb
+drop_regions
 read_lef [kit_lef SLVT]
 load_corners {ss ff}
 

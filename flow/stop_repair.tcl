@@ -67,9 +67,63 @@ proc join_regions {} {
     puts "join_regions: $joined cells joined a unit region"
 }
 
+# The unit regions hold the slots and the bank stages during placement. The
+# legalizer places a region's cells by a method of its own, which moved 853
+# of the counter-clockwise slot's cells by more than 5 um, up to 29 um, to
+# make room for the 25 clock buffers that the tree put into that region
+# (run 55's placement), although its rows were 20 to 60% full; each repair
+# round then lost its slack there (run 55: +0.4 ps before the second round's
+# legalization, -54.8 ps after it). From the tree on the regions are
+# removed, and the legalizer moves new and resized cells by its diamond
+# search alone.
+proc drop_regions {} {
+    set block [ord::get_db_block]
+    set dropped 0
+    foreach group [$block getGroups] {
+        foreach inst [$group getInsts] {
+            $group removeInst $inst
+        }
+        odb::dbGroup_destroy $group
+    }
+    foreach region [$block getRegions] {
+        odb::dbRegion_destroy $region
+        incr dropped
+    }
+    puts "drop_regions: $dropped unit regions removed"
+}
+
+# Each legalization reports the cells that it moved more than 5 um and the
+# ten that it moved furthest, with their unit region, so that a repair round
+# that loses its slack in legalization shows where.
 proc legalize {} {
     join_regions
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    array set before {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || [$inst isFixed]} { continue }
+        set before([$inst getName]) [$inst getLocation]
+    }
     detailed_placement -max_displacement {30 60}
+    set moves {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![info exists before($name)]} { continue }
+        lassign $before($name) x0 y0
+        lassign [$inst getLocation] x1 y1
+        set distance [expr {hypot($x1 - $x0, $y1 - $y0) / double($dbu)}]
+        if {$distance > 5.0} {
+            set group [$inst getGroup]
+            set region [expr {$group eq "NULL" ? "-" : [$group getName]}]
+            lappend moves [list $distance $name [[$inst getMaster] getName] $region \
+                [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] \
+                [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}]]
+        }
+    }
+    puts [format "legalize: %d cells moved more than 5 um" [llength $moves]]
+    foreach move [lrange [lsort -real -decreasing -index 0 $moves] 0 9] {
+        puts [format "legalize:   %6.1f um  %-50s %-24s %-18s (%.1f %.1f) to (%.1f %.1f)" {*}$move]
+    }
     check_placement -verbose
 }
 
