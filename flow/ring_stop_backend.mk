@@ -9,11 +9,12 @@
 STOP_BUILD      ?= build/ring_stop
 STOP_SDC        ?= constraints/ring_stop_func.sdc
 FLOW_HOME       ?= /opt/orfs/flow
-# Clock tree and global route run on four threads, so that three placements
-# can be judged side by side, and the detailed route and the stages after it
-# on twelve. Each count is fixed, so that a run repeats exactly; the
-# detailed route's count is private, so that its inputs keep four.
-BACKEND_THREADS := 4
+# Clock tree and global route run on three threads, as in run 59, so that
+# several placements can be judged side by side, and the detailed route and
+# the stages after it on twelve. Each count is fixed, so that a run repeats
+# exactly; the detailed route's count is private, so that its inputs keep
+# theirs.
+BACKEND_THREADS := 3
 ROUTE_THREADS   := 12
 BACKEND_LOGS    := $(STOP_BUILD)/logs
 BACKEND_VIEWS   := $(STOP_BUILD)/views
