@@ -166,7 +166,13 @@ build folder on a new machine and have their own record
 route, and its detailed route was stopped with its markers in the east
 corner; runs 51 and 53 are two fixes for that corner, bank 3's strip cut
 and the slot spread higher, which failed at global route and were
-reverted.
+reverted. Runs 54 to 59 start from empty build folders as well and have
+their own record (``ring_stop_raised_pins.rst``): with the ring pins at the
+top of the band the counter-clockwise slot no longer shares rows with bank
+3's strip, run 55 routed to 0 violations in 69 minutes and met the stop's
+IR limit in sign-off, and run 59 removes the unit regions after placement,
+whose legalization had moved the slot's cells by up to 29 um after the
+tree. Run 56 and the tree-stage trials of run 58 were not committed.
 
 =====  ============  ========  ==========  ========  ========  =========  =========  ===========  =====================
 Run    Level         Commit    Stage       WNS ps    TNS ps    Hold ps    Overflow   DRC          Cell area um2
@@ -224,6 +230,11 @@ Run    Level         Commit    Stage       WNS ps    TNS ps    Hold ps    Overfl
 51     ring_stop     14fd468   grt                                        13,676                  stopped (GRT-0116)
 52     ring_stop     856e300   grt, route  -10.3               +3.0       0          1,152        route stopped; 6,363 at grt
 53     ring_stop     a6ca1e5   grt         -272.2              -40.1      congested               stopped in round 2
+54     ring_stop     ddf043d   grt         -154.8              -186.9     0                       stopped in round 1
+55     ring_stop     1ba4d6c   sign-off    -34.4     -2,111    -1.6       0          0            6,348
+56     ring_stop     trial     grt         -511.6              +6.0       congested               stopped after the mend
+57     ring_fabric   ddf043d   route       +26.5               -1.4       0          0 (router)   placed-stop views
+58     ring_stop     trial     cts                                                                stopped after its report
 =====  ============  ========  ==========  ========  ========  =========  =========  ===========  =====================
 
 2 Records
@@ -258,6 +269,9 @@ Record                             Decision
 ``ring_stop_strap_cells.rst``      Runs 51 to 53 from an empty build folder: run 49 repeated,
                                    its detailed route stalls in the east corner; two corner
                                    fixes fail at global route
+``ring_stop_raised_pins.rst``      Runs 54 to 59: ring pins at the top of the band, the slot
+                                   spread at 42%, the stop routed in 69 minutes and within
+                                   its IR limit; unit regions removed after placement
 ``closure_attempts.rst``           Every documented attempt on each open miss, with its runs,
                                    figures and whether it was kept
 =================================  ============================================================
