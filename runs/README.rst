@@ -235,6 +235,7 @@ Run    Level         Commit    Stage       WNS ps    TNS ps    Hold ps    Overfl
 56     ring_stop     trial     grt         -511.6              +6.0       congested               stopped after the mend
 57     ring_fabric   ddf043d   route       +26.5               -1.4       0          0 (router)   placed-stop views
 58     ring_stop     trial     cts                                                                stopped after its report
+59     ring_stop     4be97e5   sign-off    +5.4                -2.9       0          1 (router)   6,435
 =====  ============  ========  ==========  ========  ========  =========  =========  ===========  =====================
 
 2 Records

@@ -3,9 +3,9 @@
    ring_stop_raised_pins.rst : raised ring pins and legalization, runs 54 to 59
    =============================================================================
 
-===========================================================================
+=============================================================================
 Run record: raised ring pins and legalization without regions (runs 54 to 59)
-===========================================================================
+=============================================================================
 
 1 Result
 ========
@@ -28,7 +28,12 @@ the counter-clockwise slot's cells by more than 5 um, up to 29 um, to make
 room for the 25 clock buffers that the tree put into the slot's region,
 although the region's rows were 20 to 60% full. Removing the unit regions
 once placement is done (run 59) took that to no cell moved more than 5 um
-after the tree, except one clock buffer by 5.7 um.
+after the tree, except one clock buffer by 5.7 um. Run 59 is the first stop
+to meet setup in sign-off: +5.4 ps at SS, with the drop at 0.376% on VDD and
+0.425% on VSS. It is not signed off: the detailed route left one short on
+M3 against VDD, which fails routing and LVS, hold reads -2.9 ps at FF on
+three slice-data inputs, 266 pins miss the slew limit at SS, and the port
+registers spread 48.1 ps against 45.45 ps (section 7).
 
 2 Runs
 ======
@@ -59,7 +64,8 @@ Run    Level         Commit    What                                             
 58     ring_stop     trial     Run 55's tree stage with legalization reports       853 slot cells moved over 5 um after
                                                                                    the tree; stopped
 59     ring_stop     4be97e5   Run 55 with the regions removed after placement     -0.7 ps at SS and +6.0 ps at FF after the
-                                                                                   global-route stage, no overflow
+                                                                                   global-route stage, no overflow; 1 router
+                                                                                   marker; sign-off setup +5.4 ps
 =====  ============  ========  ==================================================  ==========================================
 
 3 The ring pins at the top of the band (runs 54 to 56)
@@ -188,3 +194,47 @@ routed DEF) shows the cells by unit and the four SRAMs. The
 counter-clockwise slot (blue, east edge) lies in three parts: a dense pack
 from 64 to 80 um, a band near 97 um and a pile at the region's top, where
 the tree stage's legalization put them.
+
+7 Detailed route and sign-off of run 59
+=======================================
+
+The detailed route started at 00:23 UTC on 12 threads from run 59's saved
+global route. Its violations per iteration were::
+
+    20,542  4,945  4,036  489  180  141  125  125  124  122
+    45      33     1      (1 in each later iteration)
+
+It stopped at the bound of 40 iterations at 01:32 UTC (69 minutes) with one
+short on M3 between ``u_ccw_slot/_0161_`` and VDD at (168.93, 95.31) um.
+``make stop-route-clean`` removed that net's wires and routed again; its
+route stopped with ``DRT-1231`` on ``u_cw_slot/out_flit[48]$_DFF_P_/SE``, a
+pin whose net it had not touched, as in run 27, so the routed database kept
+its marker. The threshold swap read -48.3 ps at SS before the swap and
++6.4 ps after it (182 cells, SLVT 0.7% of cells), hold -2.5 ps at FF.
+
+``signoff run signoff/ring_stop.toml -j 8`` (22 minutes) ended FAIL, not
+signed off, with 21 checks passed, among them DRC (the deck finds no
+marker), equivalence, the bench, gate-level simulation and mutants. Its
+items:
+
+- ``slack``: setup +5.4 ps at SS, met for the first time in a stop's
+  sign-off (worst ``slice_dest[0]`` into ``u_injector/u_ccw_buffer.entry[394]``;
+  run 48: -5.5 ps); hold -2.9 ps at FF on 3 endpoints, ``slice_data[218]``
+  into ``u_injector/u_cw_buffer.entry[506]``.
+- ``ir``: 0.376% on VDD at ``clkbuf_4_10_0_fclk_regs`` and 0.425% on VSS at
+  ``u_cw_slot/place2808``, within 0.5%; the check fails only on the pending
+  row, which is now removed.
+- ``clocks``: the clock slew limit at TT now holds (46.9 ps against 60 ps;
+  run 55: 68.0 ps), but the port registers spread 46.7, 47.8 and 48.1 ps
+  at SS, TT and FF against 45.45 ps (11, 24 and 27 of 5,240 registers; the
+  tree's estimate spread 45.6 ps at SS).
+- ``electrical``: 266 slew misses at SS, worst 525 ps on ``wire471/A``, 5 at
+  TT and 34 at FF, no capacitance miss.
+- ``routing`` and ``lvs``: the one short.
+- ``record``: the run was not made with ``--record``.
+
+The picture ``ring_stop_run59_routed.png`` (same script, routed DEF) shows
+the counter-clockwise slot within its spread span (64 to 98 um), where run
+55's lay in three parts. Without the bank regions, some of the reorder
+buffer's cells lie in the rows just above the SRAMs outside the bank
+strips.

@@ -18,31 +18,26 @@ around the spine, the south row at R180, with the turnaround registers in
 the end columns.
 
 **Status: not signed off, and release 1.0 not made.** The best routed stop
-is run 48 (commit 66736aa): the route stage of 6a9946d on run 30's tree,
-whose detailed route now runs in a stage of its own from the saved global
-route (0 router markers), followed by the threshold-swap stage `6_eco`. Its
-`signoff run` meets hold for the first time (+0.3 ps at FF, from -17.8 ps in
-run 36) and reads setup -5.5 ps at SS on 22 slice input paths into the
-injector, 247 slew misses at SS and a static drop of 0.574% against 0.5% at
-the same clock buffer as before; LVS, DRC, routing, the clock items and 24
-checks pass, and it ends FAIL only on `record`, as it was not run with
-`--record`. The tree stage now places every clock buffer and clock gate at
-its nearest M5 strap pair (commit b24fecb) for that drop, which no routed
-stop has yet. A repair that adds cells to the routed stop cannot be routed
-again without routing the whole block (runs 33, 37 and 42), so the last
-slews and setup paths stay open. The top built on run 36's stop with the
-first M3 track off each stop edge blocked (run 46, commit ae6974e) passes
-sign-off's routing check, and its slack, electrical, clock, IR, LVS and SDC
-checks pass too; its DRC had not finished when the run ended with its
-machine, so it has no verdict, and `levels` cannot pass while the stop is not
-signed off.
-The stop was built again from an empty build folder
-on a new machine (runs 51 to 53, `runs/ring_stop_strap_cells.rst`): run 52
-repeats run 49's tree and global route exactly, but its detailed route
-stalled in the east corner of the counter-clockwise slot and was stopped,
-so the drop with the clock cells at the strap pairs is still not measured,
-and the two fixes for that corner that were tried (runs 51 and 53) failed
-at global route and were reverted.
+is run 59 (commit 4be97e5, `runs/ring_stop_raised_pins.rst`): the ring pins
+at the top of the logic band, the counter-clockwise slot spread at 42%, and
+the unit regions removed after placement, whose legalization had moved the
+slot's cells by up to 29 um after the tree. Its `signoff run` meets setup
+at SS for the first time (+5.4 ps) and the stop's IR limit (0.376% on VDD,
+0.425% on VSS, with every clock buffer and gate at an M5 strap pair), and
+passes DRC, equivalence, the bench, gate-level simulation, mutants and 16
+other checks. It ends FAIL: the detailed route left one short on M3 against
+VDD, which fails `routing` and `lvs`; hold reads -2.9 ps at FF on three
+slice-data inputs; 266 pins miss the slew limit at SS; the port registers
+spread 48.1 ps against 45.45 ps (`clocks`); and `record`, as it was not run
+with `--record`. Run 55, the same flow with the regions kept, routed to 0
+violations and passed LVS and routing, with setup -34.4 ps. A repair that
+adds cells to the routed stop cannot be routed again without routing the
+whole block (runs 33, 37 and 42), and the marker repair of run 59 stopped
+with `DRT-1231`, so the last short, hold paths and slews stay open. The top
+on run 54's placed stop routes to 0 markers with the raised pins (run 57),
+but no top has been built on a routed stop of this flow; the last top
+sign-off, run 46 on run 36's stop, has no verdict, and `levels` cannot pass
+while the stop is not signed off.
 No clean `make signoff` has finished all its steps: the fifth attempt (run
 29) is the only one to reach the stop's sign-off, the top and the hand-off.
 Every miss is listed with its figure and cause in `signoff/pending`, the
@@ -69,7 +64,7 @@ Figures marked (estimate) rest on the SRAM's typical-only timing view.
 | Most laps of any flit, uniform returns | at most 2 | 1 | same |
 | Reference model at the chosen depths | at least 0.7, at most 2 laps | 0.720, 2 laps | `model/ring_model.py --depth 2 --inject-depth 4`, commit aa24315 |
 | Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 (ring_fabric) | `signoff` mutants alone, commit 1255b0b (29 of 30 at 0aadec2) |
-| Stop setup and hold, routed | met at SS and FF | setup -5.5 ps on 22 endpoints, hold +0.3 ps (estimate) | run 48 (run 36: -9.8 ps, -17.8 ps) |
+| Stop setup and hold, routed | met at SS and FF | setup +5.4 ps at SS, hold -2.9 ps at FF on 3 endpoints (estimate) | run 59 (run 48: -5.5 ps, +0.3 ps) |
 | Stop clock, pin to flops, routed | about 200 ps, at most 220 ps | 295.1 to 297.1 ps mean over the eight stops at SS, late (197.2 to 198.1 ps at FF) | `make clock-figures` on runs 36 and 38 (281.0 ps in run 14) |
 | Stop flop spread, routed | within 30 ps | 58.8 ps at SS, 51.4 ps at FF | same (88.4 ps in run 14) |
 | Stop SRAM clock pins | 20 to 40 ps before the flop mean | 26.5 to 50.9 ps before at SS | same (45 ps before to 10 ps after in run 14) |
@@ -79,9 +74,9 @@ Figures marked (estimate) rest on the SRAM's typical-only timing view.
 | Clock insertion, top port to any pin, flat | at most 595 ps | 593.9 ps at SS, 413.2 ps at FF | `make clock-figures` on runs 36 and 38 |
 | Skew over all partitions and the top, flat | at most 100 ps | 96.3 ps at SS, 98.9 ps at FF | same |
 | Stop port budgets in eight contexts | 74 of 74 | 52 of 74 at SS, 50 of 74 at FF | `make budget-contexts` on runs 36 and 38 (48 of 74 on runs 14 and 16) |
-| Hold buffers | at most 10% of cell area | 2.54% stop (run 48), 2.05% top (run 38) | `make check-hold-area` |
+| Hold buffers | at most 10% of cell area | 4.4% stop in the flow's summary (run 59, not checked by `make check-hold-area`); 2.54% stop (run 48), 2.05% top (run 38) | `make check-hold-area` |
 | SLVT share of cells | at most 28% | 2.6% stop (run 48), 0.2% top (run 38) | `make check-vt` |
-| Static IR drop | 0.5% stop, 2.5% top, 3% in all | 0.525% on VDD and 0.574% on VSS at the stop (run 48; 0.558% in run 36, 0.47% in run 15); top 1.67% on VDD and 1.65% on VSS with 0.544 um M7 straps every 5.4 um, which pass DRC (run 18, `ir` and `drc` alone); 2.23% in all (runs 36 and 18) | `signoff` ir |
+| Static IR drop | 0.5% stop, 2.5% top, 3% in all | 0.376% on VDD and 0.425% on VSS at the stop (run 59; 0.492% in run 55, 0.574% in run 48); top 1.67% on VDD and 1.65% on VSS with 0.544 um M7 straps every 5.4 um, which pass DRC (run 18, `ir` and `drc` alone); 2.07% in all (runs 59 and 18) | `signoff` ir |
 | Die area at 52% of the scan netlist | stop 23,750 um2, fabric 233,450 um2 | stop 23,515 um2 (run 15) | `signoff` goals |
 
 ## Own checks
@@ -131,10 +126,15 @@ command, which the project needs and does not contain.
 Each stage writes a database under `build/` and reruns only when the content
 of its inputs changes. In run 29 the stop alone took 3 h 27 min from an
 empty build folder on eight threads, 3 h 2 min of it in the route stage, and
-its sign-off 34 min. The top's flow and sign-off come on top of that. The
-stop's back end runs on 12 threads since commit 4a4a586: run 48's detailed
-route took 2 h 9 min from the saved global route (run 30's, on 8 threads,
-3 h 12 min), and its sign-off 26 min on 8 cores.
+its sign-off 34 min. The top's flow and sign-off come on top of that.
+Since commit 4dcdccc the stop places on 4 threads, builds its tree and
+global route on 3 and routes on 12. From an empty build folder run 55 (its
+tree and global route on 4 threads) took
+about 9 min to placement, 9 min for the tree, 22 min for the global-route
+stage, 69 min for the detailed route and 8 min for the threshold swap,
+finish and GDS, and its sign-off 23 min on 8 cores (run 48's detailed route
+had taken 2 h 9 min). The top on a placed stop took 6 min for its tree and
+43 min for its route stage (run 57).
 
 ## Layout of the repository
 
