@@ -122,8 +122,9 @@ specification) and the run that covers it.
      - Turnaround registers sit at the upstream end of their column, the top
        pads its own links, and hold cells are planned at about 7% of cell
        area.
-     - The hold-buffer area script after routing: 2.54% of the stop's cell
-       area (run 48, with hold met in its sign-off) and 2.05% of the top's
+     - The hold-buffer area script after routing: 4.43% of the stop's cell
+       area (run 59; 2.54% in run 48, with hold met in its sign-off) and
+       2.05% of the top's
        (run 38), against 10% (2.65% in run 36; 3.08% and 4.43% in runs 14
        and 16).
    * - R12 IR-drop split

@@ -74,8 +74,8 @@ Figures marked (estimate) rest on the SRAM's typical-only timing view.
 | Clock insertion, top port to any pin, flat | at most 595 ps | 593.9 ps at SS, 413.2 ps at FF | `make clock-figures` on runs 36 and 38 |
 | Skew over all partitions and the top, flat | at most 100 ps | 96.3 ps at SS, 98.9 ps at FF | same |
 | Stop port budgets in eight contexts | 74 of 74 | 52 of 74 at SS, 50 of 74 at FF | `make budget-contexts` on runs 36 and 38 (48 of 74 on runs 14 and 16) |
-| Hold buffers | at most 10% of cell area | 4.4% stop in the flow's summary (run 59, not checked by `make check-hold-area`); 2.54% stop (run 48), 2.05% top (run 38) | `make check-hold-area` |
-| SLVT share of cells | at most 28% | 2.6% stop (run 48), 0.2% top (run 38) | `make check-vt` |
+| Hold buffers | at most 10% of cell area | 4.43% stop (run 59; 2.54% in run 48), 2.05% top (run 38) | `make check-hold-area` |
+| SLVT share of cells | at most 28% | 0.7% stop (run 59; 2.6% in run 48), 0.2% top (run 38) | `make check-vt` |
 | Static IR drop | 0.5% stop, 2.5% top, 3% in all | 0.376% on VDD and 0.425% on VSS at the stop (run 59; 0.492% in run 55, 0.574% in run 48); top 1.67% on VDD and 1.65% on VSS with 0.544 um M7 straps every 5.4 um, which pass DRC (run 18, `ir` and `drc` alone); 2.07% in all (runs 59 and 18) | `signoff` ir |
 | Die area at 52% of the scan netlist | stop 23,750 um2, fabric 233,450 um2 | stop 23,515 um2 (run 15) | `signoff` goals |
 
@@ -89,10 +89,10 @@ marked so).
 |---|---|---|---|---|
 | Floorplan and scan order of the placed stop | `make check-floorplan` | `check-floorplan-bad` (CI) | pass | CI |
 | Four-state reset simulation | `make check-xstate` | `check-xstate-bad` (CI) | pass | CI |
-| Scan shift, stop, four chains | `make check-scan` | `check-scan-bad` (CI) | 13 passed, 0 failed on the routed stop | run 48 (runs 36 and 14 before) |
+| Scan shift, stop, four chains | `make check-scan` | `check-scan-bad` (CI) | 13 passed, 0 failed on the routed stop | run 59 (runs 48, 36 and 14 before) |
 | Scan shift, top, 34 chains through the stops | `make check-scan-top` | `check-scan-top-bad` | 103 passed, 0 failed | run 38 with run 36's stop (run 16 before) |
-| SLVT share | `make check-vt`, `check-vt-top` | `check-vt-bad` | pass, 2.6% at the stop and 0.2% at the top | runs 48 and 38 |
-| Hold-buffer area | `make check-hold-area`, `check-hold-area-top` | `check-hold-area-bad` | pass, 2.54% at the stop and 2.05% at the top | runs 48 and 38 |
+| SLVT share | `make check-vt`, `check-vt-top` | `check-vt-bad` | pass, 0.7% at the stop and 0.2% at the top | runs 59 and 38 |
+| Hold-buffer area | `make check-hold-area`, `check-hold-area-top` | `check-hold-area-bad` | pass, 4.43% at the stop and 2.05% at the top | runs 59 and 38 |
 | Flat timing, SS and FF, both modes | `make flat-timing` | `flat-timing-bad` | fails on I/O paths into the stops at SS (setup -52.4 ps) and inside the stops at FF (hold -17.8 ps, the stop's own misses); the top-to-stop links, shift setup and I/O hold pass | runs 36 and 38 (runs 14 and 16 before) |
 | Flat clock insertion, skew and stop pins | `make clock-figures` | `clock-figures-bad` | insertion 593.9 ps and skew 96.3 ps at SS (413.2 ps and 98.9 ps at FF) pass; the port registers lie within 47.9 ps at SS and 55.2 ps at FF of their mean, over 45.4 ps, and at FF the stop pins within 10.6 ps, over 10 ps | runs 36 and 38 |
 | Stop port budgets in all eight contexts | `make budget-contexts` | `budget-contexts-bad` | 52 of 74 at SS, 50 of 74 at FF | runs 36 and 38 |
