@@ -37,12 +37,14 @@ STOP_VIEW_FILES := $(BACKEND_VIEWS)/ring_stop.lef $(BACKEND_VIEWS)/ring_stop.v \
                    $(BACKEND_VIEWS)/ring_stop.spef $(BACKEND_VIEWS)/ring_stop_SS.lib \
                    $(BACKEND_VIEWS)/ring_stop_TT.lib $(BACKEND_VIEWS)/ring_stop_FF.lib
 
-.PHONY: stop-cts stop-grt stop-route stop-route-clean stop-eco stop-final stop-gds stop-views FORCE
+.PHONY: stop-cts stop-grt stop-route stop-route-clean stop-reroute stop-eco stop-final stop-gds \
+        stop-views FORCE
 FORCE:
 
 stop-cts:   $(STOP_BUILD)/5_cts.odb
 stop-grt:   $(STOP_BUILD)/6_grt.odb
 stop-route: $(STOP_BUILD)/6_route.odb
+stop-reroute: $(STOP_BUILD)/6_reroute.odb
 stop-eco:   $(STOP_BUILD)/6_eco.odb
 stop-route-clean: $(STOP_BUILD)/6_route_clean1.odb
 stop-final: $(STOP_BUILD)/7_final.odb
@@ -61,6 +63,9 @@ $(STOP_BUILD)/stamps/grt: FORCE
 
 $(STOP_BUILD)/stamps/route: FORCE
 	@scripts/content_stamp.sh $@ flow/stop_route.tcl flow/route_clean.tcl $(BACKEND_COMMON)
+
+$(STOP_BUILD)/stamps/reroute: FORCE
+	@scripts/content_stamp.sh $@ flow/stop_reroute.tcl $(STOP_SDC) $(BACKEND_COMMON)
 
 $(STOP_BUILD)/stamps/eco: FORCE
 	@scripts/content_stamp.sh $@ flow/stop_eco.tcl $(STOP_SDC) $(BACKEND_COMMON)
@@ -104,16 +109,17 @@ $(STOP_BUILD)/5_cts.odb: $(STOP_BUILD)/4_place.odb $(STOP_BUILD)/stamps/cts
 
 # The detailed route is bounded at 40 iterations. flow/route_clean.tcl, which
 # routes the nets of the markers left again in a session of its own, is not
-# part of the chain: on run 27 its pass stopped with DRT-1231 (a scan-enable
-# pin without access point on a net it had not touched). It is kept as a
-# target of its own on the bounded route.
+# part of the chain: on runs 27 and 59 its pass stopped with DRT-1231 (a
+# scan-enable pin without access point on a net it had not touched). It is
+# kept as a target of its own on the bounded route; the repair stage below
+# routes the markers' nets in the chain, and retries past DRT-1231.
 # Global route and repair on its parasitics, then the detailed route from the
 # saved global route in a session of its own.
 $(STOP_BUILD)/6_grt.odb: $(STOP_BUILD)/5_cts.odb $(STOP_BUILD)/stamps/grt
 	$(call backend_stage,flow/stop_grt.tcl,6_grt)
 
-$(STOP_BUILD)/6_route.odb $(STOP_BUILD)/6_route_clean1.odb $(STOP_BUILD)/6_eco.odb \
-$(STOP_BUILD)/7_final.odb: private BACKEND_THREADS = $(ROUTE_THREADS)
+$(STOP_BUILD)/6_route.odb $(STOP_BUILD)/6_route_clean1.odb $(STOP_BUILD)/6_reroute.odb \
+$(STOP_BUILD)/6_eco.odb $(STOP_BUILD)/7_final.odb: private BACKEND_THREADS = $(ROUTE_THREADS)
 
 $(STOP_BUILD)/6_route.odb: $(STOP_BUILD)/6_grt.odb $(STOP_BUILD)/stamps/route
 	$(call backend_stage,flow/stop_route.tcl,6_route)
@@ -121,10 +127,18 @@ $(STOP_BUILD)/6_route.odb: $(STOP_BUILD)/6_grt.odb $(STOP_BUILD)/stamps/route
 $(STOP_BUILD)/6_route_clean1.odb: $(STOP_BUILD)/6_route.odb
 	$(call route_clean,6_route.odb,6_route_drc.rpt,6_route_clean1.odb,6_route_drc_clean1.rpt,6_route_clean1)
 
-# The ECO stage swaps LVT cells on failing setup paths of the routed,
-# extracted stop for their SLVT twins, which keep every wire, and keeps the
-# routed database when the result is worse.
-$(STOP_BUILD)/6_eco.odb: $(STOP_BUILD)/6_route.odb $(STOP_BUILD)/stamps/eco
+# The repair stage of the routed stop mends slew, capacitance and hold on
+# its extracted wires and routes the changed nets and the nets of the
+# router's markers again (flow/stop_reroute.tcl). It keeps the routed
+# database when the router leaves markers or the misses grow.
+$(STOP_BUILD)/6_reroute.odb: $(STOP_BUILD)/6_route.odb $(STOP_BUILD)/stamps/reroute
+	$(call backend_stage,flow/stop_reroute.tcl,6_reroute)
+
+# The ECO stage swaps LVT cells for their SLVT twins, which keep every wire:
+# the clock buffers above port registers that lie late against the mean,
+# then the cells of failing setup paths. It keeps its input when the result
+# is worse.
+$(STOP_BUILD)/6_eco.odb: $(STOP_BUILD)/6_reroute.odb $(STOP_BUILD)/stamps/eco
 	$(call backend_stage,flow/stop_eco.tcl,6_eco)
 
 $(STOP_BUILD)/7_final.odb: $(STOP_BUILD)/6_eco.odb $(STOP_BUILD)/stamps/final

@@ -21,7 +21,7 @@ set_thread_count $thread_count
 
 set build   $::env(STOP_BUILD)
 set sdc     $::env(STOP_SDC)
-set input   [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "$build/6_route.odb"}]
+set input   [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "$build/6_reroute.odb"}]
 set output  [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "$build/6_eco.odb"}]
 set reports $build/reports
 file mkdir $reports
@@ -96,6 +96,181 @@ set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
 }
+
+# -----------------------------------------------------------------------------
+# Port-register spread
+# -----------------------------------------------------------------------------
+
+# Sign-off holds the registers on port paths within 5% of the period of the
+# mean clock arrival at the clock's registers (45.45 ps). A clock buffer
+# above port registers that lie late takes its SLVT twin, which has the LVT
+# cell's outline and pins: first the leaf buffer that drives them, and when
+# they are still late, the buffer that drives that leaf, if the registers
+# under it lie after the mean on the whole. Run 59: leaves 37 and 40 in the
+# north-west corner took their input 30 ps after the other leaves of their
+# parent, through its wire; the port registers under them lay 46.7 ps (SS)
+# to 48.1 ps (FF) after the mean, and the three hold misses at FF were
+# slice inputs into them. In-session arrivals are the late ones at SS with
+# derates, about 8% above sign-off's figure, so a register counts as late
+# above 80% of the window on this measure.
+proc clock_driver {iterm} {
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        return NULL
+    }
+    foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+            return [$other getInst]
+        }
+    }
+    return NULL
+}
+
+proc buffer_input {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+proc is_clock_buffer {inst} {
+    return [expr {$inst ne "NULL" && [string match clkbuf_* [$inst getName]]
+                  && [string match BUF* [[$inst getMaster] getName]]}]
+}
+
+# Register clock pins below a clock buffer, through further clock buffers.
+proc clock_sinks_below {inst} {
+    set sinks {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load isOutputSignal]} {
+                continue
+            }
+            set sink [$load getInst]
+            if {[is_clock_buffer $sink]} {
+                lappend sinks {*}[clock_sinks_below $sink]
+            } else {
+                lappend sinks "[$sink getName]/[[$load getMTerm] getName]"
+            }
+        }
+    }
+    return $sinks
+}
+
+proc clock_pin_arrival {name} {
+    set arrival [get_property [get_pins $name] arrival_max_rise]
+    if {$arrival eq ""} {
+        error "stop_eco: no clock arrival at $name"
+    }
+    return $arrival
+}
+
+set port_clock fclk
+set port_window [expr {0.05 * [get_property [get_clocks $port_clock] period]}]
+set port_late [expr {0.8 * $port_window}]
+set port_cells [dict create]
+foreach cell [get_fanout -from [all_inputs -no_clocks] -flat -endpoints_only -only_cells -trace_arcs enabled] {
+    dict set port_cells [get_full_name $cell] 1
+}
+foreach cell [get_fanin -to [all_outputs] -flat -startpoints_only -only_cells -trace_arcs enabled] {
+    dict set port_cells [get_full_name $cell] 1
+}
+set clock_pins [all_registers -clock $port_clock -clock_pins]
+set port_pins {}
+foreach pin $clock_pins {
+    if {[dict exists $port_cells [get_full_name [$pin instance]]]} {
+        lappend port_pins $pin
+    }
+}
+if {[llength $port_pins] == 0} {
+    error "stop_eco: no port register found"
+}
+
+proc port_spread {} {
+    global clock_pins port_pins
+    set sum 0.0
+    foreach pin $clock_pins {
+        set sum [expr {$sum + [clock_pin_arrival [get_full_name $pin]]}]
+    }
+    set mean [expr {$sum / [llength $clock_pins]}]
+    set late {}
+    set worst 0.0
+    foreach pin $port_pins {
+        set name [get_full_name $pin]
+        set offset [expr {[clock_pin_arrival $name] - $mean}]
+        lappend late [list $offset $name]
+        if {abs($offset) > abs($worst)} {
+            set worst $offset
+        }
+    }
+    return [list $mean $worst [lsort -real -decreasing -index 0 $late]]
+}
+
+set db [ord::get_db]
+set spread_swaps {}
+for {set round 1} {$round <= 3} {incr round} {
+    lassign [port_spread] mean worst late
+    puts [format "port registers: %d, worst %.1f ps from the mean arrival %.1f ps (window %.1f ps, late above %.1f ps)" \
+        [llength $port_pins] $worst $mean $port_window $port_late]
+    set movers [dict create]
+    foreach entry $late {
+        lassign $entry offset name
+        if {$offset <= $port_late} {
+            break
+        }
+        set driver [clock_driver [sta::sta_to_db_pin [get_pins $name]]]
+        # A leaf that is SLVT already hands the move to its own driver.
+        for {set level 0} {$level < 3 && [is_clock_buffer $driver]} {incr level} {
+            if {![string match *_SL [[$driver getMaster] getName]]} {
+                break
+            }
+            set driver [clock_driver [buffer_input $driver]]
+        }
+        if {![is_clock_buffer $driver] || ![string match *_ASAP7_75t_L [[$driver getMaster] getName]]} {
+            continue
+        }
+        # A buffer above the leaves moves only if its registers lie late on the whole.
+        set sinks [clock_sinks_below $driver]
+        set sum 0.0
+        foreach sink $sinks {
+            set sum [expr {$sum + [clock_pin_arrival $sink]}]
+        }
+        if {[llength $sinks] == 0 || $sum / [llength $sinks] <= $mean} {
+            continue
+        }
+        dict set movers [$driver getName] $driver
+    }
+    if {[dict size $movers] == 0} {
+        break
+    }
+    set hold_round [worst_slack -corner ff -min]
+    set undo {}
+    dict for {name driver} $movers {
+        set master [[$driver getMaster] getName]
+        lappend undo [list $driver $master]
+        $driver swapMaster [$db findMaster [string range $master 0 end-1]SL]
+    }
+    set hold_now [worst_slack -corner ff -min]
+    if {$hold_now < 0.0 && $hold_now < $hold_round} {
+        foreach item $undo {
+            lassign $item driver master
+            $driver swapMaster [$db findMaster $master]
+        }
+        puts [format "port spread round %d: the swap of %s read hold %.1f ps against %.1f ps and was undone" \
+            $round [dict keys $movers] $hold_now $hold_round]
+        break
+    }
+    lappend spread_swaps {*}[dict keys $movers]
+    eco_summary "port spread round $round, clock buffers to SLVT: [dict keys $movers]"
+}
+lassign [port_spread] mean worst late
+set spread_line [format "port registers: worst %.1f ps from the mean after %d clock buffer swaps (%s)" \
+    $worst [llength $spread_swaps] $spread_swaps]
+puts $spread_line
 
 # -----------------------------------------------------------------------------
 # Threshold swap
@@ -222,7 +397,10 @@ set stream [open $reports/6_eco_result.txt w]
 puts $stream [format "before the swap  setup %7.1f ps  hold %7.1f ps" $setup_before $hold_before]
 puts $stream [format "after the swap   setup %7.1f ps  hold %7.1f ps  %d cells swapped  SLVT %.1f %%" \
     $setup_after $hold_after $swapped [expr {100.0 * [slvt_share]}]]
-if {min($setup_after, $hold_after) < min($setup_before, $hold_before)} {
+puts $stream $spread_line
+# The swaps are kept unless the result fails and fails worse than the input.
+set worst_after [expr {min($setup_after, $hold_after)}]
+if {$worst_after < 0.0 && $worst_after < min($setup_before, $hold_before)} {
     puts $stream "swap rejected, the routed database is kept"
     close $stream
     file copy -force $input $output
