@@ -925,8 +925,14 @@ hold all 66,893 flops of the fabric.
 
 Flip-flops and clock buffers are LVT. The repair may use SLVT only for the
 endpoints that LVT leaves failing, and SLVT is kept to at most 28% of cells.
-The routed stop has 5 SLVT cells of 42,995 (0.01%, run 5) and the routed top
-48 of 11,164 (0.4%, run 8).
+On the routed stop, a clock buffer above port registers that lie late
+against the mean clock arrival may take its SLVT twin as well, which keeps
+its outline and wires: in run 65 the two leaves in the north-west corner
+and their parent, ``clkbuf_leaf_37_fclk_regs``, ``clkbuf_leaf_40_fclk_regs``
+and ``clkbuf_4_3_0_fclk_regs``, which brought the port registers from
+48.1 ps to within 42.0 ps of the mean at FF. The routed stop has 326 SLVT
+cells of 41,489 (0.8%, run 65) and the routed top 48 of 11,164 (0.4%,
+run 8).
 
 13 Derivation of sizes and margins
 ==================================

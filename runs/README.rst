@@ -172,7 +172,14 @@ top of the band the counter-clockwise slot no longer shares rows with bank
 3's strip, run 55 routed to 0 violations in 69 minutes and met the stop's
 IR limit in sign-off, and run 59 removes the unit regions after placement,
 whose legalization had moved the slot's cells by up to 29 um after the
-tree. Run 56 and the tree-stage trials of run 58 were not committed.
+tree. Run 56 and the tree-stage trials of run 58 were not committed. Runs
+60 to 66 start from copies of run 59's build folder and repair its routed
+stop where it lies; they have their own record
+(``ring_stop_routed_repair.rst``). Run 60 is the port-spread swap of
+``6_eco``; runs 61 to 64 are forms of the repair stage ``6_reroute``, of
+which 62 and 63 routed to 0 markers and were rejected by the stage once
+extracted, run 65 is the stage without its slew repair, taken on by hand
+through ``6_eco`` to sign-off, and run 66 is the stage as committed.
 
 =====  ============  ========  ==========  ========  ========  =========  =========  ===========  =====================
 Run    Level         Commit    Stage       WNS ps    TNS ps    Hold ps    Overflow   DRC          Cell area um2
@@ -236,6 +243,13 @@ Run    Level         Commit    Stage       WNS ps    TNS ps    Hold ps    Overfl
 57     ring_fabric   ddf043d   route       +26.5               -1.4       0          0 (router)   placed-stop views
 58     ring_stop     trial     cts                                                                stopped after its report
 59     ring_stop     4be97e5   sign-off    +5.4                -2.9       0          1 (router)   6,435
+60     ring_stop     trial     eco         +6.4                -0.3                               port spread swap only
+61     ring_stop     trial     reroute                                                1 (router)   stopped
+62     ring_stop     trial     reroute     -335.2              -5.2                  0 (router)   rejected by the stage
+63     ring_stop     trial     reroute     -641.0              +4.8                  0 (router)   rejected by the stage
+64     ring_stop     trial     reroute                                                             stopped
+65     ring_stop     trial     sign-off    +6.0      0         +4.5                  0            6,438
+66     ring_stop     3be4946   eco         +4.2                +3.6                  0 (router)   12 slew misses (288)
 =====  ============  ========  ==========  ========  ========  =========  =========  ===========  =====================
 
 2 Records
@@ -273,6 +287,9 @@ Record                             Decision
 ``ring_stop_raised_pins.rst``      Runs 54 to 59: ring pins at the top of the band, the slot
                                    spread at 42%, the stop routed in 69 minutes and within
                                    its IR limit; unit regions removed after placement
+``ring_stop_routed_repair.rst``    Runs 60 to 66: the routed stop repaired where it lies; run 65
+                                   meets slack, clocks, routing, LVS, DRC and IR in sign-off
+                                   with 270 slew misses left
 ``closure_attempts.rst``           Every documented attempt on each open miss, with its runs,
                                    figures and whether it was kept
 =================================  ============================================================
