@@ -249,7 +249,7 @@ Run    Level         Commit    Stage       WNS ps    TNS ps    Hold ps    Overfl
 63     ring_stop     trial     reroute     -641.0              +4.8                  0 (router)   rejected by the stage
 64     ring_stop     trial     reroute                                                             stopped
 65     ring_stop     trial     sign-off    +6.0      0         +4.5                  0            6,438
-66     ring_stop     3be4946   eco         +4.2                +3.6                  0 (router)   12 slew misses (288)
+66     ring_stop     3be4946   sign-off    +2.8      0         +3.6                  0            6,496
 =====  ============  ========  ==========  ========  ========  =========  =========  ===========  =====================
 
 2 Records

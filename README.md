@@ -18,7 +18,8 @@ around the spine, the south row at R180, with the turnaround registers in
 the end columns.
 
 **Status: not signed off, and release 1.0 not made.** The best routed stop
-is run 65 (`runs/ring_stop_routed_repair.rst`): run 59's routed stop (commit
+is run 66, the committed repair stage on run 59's routed stop (end of this
+paragraph); before it came run 65 (`runs/ring_stop_routed_repair.rst`): run 59's routed stop (commit
 4be97e5) repaired where it lay, its hold mended and its one short cleared
 by moving the flop whose pin lay under a supply strap, the changed nets
 routed again to 0 markers, then the clock buffers above the late port
@@ -35,7 +36,7 @@ past the stage's own rejection (292 slew misses against 288). The stage as
 committed (`make stop-reroute`, `flow/stop_reroute.tcl`) repairs the slews
 as well: on run 59's routed stop (run 66) it routed its 640 changed nets to
 0 markers and left 12 slew misses in the flow's count, against 288 before,
-with setup +4.2 ps at SS and hold +3.6 ps at FF after `6_eco`; its `signoff run` is not recorded here. No top has been built on a routed stop of this
+with setup +4.2 ps at SS and hold +3.6 ps at FF after `6_eco`. Its `signoff run` (run 66) passes slack (setup +2.8 ps at SS, hold +3.6 ps at FF), clocks (port registers within 39.1 ps), routing, LVS, DRC and IR (0.370% and 0.421%) with 22 checks passed, and misses only the slew limit on 2 pins at SS, 3 at TT and 10 at FF (`u_reorder/wire11667/A` at 366 ps and scan-enable pins of `u_ccw_slot`), besides the removed pending rows and `record`; it is the best stop built by the committed flow. No top has been built on a routed stop of this
 flow; the last top sign-off, run 46 on run 36's stop, has no verdict, and
 `levels` cannot pass while the stop is not signed off.
 No clean `make signoff` has finished all its steps: the fifth attempt (run
@@ -64,11 +65,11 @@ Figures marked (estimate) rest on the SRAM's typical-only timing view.
 | Most laps of any flit, uniform returns | at most 2 | 1 | same |
 | Reference model at the chosen depths | at least 0.7, at most 2 laps | 0.720, 2 laps | `model/ring_model.py --depth 2 --inject-depth 4`, commit aa24315 |
 | Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 (ring_fabric) | `signoff` mutants alone, commit 1255b0b (29 of 30 at 0aadec2) |
-| Stop setup and hold, routed | met at SS and FF | met: setup +6.0 ps at SS, hold +4.5 ps at FF, both modes (estimate) | run 65, trial (run 59: +5.4 ps, -2.9 ps) |
+| Stop setup and hold, routed | met at SS and FF | met: setup +2.8 ps at SS, hold +3.6 ps at FF, both modes (estimate) | run 66 (run 65: +6.0 ps, +4.5 ps; run 59: +5.4 ps, -2.9 ps) |
 | Stop clock, pin to flops, routed | about 200 ps, at most 220 ps | 295.1 to 297.1 ps mean over the eight stops at SS, late (197.2 to 198.1 ps at FF) | `make clock-figures` on runs 36 and 38 (281.0 ps in run 14) |
 | Stop flop spread, routed | within 30 ps | 58.8 ps at SS, 51.4 ps at FF | same (88.4 ps in run 14) |
 | Stop SRAM clock pins | 20 to 40 ps before the flop mean | 26.5 to 50.9 ps before at SS | same (45 ps before to 10 ps after in run 14) |
-| Stop port registers, routed | within 45.45 ps of the mean arrival | 30.1 ps at SS, 37.2 ps at TT, 42.0 ps at FF | run 65, `signoff` clocks (run 59: 46.7, 47.8 and 48.1 ps) |
+| Stop port registers, routed | within 45.45 ps of the mean arrival | 29.7 ps at SS, 34.2 ps at TT, 39.1 ps at FF | run 66, `signoff` clocks (run 65: 42.0 ps at FF; run 59: 48.1 ps) |
 | Top setup and hold, routed, stop views | met | sign-off, slack alone: setup +10.7 ps at SS, hold +0.6 ps at FF, both modes; electrical passes | run 38 (run 23: hold -12.7 ps on `client_ready`) |
 | Top stop clock pins | within 10 ps at SS and FF | 6.5 ps at SS, 10.6 ps at FF (flat); 6.6 ps and 9.1 ps in the flow | `make clock-figures` on runs 36 and 38 |
 | Flat setup and hold, both levels, both modes | met | setup -52.4 ps on inputs into the stops at SS, met inside them; hold -17.8 ps inside the stops at FF, met on the I/O and top-to-stop paths; shift setup met | `make flat-timing` on runs 36 and 38 |
