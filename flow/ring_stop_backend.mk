@@ -10,12 +10,13 @@ STOP_BUILD      ?= build/ring_stop
 STOP_SDC        ?= constraints/ring_stop_func.sdc
 FLOW_HOME       ?= /opt/orfs/flow
 # Clock tree and global route run on three threads, as in run 59, so that
-# several placements can be judged side by side, and the detailed route and
-# the stages after it on twelve. Each count is fixed, so that a run repeats
-# exactly; the detailed route's count is private, so that its inputs keep
-# theirs.
+# several placements can be judged side by side, the detailed route on
+# twelve, as in run 59, and the repair stages after it on eight, as in runs
+# 65 to 67. Each count is fixed, so that a run repeats exactly; the counts
+# are private to their stages, so that the inputs keep theirs.
 BACKEND_THREADS := 3
 ROUTE_THREADS   := 12
+REPAIR_THREADS  := 8
 BACKEND_LOGS    := $(STOP_BUILD)/logs
 BACKEND_VIEWS   := $(STOP_BUILD)/views
 
@@ -37,7 +38,7 @@ STOP_VIEW_FILES := $(BACKEND_VIEWS)/ring_stop.lef $(BACKEND_VIEWS)/ring_stop.v \
                    $(BACKEND_VIEWS)/ring_stop.spef $(BACKEND_VIEWS)/ring_stop_SS.lib \
                    $(BACKEND_VIEWS)/ring_stop_TT.lib $(BACKEND_VIEWS)/ring_stop_FF.lib
 
-.PHONY: stop-cts stop-grt stop-route stop-route-clean stop-reroute stop-eco stop-final stop-gds \
+.PHONY: stop-cts stop-grt stop-route stop-route-clean stop-reroute stop-eco stop-reroute2 stop-final stop-gds \
         stop-views FORCE
 FORCE:
 
@@ -46,6 +47,7 @@ stop-grt:   $(STOP_BUILD)/6_grt.odb
 stop-route: $(STOP_BUILD)/6_route.odb
 stop-reroute: $(STOP_BUILD)/6_reroute.odb
 stop-eco:   $(STOP_BUILD)/6_eco.odb
+stop-reroute2: $(STOP_BUILD)/6_reroute2.odb
 stop-route-clean: $(STOP_BUILD)/6_route_clean1.odb
 stop-final: $(STOP_BUILD)/7_final.odb
 stop-gds:   $(STOP_BUILD)/final.gds
@@ -69,6 +71,9 @@ $(STOP_BUILD)/stamps/reroute: FORCE
 
 $(STOP_BUILD)/stamps/eco: FORCE
 	@scripts/content_stamp.sh $@ flow/stop_eco.tcl $(STOP_SDC) $(BACKEND_COMMON)
+
+$(STOP_BUILD)/stamps/reroute2: FORCE
+	@scripts/content_stamp.sh $@ flow/stop_reroute.tcl $(STOP_SDC) $(BACKEND_COMMON)
 
 $(STOP_BUILD)/stamps/final: FORCE
 	@scripts/content_stamp.sh $@ flow/stop_finish.tcl $(STOP_SDC) $(BACKEND_COMMON)
@@ -118,8 +123,9 @@ $(STOP_BUILD)/5_cts.odb: $(STOP_BUILD)/4_place.odb $(STOP_BUILD)/stamps/cts
 $(STOP_BUILD)/6_grt.odb: $(STOP_BUILD)/5_cts.odb $(STOP_BUILD)/stamps/grt
 	$(call backend_stage,flow/stop_grt.tcl,6_grt)
 
-$(STOP_BUILD)/6_route.odb $(STOP_BUILD)/6_route_clean1.odb $(STOP_BUILD)/6_reroute.odb \
-$(STOP_BUILD)/6_eco.odb $(STOP_BUILD)/7_final.odb: private BACKEND_THREADS = $(ROUTE_THREADS)
+$(STOP_BUILD)/6_route.odb $(STOP_BUILD)/6_route_clean1.odb: private BACKEND_THREADS = $(ROUTE_THREADS)
+$(STOP_BUILD)/6_reroute.odb $(STOP_BUILD)/6_eco.odb $(STOP_BUILD)/6_reroute2.odb \
+$(STOP_BUILD)/7_final.odb: private BACKEND_THREADS = $(REPAIR_THREADS)
 
 $(STOP_BUILD)/6_route.odb: $(STOP_BUILD)/6_grt.odb $(STOP_BUILD)/stamps/route
 	$(call backend_stage,flow/stop_route.tcl,6_route)
@@ -141,7 +147,22 @@ $(STOP_BUILD)/6_reroute.odb: $(STOP_BUILD)/6_route.odb $(STOP_BUILD)/stamps/rero
 $(STOP_BUILD)/6_eco.odb: $(STOP_BUILD)/6_reroute.odb $(STOP_BUILD)/stamps/eco
 	$(call backend_stage,flow/stop_eco.tcl,6_eco)
 
-$(STOP_BUILD)/7_final.odb: $(STOP_BUILD)/6_eco.odb $(STOP_BUILD)/stamps/final
+# A second round of the repair stage on the ECO's block mends the slews that
+# the first round's new wires left (run 66: 2 pins at SS, the input of
+# u_reorder/wire11667 at 366 ps, and 10 scan-enable pins of u_ccw_slot at
+# FF, up to 338 ps, against 320 ps). No setup repair follows it, so it keeps
+# its input when setup or hold would fall below zero, and it adds no hold
+# margin of its own to a block whose hold is met.
+$(STOP_BUILD)/6_reroute2.odb: $(STOP_BUILD)/6_eco.odb $(STOP_BUILD)/stamps/reroute2
+	@mkdir -p $(BACKEND_LOGS)
+	@start=$$(date +%s); \
+	REROUTE_INPUT=$(STOP_BUILD)/6_eco.odb REROUTE_DRC_IN=$(STOP_BUILD)/reports/6_reroute_output_drc.rpt \
+	REROUTE_OUTPUT=$@ REROUTE_TAG=6_reroute2 REROUTE_HOLD_MARGIN=0 REROUTE_SLACK_GUARD=1 \
+	$(BACKEND_OPENROAD) flow/stop_reroute.tcl > $(BACKEND_LOGS)/6_reroute2.log 2>&1 \
+	    || { tail -20 $(BACKEND_LOGS)/6_reroute2.log; exit 1; }; \
+	echo "6_reroute2 $$(( $$(date +%s) - start )) s" >> $(BACKEND_LOGS)/backend_times.txt
+
+$(STOP_BUILD)/7_final.odb: $(STOP_BUILD)/6_reroute2.odb $(STOP_BUILD)/stamps/final
 	$(call backend_stage,flow/stop_finish.tcl,7_final)
 
 # The technology file lists the LEFs relative to the DEF's folder, as KLayout

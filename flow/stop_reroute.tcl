@@ -19,7 +19,8 @@
 # net then loses its wires too and the route starts again, up to eight
 # times. Nets that the route leaves with markers get one more such session.
 #
-# Writes REROUTE_OUTPUT and reports/6_reroute_result.txt. The edited block is
+# Writes REROUTE_OUTPUT and reports/TAG_result.txt (REROUTE_TAG, 6_reroute by
+# default). The edited block is
 # kept when the router leaves no marker and no more slew or capacitance
 # misses than before; otherwise the input is copied to the output, and the
 # result says why.
@@ -34,16 +35,29 @@ set sdc     $::env(STOP_SDC)
 set input   [expr {[info exists ::env(REROUTE_INPUT)] ? $::env(REROUTE_INPUT) : "$build/6_route.odb"}]
 set drc_in  [expr {[info exists ::env(REROUTE_DRC_IN)] ? $::env(REROUTE_DRC_IN) : "$build/reports/6_route_drc.rpt"}]
 set output  [expr {[info exists ::env(REROUTE_OUTPUT)] ? $::env(REROUTE_OUTPUT) : "$build/6_reroute.odb"}]
+# The stage's name, which names its reports and work folder. The router
+# report of the output, kept or not, goes to reports/TAG_output_drc.rpt.
+set tag     [expr {[info exists ::env(REROUTE_TAG)] ? $::env(REROUTE_TAG) : "6_reroute"}]
 set reports $build/reports
-set work    $build/6_reroute
+set work    $build/$tag
+set drc_out $reports/${tag}_output_drc.rpt
 file mkdir $reports $work
 
 # Margins of the repair. Slew and capacitance: percent of the limit, since
 # the routed wires read slower than any estimate. Hold: ps at FF, for the
 # 4 to 6 ps that flat timing reads worse inside a block than alone.
-set slew_margin 15
-set cap_margin  15
-set hold_margin 5
+# A second round on a block whose hold is met gives REROUTE_HOLD_MARGIN 0,
+# so that it adds no delay cell beyond those its own edits need.
+proc env_or {name default} {
+    return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
+}
+set slew_margin [env_or REROUTE_SLEW_MARGIN 15]
+set cap_margin  [env_or REROUTE_CAP_MARGIN 15]
+set hold_margin [env_or REROUTE_HOLD_MARGIN 5]
+# With REROUTE_SLACK_GUARD 1 (a round after the setup ECO, which no setup
+# repair follows), the edited block is also rejected when its setup at SS
+# or hold at FF falls below the lesser of zero and its value before.
+set slack_guard [env_or REROUTE_SLACK_GUARD 0]
 set route_iterations 30
 set access_retries 8
 
@@ -170,6 +184,132 @@ if {![info exists ::env(REROUTE_DRV)] || $::env(REROUTE_DRV)} {
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 }
 set line_design [reroute_summary "slew and capacitance repair"]
+
+# The resizer leaves the misses that lie in the extracted wire of a net
+# whose driver is already its largest size, since its own estimate of that
+# net, from the placement, has no miss: run 66 kept 10 of them, the scan
+# enables of u_ccw_slot's eject_data registers, 57 loads in 14 x 18 um on
+# one BUFx24 (load_slew7209), which arrive at up to 338 ps at FF through
+# 17.6 fF of routed wire, against 32 ps at the driver. Each net that still
+# has a pin over the limit is split: its loads are halved by location, along
+# the longer side, until each group has at most split_group pins, and each
+# group gets a buffer of its own at its centre. A net of one load gets one
+# buffer halfway between its driver and the load.
+set split_cell  BUFx6f_ASAP7_75t_L
+set split_group 12
+
+proc slew_violators {} {
+    global work
+    set file $work/slew_violators.txt
+    report_check_types -max_slew -violators > $file
+    set pins {}
+    set stream [open $file]
+    while {[gets $stream line] >= 0} {
+        if {[regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+            if {$pin ni $pins} {
+                lappend pins $pin
+            }
+        } elseif {[string match *VIOLATED* $line]} {
+            close $stream
+            error "stop_reroute: unparsed slew report line: $line"
+        }
+    }
+    close $stream
+    return $pins
+}
+
+# The location of a pin object (an instance pin), in um.
+proc pin_xy {pin} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        set loc [[$iterm getInst] getLocation]
+        lassign $loc x y
+    }
+    return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
+# Halves a list of {pin x y} along the longer side of its bounding box.
+proc split_groups {items limit} {
+    if {[llength $items] <= $limit} {
+        return [list $items]
+    }
+    set xs {}
+    set ys {}
+    foreach item $items {
+        lappend xs [lindex $item 1]
+        lappend ys [lindex $item 2]
+    }
+    set xs [lsort -real $xs]
+    set ys [lsort -real $ys]
+    set index [expr {([lindex $xs end] - [lindex $xs 0]) >= ([lindex $ys end] - [lindex $ys 0]) ? 1 : 2}]
+    set sorted [lsort -real -index $index $items]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+                   [split_groups [lrange $sorted $half end] $limit]]
+}
+
+set split_nets {}
+set split_objects {}
+if {![info exists ::env(REROUTE_DRV)] || $::env(REROUTE_DRV)} {
+    foreach name [slew_violators] {
+        set pin [sta::find_pin $name]
+        if {$pin eq "NULL" || $pin eq ""} {
+            error "stop_reroute: the slew report names $name, which is no pin"
+        }
+        set net [get_nets -of_objects $pin]
+        set db_net [sta::sta_to_db_net $net]
+        if {[$db_net getSigType] eq "CLOCK" || [$db_net isDoNotTouch]} {
+            puts "stop_reroute: $name is over the slew limit on clock or untouchable net [get_full_name $net], which is not split"
+            continue
+        }
+        if {[get_full_name $net] ni $split_nets} {
+            lappend split_nets [get_full_name $net]
+            lappend split_objects $net
+        }
+    }
+}
+set split_count 0
+foreach net $split_objects {
+    set name [get_full_name $net]
+    set loads {}
+    set driver ""
+    foreach pin [get_pins -of_objects $net] {
+        if {[get_property $pin direction] eq "input"} {
+            lappend loads [concat [list $pin] [pin_xy $pin]]
+        } elseif {[get_property $pin direction] eq "output"} {
+            set driver $pin
+        }
+    }
+    if {$driver eq "" || [llength $loads] == 0} {
+        puts "stop_reroute: net $name, over the slew limit, has no cell driver or no cell load, and is not split"
+        continue
+    }
+    foreach group [split_groups $loads $split_group] {
+        set sx 0.0
+        set sy 0.0
+        set pins {}
+        foreach item $group {
+            lappend pins [lindex $item 0]
+            set sx [expr {$sx + [lindex $item 1]}]
+            set sy [expr {$sy + [lindex $item 2]}]
+        }
+        set x [expr {$sx / [llength $group]}]
+        set y [expr {$sy / [llength $group]}]
+        if {[llength $loads] == 1} {
+            lassign [pin_xy $driver] dx dy
+            set x [expr {($x + $dx) / 2.0}]
+            set y [expr {($y + $dy) / 2.0}]
+        }
+        incr split_count
+        insert_buffer -buffer_cell $split_cell -net $net -load_pins $pins \
+            -location [list $x $y] -buffer_name ${tag}_split_$split_count \
+            -net_name ${tag}_split_net_$split_count
+    }
+}
+puts "stop_reroute: [llength $split_nets] nets over the slew limit split with $split_count buffers: $split_nets"
+set line_split [reroute_summary "nets over the limit split"]
 
 repair_hold $hold_margin
 set line_hold [reroute_summary "hold repair"]
@@ -377,7 +517,7 @@ puts "stop_reroute: [dict size $changed_set] cells new, moved or resized, [lleng
 # the route stage met no overflow (run 64). The whole block is therefore
 # routed globally again; the unchanged nets keep their detailed wires.
 global_route -congestion_iterations 50 -allow_congestion \
-    -congestion_report_file $reports/6_reroute_congestion.rpt
+    -congestion_report_file $reports/${tag}_congestion.rpt
 set line_edits [reroute_summary "after the edits, legalized"]
 write_db $work/edit.odb
 
@@ -455,18 +595,18 @@ proc route_with_retries {tag database nets result drc} {
     error "stop_reroute: route $tag stopped with DRT-1231 $access_retries times"
 }
 
-set access_nets [route_with_retries edit $work/edit.odb {} $work/routed.odb $reports/6_reroute_drc.rpt]
-set markers [drc_report_markers $reports/6_reroute_drc.rpt]
+set access_nets [route_with_retries edit $work/edit.odb {} $work/routed.odb $reports/${tag}_drc.rpt]
+set markers [drc_report_markers $reports/${tag}_drc.rpt]
 set routed $work/routed.odb
 puts "stop_reroute: $markers markers after the route, [llength $access_nets] nets added for pin access: $access_nets"
 if {$markers > 0} {
-    set again [drc_report_nets $reports/6_reroute_drc.rpt]
+    set again [drc_report_nets $reports/${tag}_drc.rpt]
     puts "stop_reroute: marker pass on [llength $again] nets: $again"
-    file copy -force $reports/6_reroute_drc.rpt $reports/6_reroute_drc_first.rpt
+    file copy -force $reports/${tag}_drc.rpt $reports/${tag}_drc_first.rpt
     set more [route_with_retries markers $work/routed.odb $again $work/routed_markers.odb \
-        $reports/6_reroute_drc.rpt]
+        $reports/${tag}_drc.rpt]
     set access_nets [concat $access_nets $more]
-    set markers [drc_report_markers $reports/6_reroute_drc.rpt]
+    set markers [drc_report_markers $reports/${tag}_drc.rpt]
     set routed $work/routed_markers.odb
     puts "stop_reroute: $markers markers after the marker pass"
 }
@@ -487,15 +627,15 @@ set cap_after   [sta::max_capacitance_violation_count]
 
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
     -fields {fanout capacitance slew} -digits 1 -format full_clock_expanded -corner ss \
-    > $reports/6_reroute_setup.txt
+    > $reports/${tag}_setup.txt
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 \
     -fields {fanout capacitance slew} -digits 1 -format full_clock_expanded -corner ff \
-    > $reports/6_reroute_hold.txt
-report_check_types -max_slew -max_capacitance -violators > $reports/6_reroute_drv.txt
+    > $reports/${tag}_hold.txt
+report_check_types -max_slew -max_capacitance -violators > $reports/${tag}_drv.txt
 
-set stream [open $reports/6_reroute_result.txt w]
+set stream [open $reports/${tag}_result.txt w]
 puts $stream "router report of the input: $markers_before markers"
-foreach line [list $line_before $line_design $line_hold $line_edits $line_after] {
+foreach line [list $line_before $line_design $line_split $line_hold $line_edits $line_after] {
     puts $stream $line
 }
 puts $stream "cells moved off supply-short markers: $supply_moves"
@@ -505,13 +645,21 @@ if {$markers > 0} {
     puts $stream "repair rejected: the router left markers; the input is kept"
     close $stream
     file copy -force $input $output
+    file copy -force $drc_in $drc_out
 } elseif {$slew_after > $slew_before || $cap_after > $cap_before} {
     puts $stream "repair rejected: more slew or capacitance misses than before; the input is kept"
     close $stream
     file copy -force $input $output
+    file copy -force $drc_in $drc_out
+} elseif {$slack_guard && ($setup_after < min($setup_before, 0.0) || $hold_after < min($hold_before, 0.0))} {
+    puts $stream "repair rejected: setup or hold fell below the lesser of zero and its value before; the input is kept"
+    close $stream
+    file copy -force $input $output
+    file copy -force $drc_in $drc_out
 } else {
     puts $stream "repair kept"
     close $stream
     file copy -force $routed $output
+    file copy -force $reports/${tag}_drc.rpt $drc_out
 }
-puts [exec cat $reports/6_reroute_result.txt]
+puts [exec cat $reports/${tag}_result.txt]
