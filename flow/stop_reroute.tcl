@@ -194,7 +194,9 @@ set line_design [reroute_summary "slew and capacitance repair"]
 # has a pin over the limit is split: its loads are halved by location, along
 # the longer side, until each group has at most split_group pins, and each
 # group gets a buffer of its own at its centre. A net of one load gets one
-# buffer halfway between its driver and the load.
+# buffer halfway between its driver and the load. Their names begin with a
+# letter: the netlist writer leaves a name unescaped, and a Verilog name
+# that begins with a digit stops every reader of the final netlist.
 set split_cell  BUFx6f_ASAP7_75t_L
 set split_group 12
 
@@ -304,8 +306,8 @@ foreach net $split_objects {
         }
         incr split_count
         insert_buffer -buffer_cell $split_cell -net $net -load_pins $pins \
-            -location [list $x $y] -buffer_name ${tag}_split_$split_count \
-            -net_name ${tag}_split_net_$split_count
+            -location [list $x $y] -buffer_name split_${tag}_$split_count \
+            -net_name split_${tag}_net_$split_count
     }
 }
 puts "stop_reroute: [llength $split_nets] nets over the slew limit split with $split_count buffers: $split_nets"
