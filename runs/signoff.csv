@@ -16,15 +16,15 @@ ring_fabric,timed_endpoints,24658
 ring_fabric,wire_length_um,468473
 ring_stop,bench_most_laps,1
 ring_stop,bench_slowest_client_rate,0.787
-ring_stop,cell_area_um2,6333.19
+ring_stop,cell_area_um2,6499.01
 ring_stop,core_area_um2,22850.9
 ring_stop,die_area_um2,23521.8
 ring_stop,excepted_endpoints,0
 ring_stop,exceptions,2
-ring_stop,hold_slack_ns,-0.027711
+ring_stop,hold_slack_ns,0.003555
 ring_stop,period_ns,0.909
-ring_stop,power_mw,64.2791
-ring_stop,setup_slack_ns,-0.163352
+ring_stop,power_mw,64.0448
+ring_stop,setup_slack_ns,0.002015
 ring_stop,synth_cells,35626
 ring_stop,timed_endpoints,36976
-ring_stop,wire_length_um,735257
+ring_stop,wire_length_um,709649
