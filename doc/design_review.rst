@@ -122,11 +122,11 @@ specification) and the run that covers it.
      - Turnaround registers sit at the upstream end of their column, the top
        pads its own links, and hold cells are planned at about 7% of cell
        area.
-     - The hold-buffer area script after routing: 4.48% of the stop's cell
-       area (run 65, with hold met in its sign-off; 4.43% in run 59, 2.54%
+     - The hold-buffer area script after routing: 4.46% of the stop's cell
+       area (run 67, signed off; 4.48% in run 65, 4.43% in run 59, 2.54%
        in run 48) and
-       2.05% of the top's
-       (run 38), against 10% (2.65% in run 36; 3.08% and 4.43% in runs 14
+       0.11% of the top's
+       (run 68; 2.05% in run 38), against 10% (2.65% in run 36; 3.08% and 4.43% in runs 14
        and 16).
    * - R12 IR-drop split
      - The SRAM rows beside the spine reach about 2 W/mm2, so the top, not
@@ -134,9 +134,9 @@ specification) and the run that covers it.
      - Minor
      - 0.5% for the stop and 2.5% for the top, with the top fed at pad-sized
        bump areas.
-     - ``signoff`` ir: the stop drops 0.376% on VDD and 0.425% on VSS fed
+     - ``signoff`` ir: the stop drops 0.370% on VDD and 0.421% on VSS fed
        at its pins, within its 0.5%, with every clock buffer and clock gate
-       at an M5 strap pair (runs 59 and 65; 0.473% and 0.492% in run 55, 0.525% and
+       at an M5 strap pair (run 67, signed off; 0.376% and 0.425% in runs 59 and 65; 0.473% and 0.492% in run 55, 0.525% and
        0.574% in run 48, 0.558% in run 36, 0.47% in run 15), and
        the top 1.67% on VDD and 1.65% on VSS fed at its bumps with 0.544 um
        M7 straps every 5.4 um over the stops (run 18, ``ir`` and ``drc``

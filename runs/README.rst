@@ -180,6 +180,15 @@ stop where it lies; they have their own record
 which 62 and 63 routed to 0 markers and were rejected by the stage once
 extracted, run 65 is the stage without its slew repair, taken on by hand
 through ``6_eco`` to sign-off, and run 66 is the stage as committed.
+Run 67 carries run 66's build folder through the second round of the
+stage (``6_reroute2``, after ``6_eco``) and the final stages, and is the
+first stop signed off: ``signoff run --record`` ended SIGNOFF PASS with 28
+checks passed. Run 68 is the top rebuilt by ``make top-gds`` on run 67's
+stop (6 threads; 1 h 10 min from synthesis to GDS), with ``make
+flat-timing``, ``clock-figures`` and ``budget-contexts`` on both; its
+sign-off (``-j 10 --record``) had passed every check but ``drc`` and
+``levels``, still running after 55 minutes, when this table was written,
+so its row has the flow's figures and no verdict.
 
 =====  ============  ========  ==========  ========  ========  =========  =========  ===========  =====================
 Run    Level         Commit    Stage       WNS ps    TNS ps    Hold ps    Overflow   DRC          Cell area um2
@@ -250,6 +259,8 @@ Run    Level         Commit    Stage       WNS ps    TNS ps    Hold ps    Overfl
 64     ring_stop     trial     reroute                                                             stopped
 65     ring_stop     trial     sign-off    +6.0      0         +4.5                  0            6,438
 66     ring_stop     3be4946   sign-off    +2.8      0         +3.6                  0            6,496
+67     ring_stop     d06797b   sign-off    +2.0      0         +3.6                  0            6,499
+68     ring_fabric   b598804   route       +12.8     0         +8.2       0          0 (router)   2,322 (14,455 cells)
 =====  ============  ========  ==========  ========  ========  =========  =========  ===========  =====================
 
 2 Records
@@ -287,9 +298,10 @@ Record                             Decision
 ``ring_stop_raised_pins.rst``      Runs 54 to 59: ring pins at the top of the band, the slot
                                    spread at 42%, the stop routed in 69 minutes and within
                                    its IR limit; unit regions removed after placement
-``ring_stop_routed_repair.rst``    Runs 60 to 66: the routed stop repaired where it lies; run 65
+``ring_stop_routed_repair.rst``    Runs 60 to 67: the routed stop repaired where it lies; run 65
                                    meets slack, clocks, routing, LVS, DRC and IR in sign-off
-                                   with 270 slew misses left
+                                   with 270 slew misses left, and run 67, a second round that
+                                   splits the nets left over the slew limit, is SIGNOFF PASS
 ``closure_attempts.rst``           Every documented attempt on each open miss, with its runs,
                                    figures and whether it was kept
 =================================  ============================================================

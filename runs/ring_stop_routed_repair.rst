@@ -1,10 +1,10 @@
 ..
    =============================================================================
-   ring_stop_routed_repair.rst : repair of the routed stop, runs 60 to 63
+   ring_stop_routed_repair.rst : repair of the routed stop, runs 60 to 67
    =============================================================================
 
 =====================================================================
-Run record: repair of the routed stop with the router (runs 60 to 63)
+Run record: repair of the routed stop with the router (runs 60 to 67)
 =====================================================================
 
 1 Result
@@ -32,13 +32,19 @@ signed off: 270 pins miss the slew limit at SS (``electrical``), the four
 checks whose pending rows now cover nothing fail on those rows, and
 ``record`` fails as the run was not made with ``--record`` (section 6).
 The stage as committed, which repairs the slews too, is run 66 (section 7).
+A second round of the stage after ``6_eco`` (``6_reroute2``), which splits
+the nets that the resizer leaves over the slew limit, took run 66 to run
+67, whose ``signoff run --record`` is SIGNOFF PASS for ``ring_stop``, with
+28 checks passed (section 8).
 
 2 Runs
 ======
 
 Every run starts from a copy of run 59's build folder, whose placement,
 tree, global route and detailed route do not change, and runs the new stages
-by hand on its routed database. Run 66 carries the stages as committed.
+by hand on its routed database. Run 66 carries the stages as committed,
+and run 67 carries run 66's build folder on through the second round
+(``make stop-gds stop-views`` at commit d06797b).
 
 =====  ============  ========  ==================================================  ==========================================
 Run    Level         Commit    What                                                Result
@@ -71,6 +77,11 @@ Run    Level         Commit    What                                             
                                                                                    +3.6 ps, setup -106.1 ps; +4.2 ps
                                                                                    after ``6_eco``; sign-off: 2 slew
                                                                                    misses at SS, all else met
+67     ring_stop     d06797b   ``6_reroute2`` on run 66's ``6_eco`` block: the     8 split buffers, 1 resized cell, 10
+                               resizer on the extracted wires, then the split of   buffers; 30 nets routed again, 1
+                               each net still over the slew limit                  DRT-1231 retry, 0 markers; sign-off
+                                                                                   PASS: setup +2.0 ps, hold +3.6 ps, 0
+                                                                                   slew misses
 =====  ============  ========  ==================================================  ==========================================
 
 3 Port-register spread (run 60)
@@ -255,3 +266,58 @@ pending rows run 66's checkout still held fail on those rows, and
 ``record`` fails as the run was not made with ``--record``. The project's
 checks on run 66: hold cells 4.46% of cell area (2,850 cells), SLVT 0.8%
 of cells (322), scan shift 13 passed, 0 failed.
+
+8 The second round and the sign-off (run 67)
+============================================
+
+Run 66's misses lay in two nets. The input of ``u_reorder/wire11667`` is
+a wire of 23.8 fF from 33 um away on an INVx1 (``u_reorder/_4554_``), made by the
+first round, whose estimate from the placement had no miss. The ten
+scan-enable pins hang on ``net7197``: 57 loads of ``u_ccw_slot``'s
+``eject_data`` and ``out_flit`` registers in 14 x 18 um, on one BUFx24
+(``load_slew7209``) whose output slew is 32 ps; through 17.6 fF of routed
+wire they see up to 337 ps at FF. The resizer in the first round had left
+that net as it was, since its estimate of a net that size shows no miss
+and its driver was already the largest.
+
+``6_reroute2`` (commit 2cf60ae, names fixed in d06797b) runs the same
+script on the ECO's block, with no hold margin of its own and a guard that
+keeps its input if setup or hold would fall below zero, since no setup
+repair follows it. After the resizer's repair on the extracted wires (10
+buffers and one resized cell: 10 misses left, all on ``net7197``), each
+net that still has a pin over the limit is split: its loads are halved by
+location along the longer side until each group has at most 12, and each
+group gets a BUFx6f at its centre (8 for ``net7197``). The flow's count
+then read 0 misses, setup +4.8 ps at SS and hold +3.6 ps at FF. The 30
+changed nets routed to 0 markers after one ``DRT-1231`` retry
+(``u_reorder/gen_bank[1].data_q[254]``'s scan enable, the same net as in
+run 66), and the stage took 32 minutes on 8 threads (34 in the second
+pass below). Extracted: 0 slew and
+capacitance misses, setup +2.0 ps at SS, hold +3.6 ps at FF.
+
+The first pass named its buffers ``6_reroute2_split_*``; the netlist
+writer leaves such a name unescaped, and sign-off's netlist reader stopped
+on it. With the names beginning with a letter (d06797b) the stage was run
+again from the same ``6_eco`` block and gave the same result, line for
+line.
+
+``signoff run signoff/ring_stop.toml -j 8 --record`` (26 minutes) ended
+**SIGNOFF PASS ring_stop**, 28 checks passed, with frozen, antenna, rebuilt,
+levels, faults and record not applicable:
+
+- ``slack``: setup +2.0 ps at SS (``u_reorder/return_select[1]`` to
+  ``u_drain/client_data[63]``), hold +3.6 ps at FF
+  (``u_reorder/gen_bank[0].data_q[153]`` to its SRAM's ``wd_in[153]``), in
+  both modes.
+- ``electrical``: 0 pins over the slew or capacitance limit at SS, TT and FF;
+  worst slew 311.7 ps at SS on ``wire541/A``, 310.8 ps at FF.
+- ``clocks``: the port registers within 29.7, 34.2 and 39.1 ps of their
+  mean at SS, TT and FF (limit 45.45 ps); clock slew 47.0 ps at TT.
+- ``ir``: 0.370% on VDD, 0.421% on VSS (limit 0.5%).
+- ``routing``, ``lvs``, ``drc``: 0 opens, 0 shorts, 0 violations.
+- Power 64.04 mW at TT on the workload; cell area 6,499.0 um2.
+
+The project's checks on run 67: hold cells 4.46% of cell area (2,850 cells,
+limit 10%), SLVT 0.8% of cells (322, limit 28%), scan shift 13 passed, 0
+failed. The picture ``ring_stop_run67_routed.png`` (``flow/stop_picture.py``
+on the routed DEF) shows the cells by unit and the four SRAMs.
