@@ -1,19 +1,19 @@
 name,figure,value
 ring_fabric,bench_most_laps,1
 ring_fabric,bench_slowest_client_rate,0.787
-ring_fabric,cell_area_um2,1899.67
-ring_fabric,core_area_um2,230233
-ring_fabric,die_area_um2,231133
+ring_fabric,cell_area_um2,2321.5
+ring_fabric,core_area_um2,230293
+ring_fabric,die_area_um2,231193
 ring_fabric,excepted_endpoints,364
 ring_fabric,exceptions,18
-ring_fabric,hold_slack_ns,-0.00834
+ring_fabric,hold_slack_ns,0.008208
 ring_fabric,max_delays_ns,12.727
 ring_fabric,period_ns,0.909
-ring_fabric,power_mw,531.718
-ring_fabric,setup_slack_ns,-0.002364
+ring_fabric,power_mw,533.278
+ring_fabric,setup_slack_ns,0.004311
 ring_fabric,synth_cells,3232
 ring_fabric,timed_endpoints,24658
-ring_fabric,wire_length_um,468473
+ring_fabric,wire_length_um,469112
 ring_stop,bench_most_laps,1
 ring_stop,bench_slowest_client_rate,0.787
 ring_stop,cell_area_um2,6499.01
