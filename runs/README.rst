@@ -185,10 +185,13 @@ stage (``6_reroute2``, after ``6_eco``) and the final stages, and is the
 first stop signed off: ``signoff run --record`` ended SIGNOFF PASS with 28
 checks passed. Run 68 is the top rebuilt by ``make top-gds`` on run 67's
 stop (6 threads; 1 h 10 min from synthesis to GDS), with ``make
-flat-timing``, ``clock-figures`` and ``budget-contexts`` on both; its
-sign-off (``-j 10 --record``) had passed every check but ``drc`` and
-``levels``, still running after 55 minutes, when this table was written,
-so its row has the flow's figures and no verdict.
+flat-timing``, ``clock-figures`` and ``budget-contexts`` on both. Its
+sign-off (``-j 10 --record``, 92 minutes, 77 of them in DRC) ended FAIL
+with 29 checks passed, slack, electrical, clocks, IR (1.68% and 1.66%),
+routing, LVS and DRC among them; ``levels`` found the stop's run PASS and
+failed only on its pending row, which covered nothing and is removed, and
+``levels`` alone (``--only``) then passed. The row below gives the flow's
+figures; sign-off read setup +4.3 ps at SS and hold +8.2 ps at FF.
 
 =====  ============  ========  ==========  ========  ========  =========  =========  ===========  =====================
 Run    Level         Commit    Stage       WNS ps    TNS ps    Hold ps    Overflow   DRC          Cell area um2

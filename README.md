@@ -27,9 +27,15 @@ resizer leaves over the slew limit. Its `signoff run signoff/ring_stop.toml
 hold +3.6 ps at FF, no slew or capacitance miss, the port registers within
 39.1 ps of their mean at FF, clock slew 47.0 ps, IR 0.370% and 0.421%, and
 routing, LVS and DRC clean. The top rebuilt on that stop by `make top-gds`
-(run 68) reads setup +12.8 ps and hold +8.2 ps in the flow; its sign-off had
-passed every check but `drc` and `levels` when this was written, so the top
-has no verdict yet. Flat timing inside the stops is met on runs 67 and 68;
+(run 68, commit b598804) reads setup +12.8 ps and hold +8.2 ps in the flow.
+Its `signoff run signoff/ring_fabric.toml --record` (92 min, 77 of them in
+DRC) ended SIGNOFF FAIL with 29 checks passed: slack (setup +4.3 ps at SS,
+hold +8.2 ps at FF), electrical, clocks, IR (1.68% on VDD, 1.66% on VSS),
+routing, LVS and DRC all pass, and `levels` found the stop's run PASS and
+failed only on its pending row, which then covered nothing. The row is
+removed (commit 9bba529), and `levels` run alone with `--only` then passes;
+a full run at that commit, which would give the top's verdict, has not been
+made. Flat timing inside the stops is met on runs 67 and 68;
 flat I/O timing, the flat clock insertion and skew and the budgets in the
 eight contexts stay open (`signoff/pending`).
 No clean `make signoff` has finished all its steps: the fifth attempt (run
@@ -63,7 +69,7 @@ Figures marked (estimate) rest on the SRAM's typical-only timing view.
 | Stop flop spread, routed | within 30 ps | 58.8 ps at SS, 51.4 ps at FF | same (88.4 ps in run 14) |
 | Stop SRAM clock pins | 20 to 40 ps before the flop mean | 26.5 to 50.9 ps before at SS | same (45 ps before to 10 ps after in run 14) |
 | Stop port registers, routed | within 45.45 ps of the mean arrival | 29.7 ps at SS, 34.2 ps at TT, 39.1 ps at FF | run 67, `signoff` clocks (run 65: 42.0 ps at FF; run 59: 48.1 ps) |
-| Top setup and hold, routed, stop views | met | flow: setup +12.8 ps at SS, hold +8.2 ps at FF; sign-off: `slack` (30 of 30 items) and `electrical` pass, verdict not yet reported | run 68 on run 67's stop, commit b598804 (run 38: +10.7 ps, +0.6 ps) |
+| Top setup and hold, routed, stop views | met | sign-off: setup +4.3 ps at SS, hold +8.2 ps at FF, both modes; electrical passes (flow: +12.8 ps, +8.2 ps) | run 68 on run 67's stop, commit b598804 (run 38: +10.7 ps, +0.6 ps) |
 | Top stop clock pins | within 10 ps at SS and FF | 6.7 ps at SS, 10.8 ps at FF (flat) | `make clock-figures` on runs 67 and 68 (runs 36 and 38: 6.5 ps, 10.6 ps) |
 | Flat setup and hold, both levels, both modes | met | met inside the stops, stop to stop, through the turnarounds and top to stop; I/O setup -19.6 ps at SS on 18 endpoints and I/O hold -6.6 ps at FF on 192 (-7.7 ps in shift) | `make flat-timing` on runs 67 and 68 (runs 36 and 38: -52.4 ps, -17.8 ps inside the stops) |
 | Clock insertion, top port to any pin, flat | at most 595 ps | 606.2 ps at SS (u_stop_4's SRAM clock pins), 434.1 ps at FF | `make clock-figures` on runs 67 and 68 (runs 36 and 38: 593.9 ps) |
@@ -71,7 +77,7 @@ Figures marked (estimate) rest on the SRAM's typical-only timing view.
 | Stop port budgets in eight contexts | 74 of 74 | 54 of 74 at SS, 44 of 74 at FF | `make budget-contexts` on runs 67 and 68 (52 and 50 on runs 36 and 38) |
 | Hold buffers | at most 10% of cell area | 4.46% stop, 0.11% top | `make check-hold-area`, runs 67 and 68 (run 65: 4.48%; run 38: 2.05% top) |
 | SLVT share of cells | at most 28% | 0.8% stop, 0.1% top | `make check-vt`, runs 67 and 68 |
-| Static IR drop | 0.5% stop, 2.5% top, 3% in all | 0.370% on VDD and 0.421% on VSS at the stop (run 67); the top's `ir` passes in run 68's sign-off; top 1.67% on VDD and 1.65% on VSS in run 18 (`ir` alone); 2.07% in all (runs 67 and 18) | `signoff` ir |
+| Static IR drop | 0.5% stop, 2.5% top, 3% in all | 0.370% on VDD and 0.421% on VSS at the stop (run 67); top 1.68% on VDD and 1.66% on VSS (run 68); 2.08% in all (runs 67 and 68) | `signoff` ir |
 | Die area at 52% of the scan netlist | stop 23,750 um2, fabric 233,450 um2 | stop 23,515 um2 (run 15) | `signoff` goals |
 
 ## Own checks
