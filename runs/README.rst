@@ -186,7 +186,7 @@ first stop signed off: ``signoff run --record`` ended SIGNOFF PASS with 28
 checks passed. Run 68 is the top rebuilt by ``make top-gds`` on run 67's
 stop (6 threads; 1 h 10 min from synthesis to GDS), with ``make
 flat-timing``, ``clock-figures`` and ``budget-contexts`` on both. Its
-sign-off (``-j 10 --record``, 92 minutes, 77 of them in DRC) ended FAIL
+sign-off (``-j 10 --record``, 92 minutes, most of them in DRC) ended FAIL
 with 29 checks passed, slack, electrical, clocks, IR (1.68% and 1.66%),
 routing, LVS and DRC among them; ``levels`` found the stop's run PASS and
 failed only on its pending row, which covered nothing and is removed, and

@@ -28,7 +28,7 @@ hold +3.6 ps at FF, no slew or capacitance miss, the port registers within
 39.1 ps of their mean at FF, clock slew 47.0 ps, IR 0.370% and 0.421%, and
 routing, LVS and DRC clean. The top rebuilt on that stop by `make top-gds`
 (run 68, commit b598804) reads setup +12.8 ps and hold +8.2 ps in the flow.
-Its `signoff run signoff/ring_fabric.toml --record` (92 min, 77 of them in
+Its `signoff run signoff/ring_fabric.toml --record` (92 min, most of them in
 DRC) ended SIGNOFF FAIL with 29 checks passed: slack (setup +4.3 ps at SS,
 hold +8.2 ps at FF), electrical, clocks, IR (1.68% on VDD, 1.66% on VSS),
 routing, LVS and DRC all pass, and `levels` found the stop's run PASS and
