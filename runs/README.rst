@@ -192,6 +192,14 @@ routing, LVS and DRC among them; ``levels`` found the stop's run PASS and
 failed only on its pending row, which covered nothing and is removed, and
 ``levels`` alone (``--only``) then passed. The row below gives the flow's
 figures; sign-off read setup +4.3 ps at SS and hold +8.2 ps at FF.
+At commit 54c87a9, with the row gone, both levels were signed off again on
+the same build folder, one after the other: ``signoff run
+signoff/ring_stop.toml -j 8 --record`` (29 min) ended SIGNOFF PASS with 28
+checks passed, and ``signoff run signoff/ring_fabric.toml -j 10 --record``
+(106 min, beside other runs) ended SIGNOFF PASS with 30 checks passed, among
+them levels, slack (setup +4.3 ps at SS, hold +8.2 ps at FF), clocks, IR
+(1.68%), routing, LVS and DRC. Their figures equal those already recorded,
+so ``runs/signoff.csv`` did not change.
 
 =====  ============  ========  ==========  ========  ========  =========  =========  ===========  =====================
 Run    Level         Commit    Stage       WNS ps    TNS ps    Hold ps    Overflow   DRC          Cell area um2

@@ -17,27 +17,24 @@ The routed top of run 68 (833.5 x 277.3 um die), built on run 67's signed-off
 stop: two rows of four stops around the spine, the south row at R180, with
 the turnaround registers in the end columns.
 
-**Status: `ring_stop` signed off (run 67); `ring_fabric` not signed off, and
-release 1.0 not made.** Run 67 is run 66's stop (the committed repair stage
-on run 59's routed stop) taken through the second round of the repair stage,
-`6_reroute2` after `6_eco` (commits 2cf60ae and d06797b,
-`runs/ring_stop_routed_repair.rst`, section 8), which splits the nets that the
-resizer leaves over the slew limit. Its `signoff run signoff/ring_stop.toml
---record` ended **SIGNOFF PASS** with 28 checks passed: setup +2.0 ps at SS,
-hold +3.6 ps at FF, no slew or capacitance miss, the port registers within
-39.1 ps of their mean at FF, clock slew 47.0 ps, IR 0.370% and 0.421%, and
-routing, LVS and DRC clean. The top rebuilt on that stop by `make top-gds`
-(run 68, commit b598804) reads setup +12.8 ps and hold +8.2 ps in the flow.
-Its `signoff run signoff/ring_fabric.toml --record` (92 min, most of them in
-DRC) ended SIGNOFF FAIL with 29 checks passed: slack (setup +4.3 ps at SS,
-hold +8.2 ps at FF), electrical, clocks, IR (1.68% on VDD, 1.66% on VSS),
-routing, LVS and DRC all pass, and `levels` found the stop's run PASS and
-failed only on its pending row, which then covered nothing. The row is
-removed (commit 9bba529), and `levels` run alone with `--only` then passes;
-a full run at that commit, which would give the top's verdict, has not been
-made. Flat timing inside the stops is met on runs 67 and 68;
-flat I/O timing, the flat clock insertion and skew and the budgets in the
-eight contexts stay open (`signoff/pending`).
+**Status: `ring_stop` (run 67) and `ring_fabric` (run 68) signed off at one
+commit, 54c87a9; the flat and budget targets open; release 1.0 not made.**
+Run 67 is run 66's stop (the committed repair stage on run 59's routed stop)
+taken through the second round of the repair stage, `6_reroute2` after
+`6_eco` (commits 2cf60ae and d06797b, `runs/ring_stop_routed_repair.rst`,
+section 8), which splits the nets that the resizer leaves over the slew
+limit. Run 68 is the top rebuilt on that stop by `make top-gds` (commit
+b598804). At commit 54c87a9 `signoff run signoff/ring_stop.toml --record`
+ended **SIGNOFF PASS** with 28 checks passed: setup +2.0 ps at SS, hold
++3.6 ps at FF, no slew or capacitance miss, the port registers within 39.1 ps
+of their mean at FF, clock slew 47.0 ps, IR 0.370% and 0.421%, and routing,
+LVS and DRC clean. Then `signoff run signoff/ring_fabric.toml --record`
+ended **SIGNOFF PASS** with 30 checks passed: levels (the stop's run PASS),
+slack (setup +4.3 ps at SS, hold +8.2 ps at FF), electrical, clocks, IR
+(1.68% on VDD, 1.66% on VSS), routing, LVS and DRC. Flat timing inside the
+stops is met on runs 67 and 68; flat I/O timing, the flat clock insertion
+and skew and the budgets in the eight contexts stay open
+(`signoff/pending`), so the project's own checks do not all pass.
 No clean `make signoff` has finished all its steps: the fifth attempt (run
 29) is the only one to reach the stop's sign-off, the top and the hand-off.
 Every miss is listed with its figure and cause in `signoff/pending`, the
@@ -69,7 +66,7 @@ Figures marked (estimate) rest on the SRAM's typical-only timing view.
 | Stop flop spread, routed | within 30 ps | 58.8 ps at SS, 51.4 ps at FF | same (88.4 ps in run 14) |
 | Stop SRAM clock pins | 20 to 40 ps before the flop mean | 26.5 to 50.9 ps before at SS | same (45 ps before to 10 ps after in run 14) |
 | Stop port registers, routed | within 45.45 ps of the mean arrival | 29.7 ps at SS, 34.2 ps at TT, 39.1 ps at FF | run 67, `signoff` clocks (run 65: 42.0 ps at FF; run 59: 48.1 ps) |
-| Top setup and hold, routed, stop views | met | sign-off: setup +4.3 ps at SS, hold +8.2 ps at FF, both modes; electrical passes (flow: +12.8 ps, +8.2 ps) | run 68 on run 67's stop, commit b598804 (run 38: +10.7 ps, +0.6 ps) |
+| Top setup and hold, routed, stop views | met | sign-off: setup +4.3 ps at SS, hold +8.2 ps at FF, both modes; electrical passes (flow: +12.8 ps, +8.2 ps); SIGNOFF PASS | run 68 on run 67's stop, built at b598804, signed off at 54c87a9 (run 38: +10.7 ps, +0.6 ps) |
 | Top stop clock pins | within 10 ps at SS and FF | 6.7 ps at SS, 10.8 ps at FF (flat) | `make clock-figures` on runs 67 and 68 (runs 36 and 38: 6.5 ps, 10.6 ps) |
 | Flat setup and hold, both levels, both modes | met | met inside the stops, stop to stop, through the turnarounds and top to stop; I/O setup -19.6 ps at SS on 18 endpoints and I/O hold -6.6 ps at FF on 192 (-7.7 ps in shift) | `make flat-timing` on runs 67 and 68 (runs 36 and 38: -52.4 ps, -17.8 ps inside the stops) |
 | Clock insertion, top port to any pin, flat | at most 595 ps | 606.2 ps at SS (u_stop_4's SRAM clock pins), 434.1 ps at FF | `make clock-figures` on runs 67 and 68 (runs 36 and 38: 593.9 ps) |
