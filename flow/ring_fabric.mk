@@ -63,7 +63,7 @@ $(TOP_BUILD)/stamps/place: FORCE
 	    flow/top_common.tcl $(TOP_SDC) $(STOP_LIB_SS) $(TOP_COMMON)
 
 $(TOP_BUILD)/stamps/abstract: FORCE
-	@scripts/content_stamp.sh $@ flow/stop_abstract.tcl $(STOP_SOURCE) $(STOP_SPEF) $(TOP_COMMON)
+	@scripts/content_stamp.sh $@ flow/stop_abstract.tcl flow/view_ocv.tcl $(STOP_SOURCE) $(STOP_SPEF) $(TOP_COMMON)
 
 # -----------------------------------------------------------------------------
 # Stages

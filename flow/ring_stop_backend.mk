@@ -82,7 +82,7 @@ $(STOP_BUILD)/stamps/gds: FORCE
 	@scripts/content_stamp.sh $@ flow/stop_layout_picture.py flow/ring_stop_backend.mk
 
 $(STOP_BUILD)/stamps/views: FORCE
-	@scripts/content_stamp.sh $@ flow/stop_views.tcl $(BACKEND_COMMON)
+	@scripts/content_stamp.sh $@ flow/stop_views.tcl flow/view_ocv.tcl $(BACKEND_COMMON)
 
 # -----------------------------------------------------------------------------
 # Stages

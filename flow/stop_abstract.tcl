@@ -97,3 +97,7 @@ if {$direct_sinks > 0} {
     puts -nonewline $stream $text
     close $stream
 }
+
+# The stop's own derates enter the view's setup and hold checks.
+source [file join [file dirname [info script]] view_ocv.tcl]
+add_view_ocv $output/$name.lib fclk

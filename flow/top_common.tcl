@@ -90,23 +90,106 @@ proc repair_hold {margin} {
 # The resizer leaves the hold misses whose endpoint is a stop's input pin
 # (RSZ-0064): run 29's top kept -11.6 ps at FF on slice_data pins that had
 # 84 ps of setup slack at SS. Each such pin gets a delay cell of its own in
-# front of it, the smallest whose FF delay covers the miss, where the pin's
-# setup slack keeps the cell's SS delay and the margin. The delays are the
-# kit's tables at about 2.4 fF, a stop pin and its wire: a delay cell is
-# about twice as slow at SS as at FF (HB4xp67 read 93.4 ps at SS on run 29's
-# top against 29 ps in the table at FF and 0.4 fF). Returns the number of
-# cells inserted.
-set stop_pad_cells {BUFx2_ASAP7_75t_L   12.0 22.0
-                    HB1xp67_ASAP7_75t_L 16.0 33.0
-                    HB2xp67_ASAP7_75t_L 23.0 45.0
-                    HB3xp67_ASAP7_75t_L 30.0 60.0
-                    HB4xp67_ASAP7_75t_L 38.0 93.0}
+# front of it. Since the stop's views carry its own derates in their checks
+# (view_ocv.tcl), a slice pin's window between its hold check at FF and its
+# setup check at SS is narrow: run 70's first route stage, which chose the
+# cell from table delays, left 127 pins at up to -9.0 ps of hold for lack of
+# setup slack, and the resizer's hold repair had put a 61 ps delay cell on
+# pins that then missed setup. The cell is therefore chosen by trial on the
+# pin's own slacks, from the fastest of the candidates below to the slowest:
+# the first that leaves the hold margin at FF and the setup margin at SS is
+# kept, and where none does, the one whose worse margin is largest, unless
+# the pin stood better without a cell. The cells' delays are about twice as
+# long at SS as at FF, and legalizing the cells took about 4 ps of the
+# margins on run 70's trial, so the margins stand above the targets.
+set stop_pad_cells {BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L
+                    HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set stop_pad_serial 0
 
-proc pad_stop_inputs {margin} {
+# {score hold setup} of a pin: the score is the worse of its two margins.
+proc pad_score {pin hold_margin setup_margin} {
+    set hold [get_property $pin slack_min]
+    set setup [get_property $pin slack_max]
+    return [list [expr {min($hold - $hold_margin, $setup - $setup_margin)}] $hold $setup]
+}
+
+# Tries every candidate master on inst, which drives pin alone, and keeps
+# the first that meets both margins or else the best one. Returns
+# {master score}.
+proc pad_choose {inst pin hold_margin setup_margin} {
     global stop_pad_cells
+    set best ""
+    set best_score ""
+    foreach master $stop_pad_cells {
+        if {[[$inst getMaster] getName] ne $master} {
+            replace_cell [$inst getName] $master
+        }
+        set score [lindex [pad_score $pin $hold_margin $setup_margin] 0]
+        if {$best eq "" || $score > $best_score} {
+            set best $master
+            set best_score $score
+        }
+        if {$score >= 0} {
+            break
+        }
+    }
+    if {[[$inst getMaster] getName] ne $best} {
+        replace_cell [$inst getName] $best
+    }
+    return [list $best $best_score]
+}
+
+# The delay cell in front of iterm, through at most two buffers that each
+# drive only the next: one that this procedure inserted (stop_hold_*) or the
+# resizer's hold repair (hold*), and "" where there is none.
+proc pad_driver {iterm} {
+    global stop_pad_cells
+    set load $iterm
+    for {set depth 0} {$depth < 3} {incr depth} {
+        set net [$load getNet]
+        if {$net eq "NULL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0} {
+            return ""
+        }
+        set inst ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set inst [$other getInst]
+            }
+        }
+        if {$inst eq ""} {
+            return ""
+        }
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        if {$master in $stop_pad_cells && ([string match stop_hold_* $name] || [string match hold* $name])} {
+            return $inst
+        }
+        if {![string match BUF* $master]} {
+            return ""
+        }
+        set load [$inst findITerm A]
+    }
+    return ""
+}
+
+# Takes the delay cell inst out again through the resizer, which keeps its
+# parasitics in step. remove_buffers with an empty or unmatched argument
+# strips every buffer, so the cell must be found first.
+proc pad_remove {inst} {
+    set cells [get_cells -quiet [$inst getName]]
+    if {[llength $cells] != 1} {
+        error "pad_remove: delay cell [$inst getName] not found"
+    }
+    remove_buffers $cells
+}
+
+# Returns the number of cells inserted.
+proc pad_stop_inputs {hold_margin setup_margin} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set inserted 0
+    set kept 0
+    set removed 0
     set short 0
     foreach inst [$block getInsts] {
         if {![[$inst getMaster] isBlock]} {
@@ -124,35 +207,46 @@ proc pad_stop_inputs {margin} {
             if {$pin eq "NULL" || $pin eq ""} {
                 continue
             }
-            set hold [get_property $pin slack_min]
             # Slacks read in the constraints' unit, ps.
-            if {$hold >= $margin} {
+            lassign [pad_score $pin $hold_margin $setup_margin] before hold setup
+            if {$before >= 0 || abs($hold) > 1e6 || abs($setup) > 1e6} {
                 continue
             }
-            set setup [get_property $pin slack_max]
-            set need [expr {$margin - $hold}]
-            set chosen ""
-            foreach {cell delay slow} $stop_pad_cells {
-                if {$delay >= $need} {
-                    set chosen $cell
-                    break
+            # A cell that stands there already, from an earlier round or from
+            # the resizer, is left as it is: a cell changed on a net that has
+            # global-route parasitics stops the next insertion with EST-0104
+            # (run 70's trials).
+            set driver [pad_driver $iterm]
+            if {$driver ne ""} {
+                incr kept
+                set score $before
+            } elseif {$hold < $hold_margin} {
+                lassign [$iterm getAvgXY] found x y
+                incr inserted
+                set serial [incr ::stop_pad_serial]
+                insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets -of_objects $pin] -load_pins $pin \
+                    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                    -buffer_name stop_hold_$serial -net_name stop_hold_net_$serial
+                set driver [pad_driver $iterm]
+                if {$driver eq ""} {
+                    error "pad_stop_inputs: no delay cell found in front of [get_full_name $pin] after insert_buffer"
                 }
+                lassign [pad_choose $driver $pin $hold_margin $setup_margin] chosen score
+                if {$score <= $before} {
+                    pad_remove $driver
+                    incr inserted -1
+                    incr removed
+                    set score $before
+                }
+            } else {
+                set score $before
             }
-            if {$chosen eq ""} {
-                lassign [lrange $stop_pad_cells end-2 end] chosen delay slow
-            }
-            if {$setup < $slow + $margin} {
+            if {$score < 0} {
                 incr short
-                continue
             }
-            lassign [$iterm getAvgXY] found x y
-            incr inserted
-            insert_buffer -buffer_cell $chosen -net [get_nets -of_objects $pin] -load_pins $pin \
-                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-                -buffer_name stop_hold_$inserted -net_name stop_hold_net_$inserted
         }
     }
-    puts "pad_stop_inputs: $inserted delay cells inserted, $short pins left for lack of setup slack"
+    puts "pad_stop_inputs: $inserted delay cells inserted, $removed taken out again, $kept pins behind a delay cell already, $short pins short of a margin (hold $hold_margin ps, setup $setup_margin ps)"
     return $inserted
 }
 
