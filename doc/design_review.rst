@@ -163,7 +163,12 @@ specification) and the run that covers it.
        sign-off does and pads the stops' input pins; run 17 had missed by
        2.4 ps and 8.3 ps. The hold-buffer area
        script gives 2.65% and 2.05% of cell area at the stop and the top
-       (runs 36 and 38).
+       (runs 36 and 38). Runs 67 and 68 are signed off at both levels
+       (setup +4.3 ps, hold +8.2 ps at the top), but flat I/O timing misses
+       by 19.6 ps and 6.6 ps, because the stop's views leave its own
+       derates out of their checks; with them counted (run 70, not signed
+       off) the top's flow misses setup by 1.2 ps, flat I/O reads -8.4 ps
+       and -0.4 ps, and the pending list keeps the miss.
    * - S3 Write-1-to-clear handshake loses or sticks
      - A clear held for as long as the request level is high loses a new
        error that arrives in that time. A clear on the request's rising edge

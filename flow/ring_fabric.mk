@@ -36,6 +36,13 @@ TOP_OPENROAD = TOP_NETLIST=$(TOP_BUILD)/1_synth.v \
 
 TOP_COMMON := flow/common.tcl flow/ring_fabric.mk
 
+# VIEW_OCV = 1 writes the stop's own derates into the checks of its timing
+# views (flow/view_ocv.tcl) and has the top choose its stop-pin delay cells
+# by trial (pad_stop_inputs_trial). It is off by default: the top of run 70,
+# built so, missed setup by 1.2 ps on the slice_dest and client_ready pins,
+# whose window inside the stop is too narrow for the derates.
+VIEW_OCV ?= 0
+
 .PHONY: top-synth top-floorplan top-pdn top-place stop-abstract FORCE
 FORCE:
 
@@ -63,7 +70,7 @@ $(TOP_BUILD)/stamps/place: FORCE
 	    flow/top_common.tcl $(TOP_SDC) $(STOP_LIB_SS) $(TOP_COMMON)
 
 $(TOP_BUILD)/stamps/abstract: FORCE
-	@scripts/content_stamp.sh $@ flow/stop_abstract.tcl flow/view_ocv.tcl $(STOP_SOURCE) $(STOP_SPEF) $(TOP_COMMON)
+	@scripts/content_stamp.sh $@ --value=VIEW_OCV=$(VIEW_OCV) flow/stop_abstract.tcl flow/view_ocv.tcl $(STOP_SOURCE) $(STOP_SPEF) $(TOP_COMMON)
 
 # -----------------------------------------------------------------------------
 # Stages
@@ -100,7 +107,7 @@ $(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/3_pdn.odb $(STOP_LIB_SS) $(TOP_BUILD)/sta
 $(TOP_ABSTRACT)/ring_stop.lef $(TOP_ABSTRACT)/ring_stop_SS.lib $(TOP_ABSTRACT)/ring_stop_TT.lib $(TOP_ABSTRACT)/ring_stop_FF.lib &: $(STOP_SOURCE) $(TOP_BUILD)/stamps/abstract
 	@mkdir -p $(TOP_LOGS) $(TOP_ABSTRACT)
 	for corner in ss tt ff; do \
-	    STOP_SOURCE=$(STOP_SOURCE) STOP_SPEF=$(STOP_SPEF) TOP_ABSTRACT=$(TOP_ABSTRACT) ABSTRACT_CORNER=$$corner \
+	    STOP_SOURCE=$(STOP_SOURCE) STOP_SPEF=$(STOP_SPEF) TOP_ABSTRACT=$(TOP_ABSTRACT) ABSTRACT_CORNER=$$corner VIEW_OCV=$(VIEW_OCV) \
 	    openroad -threads $(TOP_THREADS) -exit -no_init flow/stop_abstract.tcl \
 	        > $(TOP_LOGS)/stop_abstract_$$corner.log 2>&1 \
 	        || { tail -20 $(TOP_LOGS)/stop_abstract_$$corner.log; exit 1; }; \

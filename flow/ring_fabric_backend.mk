@@ -11,7 +11,7 @@ TOP_LIB_FF      ?= $(TOP_ABSTRACT)/ring_stop_FF.lib
 TOP_SHIFT_SDC   ?= constraints/ring_fabric_shift.sdc
 TOP_STOP_GDS    ?= $(wildcard build/ring_stop/final.gds)
 
-TOP_BACKEND_OPENROAD = TOP_BUILD=$(TOP_BUILD) TOP_REPORTS=$(TOP_REPORTS) TOP_SDC=$(TOP_SDC) \
+TOP_BACKEND_OPENROAD = TOP_BUILD=$(TOP_BUILD) TOP_REPORTS=$(TOP_REPORTS) TOP_SDC=$(TOP_SDC) VIEW_OCV=$(VIEW_OCV) \
                        TOP_SHIFT_SDC=$(TOP_SHIFT_SDC) STOP_VIEWS=$(TOP_ABSTRACT)/ring_stop_@.lib \
                        STOP_LEF=$(STOP_LEF) \
                        THREADS=$(TOP_THREADS) QT_QPA_PLATFORM=offscreen \
@@ -47,7 +47,7 @@ $(TOP_BUILD)/stamps/cts: FORCE
 	@scripts/content_stamp.sh $@ flow/top_cts.tcl $(TOP_BACKEND_COMMON)
 
 $(TOP_BUILD)/stamps/route: FORCE
-	@scripts/content_stamp.sh $@ flow/top_route.tcl flow/held_passes.tcl flow/held_route.py \
+	@scripts/content_stamp.sh $@ --value=VIEW_OCV=$(VIEW_OCV) flow/top_route.tcl flow/held_passes.tcl flow/held_route.py \
 	    flow/splice_wires.py $(TOP_BACKEND_COMMON)
 
 $(TOP_BUILD)/stamps/final: FORCE

@@ -25,6 +25,9 @@ BACKEND_OPENROAD = STOP_BUILD=$(STOP_BUILD) STOP_SDC=$(STOP_SDC) THREADS=$(BACKE
 
 BACKEND_COMMON := flow/common.tcl flow/stop_repair.tcl flow/ring_stop_backend.mk
 
+# The stop's own derates in its views' checks (flow/ring_fabric.mk)
+VIEW_OCV ?= 0
+
 # Kit files of the GDS
 ASAP7_DIR   := $(FLOW_HOME)/platforms/asap7
 STOP_LEFS   := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -82,7 +85,7 @@ $(STOP_BUILD)/stamps/gds: FORCE
 	@scripts/content_stamp.sh $@ flow/stop_layout_picture.py flow/ring_stop_backend.mk
 
 $(STOP_BUILD)/stamps/views: FORCE
-	@scripts/content_stamp.sh $@ flow/stop_views.tcl flow/view_ocv.tcl $(BACKEND_COMMON)
+	@scripts/content_stamp.sh $@ --value=VIEW_OCV=$(VIEW_OCV) flow/stop_views.tcl flow/view_ocv.tcl $(BACKEND_COMMON)
 
 # -----------------------------------------------------------------------------
 # Stages
@@ -188,7 +191,7 @@ $(STOP_BUILD)/final.gds: $(STOP_BUILD)/7_final.odb $(STOP_BUILD)/stamps/gds
 $(STOP_VIEW_FILES) &: $(STOP_BUILD)/7_final.odb $(STOP_BUILD)/stamps/views
 	@mkdir -p $(BACKEND_LOGS) $(BACKEND_VIEWS)
 	for corner in ss tt ff; do \
-	    VIEW_CORNER=$$corner $(BACKEND_OPENROAD) flow/stop_views.tcl \
+	    VIEW_CORNER=$$corner VIEW_OCV=$(VIEW_OCV) $(BACKEND_OPENROAD) flow/stop_views.tcl \
 	        > $(BACKEND_LOGS)/9_views_$$corner.log 2>&1 \
 	        || { tail -20 $(BACKEND_LOGS)/9_views_$$corner.log; exit 1; }; \
 	done

@@ -98,6 +98,9 @@ if {$direct_sinks > 0} {
     close $stream
 }
 
-# The stop's own derates enter the view's setup and hold checks.
+# With VIEW_OCV = 1 the stop's own derates enter the view's setup and hold
+# checks.
 source [file join [file dirname [info script]] view_ocv.tcl]
-add_view_ocv $output/$name.lib fclk
+if {[view_ocv_enabled]} {
+    add_view_ocv $output/$name.lib fclk
+}

@@ -41,10 +41,13 @@ set_propagated_clock [get_clocks fclk]
 set name ring_stop_$corner_code($corner)
 write_timing_model -library_name $name -cell_name ring_stop $views/$name.lib
 
-# The stop's own derates enter the view's setup and hold checks, as in the
-# top's abstract (stop_abstract.tcl), so that both views stay equal.
+# With VIEW_OCV = 1 the stop's own derates enter the view's setup and hold
+# checks, as in the top's abstract (stop_abstract.tcl), so that both views
+# stay equal.
 source $flow_dir/view_ocv.tcl
-add_view_ocv $views/$name.lib fclk
+if {[view_ocv_enabled]} {
+    add_view_ocv $views/$name.lib fclk
+}
 
 if {$corner eq "ss"} {
     write_abstract_lef -bloat_occupied_layers $views/ring_stop.lef

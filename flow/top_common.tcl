@@ -90,8 +90,74 @@ proc repair_hold {margin} {
 # The resizer leaves the hold misses whose endpoint is a stop's input pin
 # (RSZ-0064): run 29's top kept -11.6 ps at FF on slice_data pins that had
 # 84 ps of setup slack at SS. Each such pin gets a delay cell of its own in
-# front of it. Since the stop's views carry its own derates in their checks
-# (view_ocv.tcl), a slice pin's window between its hold check at FF and its
+# front of it, the smallest whose FF delay covers the miss, where the pin's
+# setup slack keeps the cell's SS delay and the margin. The delays are the
+# kit's tables at about 2.4 fF, a stop pin and its wire: a delay cell is
+# about twice as slow at SS as at FF (HB4xp67 read 93.4 ps at SS on run 29's
+# top against 29 ps in the table at FF and 0.4 fF). Returns the number of
+# cells inserted.
+set stop_pad_cells {BUFx2_ASAP7_75t_L   12.0 22.0
+                    HB1xp67_ASAP7_75t_L 16.0 33.0
+                    HB2xp67_ASAP7_75t_L 23.0 45.0
+                    HB3xp67_ASAP7_75t_L 30.0 60.0
+                    HB4xp67_ASAP7_75t_L 38.0 93.0}
+
+proc pad_stop_inputs {margin} {
+    global stop_pad_cells
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set inserted 0
+    set short 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getIoType] ne "INPUT" || [$iterm getSigType] ne "SIGNAL"} {
+                continue
+            }
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                continue
+            }
+            set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+            if {$pin eq "NULL" || $pin eq ""} {
+                continue
+            }
+            set hold [get_property $pin slack_min]
+            # Slacks read in the constraints' unit, ps.
+            if {$hold >= $margin} {
+                continue
+            }
+            set setup [get_property $pin slack_max]
+            set need [expr {$margin - $hold}]
+            set chosen ""
+            foreach {cell delay slow} $stop_pad_cells {
+                if {$delay >= $need} {
+                    set chosen $cell
+                    break
+                }
+            }
+            if {$chosen eq ""} {
+                lassign [lrange $stop_pad_cells end-2 end] chosen delay slow
+            }
+            if {$setup < $slow + $margin} {
+                incr short
+                continue
+            }
+            lassign [$iterm getAvgXY] found x y
+            incr inserted
+            insert_buffer -buffer_cell $chosen -net [get_nets -of_objects $pin] -load_pins $pin \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                -buffer_name stop_hold_$inserted -net_name stop_hold_net_$inserted
+        }
+    }
+    puts "pad_stop_inputs: $inserted delay cells inserted, $short pins left for lack of setup slack"
+    return $inserted
+}
+
+# With VIEW_OCV = 1 the stop's views carry its own derates in their checks
+# (view_ocv.tcl), and a slice pin's window between its hold check at FF and its
 # setup check at SS is narrow: run 70's first route stage, which chose the
 # cell from table delays, left 127 pins at up to -9.0 ps of hold for lack of
 # setup slack, and the resizer's hold repair had put a 61 ps delay cell on
@@ -102,7 +168,7 @@ proc repair_hold {margin} {
 # the pin stood better without a cell. The cells' delays are about twice as
 # long at SS as at FF, and legalizing the cells took about 4 ps of the
 # margins on run 70's trial, so the margins stand above the targets.
-set stop_pad_cells {BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L
+set stop_trial_cells {BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L
                     HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set stop_pad_serial 0
 
@@ -117,10 +183,10 @@ proc pad_score {pin hold_margin setup_margin} {
 # the first that meets both margins or else the best one. Returns
 # {master score}.
 proc pad_choose {inst pin hold_margin setup_margin} {
-    global stop_pad_cells
+    global stop_trial_cells
     set best ""
     set best_score ""
-    foreach master $stop_pad_cells {
+    foreach master $stop_trial_cells {
         if {[[$inst getMaster] getName] ne $master} {
             replace_cell [$inst getName] $master
         }
@@ -143,7 +209,7 @@ proc pad_choose {inst pin hold_margin setup_margin} {
 # drive only the next: one that this procedure inserted (stop_hold_*) or the
 # resizer's hold repair (hold*), and "" where there is none.
 proc pad_driver {iterm} {
-    global stop_pad_cells
+    global stop_trial_cells
     set load $iterm
     for {set depth 0} {$depth < 3} {incr depth} {
         set net [$load getNet]
@@ -161,7 +227,7 @@ proc pad_driver {iterm} {
         }
         set name [$inst getName]
         set master [[$inst getMaster] getName]
-        if {$master in $stop_pad_cells && ([string match stop_hold_* $name] || [string match hold* $name])} {
+        if {$master in $stop_trial_cells && ([string match stop_hold_* $name] || [string match hold* $name])} {
             return $inst
         }
         if {![string match BUF* $master]} {
@@ -184,7 +250,7 @@ proc pad_remove {inst} {
 }
 
 # Returns the number of cells inserted.
-proc pad_stop_inputs {hold_margin setup_margin} {
+proc pad_stop_inputs_trial {hold_margin setup_margin} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set inserted 0
@@ -229,7 +295,7 @@ proc pad_stop_inputs {hold_margin setup_margin} {
                     -buffer_name stop_hold_$serial -net_name stop_hold_net_$serial
                 set driver [pad_driver $iterm]
                 if {$driver eq ""} {
-                    error "pad_stop_inputs: no delay cell found in front of [get_full_name $pin] after insert_buffer"
+                    error "pad_stop_inputs_trial: no delay cell found in front of [get_full_name $pin] after insert_buffer"
                 }
                 lassign [pad_choose $driver $pin $hold_margin $setup_margin] chosen score
                 if {$score <= $before} {
@@ -246,7 +312,7 @@ proc pad_stop_inputs {hold_margin setup_margin} {
             }
         }
     }
-    puts "pad_stop_inputs: $inserted delay cells inserted, $removed taken out again, $kept pins behind a delay cell already, $short pins short of a margin (hold $hold_margin ps, setup $setup_margin ps)"
+    puts "pad_stop_inputs_trial: $inserted delay cells inserted, $removed taken out again, $kept pins behind a delay cell already, $short pins short of a margin (hold $hold_margin ps, setup $setup_margin ps)"
     return $inserted
 }
 

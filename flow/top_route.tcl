@@ -111,11 +111,17 @@ for {set round 1} {$round <= 2} {incr round} {
         [worst_slack -corner ss -max] [worst_slack -corner ff -min]]
 }
 # Hold at the stops' input pins, which the resizer leaves, in up to three
-# rounds on global-route parasitics. The margins of 8 ps for hold at FF and
-# 6 ps for setup at SS leave about 4 ps after the cells are legalized.
+# rounds on global-route parasitics. With VIEW_OCV = 1 the cells are chosen
+# by trial, with margins of 8 ps for hold at FF and 6 ps for setup at SS,
+# which left about 4 ps after the cells were legalized (run 70).
+source $flow_dir/view_ocv.tcl
 for {set round 1} {$round <= 3} {incr round} {
     global_route -start_incremental
-    set padded [pad_stop_inputs 8.0 6.0]
+    if {[view_ocv_enabled]} {
+        set padded [pad_stop_inputs_trial 8.0 6.0]
+    } else {
+        set padded [pad_stop_inputs 5.0]
+    }
     detailed_placement
     global_route -end_incremental -congestion_report_file $reports/6_congestion_pad.rpt
     estimate_parasitics -global_routing

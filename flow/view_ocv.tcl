@@ -3,7 +3,8 @@
 # =============================================================================
 
 # Sourced by stop_abstract.tcl and stop_views.tcl once write_timing_model has
-# written a view, in the same session and with the view's clock.
+# written a view, in the same session and with the view's clock. The raise is
+# made only with VIEW_OCV = 1 (flow/ring_fabric.mk), which is off by default.
 #
 # write_timing_model writes its arcs without derates, and a top that reads
 # the view derates the view's delay arcs (clock to output) but not its setup
@@ -15,6 +16,17 @@
 # raised by the loss of its pin's slack under the fabric's derates, with the
 # pin's input delay at 0 against the clock's edge, rising and falling data
 # apart. The delay arcs stay as written, since the top derates them.
+
+# 1 where the flow asks for the raise (VIEW_OCV = 1), 0 where it does not.
+proc view_ocv_enabled {} {
+    if {![info exists ::env(VIEW_OCV)] || $::env(VIEW_OCV) eq "0" || $::env(VIEW_OCV) eq ""} {
+        return 0
+    }
+    if {$::env(VIEW_OCV) ne "1"} {
+        error "view_ocv: VIEW_OCV is $::env(VIEW_OCV), not 0 or 1"
+    }
+    return 1
+}
 
 # {port {max_rise S max_fall S min_rise S min_fall S}} in ps; a pin that
 # reaches no check gets no entry.

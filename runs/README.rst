@@ -200,6 +200,20 @@ checks passed, and ``signoff run signoff/ring_fabric.toml -j 10 --record``
 them levels, slack (setup +4.3 ps at SS, hold +8.2 ps at FF), clocks, IR
 (1.68%), routing, LVS and DRC. Their figures equal those already recorded,
 so ``runs/signoff.csv`` did not change.
+Run 69 is ``make stop-gds stop-views`` from an empty build folder at
+54c87a9, stopped by hand in its placement stage about ten minutes in, after
+synthesis, floorplan and power grid, to free the cores for run 70; it has no
+figures. Run 70 is the top rebuilt by ``make top-gds`` on run 67's stop with
+views whose checks carry the stop's own derates and with delay cells at the
+stop pins chosen by trial (now ``VIEW_OCV=1``), in a clone on a copy of run
+67's build folder, with its own record (``ring_fabric_view_ocv.rst``). Its
+first route stage, with the table method, was stopped after global route read
+hold -9.0 ps at FF on 127 pins left for lack of setup slack. The row gives
+the second route stage: routed to 0 markers, its flow reads setup -1.2 ps at
+SS on ``slice_dest[1]`` and hold +2.3 ps at FF with those views, and ``make
+flat-timing`` I/O setup -8.4 ps at SS on 1,131 endpoints and hold -0.4 ps at
+FF on one (-19.6 ps on 18 and -6.6 ps on 192 on run 68). It was not signed
+off, and the method stays an option that is off by default.
 
 =====  ============  ========  ==========  ========  ========  =========  =========  ===========  =====================
 Run    Level         Commit    Stage       WNS ps    TNS ps    Hold ps    Overflow   DRC          Cell area um2
@@ -272,6 +286,7 @@ Run    Level         Commit    Stage       WNS ps    TNS ps    Hold ps    Overfl
 66     ring_stop     3be4946   sign-off    +2.8      0         +3.6                  0            6,496
 67     ring_stop     d06797b   sign-off    +2.0      0         +3.6                  0            6,499
 68     ring_fabric   b598804   route       +12.8     0         +8.2       0          0 (router)   2,322 (14,455 cells)
+70     ring_fabric   914b86d   route       -1.2      -1.8      +2.3       0          0 (router)   2,408 (15,376 cells)
 =====  ============  ========  ==========  ========  ========  =========  =========  ===========  =====================
 
 2 Records
@@ -313,6 +328,10 @@ Record                             Decision
                                    meets slack, clocks, routing, LVS, DRC and IR in sign-off
                                    with 270 slew misses left, and run 67, a second round that
                                    splits the nets left over the slew limit, is SIGNOFF PASS
+``ring_fabric_view_ocv.rst``       Run 70: stop views with the stop's own derates in their
+                                   checks and trial-chosen delay cells at the stop pins; flat
+                                   I/O hold nearly met, setup -1.2 ps in the flow, so the
+                                   method stays an option (``VIEW_OCV=1``)
 ``closure_attempts.rst``           Every documented attempt on each open miss, with its runs,
                                    figures and whether it was kept
 =================================  ============================================================

@@ -34,7 +34,13 @@ slack (setup +4.3 ps at SS, hold +8.2 ps at FF), electrical, clocks, IR
 (1.68% on VDD, 1.66% on VSS), routing, LVS and DRC. Flat timing inside the
 stops is met on runs 67 and 68; flat I/O timing, the flat clock insertion
 and skew and the budgets in the eight contexts stay open
-(`signoff/pending`), so the project's own checks do not all pass.
+(`signoff/pending`), so the project's own checks do not all pass. The stop's
+timing views leave its own derates out of their setup and hold checks, which
+is why the top passes sign-off while flat I/O timing misses; run 70 built the
+top on views that count them (`VIEW_OCV=1`, `runs/ring_fabric_view_ocv.rst`)
+and came within 1.2 ps of setup in its flow, with the remaining window on the
+slice and `client_ready` pins set inside the stop. That option is off by
+default.
 No clean `make signoff` has finished all its steps: the fifth attempt (run
 29) is the only one to reach the stop's sign-off, the top and the hand-off.
 Every miss is listed with its figure and cause in `signoff/pending`, the
@@ -68,7 +74,7 @@ Figures marked (estimate) rest on the SRAM's typical-only timing view.
 | Stop port registers, routed | within 45.45 ps of the mean arrival | 29.7 ps at SS, 34.2 ps at TT, 39.1 ps at FF | run 67, `signoff` clocks (run 65: 42.0 ps at FF; run 59: 48.1 ps) |
 | Top setup and hold, routed, stop views | met | sign-off: setup +4.3 ps at SS, hold +8.2 ps at FF, both modes; electrical passes (flow: +12.8 ps, +8.2 ps); SIGNOFF PASS | run 68 on run 67's stop, built at b598804, signed off at 54c87a9 (run 38: +10.7 ps, +0.6 ps) |
 | Top stop clock pins | within 10 ps at SS and FF | 6.7 ps at SS, 10.8 ps at FF (flat) | `make clock-figures` on runs 67 and 68 (runs 36 and 38: 6.5 ps, 10.6 ps) |
-| Flat setup and hold, both levels, both modes | met | met inside the stops, stop to stop, through the turnarounds and top to stop; I/O setup -19.6 ps at SS on 18 endpoints and I/O hold -6.6 ps at FF on 192 (-7.7 ps in shift) | `make flat-timing` on runs 67 and 68 (runs 36 and 38: -52.4 ps, -17.8 ps inside the stops) |
+| Flat setup and hold, both levels, both modes | met | met inside the stops, stop to stop, through the turnarounds and top to stop; I/O setup -19.6 ps at SS on 18 endpoints and I/O hold -6.6 ps at FF on 192 (-7.7 ps in shift) | `make flat-timing` on runs 67 and 68 (runs 36 and 38: -52.4 ps, -17.8 ps inside the stops); run 70, views with the stop's own derates (`VIEW_OCV=1`, not signed off): I/O setup -8.4 ps on 1,131 endpoints, hold -0.4 ps on one |
 | Clock insertion, top port to any pin, flat | at most 595 ps | 606.2 ps at SS (u_stop_4's SRAM clock pins), 434.1 ps at FF | `make clock-figures` on runs 67 and 68 (runs 36 and 38: 593.9 ps) |
 | Skew over all partitions and the top, flat | at most 100 ps | 132.9 ps at SS, 123.5 ps at FF | same (runs 36 and 38: 96.3 ps, 98.9 ps) |
 | Stop port budgets in eight contexts | 74 of 74 | 54 of 74 at SS, 44 of 74 at FF | `make budget-contexts` on runs 67 and 68 (52 and 50 on runs 36 and 38) |
@@ -119,6 +125,7 @@ command, which the project needs and does not contain.
 | `make stop-straps` | M5 strap pairs added to the routed stop where the flow's static drop is highest (outside the chain, same record) |
 | `make top-place` | `ring_fabric` through placement on the stop's abstract |
 | `make top-gds` | `ring_fabric` through clock tree, routing and finish to GDS |
+| `make top-gds VIEW_OCV=1` | The same on stop views whose setup and hold checks carry the stop's own 5% derates, with the stop-pin delay cells chosen by trial (run 70; off by default, not signed off) |
 | `make handoff` | Every view of both levels and a manifest, from the final databases |
 | `make signoff` | Every level rebuilt to GDS, both `signoff` runs and every own check |
 
