@@ -28,8 +28,8 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_64x256]
 # Mode
 # -----------------------------------------------------------------------------
 
-# Functional mode holds scan shift off. The scan enable only changes with the
-# clock at 10 ns, and those paths are timed in the shift constraints.
+# Functional mode holds scan shift off. The scan enable changes only with the
+# clock at 10 ns, and its paths are timed in the shift mode, where it is free.
 set_case_analysis 0 [get_ports scan_en]
 
 # -----------------------------------------------------------------------------

@@ -27,8 +27,9 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_64x256]
 # Mode
 # -----------------------------------------------------------------------------
 
-# Every scan flop takes SI and every clock gate is open while shifting.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that its paths to the SE pin of every scan flop
+# and the test enable of every clock gate are timed at 10 ns, with the shift
+# paths and the functional paths.
 
 # -----------------------------------------------------------------------------
 # Port drivers and loads

@@ -3,7 +3,7 @@
 // =============================================================================
 
 module ring_stop #(
-    parameter int EJECT_DEPTH  = 2,
+    parameter int EJECT_DEPTH  = 3,
     parameter int INJECT_DEPTH = 4
 ) (
     input  logic         cw_in_valid,
