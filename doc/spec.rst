@@ -119,8 +119,8 @@ even parity of the eight 32-bit data words, and bit 8 is the even parity of
 it changes on the ring.
 
 The eject queue tests the check bits of every flit written into it, in the
-FIFO or in the lap buffer. A mismatch sets the stop's ``CHECK_ERROR`` flag,
-and the flit is still delivered. Beats for the local client pass through the
+FIFO or in the lap buffer. A mismatch sets the stop's ``CHECK_ERROR`` flag
+on the edge that writes the flit, and the flit is still delivered. Beats for the local client pass through the
 bypass buffer and are never tested.
 
 While ``cfg_error_inject`` of a stop is 1, its injector inverts check bit 8 of
@@ -236,13 +236,14 @@ buffers. The head
 of each injection buffer waits for a free slot on its ring, and the head of
 the bypass buffer is the third writer at the bank arbiter.
 
-``slice_ready`` is driven from registers only. It is 1 when the registered
-``cfg_inject_en`` is 1, the stop is out of reset, and each of the three
-buffers can take a beat in the next cycle. The last condition is kept in a
-register that is loaded with its next state, computed from this cycle's
-pushes and pops, so the slice can transfer a beat in every cycle while the
-buffers drain. All three buffers must have room, because the ring choice of
-the next beat is known only when it arrives.
+``slice_ready`` is driven from registers only, and is 1 while the stop is
+out of reset and its register is 1. Its register is loaded with the
+registered ``cfg_inject_en`` and the room of each of the three buffers for
+the next cycle, so ``slice_ready`` follows ``cfg_inject_en`` on the second
+edge after the stop's port. The room is computed from this cycle's pushes
+and pops, so the slice can transfer a beat in every cycle while the buffers
+drain. All three buffers must have room, because the ring choice of the next
+beat is known only when it arrives.
 
 3.4 Eject queue
 ---------------
