@@ -153,6 +153,11 @@ Bits    Field            Reset   Description
 others  reserved         0       Read as 0
 ======  ===============  ======  =================================================
 
+A write to ``CTRL`` takes effect by the fifth rising edge of ``fclk`` after
+the ``pclk`` edge that completes it. From that edge on, ``slice_ready``
+follows ``INJECT_EN``, and every beat that a stop places follows
+``ERR_INJECT``.
+
 The fields of ``STATUSk`` are listed in the following table. The sticky
 flags are held in stop k on fclk and read through synchronizers, so a read
 shows a flag up to four pclk cycles after it changes.
