@@ -550,10 +550,16 @@ interface document.
 6.2 Throughput
 --------------
 
-Under uniform returns each slice sends 1/8 of its beats to each client. On
-one ring a beat then makes on average (1 + 2 + 3)/8 + 4/16 = 1 hop, so every
-ring link carries the per-slice rate r. The loads at the required r = 0.7
-beats per cycle are listed in the following table.
+Under uniform returns every client keeps its 128 tags in use with
+``client_ready`` at 1, each tag goes to a slice chosen with equal weight, and
+each slice returns its ready beats in request order or in random order, one
+in every cycle that ``slice_ready`` allows. The rate and lap figures are
+measured over 20,000 cycles after 2,000 cycles of warm-up.
+
+Each slice then sends 1/8 of its beats to each client. On one ring a beat
+makes on average (1 + 2 + 3)/8 + 4/16 = 1 hop, so every ring link carries
+the per-slice rate r. The loads at the required r = 0.7 beats per cycle are
+listed in the following table.
 
 ================================  ========  ==================================================
 Resource                          Load      Basis
