@@ -203,12 +203,13 @@ in its own clock domain, and every register uses the result synchronously.
 
 The fclk domain enters reset by the fourth rising edge of ``fclk`` after
 ``frst_n`` falls and leaves it on the fifth rising edge after ``frst_n``
-rises. While it is in reset, ``slice_ready``, ``client_valid`` and
-``client_credit_valid`` are 0. The reset empties the rings, the injection
-buffers, the eject queues, the arrival bits and the drain, and clears the
-sticky flags and any pending clear in the stops. The beats held in the fabric
-are lost. The APB registers keep their values, and the APB port keeps
-working.
+rises. Any low pulse of ``frst_n`` that a rising edge of ``fclk`` samples
+gives the whole reset, and a shorter one may be ignored. While the domain is
+in reset, ``slice_ready``, ``client_valid`` and ``client_credit_valid`` are
+at 0. The reset empties the rings, the injection buffers, the eject queues,
+the arrival bits and the drain, and clears the sticky flags and any pending
+clear in the stops. The beats held in the fabric are lost. The APB registers
+keep their values, and the APB port keeps working.
 
 The slices and the clients share this reset. A slice drops any beat that it
 was presenting, and a client starts again from tag 0. A beat may be presented
@@ -220,12 +221,14 @@ in the first cycle after the reset ends, and it is accepted as soon as
 
 The pclk domain enters reset by the third rising edge of ``pclk`` after
 ``prst_n`` falls and leaves it by the third rising edge after ``prst_n``
-rises. While it is in reset, ``apb_pready`` is 0. The reset returns
-``CTRL`` to its default and abandons any clear in progress, and leaves the
-traffic running. Because ``INJECT_EN`` resets to 1, a pclk reset never stops
-injection that was enabled. The sticky flags are kept, because they live in
-the fclk domain. An APB access may start in the first cycle after the reset
-ends and completes normally.
+rises. Any low pulse of ``prst_n`` that a rising edge of ``pclk`` samples
+gives the whole reset, and a shorter one may be ignored. While the domain is
+in reset, ``apb_pready`` is 0. The reset returns ``CTRL`` to its default and
+abandons any clear in progress, and leaves the traffic running. Because
+``INJECT_EN`` resets to 1, a pclk reset never stops injection that was
+enabled. The sticky flags are kept, because they live in the fclk domain. An
+APB access may start in the first cycle after the reset ends and completes
+normally.
 
 5 Shared resources
 ==================
