@@ -134,15 +134,11 @@ specification) and the run that covers it.
      - Minor
      - 0.5% for the stop and 2.5% for the top, with the top fed at pad-sized
        bump areas.
-     - ``signoff`` ir: the stop drops 0.370% on VDD and 0.421% on VSS fed
-       at its pins, within its 0.5%, with every clock buffer and clock gate
-       at an M5 strap pair (run 67, signed off; 0.376% and 0.425% in runs 59 and 65; 0.473% and 0.492% in run 55, 0.525% and
-       0.574% in run 48, 0.558% in run 36, 0.47% in run 15), and
-       the top 1.67% on VDD and 1.65% on VSS fed at its bumps with 0.544 um
-       M7 straps every 5.4 um over the stops (run 18, ``ir`` and ``drc``
-       run alone, the deck finding no marker), against 4.31% (run 9) and
-       2.70% (run 12) before. Added, the two levels drop 2.07% against 3%
-       (runs 59 and 18).
+     - ``signoff`` ir at both levels (runs 67 and 68, signed off): the stop
+       fed at its pins, with every clock buffer and clock gate at an M5 strap
+       pair, and the top fed at its bumps, with 0.544 um M7 straps every
+       5.4 um over the stops. The drops are given in the project's targets
+       table (Skomer-NOC ring fabric, Targets and results).
    * - S1 Through traffic blocks an injector
      - Stage A at a stop can be full in every cycle with flits for further
        stops while a beat there waits for the same ring, so the beat can wait

@@ -477,15 +477,15 @@ Layer   Direction   Width (um)   Pitch (um)  Serves
 M1, M2  Horizontal  0.018        0.54        Rails of the top's rows
 M5      Vertical    0.120        5.4         The top's rows
 M6      Horizontal  0.288        5.4         The top's rows
-M7      Vertical    0.544        10.8        Whole die, joins the stops' M6 supply pins
+M7      Vertical    0.544        5.4         Whole die, joins the stops' M6 supply pins
 M8      Horizontal  2.000        6.0         Mesh
 M9      Vertical    2.000        6.0         Mesh, fed at the bumps
 ======  ==========  ===========  ==========  ==========================================
 
 The vias between M6 and M7 have a cut pitch of 0.078 um and those between M8
 and M9 of 0.114 um, because the kit's deck wants wider cut spacing than the
-arrays that pdngen draws by default. Each stop receives 391 via arrays from
-M7 on each supply net.
+arrays that pdngen draws by default. Each M7 strap that crosses a stop meets
+the stop's M6 supply pins of its net through via arrays.
 
 The grid is fed at 198 bump areas of 16 x 16 um. They stand in six rows
 50 um apart, 33 to a row on a 25 um pitch. VDD and VSS alternate along a row
@@ -497,8 +497,10 @@ the form of the ``[power]`` sources of the sign-off configuration, and lists
 the bumps beside it. The sign-off configuration includes a committed copy,
 which its ``rebuilt`` check compares with the one just built.
 
-The mesh straps are 2 um wide every 6 um, the widest that the kit allows on
-M8 and M9 (section 4.2).
+The mesh straps are 2 um wide, the widest that the kit allows on M8 and M9.
+The M7 straps carry each stop's whole current down to its M6 pins, so they
+take the stop's own 5.4 um strap pitch, at 0.544 um within the deck's
+0.64 um limit on M7.
 
 3.5 Clock trunk
 ---------------
@@ -564,23 +566,10 @@ that the requirement assumes, plus the internal power of its Liberty view.
 
 The static drop may reach 3% of the supply on each rail, in total. The
 drops of the two levels add at the stops' supply pins, so the limit is split
-between them (specification, section 11). The shares and the measured drops
-are listed in the following table, for the worse rail.
-
-==========  =======  ==========  ======================  =========
-Level       Share    Allowed     Measured                Runs
-==========  =======  ==========  ======================  =========
-Stop        0.5%     3.5 mV      0.47% (3.27 mV)         5, 11
-Top         2.5%     17.5 mV     2.70% (18.9 mV)         12
-Total       3.0%     21 mV       3.17% (22.2 mV)         5 and 12
-==========  =======  ==========  ======================  =========
-
-With mesh straps of 1.6 um every 12 um the top dropped 4.31% (run 9). The
-mesh of 2 um straps every 6 um brought it to 2.70%, with its worst points at
-the supply pins of stops 3 and 5. The drop that is left lies in the M7
-straps over the stops and their vias down to the stops' M6 pins. Added at
-the worst point of each level, the drops exceed 3% by 0.17%, and the top
-exceeds its share by 0.2%. Run 12 was analysed for IR drop alone.
+between them, 0.5% for the stop and 2.5% for the top (specification, section
+11). Sign-off's ir check judges each level against its share, and the
+measured drops are given in the project's targets table (Skomer-NOC ring
+fabric, Targets and results).
 
 5 Scan
 ======
@@ -696,38 +685,10 @@ Each check has a ``-bad`` target that must fail on a damaged input.
 7.2 Results
 -----------
 
-The results on the routed stop of run 5 inside the routed top of run 8 are
-listed in the following table. No check passes yet, and every miss stands on
-the sign-off pending list.
-
-==========================  =============================================  ====================================================
-Check                       Passes                                         Fails
-==========================  =============================================  ====================================================
-Flat timing, func, SS       Stop to stop (+99.1 ps), turnaround, top to    Inside a stop -76.2 ps (609 endpoints), I/O -45.3 ps
-                            stop, stop to top, top alone                   (7,308 endpoints, top inputs into the stops' drain
-                                                                           and injector)
-Flat timing, func, FF       Stop to stop (+110.1 ps), turnaround           Inside a stop -18.2 ps (8), I/O -7.2 ps (48)
-                            (+11.5 ps), top to stop, stop to top, top
-                            alone
-Flat timing, shift, SS      Every class
-Flat timing, shift, FF      As func at FF                                  Inside a stop -18.2 ps, I/O -7.1 ps
-Clock figures, SS           Stop pins within 5.0 ps, port registers        Insertion 595.7 ps, skew 115.5 ps
-                            within 35.6 ps of 45.4 ps
-Clock figures, FF           Insertion 432.0 ps, port registers within      Skew 120.3 ps, stop pins 10.8 ps apart
-                            30.3 ps
-Budget contexts, SS         38 of 74 port groups                           Slice, client and ring output groups up to 61 ps
-                                                                           over, south groups of the outer stops up to 158 ps
-                                                                           over
-Budget contexts, FF         45 of 74 port groups                           North and south inputs up to 18 ps before the mean
-                                                                           clock arrival, ring and scan outputs that need up
-                                                                           to 37 ps of hold outside
-==========================  =============================================  ====================================================
-
-The misses inside a stop are the stop's own (run 5). The I/O misses and the
-budget misses come from the stop's paths from ``client_ready`` and the slice
-ports, which use more than their budgets in context, and from ``rst_n``,
-which reaches the outer stops through the buffer tree that also serves the
-top's own registers. The per-stop figures are given in section 2.5.
+The results of the three checks on the current routed stop and top are given
+in the project's targets and own-checks tables (Skomer-NOC ring fabric,
+Targets and results, and Own checks), and every miss stands on the sign-off
+pending list with its figure.
 
 8 Hand-off views
 ================

@@ -710,36 +710,25 @@ k and 7 - k), and the outer taps also serve the end columns. Every tap feeds
 its stops through a buffer of its own, which the balancing pads to the
 latest stop.
 
-The insertion budget at SS is listed in the following table, with the late
-arrivals measured at SS on extracted parasitics. Section 13.4 derives the
-totals.
+The insertion budget at SS is listed in the following table. Section 13.4
+derives the totals.
 
-=====================================  ============================  ================================  =======
-Segment                                Budget                        Measured                          Runs
-=====================================  ============================  ================================  =======
-Top clock pin to each stop's clock     220 ps, matched within        261.8 to 267.4 ps, within         8
-pin                                    10 ps                         5.6 ps
-Stop clock pin to its flops            200 ps, within 20 ps          255 ps mean, 50 ps between the    5
-                                                                     1st and 99th percentile, 100 ps
-                                                                     in all
-Stop clock pin to its SRAM clock       30 ps earlier than its        Banks 0 and 1 with the flops,     5
-pins                                   flops                         banks 2 and 3 18 ps earlier
-Top clock pin to top flops             Matched to the stops' flops   513.3 ps mean, 60 ps spread       8
-Insertion, any flop or macro clock     About 420 ps (595 ps          595.7 ps                          5 and 8
-pin                                    allowed)
-Skew over all stops and the top        About 70 ps (100 ps           115.5 ps (120.3 ps at FF)         5 and 8
-                                       allowed)
-=====================================  ============================  ================================  =======
+===========================================  ==============================
+Segment                                      Budget
+===========================================  ==============================
+Top clock pin to each stop's clock pin       220 ps, matched within 10 ps
+Stop clock pin to its flops                  200 ps, within 20 ps
+Stop clock pin to its SRAM clock pins        30 ps earlier than its flops
+Top clock pin to top flops                   Matched to the stops' flops
+Insertion, any flop or macro clock pin       About 420 ps (595 ps allowed)
+Skew over all stops and the top              About 70 ps (100 ps allowed)
+===========================================  ==============================
 
-The last two rows come from the flat clock check (``make clock-figures``)
-on the routed stop of run 5 inside the routed top of run 8. The top meets its
-budget to the stop pins in spread but not in delay, and the stop misses
-its own by about 55 ps in delay and 80 ps in spread. The write-stage flops
-of each bank are spread from the channel between banks 0 and 1 to their own
-SRAM, so their gated leaves span macros and their routed wire is far longer
-than the tree's estimate. Insertion therefore misses the 595 ps limit by
-0.7 ps and skew misses the 100 ps limit by 15.5 ps. Both stand on the
-sign-off pending list.
+The flat clock check (``make clock-figures``) measures the late arrivals on
+the routed stop inside the routed top, on extracted parasitics at SS and FF.
+Its figures are given in the project's targets table (Skomer-NOC ring
+fabric, Targets and results), and each miss stands on the sign-off pending
+list.
 
 The hand-off gives each stop's clock-latency target from its clock pin, the
 top tree's measured arrival at every stop's clock pin, and the mean arrival at
@@ -755,10 +744,9 @@ cells, sized with FF delays. The macros have only a typical timing view, so
 these figures are estimates, and their setup paths carry 10% derate.
 
 The clock-tree script feeds each SRAM clock pin from the tree net whose
-arrival comes nearest 30 ps ahead of the flops. It met the advance on the
-tree's estimate, but after routing banks 0 and 1 are clocked with the flops
-(+1 ps) and banks 2 and 3 18 ps before them at SS (run 5). The hold repair
-covers the difference at the SRAM inputs.
+arrival comes nearest 30 ps ahead of the flops on the tree's estimate. The
+flat clock check measures the routed advance (section 10.2), and the hold
+repair covers any difference at the SRAM inputs.
 
 10.4 Hold on ring links
 -----------------------
@@ -873,25 +861,20 @@ them through M7 straps from an M8 and M9 mesh fed at 198 modelled bump sites.
 The grid and the feed points are described in section 3.4 of the
 integration notes.
 
-The measured drops are listed in the following table, as the worse of the
-two rails.
+The shares are listed in the following table, with the drop that each allows
+on the 0.7 V supply.
 
-==========  =======  ==========  ==========================  ============
-Level       Share    Allowed     Measured                    Runs
-==========  =======  ==========  ==========================  ============
-Stop        0.5%     3.5 mV      0.47% (3.27 mV)             5, 11
-Top         2.5%     17.5 mV     2.70% (18.9 mV)             12
-Total       3.0%     21 mV       3.17% (22.2 mV)             5 and 12
-==========  =======  ==========  ==========================  ============
+==========  =======  ==========
+Level       Share    Allowed
+==========  =======  ==========
+Stop        0.5%     3.5 mV
+Top         2.5%     17.5 mV
+Total       3.0%     21 mV
+==========  =======  ==========
 
-The stop keeps its share. The top dropped 4.31% with mesh straps of 1.6 um
-every 12 um (run 9) and 2.70% with 2 um straps every 6 um, the widest that
-the kit allows on M8 and M9 (run 12). Its worst points lie at the supply
-pins of stops 3 and 5, and the drop that is left lies in the M7 straps over
-the stops and their vias down to the stops' M6 pins. Added at the worst
-point of each level, the drops exceed the 3% limit by 0.17%, and the top
-exceeds its share by 0.2%. Run 12 has been analysed for IR drop alone, and
-the top's miss stands on the sign-off pending list.
+Sign-off's ir check judges each level against its share on each rail, and
+the measured drops are given in the project's targets table (Skomer-NOC ring
+fabric, Targets and results).
 
 12 Scan and threshold voltage
 =============================
@@ -1087,25 +1070,21 @@ rounding. The plan's 800 x 270 um grew with the stop outline.
 
 The insertion is 220 ps to a stop's clock pin plus 200 ps inside the stop,
 about 420 ps, which leaves 175 ps of the 595 ps allowed. The skew adds up as
-listed in the following table, with the figures measured at SS beside the
-budget.
+listed in the following table.
 
-============================================  ========  ==============  ==========
-Contribution                                  Budget    Measured        Runs
-============================================  ========  ==============  ==========
-Mismatch between stop clock pins              10 ps     5.0 ps          5 and 8
-Spread of the flops inside a stop             20 ps     100 ps          5
-SRAM clock pins ahead of the flops            30 ps     0 to 18 ps      5
-Top flops matched to the stops' flops         10 ps     60 ps spread    8
-Total                                         70 ps     115.5 ps        5 and 8
-============================================  ========  ==============  ==========
+============================================  ========
+Contribution                                  Budget
+============================================  ========
+Mismatch between stop clock pins              10 ps
+Spread of the flops inside a stop             20 ps
+SRAM clock pins ahead of the flops            30 ps
+Top flops matched to the stops' flops         10 ps
+Total                                         70 ps
+============================================  ========
 
-The budget leaves 30 ps of the 100 ps allowed. The measured contributions
-overlap and do not add, and the measured total is the flat skew. As built, the
-flat insertion of 595.7 ps is made of about 270 ps to a stop's clock pin,
-about 250 ps on average inside the stop and 73 ps more to the latest flop, and
-the flop spread inside a stop alone takes the whole skew allowance (section
-10.2).
+The budget leaves 30 ps of the 100 ps allowed. As built the contributions
+overlap and do not add, so the flat clock check measures insertion and skew
+as a whole (section 10.2).
 
 13.5 Hold budget of a ring link
 -------------------------------
