@@ -157,7 +157,8 @@ Both were fixed in the RTL with the budgets unchanged. The client outputs now
 leave a head register, the south inputs are registered at the stop edge, and
 the placed stop meets every budget with at least 21.8 ps (run 3).
 
-In the shift mode every port has 2 ns each way, and ``scan_en`` is 1.
+In the shift mode every port has 2 ns each way, and ``scan_en`` is left
+free (section 2.4).
 
 2.2 Ring links
 --------------
@@ -229,10 +230,12 @@ to the farthest stop (about 250 ps), about 310 ps in all. A budget of 450 ps
 each way covers it with 140 ps to spare and leaves the stop 432 ps, of which
 a register at its edge uses about 50 ps.
 
-``scan_en`` is held at 0 by case analysis in the functional mode. The flow
-buffers its tree for slew and load with the constant lifted, and the shift
-mode times it at 10 ns. ``cfg_stop_id`` is tied at the top and takes the same
-budget as the other south inputs.
+``scan_en`` is held at 0 by case analysis in the functional mode. In the
+shift mode it is left free, so its tree to the scan enable of every scan flop
+and the test enable of every clock gate is timed for setup at SS and hold at
+FF at 10 ns, with the shift and functional paths. The flow buffers that tree
+for slew and load with the constant lifted. ``cfg_stop_id`` is tied at the
+top and takes the same budget as the other south inputs.
 
 2.5 Budgets in context
 ----------------------
@@ -603,14 +606,14 @@ chains hold all 66,893 flops of the fabric.
 5.2 Shift
 ---------
 
-In the ``shift`` mode both clocks run at 10 ns and ``scan_en`` is 1. Every
-port other than the APB port has 2 ns of input and output delay, and the APB
-port keeps its 4 ns. The longest chain takes 2,046 shift cycles, 20.5 us.
-The scan shift simulation (``make check-scan`` and ``make check-scan-top``)
-shifts a pattern through every chain and back after a capture, and passes on
-the routed stop (13 checks, run 5) and on the routed top with that stop (103
-checks, runs 5 and 8). Shift setup is met in the flat design, and shift hold
-at FF misses as the functional mode does (section 7).
+In the ``shift`` mode both clocks run at 10 ns and ``scan_en`` is left free
+(section 2.4). Every port other than the APB port has 2 ns of input and
+output delay, and the APB port keeps its 4 ns. The longest chain takes 2,046
+shift cycles, 20.5 us. The scan shift simulation (``make check-scan`` and
+``make check-scan-top``) shifts a pattern through every chain and back after
+a capture. Its results, and those of the flat timing in the shift mode, are
+given in the project's own-checks table (Skomer-NOC ring fabric, Own
+checks).
 
 6 Resets
 ========

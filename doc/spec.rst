@@ -690,9 +690,12 @@ its data delay for hold.
 10.1 Modes and corners
 ----------------------
 
-The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns
-and ``scan_en`` is 1. Setup is timed at SS (0.63 V, 100 C) and hold at FF,
-with 5% on-chip variation on cells and nets. Power and IR drop use TT.
+The modes are ``func``, in which ``scan_en`` is held at 0, and ``shift``, in
+which both clocks run at 10 ns and ``scan_en`` is left free. The shift mode
+therefore times the shift paths, the functional paths and the ``scan_en``
+tree to every scan flop and clock gate at 10 ns. Setup is timed at SS
+(0.63 V, 100 C) and hold at FF, with 5% on-chip variation on cells and nets.
+Power and IR drop use TT.
 
 10.2 Clock tree
 ---------------
