@@ -122,12 +122,10 @@ specification) and the run that covers it.
      - Turnaround registers sit at the upstream end of their column, the top
        pads its own links, and hold cells are planned at about 7% of cell
        area.
-     - The hold-buffer area script after routing: 4.46% of the stop's cell
-       area (run 67, signed off; 4.48% in run 65, 4.43% in run 59, 2.54%
-       in run 48) and
-       0.11% of the top's
-       (run 68; 2.05% in run 38), against 10% (2.65% in run 36; 3.08% and 4.43% in runs 14
-       and 16).
+     - The hold-buffer area check after routing (``make check-hold-area``
+       on runs 67 and 68), against 10% of cell area. Its figures are given
+       in the project's own-checks table (Skomer-NOC ring fabric, Own
+       checks).
    * - R12 IR-drop split
      - The SRAM rows beside the spine reach about 2 W/mm2, so the top, not
        the stop, needs most of the 3%.
@@ -153,18 +151,13 @@ specification) and the run that covers it.
      - The delays count from the mean clock arrival at the port registers,
        stated in the specification (section 10.6) and handed over for each
        corner.
-     - ``signoff`` slack and clocks at the top level (run 38, run alone):
-       clocks pass, and setup reads +10.7 ps at SS and hold +0.6 ps at FF,
-       once the flow picks the reference register on the parasitics as
-       sign-off does and pads the stops' input pins; run 17 had missed by
-       2.4 ps and 8.3 ps. The hold-buffer area
-       script gives 2.65% and 2.05% of cell area at the stop and the top
-       (runs 36 and 38). Runs 67 and 68 are signed off at both levels
-       (setup +4.3 ps, hold +8.2 ps at the top), but flat I/O timing misses
-       by 19.6 ps and 6.6 ps, because the stop's views leave its own
-       derates out of their checks; with them counted (run 70, not signed
-       off) the top's flow misses setup by 1.2 ps, flat I/O reads -8.4 ps
-       and -0.4 ps, and the pending list keeps the miss.
+     - ``signoff`` slack and clocks at both levels (runs 67 and 68, signed
+       off), with the flow choosing the reference register on the
+       parasitics as sign-off does and padding the stops' input pins, and
+       ``make flat-timing``, whose I/O paths miss because the stop's timing
+       views leave its own derates out of their checks (sign-off pending
+       list). The figures are given in the project's targets table
+       (Skomer-NOC ring fabric, Targets and results).
    * - S3 Write-1-to-clear handshake loses or sticks
      - A clear held for as long as the request level is high loses a new
        error that arrives in that time. A clear on the request's rising edge

@@ -764,11 +764,10 @@ The turnaround links get their delay from the column run and any padding at
 the top. The stop's input budget is set by the stop-to-stop link, and no stop
 pays for the turnarounds.
 
-The flat hold check at FF on runs 5 and 8 finds every link met. The links
-between stops keep at least 110.1 ps and the paths through a turnaround
-11.5 ps. The padding at the stage A inputs is set by the stop's own
-constraints rather than by the link (section 13.5), which leaves the links
-between stops far more margin than they need.
+The padding at the stage A inputs is set by the stop's own constraints
+rather than by the link (section 13.5). The flat timing check
+(``make flat-timing``) times every link at FF, and its results are given in
+the project's targets table (Skomer-NOC ring fabric, Targets and results).
 
 10.5 Setup
 ----------
@@ -780,19 +779,9 @@ expected to bind were the bank write path (three 288-bit writers into four
 macros), the SRAM read path through the read multiplexer, and the
 gated-clock enables of the eject queues.
 
-The paths that bind as built are listed in the following table, with the
-worst setup slack at SS after extraction.
-
-=====================================  ==========  ======  ============================================
-Path                                   Slack       Run     Cause
-=====================================  ==========  ======  ============================================
-Stop number register through the CCW   -76.2 ps    5       The eject select fans out to 289 flit bits
-slot's eject decision to stage B                           spread over 35 um of the slot, and 72 ps
-                                                           of the miss is clock skew
-Top ``client_ready`` port into the     -10.2 ps    9       The 30 ps between the top's and the stop's
-stop's ``client_ready``                                    budgets does not cover the port buffer and
-                                                           the early derate on the stop's insertion
-=====================================  ==========  ======  ============================================
+Sign-off judges setup and hold at each level, and the flat timing check the
+paths between the levels. Their figures are given in the project's targets
+table (Skomer-NOC ring fabric, Targets and results).
 
 10.6 Top I/O budgets
 --------------------
@@ -831,13 +820,9 @@ The port budgets of ``ring_stop`` are derived from the placed stop. One set
 must hold in all eight placed contexts, including both turnarounds and the
 rotated row. The budgets and their derivation are given in section 2 of the
 integration notes, and the budget-contexts check (``make budget-contexts``)
-times them in the eight contexts of the flat design. On the routed stop of
-run 5 inside the routed top of run 8 the set does not hold yet. At SS the
-slice, client and ring output ports use up to 61 ps more than their budgets,
-and the south inputs of the outer stops up to 158 ps more, because ``rst_n``
-reaches them through the buffer tree that also serves the top's own
-registers. At FF the north and south inputs arrive up to 18 ps before the
-stop's mean clock arrival, against a minimum budget of 0.
+times them in the eight contexts of the flat design. Its results are given
+in the project's targets table (Skomer-NOC ring fabric, Targets and
+results), and each miss stands on the sign-off pending list.
 
 11 Power and IR drop
 ====================
@@ -912,20 +897,17 @@ Chains      Ports                         Flops   Content
 The first stage of every synchronizer shifts straight into its own second
 stage, so no first stage feeds another flop or ends a chain. The longest
 chain takes 2,046 shift cycles, 20.5 us at 100 MHz. The scan shift
-simulation passes on every chain of the routed stop (13 checks, run 5) and of
-the routed top with that stop (103 checks, runs 5 and 8), where the chains
-hold all 66,893 flops of the fabric.
+simulation shifts through every chain of the routed stop and of the routed
+top with that stop, where the chains hold all 66,893 flops of the fabric.
+Its results are given in the project's own-checks table (Skomer-NOC ring
+fabric, Own checks).
 
 Flip-flops and clock buffers are LVT. The repair may use SLVT only for the
 endpoints that LVT leaves failing, and SLVT is kept to at most 28% of cells.
 On the routed stop, a clock buffer above port registers that lie late
 against the mean clock arrival may take its SLVT twin as well, which keeps
-its outline and wires: in run 65 the two leaves in the north-west corner
-and their parent, ``clkbuf_leaf_37_fclk_regs``, ``clkbuf_leaf_40_fclk_regs``
-and ``clkbuf_4_3_0_fclk_regs``, which brought the port registers from
-48.1 ps to within 42.0 ps of the mean at FF. The routed stop has 326 SLVT
-cells of 41,489 (0.8%, run 65) and the routed top 48 of 11,164 (0.4%,
-run 8).
+its outline and wires. The SLVT shares of both levels are given in the
+project's own-checks table.
 
 13 Derivation of sizes and margins
 ==================================
@@ -1115,9 +1097,9 @@ As built, the stop's constraints count every input delay from the mean clock
 arrival at its registers, and the 5% derates act on the whole latency of the
 launching and capturing registers with no common path. Once the clock tree
 was built, every input path of the stop therefore missed hold by 40 to 60 ps
-before repair (run 4). The repair used ``HB4xp67`` (about 29 ps at FF) for
-it, and the flat hold check at FF finds every link between stops met by at
-least 110.1 ps (runs 5 and 8).
+before repair (run 4). The repair pads them with the kit's delay cells, of
+which ``HB4xp67`` gives about 29 ps at FF. The flat timing check times every
+link at FF (section 10.4).
 
 13.6 Hold cells
 ---------------
@@ -1127,6 +1109,6 @@ hold cells. These 3,270 cells at 0.058 um2 come to about 190 um2, about 5% of
 the stop's cell area. Hold cells are planned at about 7% of cell area, against
 the 10% allowed, which leaves room for the top's own links.
 
-The routed stop holds 4,600 hold cells in 469.2 um2, 7.1% of its cell area
-(run 5), for the reason given in section 13.5. The routed top holds 11,
-0.06% of its cell area (run 8).
+As built the stop pads its inputs for the reason given in section 13.5.
+The hold-buffer area check (``make check-hold-area``) measures the share of
+both levels, and its results are given in the project's own-checks table.
