@@ -136,13 +136,23 @@ check-hold-area:
 	    | grep -v '^\[INFO' | tee $(CHECKS_BUILD)/hold_share.txt
 	@grep -q "^hold buffers: [0-9]* passed, 0 failed$$" $(CHECKS_BUILD)/hold_share.txt
 
-# A hold delay cell in front of every scan flop
+# A delay cell in front of every scan flop, named for each hold-repair step
+# in turn, and a database that is not there
 check-hold-area-bad:
 	@mkdir -p $(CHECKS_BUILD)
 	DAMAGE_IN=$(CHECK_HOLD_DB) DAMAGE_OUT=$(CHECKS_BUILD)/hold_damaged.odb \
 	    $(CHECKS_OPENROAD) tests/cases/damage_hold.tcl > $(CHECKS_BUILD)/hold_damage.log 2>&1
 	! CHECK_DB=$(CHECKS_BUILD)/hold_damaged.odb $(CHECKS_OPENROAD) scripts/hold_buffer_share.tcl \
 	    > $(CHECKS_BUILD)/hold_share_bad.txt 2>&1
-	grep -E "^FAIL|^hold buffers" $(CHECKS_BUILD)/hold_share_bad.txt
+	grep -E "^FAIL|^hold buffers|^      [a-z_]+N " $(CHECKS_BUILD)/hold_share_bad.txt
 	@grep -q "^FAIL  hold_share " $(CHECKS_BUILD)/hold_share_bad.txt
 	@grep -q "^PASS  hold_cell_kinds " $(CHECKS_BUILD)/hold_share_bad.txt
+	@grep -q "^PASS  hold_names " $(CHECKS_BUILD)/hold_share_bad.txt
+	@for source in holdN mend_hold_N fix_hold_N stop_hold_N; do \
+	    grep -Eq "^      $$source .* [1-9][0-9]* cells " $(CHECKS_BUILD)/hold_share_bad.txt || exit 1; \
+	done
+	rm -f $(CHECKS_BUILD)/hold_missing.odb
+	! CHECK_DB=$(CHECKS_BUILD)/hold_missing.odb $(CHECKS_OPENROAD) scripts/hold_buffer_share.tcl \
+	    > $(CHECKS_BUILD)/hold_share_missing.txt 2>&1
+	grep "^FAIL" $(CHECKS_BUILD)/hold_share_missing.txt
+	@grep -q "^FAIL  database " $(CHECKS_BUILD)/hold_share_missing.txt

@@ -8,9 +8,18 @@
 
 set hold_limit 10.0
 
-# repair_timing -hold names each cell it inserts holdN, inside the module's
-# path where the netlist is hierarchical (u_reorder/hold5905).
-set hold_name {(^|/)hold[0-9]+$}
+# Hold-repair cells by name, one pattern per step of the flow that inserts
+# them. insert_buffer appends a serial number to the name that it is given
+# (stop_hold_1 becomes stop_hold_12), and the resizer names its cells inside
+# the module's path where the netlist is hierarchical (u_reorder/hold5905).
+# A buffer or delay cell named for hold that fits none of them fails the
+# check, so a new name in the flow cannot drop out of the count.
+set hold_sources {
+    hold       {(^|/)hold[0-9]+$}       "repair_timing -hold"
+    mend_hold_ {(^|/)mend_hold_[0-9]+$} "stop global-route stage"
+    fix_hold_  {(^|/)fix_hold_[0-9]+$}  "stop fix stage"
+    stop_hold_ {(^|/)stop_hold_[0-9]+$} "stop input pins of the top"
+}
 set hold_kinds {^(BUF|HB|DLY)}
 
 set passed 0
@@ -44,8 +53,12 @@ proc physical_only {master} {
 # Database
 # -----------------------------------------------------------------------------
 
-if {![info exists ::env(CHECK_DB)] || ![file isfile $::env(CHECK_DB)]} {
-    item database 0 "CHECK_DB does not name a database"
+if {![info exists ::env(CHECK_DB)]} {
+    item database 0 "CHECK_DB is not set"
+    finish
+}
+if {![file isfile $::env(CHECK_DB)]} {
+    item database 0 "no database at $::env(CHECK_DB)"
     finish
 }
 if {[catch {read_db $::env(CHECK_DB)} message]} {
@@ -68,9 +81,14 @@ set cell_area 0.0
 set hold_count 0
 set hold_area 0.0
 set odd_holds {}
+set stray_holds {}
 set other_buffers 0
 set other_buffer_area 0.0
 set hold_masters [dict create]
+foreach {source pattern step} $hold_sources {
+    dict set source_counts $source 0
+    dict set source_areas $source 0.0
+}
 
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -78,19 +96,33 @@ foreach inst [$block getInsts] {
         continue
     }
     set name [$master getName]
+    set inst_name [$inst getName]
     set size [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     incr cells
     set cell_area [expr {$cell_area + $size}]
-    if {[regexp $hold_name [$inst getName]]} {
+
+    set found ""
+    foreach {source pattern step} $hold_sources {
+        if {[regexp $pattern $inst_name]} {
+            set found $source
+            break
+        }
+    }
+    if {$found ne ""} {
         incr hold_count
         set hold_area [expr {$hold_area + $size}]
+        dict incr source_counts $found
+        dict set source_areas $found [expr {[dict get $source_areas $found] + $size}]
         dict incr hold_masters $name
         if {![regexp $hold_kinds $name]} {
-            lappend odd_holds "[$inst getName] ($name)"
+            lappend odd_holds "$inst_name ($name)"
         }
     } elseif {[regexp $hold_kinds $name]} {
         incr other_buffers
         set other_buffer_area [expr {$other_buffer_area + $size}]
+        if {[string match -nocase *hold* $inst_name]} {
+            lappend stray_holds "$inst_name ($name)"
+        }
     }
 }
 
@@ -99,6 +131,10 @@ if {$cells == 0} {
     finish
 }
 
+foreach {source pattern step} $hold_sources {
+    puts [format "      %-12s %-28s %6d cells %10.1f um2" "${source}N" $step \
+        [dict get $source_counts $source] [dict get $source_areas $source]]
+}
 dict for {name number} $hold_masters {
     puts [format "      %-24s %6d" $name $number]
 }
@@ -106,6 +142,8 @@ puts [format "      other buffers and delay cells %d, %.1f um2" $other_buffers $
 
 item hold_cell_kinds [expr {[llength $odd_holds] == 0}] \
     "[llength $odd_holds] cells named as hold repair that are not buffers or delay cells [lrange $odd_holds 0 4]"
+item hold_names [expr {[llength $stray_holds] == 0}] \
+    "[llength $stray_holds] buffers or delay cells named for hold outside the hold-repair names [lrange $stray_holds 0 4]"
 
 set share [expr {100.0 * $hold_area / $cell_area}]
 item hold_share [expr {$share <= $hold_limit}] \

@@ -3,8 +3,10 @@
 # =============================================================================
 
 # Run as: openroad -exit -no_init tests/cases/damage_hold.tcl with DAMAGE_IN
-# and DAMAGE_OUT set. Puts a delay cell named as hold repair names its cells
-# in front of the D pin of every scan flop, about 14% of the cell area.
+# and DAMAGE_OUT set. Puts a delay cell in front of the D pin of every scan
+# flop, about 14% of the cell area. The cells take the names of the flow's
+# four hold-repair steps in turn, about 3.5% each, so the share goes over 10%
+# only when the steps are summed.
 
 read_db $::env(DAMAGE_IN)
 
@@ -12,6 +14,7 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set delay_cell [$db findMaster HB4xp67_ASAP7_75t_L]
 
+set prefixes {hold mend_hold_ fix_hold_ stop_hold_}
 set number 900000
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} {
@@ -23,8 +26,9 @@ foreach inst [$block getInsts] {
         continue
     }
     incr number
-    set hold [odb::dbInst_create $block $delay_cell hold$number]
-    set delayed [odb::dbNet_create $block net_hold$number]
+    set prefix [lindex $prefixes [expr {$number % [llength $prefixes]}]]
+    set hold [odb::dbInst_create $block $delay_cell $prefix$number]
+    set delayed [odb::dbNet_create $block damage_net_$number]
     $d disconnect
     [$hold findITerm A] connect $net
     [$hold findITerm Y] connect $delayed
