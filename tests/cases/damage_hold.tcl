@@ -4,8 +4,8 @@
 
 # Run as: openroad -exit -no_init tests/cases/damage_hold.tcl with DAMAGE_IN
 # and DAMAGE_OUT set. Puts a delay cell in front of the D pin of every scan
-# flop, about 14% of the cell area. The cells take the names of the flow's
-# four hold-repair steps in turn, about 3.5% each, so the share goes over 10%
+# flop, about 13% of the cell area. The cells take the names of the flow's
+# four hold-repair steps in turn, about 3% each, so the share goes over 10%
 # only when the steps are summed.
 
 read_db $::env(DAMAGE_IN)
