@@ -4,6 +4,7 @@
 # =============================================================================
 
 import argparse
+import heapq
 import random
 import sys
 from collections import deque
@@ -46,6 +47,9 @@ class Flit:
 class Stats:
     def __init__(self):
         self.lap_histogram = {}
+        self.window_laps = {}
+        self.refused = 0
+        self.ready_waiting = 0
         self.age_window_violations = 0
         self.longest_wait = 0
         self.longest_lifetime = 0
@@ -166,7 +170,8 @@ class Stop:
 # -----------------------------------------------------------------------------
 
 class Fabric:
-    def __init__(self, depth, buffer_depth, pattern, seed, traffic=True):
+    def __init__(self, depth, buffer_depth, pattern, seed, traffic=True,
+                 order="request", ready_delay=0):
         self.depth = depth
         self.depths = (buffer_depth, buffer_depth, BYPASS_DEPTH)
         self.pattern = pattern
@@ -181,10 +186,22 @@ class Fabric:
         self.stats = Stats()
         self.in_fabric = {}
         self.traffic = traffic
+
+        # Returns with a ready delay or in random order. A slice that holds
+        # no beat takes one of its ready beats and presents it until
+        # slice_ready takes it.
+        self.order = order
+        self.ready_delay = ready_delay
+        self.held_returns = order != "request" or ready_delay > 0
+        self.later = {}
+        self.ready = [[] for _ in range(STOPS)]
+        self.presented = [None] * STOPS
+        self.sequence = 0
+
         if traffic:
             for tag in range(TAGS):
                 for client in range(STOPS):
-                    self.request(client, tag)
+                    self.request(client, tag, 0)
 
     # slice choice for one tag, both beats from one slice
     def choose_slice(self):
@@ -192,11 +209,35 @@ class Fabric:
             return 0
         return self.random.randrange(STOPS)
 
-    def request(self, client, tag):
+    def request(self, client, tag, issue):
         source = self.choose_slice()
         round_ = self.stops[client].rounds[tag]
-        self.pending[source].append((client, tag, 0, round_))
-        self.pending[source].append((client, tag, 1, round_))
+        if not self.held_returns:
+            self.pending[source].append((client, tag, 0, round_))
+            self.pending[source].append((client, tag, 1, round_))
+            return
+        for beat in (0, 1):
+            ready = issue + self.random.randint(0, self.ready_delay)
+            self.later.setdefault(ready, []).append(
+                (source, self.sequence, (client, tag, beat, round_)))
+            self.sequence += 1
+
+    def release_ready(self, cycle):
+        for source, sequence, entry in self.later.pop(cycle, ()):
+            if self.order == "request":
+                heapq.heappush(self.ready[source], (sequence, entry))
+            else:
+                self.ready[source].append(entry)
+
+    def next_return(self, number):
+        ready = self.ready[number]
+        if not ready:
+            return None
+        if self.order == "request":
+            return heapq.heappop(ready)[1]
+        index = self.random.randrange(len(ready))
+        ready[index], ready[-1] = ready[-1], ready[index]
+        return ready.pop()
 
     def step(self, warmup):
         cycle = self.cycle
@@ -204,6 +245,8 @@ class Fabric:
         b_next = [[None] * STOPS, [None] * STOPS]
         starve_now = [[stop.starve[0], stop.starve[1]] for stop in self.stops]
         requests = []
+        if self.held_returns:
+            self.release_ready(cycle)
 
         for stop in self.stops:
             self.step_stop(stop, cycle, warmup, b_next, requests)
@@ -221,7 +264,7 @@ class Fabric:
 
         if self.traffic:
             for client, tag in requests:
-                self.request(client, tag)
+                self.request(client, tag, cycle + 1)
         self.cycle += 1
 
     def step_stop(self, stop, cycle, warmup, b_next, requests):
@@ -367,6 +410,9 @@ class Fabric:
                     flit.lap = min(flit.lap + 1, LAP_FIELD_MAX)
                     stop.lap_flags[flit.lap] = True
                     flit.laps += 1
+                    if cycle >= warmup:
+                        laps = stats.window_laps
+                        laps[flit.laps] = laps.get(flit.laps, 0) + 1
                 if ejected:
                     histogram = stats.lap_histogram
                     histogram[flit.laps] = histogram.get(flit.laps, 0) + 1
@@ -401,9 +447,25 @@ class Fabric:
                     stats.longest_wait = stop.waited[ring]
 
         # slice port
-        pending = self.pending[number]
-        if stop.slice_ready and pending:
-            client, tag, beat, round_ = pending.popleft()
+        if self.held_returns:
+            entry = self.presented[number]
+            if entry is None:
+                entry = self.next_return(number)
+            waiting = len(self.ready[number]) + (entry is not None)
+        else:
+            pending = self.pending[number]
+            entry = pending[0] if pending else None
+            waiting = len(pending)
+        if cycle >= warmup:
+            stats.ready_waiting += waiting
+            if entry is not None and not stop.slice_ready:
+                stats.refused += 1
+        if self.held_returns:
+            self.presented[number] = None if stop.slice_ready else entry
+        if stop.slice_ready and entry is not None:
+            if not self.held_returns:
+                pending.popleft()
+            client, tag, beat, round_ = entry
             flit = Flit(client, tag, beat, round_, cycle, self.serial)
             self.in_fabric[self.serial] = flit
             self.serial += 1
@@ -673,6 +735,64 @@ def print_expectation(name, cycles, fabric):
 
 
 # -----------------------------------------------------------------------------
+# Summary of traffic runs
+# -----------------------------------------------------------------------------
+
+def read_runs(paths):
+    runs = []
+    for path in paths:
+        run = None
+        for line in open(path):
+            key, _, value = line.strip().partition(" ")
+            value = value.strip()
+            if key == "depth":
+                run = {}
+                runs.append(run)
+            if run is not None and key:
+                run[key] = value
+    return runs
+
+
+def lap_counts(text):
+    counts = {}
+    for item in text.split():
+        laps, count = item.split(":")
+        counts[int(laps)] = int(count)
+    return counts
+
+
+def summarize(paths):
+    # one line for each set of runs that differ only in seed
+    groups = {}
+    for run in read_runs(paths):
+        key = (run["pattern"], run["order"], int(run["ready_delay"]),
+               int(run["inject_depth"]), int(run["depth"]))
+        groups.setdefault(key, []).append(run)
+    row = "%-8s %-7s %-5s %-6s %-5s %-11s %-11s %-5s %-10s %-7s %s"
+    print(row % ("pattern", "order", "delay", "inject", "depth", "slowest",
+                 "mean", "laps", "first", "second", "over_two"))
+    failed = 0
+    for key in sorted(groups):
+        runs = groups[key]
+        slowest = [float(run["slowest_client_rate"]) for run in runs]
+        mean = [float(run["mean_client_rate"]) for run in runs]
+        laps = [lap_counts(run["laps_in_window"]) for run in runs]
+        first = [counts.get(1, 0) for counts in laps]
+        second = [counts.get(2, 0) for counts in laps]
+        most = [int(run["most_laps"]) for run in runs]
+        over_two = sum(1 for value in most if value > 2)
+        failed += sum(1 for run in runs
+                      if not run["self_check"].startswith("PASS"))
+        print(row % (key + ("%.3f-%.3f" % (min(slowest), max(slowest)),
+                            "%.3f-%.3f" % (min(mean), max(mean)),
+                            max(most),
+                            "%d-%d" % (min(first), max(first)),
+                            "%d-%d" % (min(second), max(second)),
+                            "%d of %d" % (over_two, len(runs)))))
+    return 1 if failed else 0
+
+
+# -----------------------------------------------------------------------------
 # Command line
 # -----------------------------------------------------------------------------
 
@@ -683,18 +803,25 @@ def main():
     parser.add_argument("--cycles", type=int, default=20000)
     parser.add_argument("--pattern", choices=("uniform", "hotspot"),
                         default="uniform")
+    parser.add_argument("--order", choices=("request", "random"),
+                        default="request")
+    parser.add_argument("--ready-delay", type=int, default=0)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--warmup", type=int, default=None)
     parser.add_argument("--scenario", choices=sorted(SCENARIOS))
+    parser.add_argument("--summarize", nargs="+", metavar="FILE")
     args = parser.parse_args()
 
+    if args.summarize:
+        return summarize(args.summarize)
     if args.scenario:
         return run_scenario(args.scenario, args.depth, args.inject_depth)
 
     warmup = args.warmup
     if warmup is None:
         warmup = min(1000, args.cycles // 10)
-    fabric = Fabric(args.depth, args.inject_depth, args.pattern, args.seed)
+    fabric = Fabric(args.depth, args.inject_depth, args.pattern, args.seed,
+                    order=args.order, ready_delay=args.ready_delay)
     for _ in range(args.cycles):
         fabric.step(warmup)
     fabric.check()
@@ -709,6 +836,8 @@ def main():
     print("depth                %d" % args.depth)
     print("inject_depth         %d" % args.inject_depth)
     print("pattern              %s" % args.pattern)
+    print("order                %s" % args.order)
+    print("ready_delay          %d" % args.ready_delay)
     print("seed                 %d" % args.seed)
     print("cycles               %d (rates after cycle %d)"
           % (args.cycles, warmup))
@@ -720,6 +849,12 @@ def main():
     print("lap_histogram        %s" % " ".join(
         "%d:%d" % (laps, stats.lap_histogram[laps])
         for laps in sorted(stats.lap_histogram)))
+    print("laps_in_window       %s" % " ".join(
+        "%d:%d" % (laps, stats.window_laps[laps])
+        for laps in sorted(stats.window_laps)))
+    print("slice_refused        %.3f" % (stats.refused / (STOPS * window)))
+    print("ready_beats_waiting  %.1f"
+          % (stats.ready_waiting / (STOPS * window)))
     print("longest_inject_wait  %d" % stats.longest_wait)
     print("longest_lifetime     %d" % stats.longest_lifetime)
     print("pause_cycles         cw %d ccw %d" % tuple(stats.pause_cycles))
