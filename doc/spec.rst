@@ -94,14 +94,16 @@ the stop scan chains (section 12), 96 scan repeaters and about 3,000 repair
 buffers on the long spine and column wires (run 8).
 
 The eject queue depth ``EJECT_DEPTH`` moves the size most. It is a parameter
-of ``ring_stop`` with a default of 2, and the stop passes it to both eject
-queues. A depth from 1 to 4 is allowed when the Python reference model gives
-at least 0.7 beats per cycle at the slowest client and no more than two laps
-(section 7). With four-entry injection buffers depths 2 to 4 are allowed, and
-the default is the allowed depth whose stop comes nearest 24,000 cells, which
-is 2. Each step of depth adds about 550 flops and 1,600 cells to a stop. The
-depth is changed by editing that default only, and no logic is added or
-removed to reach a size.
+of ``ring_stop`` with a default of 3, and the stop passes it to both eject
+queues. A depth from 1 to 4 is allowed when, under uniform returns in request
+order and in random order, every run of the Python reference model gives at
+least 0.7 beats per cycle at the slowest client and no flit more than two laps
+(section 7). With four-entry injection buffers depths 3 and 4 are allowed,
+and the default is the allowed depth whose stop comes nearest 24,000 cells,
+which is 3. Each step of depth adds about 550 flops and 1,600 cells to a
+stop, so the default stop is that much larger than the counts in the table
+above, which were measured at depth 2. The depth is changed by editing that
+default only, and no logic is added or removed to reach a size.
 
 2 Flits
 =======
@@ -578,24 +580,50 @@ The testbench's workload run measures the same two figures on the RTL
 7 Reference model figures
 =========================
 
-The following table gives the Python reference model's slowest-client rate
-and highest lap count for each eject depth under uniform returns.
+The Python reference model gives the figures in the following table for each
+eject depth under uniform returns (section 6.2) in request order and in
+random order, with four-entry injection buffers and a two-entry bypass
+buffer. Each beat is ready at its slice 0 to 20 cycles after its tag is
+issued, with equal weight. Each entry is the range over seeds 1 to 8, and
+second laps are counted per run in the measured window. The figures come from
+``make -C model figures`` at commit 67d6cf0.
 
-=======  ======================  ==========  =========
-Depth    Slowest client rate     Most laps   Allowed
-=======  ======================  ==========  =========
-1        0.621                   2           no
-2        0.720                   2           yes
-3        0.765                   2           yes
-4        0.767                   1           yes
-=======  ======================  ==========  =========
+=======  =======  ==============  ==============  =====  ============  =======
+Depth    Order    Slowest client  Mean rate       Most   Second laps   Allowed
+                  rate                            laps   per run
+=======  =======  ==============  ==============  =====  ============  =======
+1        request  0.617 to 0.624  0.623 to 0.632  2      17 to 34      no
+1        random   0.556 to 0.594  0.590 to 0.611  3      46 to 62
+2        request  0.715 to 0.725  0.720 to 0.730  2      2 to 5        no
+2        random   0.677 to 0.709  0.709 to 0.724  2      5 to 10
+3        request  0.757 to 0.764  0.764 to 0.771  2      0 to 2        yes
+3        random   0.721 to 0.746  0.753 to 0.767  2      0 to 5
+4        request  0.766 to 0.783  0.775 to 0.786  1      0             yes
+4        random   0.732 to 0.751  0.771 to 0.779  2      0 to 1
+=======  =======  ==============  ==============  =====  ============  =======
 
-The figures are for four-entry injection buffers and a two-entry bypass
-buffer, 20,000 cycles and seed 1 (``make -C model figures``). With the plan's
-two-entry injection buffers no depth is allowed, the best being 0.653 at
-depths 3 and 4. Depth 2 is the allowed depth nearest 24,000 cells and is the
-default. Its margin is 1% to 3% over seeds 1 to 3, and the testbench's
-workload run measures 0.787 on the RTL.
+Over seeds 1 to 100 (``make -C model laps`` at the same commit) the slowest
+client in random order drains 0.656 to 0.713 beats per cycle at depth 2,
+below 0.7 in 83 runs, and in one run a flit laps a third time. At depth 3 it
+drains 0.705 to 0.754 and at depth 4 0.716 to 0.768, and at both depths no
+flit laps more than twice in either order. Depths 3 and 4 are therefore
+allowed, and depth 3 holds the rate by 0.7% in its worst run.
+
+With every beat ready when its tag is issued and returned in request order,
+over 20,000 cycles with the rates counted from cycle 1000 and seed 1, the
+same target gives the figures in the following table.
+
+=======  ======================  ==========
+Depth    Slowest client rate     Most laps
+=======  ======================  ==========
+1        0.621                   2
+2        0.720                   2
+3        0.765                   2
+4        0.767                   1
+=======  ======================  ==========
+
+Under that traffic the plan's two-entry injection buffers allow no depth, the
+best being 0.653 at depths 3 and 4.
 
 8 Murphi models
 ===============
