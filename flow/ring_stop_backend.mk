@@ -24,6 +24,7 @@ BACKEND_OPENROAD = STOP_BUILD=$(STOP_BUILD) STOP_SDC=$(STOP_SDC) THREADS=$(BACKE
                    openroad -threads $(BACKEND_THREADS) -exit -no_init
 
 BACKEND_COMMON := flow/common.tcl flow/stop_repair.tcl flow/ring_stop_backend.mk
+STOP_SHIFT_SDC ?= constraints/ring_stop_shift.sdc
 
 # The stop's own derates in its views' checks (flow/ring_fabric.mk)
 VIEW_OCV ?= 0
@@ -76,7 +77,7 @@ $(STOP_BUILD)/stamps/eco: FORCE
 	@scripts/content_stamp.sh $@ flow/stop_eco.tcl $(STOP_SDC) $(BACKEND_COMMON)
 
 $(STOP_BUILD)/stamps/reroute2: FORCE
-	@scripts/content_stamp.sh $@ flow/stop_reroute.tcl $(STOP_SDC) $(BACKEND_COMMON)
+	@scripts/content_stamp.sh $@ flow/stop_reroute.tcl $(STOP_SDC) $(STOP_SHIFT_SDC) $(BACKEND_COMMON)
 
 $(STOP_BUILD)/stamps/final: FORCE
 	@scripts/content_stamp.sh $@ flow/stop_finish.tcl $(STOP_SDC) $(BACKEND_COMMON)
@@ -155,12 +156,15 @@ $(STOP_BUILD)/6_eco.odb: $(STOP_BUILD)/6_reroute.odb $(STOP_BUILD)/stamps/eco
 # u_reorder/wire11667 at 366 ps, and 10 scan-enable pins of u_ccw_slot at
 # FF, up to 338 ps, against 320 ps). No setup repair follows it, so it keeps
 # its input when setup or hold would fall below zero, and it adds no hold
-# margin of its own to a block whose hold is met.
+# margin of its own to a block whose hold is met. It also pads the scan_en
+# tree for hold at FF in the shift mode, which the functional repair cannot
+# see (5 ps margin).
 $(STOP_BUILD)/6_reroute2.odb: $(STOP_BUILD)/6_eco.odb $(STOP_BUILD)/stamps/reroute2
 	@mkdir -p $(BACKEND_LOGS)
 	@start=$$(date +%s); \
 	REROUTE_INPUT=$(STOP_BUILD)/6_eco.odb REROUTE_DRC_IN=$(STOP_BUILD)/reports/6_reroute_output_drc.rpt \
 	REROUTE_OUTPUT=$@ REROUTE_TAG=6_reroute2 REROUTE_HOLD_MARGIN=0 REROUTE_SLACK_GUARD=1 \
+	REROUTE_SCAN_MARGIN=5 REROUTE_SCAN_SDC=$(STOP_SHIFT_SDC) \
 	$(BACKEND_OPENROAD) flow/stop_reroute.tcl > $(BACKEND_LOGS)/6_reroute2.log 2>&1 \
 	    || { tail -20 $(BACKEND_LOGS)/6_reroute2.log; exit 1; }; \
 	echo "6_reroute2 $$(( $$(date +%s) - start )) s" >> $(BACKEND_LOGS)/backend_times.txt

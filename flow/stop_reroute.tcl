@@ -316,6 +316,56 @@ set line_split [reroute_summary "nets over the limit split"]
 repair_hold $hold_margin
 set line_hold [reroute_summary "hold repair"]
 
+# Scan enable in the shift mode
+# scan_en is held at 0 in the functional constraints, so the repair above
+# never sees its tree. With REROUTE_SCAN_MARGIN set, the shift constraints
+# (REROUTE_SCAN_SDC) are read with scan_en free, and every SE or test-enable
+# pin short of that margin at FF gets a delay cell of its own (run 71: the
+# port buffer drives local_rst_n's SE directly, -19.6 ps).
+proc scan_enable_hold {} {
+    set paths [find_timing_paths -from [get_ports scan_en] -path_delay min -corner ff]
+    if {![llength $paths]} {
+        error "stop_reroute: no hold path from scan_en in the shift mode"
+    }
+    return [get_property [lindex $paths 0] slack]
+}
+
+proc load_shift_constraints {} {
+    load_constraints $::env(REROUTE_SCAN_SDC)
+    unset_case_analysis [get_ports scan_en]
+}
+
+set scan_margin [env_or REROUTE_SCAN_MARGIN ""]
+set line_scan {}
+if {$scan_margin ne ""} {
+    load_shift_constraints
+    set scan_before [scan_enable_hold]
+    set dbu [$block getDbUnitsPerMicron]
+    set scan_pads 0
+    foreach path [find_timing_paths -from [get_ports scan_en] -path_delay min -corner ff \
+                      -slack_max $scan_margin -group_path_count 100000 -endpoint_path_count 1] {
+        set pin [get_property $path endpoint]
+        set need [expr {$scan_margin - [get_property $path slack]}]
+        lassign [lrange $mend_hold_cells end-2 end] chosen
+        foreach {cell delay slow} $mend_hold_cells {
+            if {$delay >= $need} {
+                set chosen $cell
+                break
+            }
+        }
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        incr scan_pads
+        insert_buffer -buffer_cell $chosen -net [get_nets -of_objects $pin] -load_pins $pin \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name scan_hold_$scan_pads -net_name scan_hold_net_$scan_pads
+    }
+    lappend line_scan [format "scan enable, shift mode: hold %.1f ps at FF, %d delay cells, then %.1f ps" \
+        $scan_before $scan_pads [scan_enable_hold]]
+    puts [lindex $line_scan end]
+    load_constraints $sdc
+    set line_hold [reroute_summary "hold repair, scan enable padded"]
+}
+
 # A short between a signal wire and a supply via stack that the router kept
 # to its last iteration is a matter of place: run 59's one marker, on M3 at
 # (168.93, 95.31) um, is the wire from u_ccw_slot/out_flit[277]'s D pin, whose
@@ -626,6 +676,12 @@ set setup_after [worst_slack -corner ss -max]
 set hold_after  [worst_slack -corner ff -min]
 set slew_after  [sta::max_slew_violation_count]
 set cap_after   [sta::max_capacitance_violation_count]
+if {$scan_margin ne ""} {
+    load_shift_constraints
+    lappend line_scan [format "scan enable, shift mode, routed again: hold %.1f ps at FF" [scan_enable_hold]]
+    puts [lindex $line_scan end]
+    load_constraints $sdc
+}
 
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
     -fields {fanout capacitance slew} -digits 1 -format full_clock_expanded -corner ss \
@@ -637,7 +693,7 @@ report_check_types -max_slew -max_capacitance -violators > $reports/${tag}_drv.t
 
 set stream [open $reports/${tag}_result.txt w]
 puts $stream "router report of the input: $markers_before markers"
-foreach line [list $line_before $line_design $line_split $line_hold $line_edits $line_after] {
+foreach line [concat [list $line_before $line_design $line_split $line_hold] $line_scan [list $line_edits $line_after]] {
     puts $stream $line
 }
 puts $stream "cells moved off supply-short markers: $supply_moves"

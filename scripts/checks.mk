@@ -148,7 +148,7 @@ check-hold-area-bad:
 	@grep -q "^FAIL  hold_share " $(CHECKS_BUILD)/hold_share_bad.txt
 	@grep -q "^PASS  hold_cell_kinds " $(CHECKS_BUILD)/hold_share_bad.txt
 	@grep -q "^PASS  hold_names " $(CHECKS_BUILD)/hold_share_bad.txt
-	@for source in holdN mend_hold_N fix_hold_N stop_hold_N; do \
+	@for source in holdN mend_hold_N fix_hold_N stop_hold_N scan_hold_N; do \
 	    grep -Eq "^      $$source .* [1-9][0-9]* cells " $(CHECKS_BUILD)/hold_share_bad.txt || exit 1; \
 	done
 	rm -f $(CHECKS_BUILD)/hold_missing.odb

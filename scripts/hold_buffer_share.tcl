@@ -19,6 +19,7 @@ set hold_sources {
     mend_hold_ {(^|/)mend_hold_[0-9]+$} "stop global-route stage"
     fix_hold_  {(^|/)fix_hold_[0-9]+$}  "stop fix stage"
     stop_hold_ {(^|/)stop_hold_[0-9]+$} "stop input pins of the top"
+    scan_hold_ {(^|/)scan_hold_[0-9]+$} "scan_en tree, shift mode"
 }
 set hold_kinds {^(BUF|HB|DLY)}
 

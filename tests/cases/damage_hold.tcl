@@ -5,7 +5,7 @@
 # Run as: openroad -exit -no_init tests/cases/damage_hold.tcl with DAMAGE_IN
 # and DAMAGE_OUT set. Puts a delay cell in front of the D pin of every scan
 # flop, about 13% of the cell area. The cells take the names of the flow's
-# four hold-repair steps in turn, about 3% each, so the share goes over 10%
+# five hold-repair steps in turn, under 3% each, so the share goes over 10%
 # only when the steps are summed.
 
 read_db $::env(DAMAGE_IN)
@@ -14,7 +14,7 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set delay_cell [$db findMaster HB4xp67_ASAP7_75t_L]
 
-set prefixes {hold mend_hold_ fix_hold_ stop_hold_}
+set prefixes {hold mend_hold_ fix_hold_ stop_hold_ scan_hold_}
 set number 900000
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} {
