@@ -34,7 +34,9 @@ set_timing_derate -late  1.05 -net_delay
 # Mode
 # =============================================================================
 
-# Functional mode runs with the scan multiplexers on their data inputs.
+# Functional mode runs with the scan multiplexers on their data inputs. The
+# scan enable only changes while the clocks run at 10 ns, and its paths are
+# timed in the shift mode, which leaves it free.
 set_case_analysis 0 [get_ports scan_en]
 
 # =============================================================================

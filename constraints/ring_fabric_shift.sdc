@@ -34,9 +34,9 @@ set_timing_derate -late  1.05 -net_delay
 # Mode
 # =============================================================================
 
-# Shift mode holds every scan multiplexer on its scan input and every clock
-# gate open through its test enable.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that its paths to the SE pin of every scan flop
+# and the test enable of every clock gate are timed at 10 ns, with the shift
+# paths and the functional paths.
 
 # =============================================================================
 # Port drive and load
@@ -113,6 +113,12 @@ set_input_delay  {*}$pclk_outside -min 0    [get_ports {scan_in[33]}]
 set_output_delay {*}$pclk_outside -max 2000 [get_ports {scan_out[33]}]
 set_output_delay {*}$pclk_outside -min 0    [get_ports {scan_out[33]}]
 
+# scan_en also reaches the SE pins of the pclk chain. Against fclk alone those
+# paths would fall under the fclk to pclk bound below, with no hold check, so
+# the port is timed against pclk as well.
+set_input_delay  {*}$pclk_outside -max 2000 -add_delay [get_ports scan_en]
+set_input_delay  {*}$pclk_outside -min 0    -add_delay [get_ports scan_en]
+
 # Reset
 set_input_delay  {*}$pclk_outside -max 2000 [get_ports prst_n]
 set_input_delay  {*}$pclk_outside -min 0    [get_ports prst_n]
@@ -129,11 +135,15 @@ set_false_path -hold -from [get_ports prst_n]
 
 # CTRL bits and clear requests enter fclk through sync_2ff, and each clear
 # mask is held stable until its synchronized request has risen. The wires are
-# bounded to one fclk period, with no hold relation between the clocks.
+# bounded to one fclk period, with no hold relation between the clocks. The
+# bound also takes scan_en's pclk launch into the fclk flops, which its fclk
+# launch times in full.
 set_max_delay $fclk_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks fclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks fclk]
 
 # Status flags and clear acknowledges enter pclk through sync_2ff, one bit
-# each. The wires are bounded to one fclk period, with no hold relation.
+# each. The wires are bounded to one fclk period, with no hold relation. The
+# bound also takes scan_en's fclk launch into the pclk flops, which its pclk
+# launch times in full.
 set_max_delay $fclk_period -ignore_clock_latency -from [get_clocks fclk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks fclk] -to [get_clocks pclk]
