@@ -74,6 +74,144 @@ proc load_constraints {sdc} {
 }
 
 # =============================================================================
+# Scan enable
+# =============================================================================
+
+# scan_en is timed in the shift mode alone, where it is free. Read over the
+# functional constraints, the shift constraints leave the functional case
+# analysis on scan_en in place, so it is lifted here.
+proc load_shift_constraints {sdc} {
+    load_constraints $sdc
+    unset_case_analysis [get_ports scan_en]
+}
+
+# Paths from scan_en, one for each endpoint: setup at SS or hold at FF
+proc scan_enable_paths {side count} {
+    set corner [expr {$side eq "max" ? "ss" : "ff"}]
+    return [find_timing_paths -from [get_ports scan_en] -path_delay $side -corner $corner \
+        -group_path_count $count -endpoint_path_count 1 -sort_by_slack]
+}
+
+# A scan_en held constant starts no path, which fails here.
+proc scan_enable_slack {side} {
+    set paths [scan_enable_paths $side 1]
+    if {![llength $paths]} {
+        error "scan_enable_slack: no [expr {$side eq "max" ? "setup" : "hold"}] path from scan_en"
+    }
+    return [sta::time_sta_ui [[lindex $paths 0] slack]]
+}
+
+# Worst slack at each endpoint of scan_en, by pin name
+proc scan_enable_slacks {side} {
+    set slacks [dict create]
+    foreach path [scan_enable_paths $side 1000000] {
+        set pin [get_full_name [$path pin]]
+        set slack [sta::time_sta_ui [$path slack]]
+        if {![dict exists $slacks $pin] || $slack < [dict get $slacks $pin]} {
+            dict set slacks $pin $slack
+        }
+    }
+    return $slacks
+}
+
+proc scan_enable_report {file} {
+    set stream [open $file w]
+    puts $stream "Shift mode, scan_en free, 10 ns\n"
+    puts $stream [format "%-28s %10s %10s %10s %10s" endpoints count missed "worst ps" "kind"]
+    foreach side {max min} kind {"setup SS" "hold FF"} {
+        set worst [dict create]
+        set count [dict create]
+        set missed [dict create]
+        dict for {pin slack} [scan_enable_slacks $side] {
+            if {[string match u_stop_*/scan_en $pin]} {
+                set group "stop scan_en pins"
+            } elseif {[string match */SE $pin]} {
+                set group "top flop SE pins"
+            } else {
+                set group "other pins"
+            }
+            dict incr count $group
+            if {$slack < 0.0} {
+                dict incr missed $group
+            }
+            if {![dict exists $worst $group] || $slack < [dict get $worst $group]} {
+                dict set worst $group $slack
+            }
+        }
+        if {![dict size $count]} {
+            close $stream
+            error "scan_enable_report: no $kind path from scan_en"
+        }
+        foreach group [lsort [dict keys $count]] {
+            puts $stream [format "%-28s %10d %10d %10.1f %10s" $group [dict get $count $group] \
+                [expr {[dict exists $missed $group] ? [dict get $missed $group] : 0}] \
+                [dict get $worst $group] $kind]
+        }
+    }
+    puts $stream ""
+    close $stream
+    report_checks -from [get_ports scan_en] -corner ss -path_delay max \
+        -fields {fanout capacitance slew} -digits 1 >> $file
+    report_checks -from [get_ports scan_en] -corner ff -path_delay min \
+        -fields {fanout capacitance slew} -digits 1 >> $file
+}
+
+# Hold of the scan_en tree in the shift mode, in up to three rounds. Each
+# endpoint short of the margin at FF gets a delay cell in front of it, chosen
+# as in pad_stop_inputs, whose table delays run high for the small load of an
+# SE pin. The resizer's hold repair is not used here, because in this mode it
+# would also pad functional paths against a 10 ns setup check, and it leaves
+# the stops' pins. Returns the number of cells inserted.
+proc pad_scan_enable {margin} {
+    set inserted 0
+    for {set round 1} {$round <= 3} {incr round} {
+        set padded [pad_scan_enable_round $margin]
+        if {$padded == 0} {
+            break
+        }
+        incr inserted $padded
+    }
+    puts [format "pad_scan_enable: %d delay cells inserted, hold %.1f ps at FF" $inserted [scan_enable_slack min]]
+    return $inserted
+}
+
+proc pad_scan_enable_round {margin} {
+    global stop_pad_cells
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set short [dict create]
+    foreach path [scan_enable_paths min 1000000] {
+        set slack [sta::time_sta_ui [$path slack]]
+        set name [get_full_name [$path pin]]
+        if {$slack < $margin && (![dict exists $short $name] || $slack < [lindex [dict get $short $name] 0])} {
+            dict set short $name [list $slack [$path pin]]
+        }
+    }
+    set inserted 0
+    set serial 0
+    dict for {name item} $short {
+        lassign $item slack pin
+        set need [expr {$margin - $slack}]
+        lassign [lrange $stop_pad_cells end-2 end] chosen
+        foreach {cell delay slow} $stop_pad_cells {
+            if {$delay >= $need} {
+                set chosen $cell
+                break
+            }
+        }
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        while {[$block findInst scan_hold_$serial] ne "NULL"} {
+            incr serial
+        }
+        insert_buffer -buffer_cell $chosen -net [get_nets -of_objects $pin] -load_pins $pin \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name scan_hold_$serial -net_name scan_hold_net_$serial
+        incr inserted
+    }
+    return $inserted
+}
+
+# =============================================================================
 # Repair
 # =============================================================================
 

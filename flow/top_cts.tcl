@@ -10,6 +10,7 @@ set build   $::env(TOP_BUILD)
 set reports $::env(TOP_REPORTS)
 set sdc     $::env(TOP_SDC)
 set views   $::env(STOP_VIEWS)
+set shift   $::env(TOP_SHIFT_SDC)
 file mkdir $reports
 
 suppress_message STA 1212
@@ -443,6 +444,17 @@ repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_last_gasp -skip_buff
 unset_case_analysis [get_ports scan_en]
 repair_hold 10
 set_case_analysis 0 [get_ports scan_en]
+
+# The scan_en tree itself is timed in the shift mode, at 10 ns. Its hold is
+# mended there, as in the functional mode its paths have no setup slack at
+# 909 ps and the hold repair above leaves them.
+load_shift_constraints $shift
+puts [format "scan_en in shift mode: setup %.1f ps at SS, hold %.1f ps at FF" \
+    [scan_enable_slack max] [scan_enable_slack min]]
+pad_scan_enable 10.0
+scan_enable_report $reports/5_cts_scan_enable.txt
+load_constraints $sdc
+
 if {[worst_slack -corner ss -max] < 0.0} {
     unset_dont_use $slvt_cells
     repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal

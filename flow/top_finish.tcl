@@ -76,8 +76,8 @@ set stream [open $reports/7_final_clock.txt w]
 clock_report $stream $views
 close $stream
 
-# Shift mode, with every port at 2 ns and scan_en held at 1
-read_sdc $shift
+# Shift mode, with every port at 2 ns and scan_en free
+load_shift_constraints $shift
 report_checks -corner ss -path_delay max -group_path_count 3 -endpoint_path_count 1 \
     -fields {fanout capacitance slew} -digits 1 > $reports/7_final_shift_setup.txt
 report_checks -corner ff -path_delay min -group_path_count 3 -endpoint_path_count 1 \
@@ -85,7 +85,10 @@ report_checks -corner ff -path_delay min -group_path_count 3 -endpoint_path_coun
 set stream [open $reports/7_final_shift_summary.txt w]
 puts $stream [format "%-30s %12.1f ps" "shift setup WNS, SS" [worst_slack -corner ss -max]]
 puts $stream [format "%-30s %12.1f ps" "shift hold WNS, FF" [worst_slack -corner ff -min]]
+puts $stream [format "%-30s %12.1f ps" "scan_en setup WNS, SS" [scan_enable_slack max]]
+puts $stream [format "%-30s %12.1f ps" "scan_en hold WNS, FF" [scan_enable_slack min]]
 close $stream
+scan_enable_report $reports/7_final_scan_enable.txt
 
 # =============================================================================
 # Picture

@@ -10,6 +10,7 @@ set build   $::env(TOP_BUILD)
 set reports $::env(TOP_REPORTS)
 set sdc     $::env(TOP_SDC)
 set views   $::env(STOP_VIEWS)
+set shift   $::env(TOP_SHIFT_SDC)
 file mkdir $reports
 
 suppress_message STA 1212
@@ -110,6 +111,21 @@ for {set round 1} {$round <= 2} {incr round} {
     puts [format "repair round %d: setup %.1f ps at SS, hold %.1f ps at FF" $round \
         [worst_slack -corner ss -max] [worst_slack -corner ff -min]]
 }
+
+# The scan_en tree in the shift mode, as after the clock tree
+load_shift_constraints $shift
+puts [format "scan_en in shift mode: setup %.1f ps at SS, hold %.1f ps at FF" \
+    [scan_enable_slack max] [scan_enable_slack min]]
+if {[scan_enable_slack min] < 5.0} {
+    global_route -start_incremental
+    pad_scan_enable 5.0
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $reports/6_congestion_scan.rpt
+    estimate_parasitics -global_routing
+}
+scan_enable_report $reports/6_grt_scan_enable.txt
+load_constraints $sdc
+
 # Hold at the stops' input pins, which the resizer leaves, in up to three
 # rounds on global-route parasitics. With VIEW_OCV = 1 the cells are chosen
 # by trial, with margins of 8 ps for hold at FF and 6 ps for setup at SS,
