@@ -462,35 +462,37 @@ stop. The wait of any beat stays well below the 512 cycles of the age window.
 5.2 Reset of the fclk domain alone
 ----------------------------------
 
-``frst_n`` is synchronized by ``u_fclk_reset_sync``. Its output feeds a reset
-tree of one register stage: a register for the ``rst_n`` port of each stop
-(``stop_rst_n[k]``), one for each turnaround and one for the rest of the
-top's fclk logic (``spine_rst_n``). The stop registers are meant to be placed
-at the stops' pins. Because every branch has the same single stage, the
-top's fclk logic and the stops' ``rst_n`` ports see the reset on the same
-edge. Each stop registers ``rst_n`` once more in a local reset flop and uses
-that flop's output synchronously. ``slice_ready``, ``client_valid`` and
-``client_credit_valid`` are ANDed with it. There is no asynchronous reset
-anywhere.
+``frst_n`` is synchronized by ``u_fclk_reset_sync``. Its output feeds a
+register for the ``rst_n`` port of each stop (``stop_rst_n[k]``), which is
+meant to be placed at the stop's pin. Each stop registers ``rst_n`` once more
+in a local reset flop and uses that flop's output synchronously.
+``slice_ready``, ``client_valid`` and ``client_credit_valid`` are ANDed with
+it. The turnarounds (``turn_east_rst_n`` and ``turn_west_rst_n``) and the rest
+of the top's fclk logic (``spine_rst_n``) take two register stages to match,
+so every fclk register of the fabric is reset and released on the same edge.
+There is no asynchronous reset anywhere.
 
 The following table gives the rising edge of ``fclk`` by which each stage
 follows ``frst_n``, counted from the change of ``frst_n``. The same counts
-hold for a fall and a rise.
+hold for a fall and a rise, whatever the low time of ``frst_n``.
 
-===================================================  ======
-Stage                                                Edge
-===================================================  ======
-``u_fclk_reset_sync`` output                         2
-Reset tree registers, stop ``rst_n`` ports           3
-Stop local reset flops, the three outputs held at 0  4
-Top fclk registers reset or released                 4
-Stop registers reset or released                     5
-===================================================  ======
+=======================================================  ======
+Stage                                                    Edge
+=======================================================  ======
+``u_fclk_reset_sync`` output                             2
+Stop ``rst_n`` ports, first stage of the top's branches  3
+Stop local reset flops, the three outputs held at 0      4
+Second stage of the top's branches                       4
+Stop and top fclk registers reset or released            5
+=======================================================  ======
 
 The fclk domain is therefore in reset from the fourth edge after ``frst_n``
-falls and leaves it on the fifth edge after ``frst_n`` rises. The testbench
-checks that the three outputs are 0 from the fourth edge after the fall up to
-the third edge after the rise.
+falls and leaves it on the fifth edge after ``frst_n`` rises. A low pulse
+that a single edge samples resets every fclk register on the fifth edge and
+releases them all on the sixth, so no beat accepted before it is written
+into a reorder buffer after it. The testbench checks that the three outputs
+are 0 from the fourth edge after the fall up to the third edge after the
+rise.
 
 Only control registers are reset. In the stops these are the valid bits of
 both ring stages, the buffer and queue counts, the lap buffer's valid bit, the

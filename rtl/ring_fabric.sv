@@ -41,6 +41,9 @@ module ring_fabric (
     logic         fclk_rst_n;
     logic         pclk_rst_n;
     logic [7:0]   stop_rst_n;
+    logic         turn_east_rst_stage_n;
+    logic         turn_west_rst_stage_n;
+    logic         spine_rst_stage_n;
     logic         turn_east_rst_n;
     logic         turn_west_rst_n;
     logic         spine_rst_n;
@@ -90,9 +93,12 @@ module ring_fabric (
     // =========================================================================
 
     // Each stop's rst_n comes from a register of its own, which can stand at
-    // the stop's pin. The turnarounds and the spine logic take the same single
-    // stage, so the whole fclk domain leaves reset on one edge. The registers
-    // are kept because synthesis would otherwise merge them into one.
+    // the stop's pin, and the stop registers it once more before use. The
+    // turnarounds and the spine logic take two stages to match, so every fclk
+    // register is reset and released on the same edge. A turnaround released
+    // one edge early would take a flit from a stop still running and carry it
+    // past a short reset. The registers are kept because synthesis would
+    // otherwise merge them into one.
     for (genvar stop = 0; stop < 8; stop++) begin : gen_stop_reset
         (* keep *)
         always_ff @(posedge fclk) begin
@@ -102,9 +108,12 @@ module ring_fabric (
 
     (* keep *)
     always_ff @(posedge fclk) begin
-        turn_east_rst_n <= fclk_rst_n;
-        turn_west_rst_n <= fclk_rst_n;
-        spine_rst_n     <= fclk_rst_n;
+        turn_east_rst_stage_n <= fclk_rst_n;
+        turn_west_rst_stage_n <= fclk_rst_n;
+        spine_rst_stage_n     <= fclk_rst_n;
+        turn_east_rst_n       <= turn_east_rst_stage_n;
+        turn_west_rst_n       <= turn_west_rst_stage_n;
+        spine_rst_n           <= spine_rst_stage_n;
     end
 
     // =========================================================================
