@@ -242,6 +242,9 @@ module ring_fabric_tb;
     int        preset_high_edges = 0;
     realtime   fclk_reset_entry_time = 0.0;
 
+    // frst_n at the last five fclk edges, newest in bit 0
+    logic [4:0] frst_samples = '0;
+
     // first slice_ready after an fclk reset
     bit        first_ready_seen [STOPS];
     bit        first_ready_valid [STOPS];
@@ -485,10 +488,10 @@ module ring_fabric_tb;
     // Port checks, fclk domain
     // =========================================================================
 
+    // The outputs follow each sample of frst_n four edges later, whatever
+    // its low time, once the first samples have reached them.
     function automatic void check_reset_outputs();
-        bit in_reset;
-        in_reset = (!frst_n && freset_low_edges >= 5) || (frst_n && freset_high_edges <= 4);
-        if (in_reset) begin
+        if (cycle > 4 && !frst_samples[4]) begin
             if (slice_ready !== 8'h00) begin
                 report_error($sformatf("slice_ready %02h while the fclk domain is in reset", slice_ready));
             end
@@ -840,6 +843,7 @@ module ring_fabric_tb;
 
     always @(posedge fclk) begin
         cycle++;
+        frst_samples = {frst_samples[3:0], frst_n};
         if (!frst_n) begin
             freset_high_edges = 0;
             if (freset_low_edges < 1000000) freset_low_edges++;
@@ -850,7 +854,11 @@ module ring_fabric_tb;
         end
         check_reset_outputs();
 
-        if (!frst_n) begin
+        // The slices and clients share frst_n and enter and leave reset
+        // with the fabric's ports, three edges after each sample. They keep
+        // sending and taking beats until the fabric enters reset, also for a
+        // pulse that one edge samples, and drop everything then.
+        if (!frst_samples[3]) begin
             clear_traffic();
             slice_valid_drive <= '0;
             client_ready_drive <= '0;
@@ -1366,6 +1374,63 @@ module ring_fabric_tb;
         wait_fclk(800);
         window_on = 1'b0;
         print_window("freset");
+        drain_traffic(4000);
+        check_final_status(1'b1);
+
+        short_freset_rounds();
+    endtask
+
+    // Clients 1, 5, 6 and 2 take beats from slices 7, 3, 0 and 4, two hops
+    // upstream across a turnaround, so that all four turnaround registers
+    // carry flits, and frst_n is low for one period, which a single edge
+    // samples. The clients then take tags 0 to 127 again, and beat 1 of each
+    // is sent only once the drain has reached the tag. A beat 1 from before
+    // the reset that was left in a reorder buffer then completes its tag
+    // early and reaches the client before any slice has sent it. A stale
+    // beat 0 is overwritten by its new copy, so each round leaves out half
+    // of the cases.
+    task automatic short_freset_rounds();
+        logic [7:0] clients;
+        bit         waiting;
+        string      line;
+
+        clients = 8'b0110_0110;
+        line = "";
+        for (int round = 0; round < 4; round++) begin
+            set_uniform_traffic();
+            set_requests(clients, -1);
+            slice_mask[1] = 8'b1000_0000;
+            slice_mask[5] = 8'b0000_1000;
+            slice_mask[6] = 8'b0000_0001;
+            slice_mask[2] = 8'b0001_0000;
+            request_on = 1'b1;
+            wait_fclk(150 + random_below(100));
+
+            // The requests of the three edges before the bench's own reset
+            // are dropped with it, so the budget has room for them.
+            set_requests(clients, TAGS + 4);
+            hold_rule = HOLD_BEAT1;
+            pick_window = 2;
+            line = {line, $sformatf(" %0d", cycle)};
+            pulse_fclk_reset(1);
+            do begin
+                wait_fclk(1);
+                waiting = 1'b0;
+                for (int c = 0; c < STOPS; c++) begin
+                    if (clients[c] && (request_budget[c] != 0 || race_queue[c].size() != 0)) waiting = 1'b1;
+                end
+            end while (waiting);
+            drain_traffic(4000);
+        end
+        $display("freset: one-edge resets in cycles%s", line);
+
+        // every client and every slice
+        set_uniform_traffic();
+        request_on = 1'b1;
+        start_window();
+        wait_fclk(600);
+        window_on = 1'b0;
+        print_window("freset after one-edge resets");
         drain_traffic(4000);
         check_final_status(1'b1);
     endtask
