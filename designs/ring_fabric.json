@@ -60,7 +60,7 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
+      "+test=workload +seed=2",
       "+test=hotspot",
       "+test=backpressure",
       "+test=ready_high",

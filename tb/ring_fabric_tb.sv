@@ -192,6 +192,8 @@ module ring_fabric_tb;
     int         max_outstanding [STOPS];
     logic [7:0] slice_mask      [STOPS];
     bit         split_beats = 1'b0;
+    bit         same_slice = 1'b0;
+    int         ready_spread = 0;
     int         slice_rate      [STOPS];
     int         pick_window = 1;
     int         ready_mode      [STOPS];
@@ -280,6 +282,7 @@ module ring_fabric_tb;
     typedef logic [31:0] stop_signatures_t [STOPS];
 
     scenario_beat_t   scenario_beats [$];
+    scenario_beat_t   waiting_beats  [$];
     bit               scenario_armed = 1'b0;
     bit               scenario_on    = 1'b0;
     int               scenario_cycle = 0;
@@ -352,7 +355,7 @@ module ring_fabric_tb;
             if (slice_busy[s]) return 1'b0;
             if (race_queue[s].size() != 0) return 1'b0;
         end
-        return held_queue.size() == 0;
+        return held_queue.size() == 0 && waiting_beats.size() == 0;
     endfunction
 
     // =========================================================================
@@ -386,6 +389,7 @@ module ring_fabric_tb;
             first_ready_valid[c] = 1'b0;
         end
         held_queue.delete();
+        waiting_beats.delete();
     endfunction
 
     function automatic void set_uniform_traffic();
@@ -398,6 +402,8 @@ module ring_fabric_tb;
             ready_permille[c] = 1000;
         end
         split_beats = 1'b0;
+        same_slice = 1'b0;
+        ready_spread = 0;
         pick_window = 1;
         hold_rule = HOLD_NONE;
     endfunction
@@ -418,6 +424,7 @@ module ring_fabric_tb;
                 second = pick_from_mask(slice_mask[client]);
             end
         end
+        if (same_slice) second = first;
         case (hold_rule)
             HOLD_FIRST: begin
                 if (request_count[client] == hold_sequence[client]) first = -1;
@@ -441,10 +448,11 @@ module ring_fabric_tb;
     endfunction
 
     function automatic void request_tags();
-        int   tag;
-        int   slice_of [2];
-        int   order;
-        beat_ref_t entry;
+        int             tag;
+        int             slice_of [2];
+        int             order;
+        beat_ref_t      entry;
+        scenario_beat_t waiting;
         for (int c = 0; c < STOPS; c++) begin
             if (!request_on) continue;
             if (request_budget[c] == 0) continue;
@@ -474,6 +482,11 @@ module ring_fabric_tb;
                     held_queue.push_back(entry);
                 end else if (slice_of[b] == -2) begin
                     race_queue[c].push_back(2 * request_count[c] + b);
+                end else if (ready_spread > 0) begin
+                    waiting.start = cycle + random_below(ready_spread + 1);
+                    waiting.slice = slice_of[b];
+                    waiting.entry = entry;
+                    waiting_beats.push_back(waiting);
                 end else begin
                     slice_queue[slice_of[b]].push_back(entry);
                 end
@@ -788,6 +801,20 @@ module ring_fabric_tb;
         end
     endfunction
 
+    // A waiting beat joins its slice's queue in its cycle
+    function automatic void release_waiting_beats();
+        int index;
+        index = 0;
+        while (index < waiting_beats.size()) begin
+            if (waiting_beats[index].start <= cycle) begin
+                slice_queue[waiting_beats[index].slice].push_back(waiting_beats[index].entry);
+                waiting_beats.delete(index);
+            end else begin
+                index++;
+            end
+        end
+    endfunction
+
     function automatic void drive_slices();
         beat_ref_t entry;
         int        index;
@@ -870,6 +897,7 @@ module ring_fabric_tb;
             release_scenario_beats();
             release_race_beats();
             request_tags();
+            release_waiting_beats();
             drive_slices();
             drive_clients();
         end
@@ -1151,6 +1179,55 @@ module ring_fabric_tb;
         drain_traffic(4000);
         read_most_laps(laps);
         $display("FIGURE most_laps %0d", laps);
+        check_final_status(1'b1);
+
+        random_order_workload();
+    endtask
+
+    // Uniform returns in random order. Both beats of a tag come from one
+    // slice, chosen with equal weight, and each is ready there 0 to 20
+    // cycles after the request. A slice presents a random one of its ready
+    // beats. Every client must drain at least 0.7 beats per cycle over the
+    // window, and no flit may lap a third time.
+    task automatic random_order_workload();
+        logic [31:0] values [STOPS];
+        int          laps;
+        real         mean;
+
+        for (int k = 0; k < STOPS; k++) apb_write(status_address(k), 32'h0000_000F);
+        for (int k = 0; k < STOPS; k++) wait_clear_done(k);
+
+        set_uniform_traffic();
+        same_slice = 1'b1;
+        ready_spread = 20;
+        pick_window = 2 * TAGS * STOPS;
+        request_on = 1'b1;
+        wait_fclk(2000);
+        start_window();
+        wait_fclk(20000);
+        window_on = 1'b0;
+        print_window("random order");
+
+        mean = 0.0;
+        for (int c = 0; c < STOPS; c++) begin
+            mean += real'(window_beats[c]) / real'(window_cycles) / real'(STOPS);
+            if (real'(window_beats[c]) < 0.7 * real'(window_cycles)) begin
+                report_error($sformatf("client %0d drains %0.3f beats per cycle under returns in random order",
+                                       c, real'(window_beats[c]) / real'(window_cycles)));
+            end
+        end
+        $display("FIGURE random_slowest_client_rate %0.3f", slowest_rate());
+        $display("FIGURE random_mean_client_rate %0.3f", mean);
+
+        drain_traffic(4000);
+        wait_pclk(6);
+        read_all_status(values);
+        laps = 0;
+        for (int k = 0; k < STOPS; k++) begin
+            if (highest_lap(values[k]) > laps) laps = highest_lap(values[k]);
+            if (values[k][3]) report_error($sformatf("STATUS%0d LAP3 set under returns in random order", k));
+        end
+        $display("FIGURE random_most_laps %0d", laps);
         check_final_status(1'b1);
     endtask
 
