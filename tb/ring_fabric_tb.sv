@@ -2124,7 +2124,7 @@ module ring_fabric_tb;
     // The scenarios of the reference model, each from an fclk reset with old
     // data in the banks, then random traffic in which the two beats of each
     // tag come from two slices. The expected figures are those printed by
-    // ring_model.py --scenario NAME.
+    // ring_model.py --scenario NAME --depth 3, the default eject depth.
     task automatic run_model_cases();
         // old data in every bank
         set_uniform_traffic();
@@ -2140,9 +2140,10 @@ module ring_fabric_tb;
                            '{32'hff176b3a, 32'h811c9dc5, 32'h811c9dc5, 32'h811c9dc5,
                              32'h811c9dc5, 32'h811c9dc5, 32'h811c9dc5, 32'h811c9dc5});
 
-        // Lap on a bank held by the drain: tag 8 beat 0 meets the CCW queue
-        // of stop 0 full of tag 4 while the drain reads tag 0, and laps once
-        run_model_scenario("lap", 30, 24'o00000001,
+        // Bank held by the drain: tag 8 beat 0 meets the CCW queue of stop 0
+        // holding tag 4 while the drain reads tag 0. Three entries leave it
+        // room, so nothing laps.
+        run_model_scenario("lap", 30, 24'o00000000,
                            '{2, 0, 0, 0, 0, 0, 0, 0},
                            '{9, -1, -1, -1, -1, -1, -1, -1},
                            '{32'hfcae533a, 32'h811c9dc5, 32'h811c9dc5, 32'h811c9dc5,
@@ -2160,11 +2161,11 @@ module ring_fabric_tb;
         // Every slice returns 128 tags to each client in turn, a new client
         // every 330 cycles, so that flits lap at every stop and contending
         // beats straddle the timebase's 512-cycle boundaries
-        run_model_scenario("hotspots", 2800, 24'o17331333,
+        run_model_scenario("hotspots", 2800, 24'o31111331,
                            '{256, 256, 256, 256, 256, 256, 256, 256},
-                           '{1329, 987, 1642, 1984, 2338, 658, 336, 2651},
-                           '{32'hd1ecaec5, 32'h881aacc5, 32'h7f4842c5, 32'haf6d6cc5,
-                             32'h53ae84c5, 32'h1091e2c5, 32'hcf9e18c5, 32'he3d8c2c5});
+                           '{1324, 993, 1645, 1993, 2319, 683, 324, 2651},
+                           '{32'hc02e0ac5, 32'h67a308c5, 32'hd5d292c5, 32'h4ddddec5,
+                             32'h458284c5, 32'he09b28c5, 32'h1ad390c5, 32'h866840c5});
 
         // A lapped beat for bank 1 meets an older bypass beat for bank 0 at
         // stop 5, and must not wait for it. The bypass beat waits behind the
@@ -2174,11 +2175,11 @@ module ring_fabric_tb;
                            '{-1, -1, -1, -1, -1, 47, -1, -1},
                            '{32'h811c9dc5, 32'h811c9dc5, 32'h811c9dc5, 32'h811c9dc5,
                              32'h811c9dc5, 32'h18c8d3b1, 32'h811c9dc5, 32'h811c9dc5});
-        run_model_scenario("bypass_cw", 120, 24'o00100000,
+        run_model_scenario("bypass_cw", 120, 24'o00300000,
                            '{0, 0, 0, 0, 0, 4, 0, 0},
-                           '{-1, -1, -1, -1, -1, 57, -1, -1},
+                           '{-1, -1, -1, -1, -1, 65, -1, -1},
                            '{32'h811c9dc5, 32'h811c9dc5, 32'h811c9dc5, 32'h811c9dc5,
-                             32'h811c9dc5, 32'hec5013b1, 32'h811c9dc5, 32'h811c9dc5});
+                             32'h811c9dc5, 32'h119843b1, 32'h811c9dc5, 32'h811c9dc5});
 
         // random traffic, two slices for each tag, with back-pressure
         set_uniform_traffic();
