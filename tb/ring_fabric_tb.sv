@@ -192,6 +192,8 @@ module ring_fabric_tb;
     int         max_outstanding [STOPS];
     logic [7:0] slice_mask      [STOPS];
     bit         split_beats = 1'b0;
+    bit         same_slice = 1'b0;
+    int         ready_spread = 0;
     int         slice_rate      [STOPS];
     int         pick_window = 1;
     int         ready_mode      [STOPS];
@@ -242,6 +244,9 @@ module ring_fabric_tb;
     int        preset_high_edges = 0;
     realtime   fclk_reset_entry_time = 0.0;
 
+    // frst_n at the last five fclk edges, newest in bit 0
+    logic [4:0] frst_samples = '0;
+
     // first slice_ready after an fclk reset
     bit        first_ready_seen [STOPS];
     bit        first_ready_valid [STOPS];
@@ -277,6 +282,7 @@ module ring_fabric_tb;
     typedef logic [31:0] stop_signatures_t [STOPS];
 
     scenario_beat_t   scenario_beats [$];
+    scenario_beat_t   waiting_beats  [$];
     bit               scenario_armed = 1'b0;
     bit               scenario_on    = 1'b0;
     int               scenario_cycle = 0;
@@ -349,7 +355,7 @@ module ring_fabric_tb;
             if (slice_busy[s]) return 1'b0;
             if (race_queue[s].size() != 0) return 1'b0;
         end
-        return held_queue.size() == 0;
+        return held_queue.size() == 0 && waiting_beats.size() == 0;
     endfunction
 
     // =========================================================================
@@ -383,6 +389,7 @@ module ring_fabric_tb;
             first_ready_valid[c] = 1'b0;
         end
         held_queue.delete();
+        waiting_beats.delete();
     endfunction
 
     function automatic void set_uniform_traffic();
@@ -395,6 +402,8 @@ module ring_fabric_tb;
             ready_permille[c] = 1000;
         end
         split_beats = 1'b0;
+        same_slice = 1'b0;
+        ready_spread = 0;
         pick_window = 1;
         hold_rule = HOLD_NONE;
     endfunction
@@ -415,6 +424,7 @@ module ring_fabric_tb;
                 second = pick_from_mask(slice_mask[client]);
             end
         end
+        if (same_slice) second = first;
         case (hold_rule)
             HOLD_FIRST: begin
                 if (request_count[client] == hold_sequence[client]) first = -1;
@@ -438,10 +448,11 @@ module ring_fabric_tb;
     endfunction
 
     function automatic void request_tags();
-        int   tag;
-        int   slice_of [2];
-        int   order;
-        beat_ref_t entry;
+        int             tag;
+        int             slice_of [2];
+        int             order;
+        beat_ref_t      entry;
+        scenario_beat_t waiting;
         for (int c = 0; c < STOPS; c++) begin
             if (!request_on) continue;
             if (request_budget[c] == 0) continue;
@@ -471,6 +482,11 @@ module ring_fabric_tb;
                     held_queue.push_back(entry);
                 end else if (slice_of[b] == -2) begin
                     race_queue[c].push_back(2 * request_count[c] + b);
+                end else if (ready_spread > 0) begin
+                    waiting.start = cycle + random_below(ready_spread + 1);
+                    waiting.slice = slice_of[b];
+                    waiting.entry = entry;
+                    waiting_beats.push_back(waiting);
                 end else begin
                     slice_queue[slice_of[b]].push_back(entry);
                 end
@@ -485,10 +501,10 @@ module ring_fabric_tb;
     // Port checks, fclk domain
     // =========================================================================
 
+    // The outputs follow each sample of frst_n four edges later, whatever
+    // its low time, once the first samples have reached them.
     function automatic void check_reset_outputs();
-        bit in_reset;
-        in_reset = (!frst_n && freset_low_edges >= 5) || (frst_n && freset_high_edges <= 4);
-        if (in_reset) begin
+        if (cycle > 4 && !frst_samples[4]) begin
             if (slice_ready !== 8'h00) begin
                 report_error($sformatf("slice_ready %02h while the fclk domain is in reset", slice_ready));
             end
@@ -785,6 +801,20 @@ module ring_fabric_tb;
         end
     endfunction
 
+    // A waiting beat joins its slice's queue in its cycle
+    function automatic void release_waiting_beats();
+        int index;
+        index = 0;
+        while (index < waiting_beats.size()) begin
+            if (waiting_beats[index].start <= cycle) begin
+                slice_queue[waiting_beats[index].slice].push_back(waiting_beats[index].entry);
+                waiting_beats.delete(index);
+            end else begin
+                index++;
+            end
+        end
+    endfunction
+
     function automatic void drive_slices();
         beat_ref_t entry;
         int        index;
@@ -840,6 +870,7 @@ module ring_fabric_tb;
 
     always @(posedge fclk) begin
         cycle++;
+        frst_samples = {frst_samples[3:0], frst_n};
         if (!frst_n) begin
             freset_high_edges = 0;
             if (freset_low_edges < 1000000) freset_low_edges++;
@@ -850,7 +881,11 @@ module ring_fabric_tb;
         end
         check_reset_outputs();
 
-        if (!frst_n) begin
+        // The slices and clients share frst_n and enter and leave reset
+        // with the fabric's ports, three edges after each sample. They keep
+        // sending and taking beats until the fabric enters reset, also for a
+        // pulse that one edge samples, and drop everything then.
+        if (!frst_samples[3]) begin
             clear_traffic();
             slice_valid_drive <= '0;
             client_ready_drive <= '0;
@@ -862,6 +897,7 @@ module ring_fabric_tb;
             release_scenario_beats();
             release_race_beats();
             request_tags();
+            release_waiting_beats();
             drive_slices();
             drive_clients();
         end
@@ -1144,6 +1180,55 @@ module ring_fabric_tb;
         read_most_laps(laps);
         $display("FIGURE most_laps %0d", laps);
         check_final_status(1'b1);
+
+        random_order_workload();
+    endtask
+
+    // Uniform returns in random order. Both beats of a tag come from one
+    // slice, chosen with equal weight, and each is ready there 0 to 20
+    // cycles after the request. A slice presents a random one of its ready
+    // beats. Every client must drain at least 0.7 beats per cycle over the
+    // window, and no flit may lap a third time.
+    task automatic random_order_workload();
+        logic [31:0] values [STOPS];
+        int          laps;
+        real         mean;
+
+        for (int k = 0; k < STOPS; k++) apb_write(status_address(k), 32'h0000_000F);
+        for (int k = 0; k < STOPS; k++) wait_clear_done(k);
+
+        set_uniform_traffic();
+        same_slice = 1'b1;
+        ready_spread = 20;
+        pick_window = 2 * TAGS * STOPS;
+        request_on = 1'b1;
+        wait_fclk(2000);
+        start_window();
+        wait_fclk(20000);
+        window_on = 1'b0;
+        print_window("random order");
+
+        mean = 0.0;
+        for (int c = 0; c < STOPS; c++) begin
+            mean += real'(window_beats[c]) / real'(window_cycles) / real'(STOPS);
+            if (real'(window_beats[c]) < 0.7 * real'(window_cycles)) begin
+                report_error($sformatf("client %0d drains %0.3f beats per cycle under returns in random order",
+                                       c, real'(window_beats[c]) / real'(window_cycles)));
+            end
+        end
+        $display("FIGURE random_slowest_client_rate %0.3f", slowest_rate());
+        $display("FIGURE random_mean_client_rate %0.3f", mean);
+
+        drain_traffic(4000);
+        wait_pclk(6);
+        read_all_status(values);
+        laps = 0;
+        for (int k = 0; k < STOPS; k++) begin
+            if (highest_lap(values[k]) > laps) laps = highest_lap(values[k]);
+            if (values[k][3]) report_error($sformatf("STATUS%0d LAP3 set under returns in random order", k));
+        end
+        $display("FIGURE random_most_laps %0d", laps);
+        check_final_status(1'b1);
     endtask
 
     task automatic run_hotspot();
@@ -1366,6 +1451,63 @@ module ring_fabric_tb;
         wait_fclk(800);
         window_on = 1'b0;
         print_window("freset");
+        drain_traffic(4000);
+        check_final_status(1'b1);
+
+        short_freset_rounds();
+    endtask
+
+    // Clients 1, 5, 6 and 2 take beats from slices 7, 3, 0 and 4, two hops
+    // upstream across a turnaround, so that all four turnaround registers
+    // carry flits, and frst_n is low for one period, which a single edge
+    // samples. The clients then take tags 0 to 127 again, and beat 1 of each
+    // is sent only once the drain has reached the tag. A beat 1 from before
+    // the reset that was left in a reorder buffer then completes its tag
+    // early and reaches the client before any slice has sent it. A stale
+    // beat 0 is overwritten by its new copy, so each round leaves out half
+    // of the cases.
+    task automatic short_freset_rounds();
+        logic [7:0] clients;
+        bit         waiting;
+        string      line;
+
+        clients = 8'b0110_0110;
+        line = "";
+        for (int round = 0; round < 4; round++) begin
+            set_uniform_traffic();
+            set_requests(clients, -1);
+            slice_mask[1] = 8'b1000_0000;
+            slice_mask[5] = 8'b0000_1000;
+            slice_mask[6] = 8'b0000_0001;
+            slice_mask[2] = 8'b0001_0000;
+            request_on = 1'b1;
+            wait_fclk(150 + random_below(100));
+
+            // The requests of the three edges before the bench's own reset
+            // are dropped with it, so the budget has room for them.
+            set_requests(clients, TAGS + 4);
+            hold_rule = HOLD_BEAT1;
+            pick_window = 2;
+            line = {line, $sformatf(" %0d", cycle)};
+            pulse_fclk_reset(1);
+            do begin
+                wait_fclk(1);
+                waiting = 1'b0;
+                for (int c = 0; c < STOPS; c++) begin
+                    if (clients[c] && (request_budget[c] != 0 || race_queue[c].size() != 0)) waiting = 1'b1;
+                end
+            end while (waiting);
+            drain_traffic(4000);
+        end
+        $display("freset: one-edge resets in cycles%s", line);
+
+        // every client and every slice
+        set_uniform_traffic();
+        request_on = 1'b1;
+        start_window();
+        wait_fclk(600);
+        window_on = 1'b0;
+        print_window("freset after one-edge resets");
         drain_traffic(4000);
         check_final_status(1'b1);
     endtask
@@ -1982,7 +2124,7 @@ module ring_fabric_tb;
     // The scenarios of the reference model, each from an fclk reset with old
     // data in the banks, then random traffic in which the two beats of each
     // tag come from two slices. The expected figures are those printed by
-    // ring_model.py --scenario NAME.
+    // ring_model.py --scenario NAME --depth 3, the default eject depth.
     task automatic run_model_cases();
         // old data in every bank
         set_uniform_traffic();
@@ -1998,9 +2140,10 @@ module ring_fabric_tb;
                            '{32'hff176b3a, 32'h811c9dc5, 32'h811c9dc5, 32'h811c9dc5,
                              32'h811c9dc5, 32'h811c9dc5, 32'h811c9dc5, 32'h811c9dc5});
 
-        // Lap on a bank held by the drain: tag 8 beat 0 meets the CCW queue
-        // of stop 0 full of tag 4 while the drain reads tag 0, and laps once
-        run_model_scenario("lap", 30, 24'o00000001,
+        // Bank held by the drain: tag 8 beat 0 meets the CCW queue of stop 0
+        // holding tag 4 while the drain reads tag 0. Three entries leave it
+        // room, so nothing laps.
+        run_model_scenario("lap", 30, 24'o00000000,
                            '{2, 0, 0, 0, 0, 0, 0, 0},
                            '{9, -1, -1, -1, -1, -1, -1, -1},
                            '{32'hfcae533a, 32'h811c9dc5, 32'h811c9dc5, 32'h811c9dc5,
@@ -2018,11 +2161,11 @@ module ring_fabric_tb;
         // Every slice returns 128 tags to each client in turn, a new client
         // every 330 cycles, so that flits lap at every stop and contending
         // beats straddle the timebase's 512-cycle boundaries
-        run_model_scenario("hotspots", 2800, 24'o17331333,
+        run_model_scenario("hotspots", 2800, 24'o31111331,
                            '{256, 256, 256, 256, 256, 256, 256, 256},
-                           '{1329, 987, 1642, 1984, 2338, 658, 336, 2651},
-                           '{32'hd1ecaec5, 32'h881aacc5, 32'h7f4842c5, 32'haf6d6cc5,
-                             32'h53ae84c5, 32'h1091e2c5, 32'hcf9e18c5, 32'he3d8c2c5});
+                           '{1324, 993, 1645, 1993, 2319, 683, 324, 2651},
+                           '{32'hc02e0ac5, 32'h67a308c5, 32'hd5d292c5, 32'h4ddddec5,
+                             32'h458284c5, 32'he09b28c5, 32'h1ad390c5, 32'h866840c5});
 
         // A lapped beat for bank 1 meets an older bypass beat for bank 0 at
         // stop 5, and must not wait for it. The bypass beat waits behind the
@@ -2032,11 +2175,11 @@ module ring_fabric_tb;
                            '{-1, -1, -1, -1, -1, 47, -1, -1},
                            '{32'h811c9dc5, 32'h811c9dc5, 32'h811c9dc5, 32'h811c9dc5,
                              32'h811c9dc5, 32'h18c8d3b1, 32'h811c9dc5, 32'h811c9dc5});
-        run_model_scenario("bypass_cw", 120, 24'o00100000,
+        run_model_scenario("bypass_cw", 120, 24'o00300000,
                            '{0, 0, 0, 0, 0, 4, 0, 0},
-                           '{-1, -1, -1, -1, -1, 57, -1, -1},
+                           '{-1, -1, -1, -1, -1, 65, -1, -1},
                            '{32'h811c9dc5, 32'h811c9dc5, 32'h811c9dc5, 32'h811c9dc5,
-                             32'h811c9dc5, 32'hec5013b1, 32'h811c9dc5, 32'h811c9dc5});
+                             32'h811c9dc5, 32'h119843b1, 32'h811c9dc5, 32'h811c9dc5});
 
         // random traffic, two slices for each tag, with back-pressure
         set_uniform_traffic();
