@@ -594,13 +594,15 @@ def older_bypass_beats(lap_ring, far_count, near_count, bypass_cycle,
 # Each scenario lists (cycle, slice, client, tag, beat): the slice starts to
 # present the beat in that cycle, behind any beat it already holds.
 SCENARIOS = {
-    # the drain's reads of tag 0 hold bank 0 while tags 4 and 8 fill the CCW
-    # queue of stop 0, so tag 8 beat 0 laps once
+    # the drain's reads of tag 0 and then an older clockwise beat hold bank 0
+    # while tags 4 and 8 fill the CCW queue of stop 0, so tag 8 beat 1 laps
+    # once
     "lap": {
         "watch": 0,
         "cycles": 30,
         "beats": [(0, 0, 0, 0, 0), (0, 0, 0, 0, 1), (1, 1, 0, 4, 0),
-                  (1, 1, 0, 4, 1), (1, 1, 0, 8, 0)],
+                  (1, 1, 0, 4, 1), (1, 1, 0, 8, 0), (1, 1, 0, 8, 1),
+                  (1, 7, 0, 12, 0)],
     },
     # slice 0 streams beats two hops clockwise past stop 1, whose beat for
     # client 3 starves until the pause opens a slot, and slice 3 returns the
@@ -623,7 +625,7 @@ SCENARIOS = {
     "hotspots": {
         "watch": 6,
         "cycles": 2800,
-        "beats": hotspot_beats(5, (6, 5, 1, 0, 2, 3, 4, 7), 330),
+        "beats": hotspot_beats(205, (6, 5, 1, 0, 2, 3, 4, 7), 330),
     },
     # tag 1 beat 0 laps at stop 5 and waits in the CCW lap buffer while the
     # older tag 124 beat 1 waits in the bypass buffer for bank 0, which the
@@ -637,7 +639,7 @@ SCENARIOS = {
     "bypass_cw": {
         "watch": 5,
         "cycles": 120,
-        "beats": older_bypass_beats(CW, 24, 32, 22, 2, 23, 6),
+        "beats": older_bypass_beats(CW, 28, 32, 26, 3, 27, 6),
     },
 }
 
@@ -798,7 +800,7 @@ def summarize(paths):
 
 def main():
     parser = argparse.ArgumentParser(description="ring fabric reference model")
-    parser.add_argument("--depth", type=int, default=2)
+    parser.add_argument("--depth", type=int, default=3)
     parser.add_argument("--inject-depth", type=int, default=4)
     parser.add_argument("--cycles", type=int, default=20000)
     parser.add_argument("--pattern", choices=("uniform", "hotspot"),

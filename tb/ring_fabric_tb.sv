@@ -2022,6 +2022,8 @@ module ring_fabric_tb;
                 add_scenario_beat(1, 1, 0, 4, 0);
                 add_scenario_beat(1, 1, 0, 4, 1);
                 add_scenario_beat(1, 1, 0, 8, 0);
+                add_scenario_beat(1, 1, 0, 8, 1);
+                add_scenario_beat(1, 7, 0, 12, 0);
             end
             "starve": begin
                 for (int tag = 0; tag < 40; tag++) begin
@@ -2032,7 +2034,7 @@ module ring_fabric_tb;
                 add_scenario_beat(5, 3, 3, 0, 1);
             end
             "hotspots": begin
-                scenario_state = 32'd5;
+                scenario_state = 32'd205;
                 add_spread_tags(0, 6, TAGS, 8'hFF);
                 add_spread_tags(330, 5, TAGS, 8'hFF);
                 add_spread_tags(660, 1, TAGS, 8'hFF);
@@ -2043,7 +2045,7 @@ module ring_fabric_tb;
                 add_spread_tags(2310, 7, TAGS, 8'hFF);
             end
             "bypass_ccw": add_older_bypass(1'b0, 22, 38, 12, 0, 13, 4);
-            "bypass_cw":  add_older_bypass(1'b1, 24, 32, 22, 2, 23, 6);
+            "bypass_cw":  add_older_bypass(1'b1, 28, 32, 26, 3, 27, 6);
             default: report_error($sformatf("unknown scenario %s", name));
         endcase
     endfunction
@@ -2140,10 +2142,9 @@ module ring_fabric_tb;
                            '{32'hff176b3a, 32'h811c9dc5, 32'h811c9dc5, 32'h811c9dc5,
                              32'h811c9dc5, 32'h811c9dc5, 32'h811c9dc5, 32'h811c9dc5});
 
-        // Bank held by the drain: tag 8 beat 0 meets the CCW queue of stop 0
-        // holding tag 4 while the drain reads tag 0. Three entries leave it
-        // room, so nothing laps.
-        run_model_scenario("lap", 30, 24'o00000000,
+        // Bank held by the drain and then by an older clockwise beat: tag 8
+        // beat 1 meets a full CCW queue at stop 0 and laps once
+        run_model_scenario("lap", 30, 24'o00000001,
                            '{2, 0, 0, 0, 0, 0, 0, 0},
                            '{9, -1, -1, -1, -1, -1, -1, -1},
                            '{32'hfcae533a, 32'h811c9dc5, 32'h811c9dc5, 32'h811c9dc5,
@@ -2161,11 +2162,11 @@ module ring_fabric_tb;
         // Every slice returns 128 tags to each client in turn, a new client
         // every 330 cycles, so that flits lap at every stop and contending
         // beats straddle the timebase's 512-cycle boundaries
-        run_model_scenario("hotspots", 2800, 24'o31111331,
+        run_model_scenario("hotspots", 2800, 24'o77133333,
                            '{256, 256, 256, 256, 256, 256, 256, 256},
-                           '{1324, 993, 1645, 1993, 2319, 683, 324, 2651},
-                           '{32'hc02e0ac5, 32'h67a308c5, 32'hd5d292c5, 32'h4ddddec5,
-                             32'h458284c5, 32'he09b28c5, 32'h1ad390c5, 32'h866840c5});
+                           '{1324, 979, 1637, 1992, 2317, 657, 335, 2638},
+                           '{32'hc0c914c5, 32'h795cf8c5, 32'hf27722c5, 32'hb2499ac5,
+                             32'hce6c30c5, 32'h350432c5, 32'hdf515ec5, 32'h707516c5});
 
         // A lapped beat for bank 1 meets an older bypass beat for bank 0 at
         // stop 5, and must not wait for it. The bypass beat waits behind the
@@ -2177,9 +2178,9 @@ module ring_fabric_tb;
                              32'h811c9dc5, 32'h18c8d3b1, 32'h811c9dc5, 32'h811c9dc5});
         run_model_scenario("bypass_cw", 120, 24'o00300000,
                            '{0, 0, 0, 0, 0, 4, 0, 0},
-                           '{-1, -1, -1, -1, -1, 65, -1, -1},
+                           '{-1, -1, -1, -1, -1, 59, -1, -1},
                            '{32'h811c9dc5, 32'h811c9dc5, 32'h811c9dc5, 32'h811c9dc5,
-                             32'h811c9dc5, 32'h119843b1, 32'h811c9dc5, 32'h811c9dc5});
+                             32'h811c9dc5, 32'he70c8bb1, 32'h811c9dc5, 32'h811c9dc5});
 
         // random traffic, two slices for each tag, with back-pressure
         set_uniform_traffic();
