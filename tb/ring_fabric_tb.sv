@@ -2160,8 +2160,9 @@ module ring_fabric_tb;
         $display("model_cases starve: beat of slice 1 delivered %0d cycles after it was presented", scenario_first[3] - 5);
 
         // Every slice returns 128 tags to each client in turn, a new client
-        // every 330 cycles, so that flits lap at every stop and contending
-        // beats straddle the timebase's 512-cycle boundaries
+        // every 330 cycles, so that flits lap at every stop, up to LAP3 at
+        // stops 6 and 7, and contending beats straddle the timebase's
+        // boundaries at cycles 1024 and 2048
         run_model_scenario("hotspots", 2800, 24'o77133333,
                            '{256, 256, 256, 256, 256, 256, 256, 256},
                            '{1324, 979, 1637, 1992, 2317, 657, 335, 2638},
