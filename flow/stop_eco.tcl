@@ -190,18 +190,38 @@ if {[llength $port_pins] == 0} {
     error "stop_eco: no port register found"
 }
 
+# Sign-off judges the spread at FF as well, where it reads wider: run 71's
+# worst port register lay 36.1 ps after the mean at SS in the session and
+# 46.2 ps at FF in sign-off. The session's FF arrivals are the early ones,
+# so their offsets are scaled by the ratio of the late and early derates,
+# and each register counts at the worse of the two corners.
+set early_to_late [expr {1.05 / 0.95}]
+
+proc clock_pin_early {name} {
+    set arrival [get_property [get_pins $name] arrival_min_rise]
+    if {$arrival eq ""} {
+        error "stop_eco: no early clock arrival at $name"
+    }
+    return $arrival
+}
+
 proc port_spread {} {
-    global clock_pins port_pins
+    global clock_pins port_pins early_to_late
     set sum 0.0
+    set sum_early 0.0
     foreach pin $clock_pins {
         set sum [expr {$sum + [clock_pin_arrival [get_full_name $pin]]}]
+        set sum_early [expr {$sum_early + [clock_pin_early [get_full_name $pin]]}]
     }
     set mean [expr {$sum / [llength $clock_pins]}]
+    set mean_early [expr {$sum_early / [llength $clock_pins]}]
     set late {}
     set worst 0.0
     foreach pin $port_pins {
         set name [get_full_name $pin]
-        set offset [expr {[clock_pin_arrival $name] - $mean}]
+        set offset_ss [expr {[clock_pin_arrival $name] - $mean}]
+        set offset_ff [expr {([clock_pin_early $name] - $mean_early) * $early_to_late}]
+        set offset [expr {abs($offset_ff) > abs($offset_ss) ? $offset_ff : $offset_ss}]
         lappend late [list $offset $name]
         if {abs($offset) > abs($worst)} {
             set worst $offset
@@ -212,7 +232,7 @@ proc port_spread {} {
 
 set db [ord::get_db]
 set spread_swaps {}
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 6} {incr round} {
     lassign [port_spread] mean worst late
     puts [format "port registers: %d, worst %.1f ps from the mean arrival %.1f ps (window %.1f ps, late above %.1f ps)" \
         [llength $port_pins] $worst $mean $port_window $port_late]
