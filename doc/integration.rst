@@ -231,11 +231,15 @@ each way covers it with 140 ps to spare and leaves the stop 432 ps, of which
 a register at its edge uses about 50 ps.
 
 ``scan_en`` is held at 0 by case analysis in the functional mode. In the
-shift mode it is left free, so its tree to the scan enable of every scan flop
-and the test enable of every clock gate is timed for setup at SS and hold at
-FF at 10 ns, with the shift and functional paths. The flow buffers that tree
-for slew and load with the constant lifted. ``cfg_stop_id`` is tied at the
-top and takes the same budget as the other south inputs.
+shift mode, where both clocks run at 10 ns, it is left free, so its paths to
+the SE pin of every scan flop, to the test enable of every clock gate and to
+each stop's ``scan_en`` pin are timed for setup at SS and hold at FF, against
+``fclk`` and, for the top's pclk flops, against ``pclk``. The flow buffers
+the tree for slew and load with the constant lifted. Each endpoint whose
+hold at FF is short of the margin gets a delay cell of its own, at the top
+after the clock tree and after the global route, and in the stop in the
+second repair round of the routed block. ``cfg_stop_id`` is tied at the top
+and takes the same budget as the other south inputs.
 
 2.5 Budgets in context
 ----------------------
