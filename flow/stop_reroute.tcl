@@ -494,6 +494,142 @@ foreach marker [marker_boxes $drc_in] {
 }
 puts "stop_reroute: [llength $supply_moves] cells moved off supply-short markers: $supply_moves"
 
+# Clock cells at a row end
+# A clock cell that the tree put beside a strap pair lying past the end of
+# its row, where the row stops at an SRAM halo, reaches no via of that pair
+# and draws its current along the 18 nm rails (run 71: clock_feed_buf_19,
+# the BUFx12 beside bank 3, 3.58 mV of drop on VDD and 3.72 mV on VSS,
+# against 3.5 mV). With REROUTE_ROW_END_CLOCKS set, each such cell moves
+# along its row to the free place nearest the middle of a strap pair inside
+# the row, and its nets are routed again.
+proc strap_pair_middles {block} {
+    set found {}
+    foreach name {VDD VSS} {
+        set xs {}
+        foreach swire [[$block findNet $name] getSWires] {
+            foreach box [$swire getWires] {
+                if {![$box isVia] && [[$box getTechLayer] getName] eq "M5" && [$box getDY] > 10 * [$box getDX]} {
+                    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+                }
+            }
+        }
+        dict set found $name [lsort -integer -unique $xs]
+    }
+    if {![llength [dict get $found VDD]] || ![llength [dict get $found VSS]]} {
+        error "stop_reroute: no upright M5 straps on VDD and VSS"
+    }
+    set middles {}
+    foreach x [dict get $found VDD] {
+        set nearest [lindex [dict get $found VSS] 0]
+        foreach other [dict get $found VSS] {
+            if {abs($other - $x) < abs($nearest - $x)} {
+                set nearest $other
+            }
+        }
+        lappend middles [expr {($x + $nearest) / 2}]
+    }
+    return $middles
+}
+
+proc row_under {block inst} {
+    set box [$inst getBBox]
+    foreach row [$block getRows] {
+        set rbox [$row getBBox]
+        if {[$rbox yMin] == [$box yMin] && [$rbox xMin] <= [$box xMin] && [$rbox xMax] >= [$box xMax]} {
+            return $row
+        }
+    }
+    return NULL
+}
+
+proc free_site_near {block inst row target} {
+    set box [$inst getBBox]
+    set width [expr {[$box xMax] - [$box xMin]}]
+    set site [[$row getSite] getWidth]
+    set origin [[$row getBBox] xMin]
+    set row_end [[$row getBBox] xMax]
+    set busy {}
+    foreach other [$block getInsts] {
+        if {$other eq $inst} {
+            continue
+        }
+        set obox [$other getBBox]
+        if {[$obox yMax] > [$box yMin] && [$obox yMin] < [$box yMax]} {
+            lappend busy [list [$obox xMin] [$obox xMax]]
+        }
+    }
+    set start [expr {$origin + $site * round(double($target - $origin) / $site)}]
+    for {set step 0} {$step <= 100} {incr step} {
+        foreach sign {-1 1} {
+            set x [expr {$start + $sign * $step * $site}]
+            if {$x < $origin || $x + $width > $row_end} {
+                continue
+            }
+            set clear 1
+            foreach span $busy {
+                if {[lindex $span 0] < $x + $width && [lindex $span 1] > $x} {
+                    set clear 0
+                    break
+                }
+            }
+            if {$clear} {
+                return $x
+            }
+        }
+    }
+    return ""
+}
+
+set row_end_moves {}
+if {[env_or REROUTE_ROW_END_CLOCKS 0]} {
+    set dbu [$block getDbUnitsPerMicron]
+    set middles [strap_pair_middles $block]
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![string match BUF* $master] && ![string match ICG* $master]} {
+            continue
+        }
+        set clock_cell 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+                set clock_cell 1
+            }
+        }
+        set row [row_under $block $inst]
+        if {!$clock_cell || $row eq "NULL"} {
+            continue
+        }
+        set box [$inst getBBox]
+        set half [expr {([$box xMax] - [$box xMin]) / 2}]
+        set center [expr {[$box xMin] + $half}]
+        set row_x0 [expr {[[$row getBBox] xMin] + $half}]
+        set row_x1 [expr {[[$row getBBox] xMax] - $half}]
+        set nearest ""
+        set inside ""
+        foreach middle $middles {
+            if {$nearest eq "" || abs($middle - $center) < abs($nearest - $center)} {
+                set nearest $middle
+            }
+            if {$middle >= $row_x0 && $middle <= $row_x1
+                && ($inside eq "" || abs($middle - $center) < abs($inside - $center))} {
+                set inside $middle
+            }
+        }
+        if {$inside eq "" || $nearest == $inside} {
+            continue
+        }
+        set x [free_site_near $block $inst $row [expr {$inside - $half}]]
+        if {$x eq ""} {
+            error "stop_reroute: no free place near a strap pair for [$inst getName]"
+        }
+        set old [$inst getLocation]
+        $inst setLocation $x [lindex $old 1]
+        lappend row_end_moves [format "%s from x %.3f to %.3f um" [$inst getName] \
+            [expr {[lindex $old 0] / double($dbu)}] [expr {$x / double($dbu)}]]
+    }
+}
+puts "stop_reroute: [llength $row_end_moves] clock cells moved off row ends: $row_end_moves"
+
 # Only new and resized cells move in legalization.
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -697,6 +833,7 @@ foreach line [concat [list $line_before $line_design $line_split $line_hold] $li
     puts $stream $line
 }
 puts $stream "cells moved off supply-short markers: $supply_moves"
+puts $stream "clock cells moved off row ends: $row_end_moves"
 puts $stream [format "%d cells changed, %d nets routed again, %d more for pin access, %d router markers" \
     [dict size $changed_set] [llength $route_nets] [llength $access_nets] $markers]
 if {$markers > 0} {
