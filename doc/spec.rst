@@ -59,39 +59,39 @@ each is tied at the top to its number.
 
 The fabric holds 32 SRAM macros, four in each stop. The plan estimated about
 24,000 cells for each stop and 11,000 for the top, about 203,000 in all. The
-measured sizes at ``EJECT_DEPTH`` = 2 with four-entry injection buffers are
-listed in the following table, in standard cells without taps, fillers and
-SRAMs. Run numbers here and below are those of the run table (Skomer-NOC ring
-fabric: runs, section 1).
+measured sizes at the default ``EJECT_DEPTH`` of 3 with four-entry injection
+buffers are listed in the following table, in standard cells without taps,
+fillers and SRAMs. Run numbers here and below are those of the run table
+(Skomer-NOC ring fabric: runs, section 1).
 
 ==========  ===========================  ===========  ===========  ==============
 Level       Synthesis                    Placed       Routed       Runs
 ==========  ===========================  ===========  ===========  ==============
-Stop        36,896 (8,168 flops)         37,636       42,995       3, 5, 11
-Top         3,242 (1,421 flops)          10,961       11,164       8, 9
-Fabric      298,410                      312,049      355,124      Sums
+Stop        37,001 (8,848 flops)         39,101       42,026       71
+Top         3,266 (1,435 flops)          11,402       15,223       72
+Fabric      299,274                      324,210      351,431      Sums
 ==========  ===========================  ===========  ===========  ==============
 
-The stop's synthesis count is the sign-off figure of run 11, on the netlist
-that runs 3 to 5 placed and routed. The top's is that of run 9, and its placed
-and routed counts are those of run 8.
+Every count of the stop comes from run 71 and every count of the top from
+run 72.
 
-The stop is about 13,000 cells over the plan, for two reasons. The plan's
+The stop is about 13,000 cells over the plan, for three reasons. The plan's
 two-entry injection buffers cannot reach 0.7 beats per cycle at any eject
 depth (section 3.3), and the four-entry buffers add about 1,150 flops and
 their multiplexers, 8,300 cells at synthesis (28,213 against 36,530 cells
 at depth 2, first synthesis, RTL of run 1). The kit's flops also have an
 inverted output only, and the inverters that restore the polarity add about
-3,600 cells that the estimate did not count. The registered south inputs
-and the head-register output FIFO of run 3 add about 370 cells more. Section
-13.1 derives the outline from these counts.
+3,600 cells that the estimate did not count. The default eject depth of 3
+gives each eject queue a third entry of 274 flops. The registered south
+inputs and the head-register output FIFO of run 3 add about 370 cells more.
+Section 13.1 derives the outline from these counts.
 
 The top holds at synthesis only its own logic, the four turnaround registers
-(1,156 of its 1,421 flops), the timebase, the APB block, the pause block and
-the synchronizers, about 3,200 cells. The plan's 11,000 is close to its placed
-count, because placement adds 4,458 port buffers, the 128 retiming flops of
-the stop scan chains (section 12), 96 scan repeaters and about 3,000 repair
-buffers on the long spine and column wires (run 8).
+(1,156 of its 1,435 flops), the timebase, the APB block, the pause block and
+the synchronizers, about 3,300 cells. The plan's 11,000 is close to its placed
+count, because placement adds a buffer at every port that switches, the 128
+retiming flops of the stop scan chains (section 12), the scan repeaters and
+the repair buffers on the long spine and column wires.
 
 The eject queue depth ``EJECT_DEPTH`` moves the size most. It is a parameter
 of ``ring_stop`` with a default of 3, and the stop passes it to both eject
@@ -101,9 +101,9 @@ least 0.7 beats per cycle at the slowest client and no flit more than two laps
 (section 7). With four-entry injection buffers depths 3 and 4 are allowed,
 and the default is the allowed depth whose stop comes nearest 24,000 cells,
 which is 3. Each step of depth adds about 550 flops and 1,600 cells to a
-stop, so the default stop is that much larger than the counts in the table
-above, which were measured at depth 2. The depth is changed by editing that
-default only, and no logic is added or removed to reach a size.
+stop (first synthesis, RTL of run 1), and the table above gives the sizes at
+the default. The depth is changed by editing that default only, and no logic
+is added or removed to reach a size.
 
 2 Flits
 =======
@@ -683,22 +683,22 @@ they feed. The clock, reset, APB and scan pins enter on the north edge over
 the channel between stops 1 and 2 and run down it to the spine. The stops
 route on M1 to M6 and the top on M1 to M7, with M1 for pin access only, and
 the top's clock keeps to M6 and M7. M8 and M9 carry the top's power grid.
-The die is 833.544 x 277.290 um (section 13.3).
+The die is 842.184 x 279.450 um (section 13.3).
 
 9.2 Stop
 --------
 
-The stop's die is 186.894 x 125.820 um, with a core of 184.734 x 123.660 um,
+The stop's die is 189.054 x 126.900 um, with a core of 186.894 x 124.740 um,
 1.5:1 along the ring, sized for 52% utilization (section 13.1). Utilization
 is the area of standard cells, taps and macros over the core area, measured
 after placement of the scan netlist and before clock tree synthesis. It
-reads 53.3% there and 56.4% after routing (runs 3 and 5).
+reads 53.7% there and 55.6% after routing (run 71).
 
 The four SRAMs form one row along the south edge, banks 0 to 3 from west to
 east. All signal pins of a macro lie on one 46.8 um edge on M4, and each macro
 is placed at R0 or MY so that this edge faces a channel of logic holding that
 bank's write stage and read multiplexer. The logic band above the SRAM row,
-74.7 um high, holds the CW slot in a 20 um strip at the west edge and the CCW
+75.8 um high, holds the CW slot in a 20 um strip at the west edge and the CCW
 slot in one at the east edge, each placed against its ring pins. Each bank's
 data registers and clock gate are held in the half of its channel that the
 bank's pins face and in a strip of rows 14 um high above its own SRAM, the
@@ -869,13 +869,13 @@ pad-sized bump areas rather than single points.
 Each reorder macro is taken at 5 mW, as the requirement assumes. On the
 testbench's workload at TT a stop draws 63.2 mW (run 5), 32.5 mW of it in
 its four SRAMs, which add the internal power of their Liberty view to the
-5 mW. The SRAM row of a stop (about 187 x 50 um) then reaches about
-3.5 W/mm2, and the eight rows lie beside the spine. The fabric draws 525 mW,
+5 mW. The SRAM row of a stop (about 189 x 50 um) then reaches about
+3.4 W/mm2, and the eight rows lie beside the spine. The fabric draws 525 mW,
 505.7 mW of it in the stops, so each rail carries about 750 mA (run 9).
 
 The stop grid uses the M1 and M2 rails with M5 and M6 straps, crosses the
 SRAMs' M4 power pins on M5, and has the M6 straps as its pins. The top joins
-them through M7 straps from an M8 and M9 mesh fed at 198 modelled bump sites.
+them through M7 straps from an M8 and M9 mesh fed at 204 modelled bump sites.
 The grid and the feed points are described in section 3.4 of the
 integration notes.
 
@@ -903,7 +903,7 @@ every clock gate has its test enable on ``scan_en``. The RTL has the scan
 ports and ties ``scan_out`` to 0. The chains are stitched after global
 placement in placement order, and shift runs at 100 MHz.
 
-Each stop has four chains of 2,042 flops. The flops are cut into four strips
+Each stop has four chains of 2,212 flops. The flops are cut into four strips
 of equal count from west to east, and each chain starts at its ``scan_in`` pin
 on the south edge and runs north through bands of twenty rows, each band in
 the other direction from the one before. At the top, each stop chain passes
@@ -916,9 +916,9 @@ table.
 ==========  ============================  ======  ==============================================
 Chains      Ports                         Flops   Content
 ==========  ============================  ======  ==============================================
-0 to 31     ``scan_in[4s + i]``,          2,046   Chain i of stop s and its four retiming
+0 to 31     ``scan_in[4s + i]``,          2,216   Chain i of stop s and its four retiming
             ``scan_out[4s + i]``                  flops
-32          ``scan_in[32]``,              1,244   Every ``fclk`` flop of the top
+32          ``scan_in[32]``,              1,258   Every ``fclk`` flop of the top
             ``scan_out[32]``
 33          ``scan_in[33]``,              177     Every ``pclk`` flop of the top
             ``scan_out[33]``
@@ -926,9 +926,9 @@ Chains      Ports                         Flops   Content
 
 The first stage of every synchronizer shifts straight into its own second
 stage, so no first stage feeds another flop or ends a chain. The longest
-chain takes 2,046 shift cycles, 20.5 us at 100 MHz. The scan shift
+chain takes 2,216 shift cycles, 22.2 us at 100 MHz. The scan shift
 simulation shifts through every chain of the routed stop and of the routed
-top with that stop, where the chains hold all 66,893 flops of the fabric.
+top with that stop, where the chains hold all 72,347 flops of the fabric.
 Its results are given in the project's own-checks table (Skomer-NOC ring
 fabric, Own checks).
 
@@ -962,65 +962,67 @@ Core at 52%                      19,700
 
 At 1.5:1 along the ring, 19,700 um2 gives a core of about 172 x 115 um.
 
-The flops are counted unit by unit at ``EJECT_DEPTH`` = 2 in the following
-table, to check the estimate.
+The flops of the synthesized stop at ``EJECT_DEPTH`` = 3 (run 71) are
+counted unit by unit in the following table, to check the estimate. Each
+eject queue holds ``EJECT_DEPTH`` entries and one lap-buffer entry.
 
 =========================  ======  ============================================
 Unit                       Flops   Basis
 =========================  ======  ============================================
-Ring slots                 1,156   2 rings x 2 stages x 289
-Injector                   2,890   (2 x 4 + 2) beats x 286, and control
-Eject queues               1,660   2 queues x 3 entries x 274, and control
-Bank stages                1,056   4 banks x (256 + 6 + 2)
-Arrival bits               256     128 tags x 2 beats
-Drain                      1,100   4 entries x 264, tag counter and reads
-Edge and flag registers    60      ``age``, ``cfg_*``, ``status_*``, flags
-Total                      8,180
+Ring slots                 1,220   2 rings x (2 stages x 289 + 8 select
+                                   copies x 4)
+Injector                   2,881   (2 x 4 + 2) beats x 286, and control
+Eject queues               2,270   2 queues x (3 + 1) entries x 274, and
+                                   control
+Reorder buffer             1,334   4 bank stages x (256 + 6 + 2), 128 tags x 2
+                                   arrival bits, and control
+Bank arbiter               26      Grants and selects
+Drain                      1,101   4 entries x 264, tag counter and reads
+Edge and flag registers    16      South inputs, local reset, sticky flags
+Total                      8,848
 =========================  ======  ============================================
 
-The first synthesis (run 1) gave 8,159 flops and 36,530 cells at
-``EJECT_DEPTH`` = 2 with the four-entry injection buffers, and the netlist of
-runs 3 to 5 has 8,168 flops in 36,896 cells. The flops match the unit count,
-and the estimate's 6,500 was short by the deeper injection buffers. The other
-cells are 28,700 against 17,500 (section 1.3). The outline is therefore set
+The netlist has 8,848 flops in 37,001 cells. The estimate's 6,500 flops were
+short by the deeper injection buffers and eject queues, and the other cells
+are about 28,150 against 17,500 (section 1.3). The outline is therefore set
 from the synthesized netlist and not from this estimate.
 
 The floorplan script computes the outline from the scan netlist on every run.
-Its figures for the netlist of runs 3 to 5 are listed in the following table.
+Its figures for the netlist of run 71 are listed in the following table.
 
 =================================  ===========
 Item                               Area (um2)
 =================================  ===========
-Standard cells, scan netlist       5,528.1
-Taps, 2,596 estimated              75.7
+Standard cells, scan netlist       5,803.8
+Taps, 2,644 estimated              77.1
 SRAM macros, 4                     6,224.4
-Total                              11,828.2
-Core at 52%                        22,746.5
+Total                              12,105.3
+Core at 52%                        23,279.4
 =================================  ===========
 
 At 1.5:1 along the ring, with the height rounded to an even number of rows
-and the width to whole sites, the core is 184.734 x 123.660 um. A margin of
-1.08 um on every side gives a die of 186.894 x 125.820 um (23,515 um2), and
-the specification's goal on the stop's die area (23,750 um2) leaves 1% for
-that rounding. After placement the repair buffers raise the standard cells
-to 5,883.6 um2, and utilization reads 53.3% (run 3).
+and the width to whole sites, the core is 186.894 x 124.740 um. A margin of
+1.08 um on every side gives a die of 189.054 x 126.900 um (23,991.0 um2),
+which is 241 um2 (1.0%) over the goal on the stop's die area (23,750 um2),
+an item of the sign-off pending list. After placement the repair buffers
+raise the standard cells to 6,220.6 um2, and utilization reads 53.7%
+(run 71).
 
 13.2 Stop pins
 --------------
 
 The pins of the stop are counted against its edges in the following table,
-as the floorplan script places them. The routed abstract of run 5 showed
-the same counts, layers and pitches with the ring pins centred on the band;
-they stand at its top since run 54.
+as the floorplan script places them. The placed stop of run 71 has the
+same counts, layers and pitches.
 
 ========  ======  =====  ==========  ============================================
 Side      Pins    Layer  Pitch (um)  Edge used
 ========  ======  =====  ==========  ============================================
-West      578     M4     0.096       55.5 um, from 2 um below the top of the 74.7 um logic band
-East      578     M4     0.096       55.5 um, from 2 um below the top of the 74.7 um logic band
-North     543     M3     0.324       175.6 um of the 184.7 um core width
+West      578     M4     0.096       55.5 um, from 2 um below the top of the 75.8 um logic band
+East      578     M4     0.096       55.5 um, from 2 um below the top of the 75.8 um logic band
+North     543     M3     0.324       175.6 um of the 186.9 um core width
 South     38      M3     0.288       The two bank channels and the middle gap
-Supply    2       M6     5.4         23 straps of each net across the core
+Supply    2       M6     5.4         23 VDD and 24 VSS straps across the core
 ========  ======  =====  ==========  ============================================
 
 A pin on the west or east side is reached by a horizontal wire, and one on
@@ -1041,8 +1043,8 @@ pins began at the height of bank 3's register strip, the rows above bank
 the counter-clockwise slot, which is placed against its pins, was then
 packed into the rows above the strip, where the detailed route of run 52
 stalled. Raised, both rings' pins lie above the bank strips: the
-counter-clockwise pins from 67.4 to 95.0 um and the clockwise pins from
-95.1 to 122.7 um above the die's lower edge. The top's links then cross
+counter-clockwise pins from 68.4 to 96.1 um and the clockwise pins from
+96.2 to 123.8 um above the die's lower edge. The top's links then cross
 each 12 um channel on M4 in a straight line in both rows, and the
 slice and client pins of the top stand on the M3 track of the stop pin that
 they feed. The top's clock runs on M6 and M7 and its mesh on M8 and M9,
@@ -1061,24 +1063,25 @@ run, snapped to the site (0.054 um) and the row (0.270 um).
 ===============================  =============================  ===========
 Direction                        Parts                          Length (um)
 ===============================  =============================  ===========
-Along the rows                   4 stops x 186.894              747.576
+Along the rows                   4 stops x 189.054              756.216
                                  3 channels x 11.988            35.964
                                  2 end columns x 25.002         50.004
-                                 Total                          833.544
-Across the rows                  2 stops x 125.820              251.640
+                                 Total                          842.184
+Across the rows                  2 stops x 126.900              253.800
                                  Spine                          20.250
                                  2 edge bands x 2.160           4.320
                                  2 margins x 0.540              1.080
-                                 Total                          277.290
+                                 Total                          279.450
 ===============================  =============================  ===========
 
 The channel is the widest whole number of sites within 12 um, and the end
 column and the spine are 25 um and 20 um rounded up to whole sites and rows.
 Each edge band of eight rows holds the port buffers between a row of stops
 and the die edge, and the margin of two rows outside the core lets the
-outermost rails reach the M5 straps. The die of 231,133 um2 (run 9) is
-within the specification's goal of 233,450 um2, which leaves 1% for the
-rounding. The plan's 800 x 270 um grew with the stop outline.
+outermost rails reach the M5 straps. The die of 235,348.3 um2 (run 72) is
+1,898 um2 (0.8%) over the goal on the fabric's die area (233,450 um2), an
+item of the sign-off pending list. The plan's 800 x 270 um grew with the
+stop outline.
 
 13.4 Clock budget
 -----------------
