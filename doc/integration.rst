@@ -22,22 +22,22 @@ rows and the width to whole sites, and adds a margin of 1.08 um (four rows)
 on every side for the die. It prints the computation in its log and in
 ``build/ring_stop/reports/floorplan.txt`` on every run.
 
-The figures for the netlist of runs 3 to 5 (8,168 scan flops, 36,896
-standard cells) are listed in the following table.
+The figures for the netlist of run 71 (8,848 scan flops, 37,001 cells) are
+listed in the following table.
 
 =================================  ================
 Item                               Area (um2)
 =================================  ================
-Standard cells, scan netlist       5,528.1
-Taps, 2,596 estimated              75.7
+Standard cells, scan netlist       5,803.8
+Taps, 2,644 estimated              77.1
 SRAMs, 4 x 33.25 x 46.8 um         6,224.4
-Total                              11,828.2
-Core at 52%                        22,746.5
+Total                              12,105.3
+Core at 52%                        23,279.4
 =================================  ================
 
-The core is 184.734 x 123.660 um and the die 186.894 x 125.820 um. After
-placement the repair buffers raise the standard cells to 5,883.6 um2, and
-with the 2,617 taps (76.3 um2) utilization reads 53.3% (run 3).
+The core is 186.894 x 124.740 um and the die 189.054 x 126.900 um. After
+placement the repair buffers raise the standard cells to 6,220.6 um2, and
+with the 2,639 taps (77.0 um2) utilization reads 53.7% (run 71).
 
 1.2 SRAM row
 ------------
@@ -46,26 +46,27 @@ The SRAMs stand on the south edge of the core in bank order from west to
 east. All signal pins of a macro lie on its left edge on M4, so banks 0 and 2
 are mirrored (MY) and face banks 1 and 3 across a channel of logic that holds
 the two banks' write stages and read multiplexer. The positions are listed in
-the following table, as x of the lower left corner in die coordinates.
+the following table, as x of the lower left corner in die coordinates on
+the placed stop of run 71.
 
 ======  ===========  ==========  ==================================
 Bank    Orientation  x (um)      Pin edge faces
 ======  ===========  ==========  ==================================
 0       MY           1.080       Channel between banks 0 and 1
-1       R0           54.756      Channel between banks 0 and 1
-2       MY           98.820      Channel between banks 2 and 3
-3       R0           152.496     Channel between banks 2 and 3
+1       R0           55.836      Channel between banks 0 and 1
+2       MY           99.900      Channel between banks 2 and 3
+3       R0           154.656     Channel between banks 2 and 3
 ======  ===========  ==========  ==================================
 
-Each channel is 20.4 um wide and the gap between banks 1 and 2 is 10.8 um.
+Each channel is 21.5 um wide and the gap between banks 1 and 2 is 10.8 um.
 Rows within 2.16 um of a macro are cut, which leaves a row 6.5 um wide in the
 middle gap. The buffers of the south pins there find a legal place without
-moving above the SRAMs. The logic band above the SRAM row is 74.7 um high.
+moving above the SRAMs. The logic band above the SRAM row is 75.8 um high.
 
 1.3 Ring edges
 --------------
 
-Each ring slot is held in a strip 16 um wide at the edge where its ring
+Each ring slot is held in a strip 20 um wide at the edge where its ring
 enters, the clockwise slot at the west and the counter-clockwise slot at the
 east. Stage B therefore drives its output pins across the width of the stop,
 and this repeated wire is the data delay of every ring link for hold. The
@@ -95,10 +96,10 @@ South     38     M3     0.288          In the channels and the middle gap, ``fcl
                                        middle gap
 ========  =====  =====  =============  ===================================================
 
-The ring pins take 55.5 um of the 74.7 um band, from 2 um below its top
-(67.4 to 122.7 um above the stop's lower edge). The supply
-pins ``VDD`` and ``VSS`` are the stop's 23 horizontal M6 straps of each net,
-0.288 um wide every 5.4 um across the core.
+The ring pins take 55.5 um of the 75.8 um band, from 2 um below its top
+(68.4 to 123.8 um above the stop's lower edge). The supply pins ``VDD`` and
+``VSS`` are the stop's horizontal M6 straps, 23 of ``VDD`` and 24 of
+``VSS``, 0.288 um wide every 5.4 um across the core.
 
 Each side takes the lowest layer of the direction in which its wires leave
 it that carries no supply strap. The west and east wires leave horizontally,
@@ -107,7 +108,7 @@ M1 and M2 carry the cell rails and M5 and M6 the stop's supply straps, so the
 ring pins take M4 and the north and south pins M3 (specification, section
 13.2). The top routes the links across each channel on M4 at the height of
 the pins, and places each slice and client pin on the die edge on the M3
-track of the stop pin that it feeds. The routed abstract of run 5 carries
+track of the stop pin that it feeds. The placed stop of run 71 carries
 every pin on the layer of this table.
 
 2 Partition port budgets
@@ -173,7 +174,7 @@ Part                                       Budget      Content
 =========================================  ==========  ================================
 Input delay of ``cw_in_*``, ``ccw_in_*``   500 ps      Stage B clock to output, the
                                                        crossing wire of the upstream
-                                                       stop (about 185 um) and the
+                                                       stop (about 170 um) and the
                                                        channel
 Output delay of ``cw_out_*``,              400 ps      The channel, the hold cells at
 ``ccw_out_*``                                          stage A and its setup time
@@ -342,13 +343,13 @@ Each stop is an instance of the module ``ring_stop`` with no parameter
 override, and its ``cfg_stop_id`` is tied at the top to its number. The
 hardened stop enters the top as its abstract and Liberty views, and the
 floorplan script reads the outline from the abstract and derives the other
-sizes from it on every run. The sizes for the abstract of run 5 are listed
-in the following table.
+sizes from it on every run. The sizes read by the floorplan of run 72 are
+listed in the following table.
 
 =============  ===================  ===============================================
 Item           Size (um)            Derivation
 =============  ===================  ===============================================
-Stop           186.894 x 125.820    Abstract of the routed ``ring_stop``
+Stop           189.054 x 126.900    Abstract of the routed ``ring_stop``
 Channel        11.988               222 sites, the most within 12 um
 End column     25.002               463 sites, section 3.2
 Spine          20.250               75 rows, 20 um rounded up to whole rows
@@ -356,8 +357,8 @@ Edge rows      2.160                8 rows between each row of stops and the cor
                                     edge, for the port buffers
 Margin         0.540                2 rows between the core and the die edge, north
                                     and south
-Die width      833.544              2 x 25.002 + 4 x 186.894 + 3 x 11.988
-Die height     277.290              2 x 0.540 + 2 x 2.160 + 2 x 125.820 + 20.250
+Die width      842.184              2 x 25.002 + 4 x 189.054 + 3 x 11.988
+Die height     279.450              2 x 0.540 + 2 x 2.160 + 2 x 126.900 + 20.250
 =============  ===================  ===============================================
 
 The rows use the ``asap7sc7p5t`` site (0.054 x 0.270 um). Rows within 1.0 um
@@ -367,20 +368,20 @@ margin outside the core lets the outermost rails take their vias to the M5
 straps inside the die.
 
 The stops are placed as listed in the following table, with the lower left
-corner of each outline in die coordinates, at a pitch of 198.882 um along
+corner of each outline in die coordinates, at a pitch of 201.042 um along
 each row. They are fixed before placement, and the supply grid and every
 top pin are drawn around them.
 
 ==========  ===========  ==========  ==========
 Instance    Orientation  x (um)      y (um)
 ==========  ===========  ==========  ==========
-u_stop_0    R0           25.002      148.770
-u_stop_1    R0           223.884     148.770
-u_stop_2    R0           422.766     148.770
-u_stop_3    R0           621.648     148.770
-u_stop_4    R180         621.648     2.700
-u_stop_5    R180         422.766     2.700
-u_stop_6    R180         223.884     2.700
+u_stop_0    R0           25.002      149.850
+u_stop_1    R0           226.044     149.850
+u_stop_2    R0           427.086     149.850
+u_stop_3    R0           628.128     149.850
+u_stop_4    R180         628.128     2.700
+u_stop_5    R180         427.086     2.700
+u_stop_6    R180         226.044     2.700
 u_stop_7    R180         25.002      2.700
 ==========  ===========  ==========  ==========
 
@@ -447,13 +448,13 @@ Ports                                     Pins   Layer  Place
 ``scan_in``, ``scan_out``
 ========================================  =====  =====  ==========================================
 
-The channel pins stand on every M5 track from 412.812 to 420.156 um, with
+The channel pins stand on every M5 track from 417.132 to 424.476 um, with
 ``pclk`` and ``fclk`` at the centre of the channel.
 
 Every port that switches drives or is driven by its own buffer in the edge
 rows under its pin, inserted as ``BUFx2_ASAP7_75t_L`` and resized where timing
 needs it. The 543 buffers of one stop take 147 um of
-row, and the six rows outside the stop's halo give 1,120 um above each stop,
+row, and the six rows outside the stop's halo give 1,130 um above each stop,
 so each buffer can stand under its own pin.
 
 The scan nets of the stops run from the channel pins down the channel and
@@ -494,12 +495,12 @@ and M9 of 0.114 um, because the kit's deck wants wider cut spacing than the
 arrays that pdngen draws by default. Each M7 strap that crosses a stop meets
 the stop's M6 supply pins of its net through via arrays.
 
-The grid is fed at 198 bump areas of 16 x 16 um. They stand in six rows
-50 um apart, 33 to a row on a 25 um pitch. VDD and VSS alternate along a row
+The grid is fed at 204 bump areas of 16 x 16 um. They stand in six rows
+50 um apart, 34 to a row on a 25 um pitch. VDD and VSS alternate along a row
 and swap between rows, so the bumps of one rail are 50 um apart along a row.
 Each bump is centred on an M9 strap of its net, and every point of its net's
 M9 straps under the bump, at 4 um steps, is a feed point. The pdn script
-writes the 2,922 points to ``build/ring_fabric/reports/power_sources.toml`` in
+writes the 3,045 points to ``build/ring_fabric/reports/power_sources.toml`` in
 the form of the ``[power]`` sources of the sign-off configuration, and lists
 the bumps beside it. The sign-off configuration includes a committed copy,
 which its ``rebuilt`` check compares with the one just built.
@@ -516,17 +517,19 @@ take the stop's own 5.4 um strap pitch, at 0.544 um within the deck's
 runs down that channel to the centre of the spine, from where the trunk runs
 east and west along the spine. Each stop's clock pin lies on its south edge.
 Because the south row is rotated, the pins of stop k and stop 7 - k face each
-other across the spine, 20.5 um apart and offset by 0.6 um, as listed in the
-following table. The trunk therefore has four taps, each serving one pair of
-stops, and the outer taps also serve the end columns.
+other across the spine, 20.5 um apart and offset by 0.6 um. The trunk
+therefore has four taps, each serving one pair of stops, and the outer taps
+also serve the end columns. The pins are listed in the following table,
+from the stop's ``fclk`` pin 94.221 um from its west edge and the stop
+placements of section 3.1.
 
 =====  ===============  ===============  ===============================
 Tap    Stops            Pin x (um)       Distance from the trunk (um)
 =====  ===============  ===============  ===============================
-1      0 and 7          118.0, 118.6     298
-2      1 and 6          316.7, 317.3     99
-3      2 and 5          515.4, 516.0     99
-4      3 and 4          714.0, 714.6     298
+1      0 and 7          119.2, 119.8     302
+2      1 and 6          320.3, 320.9     101
+3      2 and 5          521.3, 521.9     101
+4      3 and 4          722.3, 723.0     302
 =====  ===============  ===============  ===============================
 
 Ring neighbours share the trunk as far as the topology allows. Stops 0 and 7
@@ -555,9 +558,9 @@ assumes is listed in the following table.
 ==========  =====================================================  ==============================
 Level       Ideal supply at                                        Load
 ==========  =====================================================  ==============================
-Stop        Its 23 M6 supply straps of each net                    Its own cells and four SRAMs,
+Stop        Its M6 supply straps, 23 of VDD and 24 of VSS          Its own cells and four SRAMs,
                                                                    63.2 mW (run 5)
-Top         The 2,922 M9 feed points under the 198 bumps, the      The top's cells, and each stop
+Top         The 3,045 M9 feed points under the 204 bumps, the      The top's cells, and each stop
             ``[power]`` sources of the sign-off configuration      as a block of 63.2 mW drawn
                                                                    through its M6 pins
 ==========  =====================================================  ==============================
@@ -591,9 +594,9 @@ in the following table.
 ==========  ======  ===========  ============================================================
 Chains      Clock   Flops each   Content
 ==========  ======  ===========  ============================================================
-0 to 31     fclk    2,046        Chain i of stop s as fabric chain 4s + i (2,042 flops), with
+0 to 31     fclk    2,216        Chain i of stop s as fabric chain 4s + i (2,212 flops), with
                                  four retiming flops of the top
-32          fclk    1,244        Every fclk flop of the top
+32          fclk    1,258        Every fclk flop of the top
 33          pclk    177          Every pclk flop of the top, with the pattern inverted at
                                  ``scan_out[33]``
 ==========  ======  ===========  ============================================================
@@ -605,15 +608,15 @@ and leaves through ``scan_out_stop_`` and ``scan_out_port_`` of that chain
 number, one flop of each pair at the foot of the channel between stops 1
 and 2 and the other in the spine beside the stop's pin. The first stage of
 every synchronizer is followed on its chain by its own second stage. The
-chains hold all 66,893 flops of the fabric.
+chains hold all 72,347 flops of the fabric.
 
 5.2 Shift
 ---------
 
 In the ``shift`` mode both clocks run at 10 ns and ``scan_en`` is left free
 (section 2.4). Every port other than the APB port has 2 ns of input and
-output delay, and the APB port keeps its 4 ns. The longest chain takes 2,046
-shift cycles, 20.5 us. The scan shift simulation (``make check-scan`` and
+output delay, and the APB port keeps its 4 ns. The longest chain takes 2,216
+shift cycles, 22.2 us. The scan shift simulation (``make check-scan`` and
 ``make check-scan-top``) shifts a pattern through every chain and back after
 a capture. Its results, and those of the flat timing in the shift mode, are
 given in the project's own-checks table (Skomer-NOC ring fabric, Own
