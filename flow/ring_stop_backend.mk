@@ -158,14 +158,13 @@ $(STOP_BUILD)/6_eco.odb: $(STOP_BUILD)/6_reroute.odb $(STOP_BUILD)/stamps/eco
 # its input when setup or hold would fall below zero, and it adds no hold
 # margin of its own to a block whose hold is met. It also pads the scan_en
 # tree for hold at FF in the shift mode, which the functional repair cannot
-# see (5 ps margin), and moves clock cells left at a row end to a strap pair
-# inside their row.
+# see (5 ps margin).
 $(STOP_BUILD)/6_reroute2.odb: $(STOP_BUILD)/6_eco.odb $(STOP_BUILD)/stamps/reroute2
 	@mkdir -p $(BACKEND_LOGS)
 	@start=$$(date +%s); \
 	REROUTE_INPUT=$(STOP_BUILD)/6_eco.odb REROUTE_DRC_IN=$(STOP_BUILD)/reports/6_reroute_output_drc.rpt \
 	REROUTE_OUTPUT=$@ REROUTE_TAG=6_reroute2 REROUTE_HOLD_MARGIN=0 REROUTE_SLACK_GUARD=1 \
-	REROUTE_SCAN_MARGIN=5 REROUTE_SCAN_SDC=$(STOP_SHIFT_SDC) REROUTE_ROW_END_CLOCKS=1 \
+	REROUTE_SCAN_MARGIN=5 REROUTE_SCAN_SDC=$(STOP_SHIFT_SDC) \
 	$(BACKEND_OPENROAD) flow/stop_reroute.tcl > $(BACKEND_LOGS)/6_reroute2.log 2>&1 \
 	    || { tail -20 $(BACKEND_LOGS)/6_reroute2.log; exit 1; }; \
 	echo "6_reroute2 $$(( $$(date +%s) - start )) s" >> $(BACKEND_LOGS)/backend_times.txt
