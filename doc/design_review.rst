@@ -122,10 +122,10 @@ specification) and the run that covers it.
      - Turnaround registers sit at the upstream end of their column, the top
        pads its own links, and hold cells are planned at about 7% of cell
        area.
-     - The hold-buffer area check after routing (``make check-hold-area``
-       on runs 67 and 68), against 10% of cell area. Its figures are given
-       in the project's own-checks table (Skomer-NOC ring fabric, Own
-       checks).
+     - The hold-buffer area check after routing (``make check-hold-area``),
+       which counts the cells of every hold-repair step of the flow, against
+       10% of cell area: 3.26% at the stop and 1.89% at the top on runs 73
+       and 74.
    * - R12 IR-drop split
      - The SRAM rows beside the spine reach about 2 W/mm2, so the top, not
        the stop, needs most of the 3%.
@@ -174,7 +174,8 @@ specification) and the run that covers it.
        client at any eject depth, because a beat waiting for a slot fills its
        buffer and ``slice_ready`` stops the slice for every ring.
      - Serious
-     - Four-entry injection buffers (``INJECT_DEPTH``), which give 0.714 at
-       eject depth 2 in the model.
+     - Four-entry injection buffers (``INJECT_DEPTH``), which with eject
+       queues three deep give 0.705 to 0.754 in the model under uniform
+       returns in random order (specification, section 7).
      - ``model/ring_model.py`` figures (runs/synthesis_depth.rst) and bench
        ``+test=workload``.

@@ -67,13 +67,14 @@ fillers and SRAMs. Run numbers here and below are those of the run table
 ==========  ===========================  ===========  ===========  ==============
 Level       Synthesis                    Placed       Routed       Runs
 ==========  ===========================  ===========  ===========  ==============
-Stop        37,001 (8,848 flops)         39,101       42,026       71
-Top         3,266 (1,435 flops)          11,402       15,223       72
-Fabric      299,274                      324,210      351,431      Sums
+Stop        37,001 (8,848 flops)         39,101       42,026       71, 73
+Top         3,266 (1,435 flops)          11,402       15,293       72, 74
+Fabric      299,274                      324,210      351,501      Sums
 ==========  ===========================  ===========  ===========  ==============
 
-Every count of the stop comes from run 71 and every count of the top from
-run 72.
+The stop's synthesis and placed counts come from run 71 and its routed count
+from run 73, and the top's synthesis count from run 72 and its placed and
+routed counts from run 74.
 
 The stop is about 13,000 cells over the plan, for three reasons. The plan's
 two-entry injection buffers cannot reach 0.7 beats per cycle at any eject

@@ -214,6 +214,18 @@ SS on ``slice_dest[1]`` and hold +2.3 ps at FF with those views, and ``make
 flat-timing`` I/O setup -8.4 ps at SS on 1,131 endpoints and hold -0.4 ps at
 FF on one (-19.6 ps on 18 and -6.6 ps on 192 on run 68). It was not signed
 off, and the method stays an option that is off by default.
+Runs 71 to 74 lay out both levels with eject queues three deep, the second
+reset stage of the top's fclk branches and ``scan_en`` free in the shift mode
+(record ``layout_round_depth3.rst``). Run 71 is ``make stop-gds stop-views``
+from an empty build folder at 1080984, whose second repair round ran at
+80e1bc1; its sign-off, not recorded, failed the port-register spread at FF
+and the static drop. Run 72 is the top on run 71's stop at 24e282d. Run 73 is
+run 71's stop taken again from its ECO stage at 3d49ff9, which judges the
+spread at FF as well, and was signed off with ``--record`` at 8cb63a5
+(SIGNOFF OPEN, the static drop and the die-area goal on the pending list).
+Run 74 is the top rebuilt by ``make top-gds`` on run 73's stop, signed off
+with ``--record`` at b9625aa: SIGNOFF FAIL on a hold miss of 1.1 ps at FF,
+then, with that miss on the pending list, SIGNOFF OPEN.
 
 =====  ============  ========  ==========  ========  ========  =========  =========  ===========  =====================
 Run    Level         Commit    Stage       WNS ps    TNS ps    Hold ps    Overflow   DRC          Cell area um2
@@ -287,6 +299,10 @@ Run    Level         Commit    Stage       WNS ps    TNS ps    Hold ps    Overfl
 67     ring_stop     d06797b   sign-off    +2.0      0         +3.6                  0            6,499
 68     ring_fabric   b598804   route       +12.8     0         +8.2       0          0 (router)   2,322 (14,455 cells)
 70     ring_fabric   914b86d   route       -1.2      -1.8      +2.3       0          0 (router)   2,408 (15,376 cells)
+71     ring_stop     80e1bc1   sign-off    +8.4      0         +3.1       0          0            6,661
+72     ring_fabric   24e282d   route       +16.2     0         +2.2       0          0 (router)   2,428 (15,223 cells)
+73     ring_stop     3d49ff9   sign-off    +3.5      0         +4.1       0          0            6,661
+74     ring_fabric   8cb63a5   sign-off    +9.2      0         -1.1       0          0            2,432 (15,293 cells)
 =====  ============  ========  ==========  ========  ========  =========  =========  ===========  =====================
 
 2 Records
@@ -332,6 +348,9 @@ Record                             Decision
                                    checks and trial-chosen delay cells at the stop pins; flat
                                    I/O hold nearly met, setup -1.2 ps in the flow, so the
                                    method stays an option (``VIEW_OCV=1``)
+``layout_round_depth3.rst``        Runs 71 to 74: eject queues three deep, the top's second
+                                   reset stage and ``scan_en`` timed in the shift mode; the
+                                   stop open on its static drop and die-area goal
 ``closure_attempts.rst``           Every documented attempt on each open miss, with its runs,
                                    figures and whether it was kept
 =================================  ============================================================
