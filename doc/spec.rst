@@ -374,7 +374,9 @@ reset. The register of each ring sits at the upstream end of its column
 ------------
 
 The timebase is a 10-bit counter that increments in every ``fclk`` cycle and
-is reset to 0. It is sent to the stops from a register.
+is reset to 0. The counter's own register drives the stops' ``age`` inputs,
+so the stops' registered age is 0 in the first cycle after the ``fclk``
+domain leaves reset.
 
 4.3 APB block
 -------------
