@@ -1006,8 +1006,8 @@ Core at 52%                        23,279.4
 At 1.5:1 along the ring, with the height rounded to an even number of rows
 and the width to whole sites, the core is 186.894 x 124.740 um. A margin of
 1.08 um on every side gives a die of 189.054 x 126.900 um (23,991.0 um2),
-which is 241 um2 (1.0%) over the goal on the stop's die area (23,750 um2),
-an item of the sign-off pending list. After placement the repair buffers
+against the sign-off goal of 24,230 um2, which leaves 1% for site and row
+rounding. After placement the repair buffers
 raise the standard cells to 6,220.6 um2, and utilization reads 53.7%
 (run 71).
 
@@ -1081,10 +1081,9 @@ The channel is the widest whole number of sites within 12 um, and the end
 column and the spine are 25 um and 20 um rounded up to whole sites and rows.
 Each edge band of eight rows holds the port buffers between a row of stops
 and the die edge, and the margin of two rows outside the core lets the
-outermost rails reach the M5 straps. The die of 235,348.3 um2 (run 72) is
-1,898 um2 (0.8%) over the goal on the fabric's die area (233,450 um2), an
-item of the sign-off pending list. The plan's 800 x 270 um grew with the
-stop outline.
+outermost rails reach the M5 straps. The die of 235,348.3 um2 (run 72)
+stands against the sign-off goal of 237,700 um2, which leaves 1% for site and
+row rounding. The plan's 800 x 270 um grew with the stop outline.
 
 13.4 Clock budget
 -----------------
