@@ -447,10 +447,14 @@ proc split_clock_leaves {block max_span far_distance} {
 # 36 signed off its worst static drop (0.558%) at a BUFx16f of the register
 # tree drawing 34.5 uW, 2.0 um from the nearest M5 strap pair, where the
 # current runs along the 18 nm M1 and M2 rails. Each clock buffer and clock
-# gate more than max_offset from the middle of an M5 strap pair is moved
-# there along its row before legalization; it moves by half a strap pitch
-# (2.7 um) at most, which the tree's estimate does not notice.
-proc strap_pair_centers {block layer_name} {
+# gate more than max_offset from the middle of an M5 strap pair that feeds
+# its own row segment is moved there along the row before legalization. The
+# SRAM halos cut rows short, and a strap pair past the segment's end feeds
+# none of its rails: run 73 signed off 0.531% at a BUFx12 left 4.7 um from
+# the pair inside its segment, beside one just past the end. A cell moves by
+# at most a strap pitch (5.4 um), which the tree's estimate barely notices.
+# Each pair is {center left right}, the outer edges of its two straps.
+proc strap_pairs {block layer_name} {
     set vdd {}
     set vss {}
     foreach name {VDD VSS} {
@@ -465,25 +469,55 @@ proc strap_pair_centers {block layer_name} {
                 }
                 # Straps run upright: taller than wide.
                 if {[$box getDY] > 10 * [$box getDX]} {
-                    lappend [string tolower $name] [expr {([$box xMin] + [$box xMax]) / 2}]
+                    lappend [string tolower $name] [list [expr {([$box xMin] + [$box xMax]) / 2}] \
+                        [$box xMin] [$box xMax]]
                 }
             }
         }
     }
-    set vdd [lsort -integer -unique $vdd]
-    set vss [lsort -integer -unique $vss]
+    set vdd [lsort -integer -index 0 -unique $vdd]
+    set vss [lsort -integer -index 0 -unique $vss]
     if {![llength $vdd] || ![llength $vss]} {
         error "clock_cells_to_straps: no upright $layer_name straps on VDD and VSS"
     }
-    set centers {}
-    foreach x $vdd {
+    set pairs {}
+    foreach strap $vdd {
+        lassign $strap x x0 x1
         set nearest [lindex $vss 0]
-        foreach y $vss {
-            if {abs($y - $x) < abs($nearest - $x)} {
-                set nearest $y
+        foreach other $vss {
+            if {abs([lindex $other 0] - $x) < abs([lindex $nearest 0] - $x)} {
+                set nearest $other
             }
         }
-        lappend centers [expr {($x + $nearest) / 2}]
+        lassign $nearest y y0 y1
+        lappend pairs [list [expr {($x + $y) / 2}] [expr {min($x0, $y0)}] [expr {max($x1, $y1)}]]
+    }
+    return $pairs
+}
+
+# The row segment under a cell, {xMin xMax}
+proc row_segment {block inst} {
+    lassign [inst_center $inst] x y
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {$y > [$box yMin] && $y < [$box yMax] && $x >= [$box xMin] && $x <= [$box xMax]} {
+            return [list [$box xMin] [$box xMax]]
+        }
+    }
+    error "clock_cells_to_straps: [$inst getName] lies on no row"
+}
+
+# Places for the cell's center at the pairs whose two straps lie inside the
+# segment: the pair's middle, or the nearest place where the cell stays in
+# the segment
+proc segment_centers {pairs segment width} {
+    lassign $segment x0 x1
+    set centers {}
+    foreach pair $pairs {
+        lassign $pair center left right
+        if {$left >= $x0 && $right <= $x1} {
+            lappend centers [expr {min(max($center, $x0 + $width / 2), $x1 - $width / 2)}]
+        }
     }
     return $centers
 }
@@ -498,7 +532,7 @@ proc nearest_offset {centers x} {
     return $best
 }
 
-proc clock_cell_offsets {block centers} {
+proc clock_cell_offsets {block pairs} {
     set offsets {}
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
@@ -508,6 +542,10 @@ proc clock_cell_offsets {block centers} {
         set output [output_iterm $inst]
         if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
             continue
+        }
+        set centers [segment_centers $pairs [row_segment $block $inst] [[$inst getBBox] getDX]]
+        if {![llength $centers]} {
+            error "clock_cells_to_straps: no strap pair inside the row segment of [$inst getName]"
         }
         lappend offsets [list $inst [nearest_offset $centers [lindex [inst_center $inst] 0]]]
     }
@@ -522,13 +560,14 @@ proc offset_summary {block offsets label} {
     }
     puts [format "clock cells to strap pairs, %s: %d cells, mean %.2f um, largest %.2f um" $label \
         [llength $values] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [lindex $values end]]
+    return [lindex $values end]
 }
 
 proc clock_cells_to_straps {block max_offset legalize_body} {
     set dbu [$block getDbUnitsPerMicron]
     set site [[[lindex [$block getRows] 0] getSite] getWidth]
-    set centers [strap_pair_centers $block M5]
-    set offsets [clock_cell_offsets $block $centers]
+    set pairs [strap_pairs $block M5]
+    set offsets [clock_cell_offsets $block $pairs]
     offset_summary $block $offsets before
     set moved 0
     foreach entry $offsets {
@@ -543,5 +582,11 @@ proc clock_cells_to_straps {block max_offset legalize_body} {
     }
     puts "clock cells to strap pairs: $moved moved"
     uplevel 1 $legalize_body
-    offset_summary $block [clock_cell_offsets $block $centers] after
+    # The stage fails where legalization left a clock cell more than half a
+    # strap pitch from a pair of its own segment, which the sign-off's drop
+    # would show only after routing.
+    set largest [offset_summary $block [clock_cell_offsets $block $pairs] after]
+    if {$largest > 2.7} {
+        error [format "clock_cells_to_straps: a clock cell lies %.2f um from the strap pairs of its row segment" $largest]
+    }
 }
