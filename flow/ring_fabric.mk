@@ -67,7 +67,7 @@ $(TOP_BUILD)/stamps/pdn: FORCE
 
 $(TOP_BUILD)/stamps/place: FORCE
 	@scripts/content_stamp.sh $@ flow/top_place.tcl flow/top_scan_swap.tcl flow/top_scan_stitch.tcl \
-	    flow/top_common.tcl $(TOP_SDC) $(STOP_LIB_SS) $(TOP_COMMON)
+	    flow/top_common.tcl $(TOP_SDC) $(STOP_LIB_SS) $(TOP_ABSTRACT)/ring_stop_SS.latency $(TOP_COMMON)
 
 $(TOP_BUILD)/stamps/abstract: FORCE
 	@scripts/content_stamp.sh $@ --value=VIEW_OCV=$(VIEW_OCV) flow/stop_abstract.tcl flow/view_ocv.tcl $(STOP_SOURCE) $(STOP_SPEF) $(TOP_COMMON)
@@ -104,7 +104,8 @@ $(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/3_pdn.odb $(STOP_LIB_SS) $(TOP_BUILD)/sta
 
 # One openroad session for each corner, so that each view keeps its own
 # clock-to-output.
-$(TOP_ABSTRACT)/ring_stop.lef $(TOP_ABSTRACT)/ring_stop_SS.lib $(TOP_ABSTRACT)/ring_stop_TT.lib $(TOP_ABSTRACT)/ring_stop_FF.lib &: $(STOP_SOURCE) $(TOP_BUILD)/stamps/abstract
+$(TOP_ABSTRACT)/ring_stop.lef $(TOP_ABSTRACT)/ring_stop_SS.lib $(TOP_ABSTRACT)/ring_stop_TT.lib $(TOP_ABSTRACT)/ring_stop_FF.lib \
+$(TOP_ABSTRACT)/ring_stop_SS.latency $(TOP_ABSTRACT)/ring_stop_FF.latency &: $(STOP_SOURCE) $(TOP_BUILD)/stamps/abstract
 	@mkdir -p $(TOP_LOGS) $(TOP_ABSTRACT)
 	for corner in ss tt ff; do \
 	    STOP_SOURCE=$(STOP_SOURCE) STOP_SPEF=$(STOP_SPEF) TOP_ABSTRACT=$(TOP_ABSTRACT) ABSTRACT_CORNER=$$corner VIEW_OCV=$(VIEW_OCV) \

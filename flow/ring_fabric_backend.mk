@@ -18,7 +18,8 @@ TOP_BACKEND_OPENROAD = TOP_BUILD=$(TOP_BUILD) TOP_REPORTS=$(TOP_REPORTS) TOP_SDC
                        openroad -threads $(TOP_THREADS) -exit -no_init
 
 TOP_BACKEND_COMMON := flow/common.tcl flow/top_common.tcl flow/ring_fabric_backend.mk \
-                      $(TOP_SDC) $(TOP_SHIFT_SDC) $(STOP_LIB_SS) $(TOP_LIB_FF)
+                      $(TOP_SDC) $(TOP_SHIFT_SDC) $(STOP_LIB_SS) $(TOP_LIB_FF) \
+                      $(TOP_ABSTRACT)/ring_stop_SS.latency $(TOP_ABSTRACT)/ring_stop_FF.latency
 
 # Kit files of the GDS
 TOP_ASAP7   := $(FLOW_HOME)/platforms/asap7

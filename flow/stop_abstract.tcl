@@ -98,6 +98,40 @@ if {$direct_sinks > 0} {
     close $stream
 }
 
+# The mean clock arrival at the stop's flops, from its clock pin, which the
+# top's tree matches with its own flops: the stop's port budgets and the flat
+# port-register window both count from that mean. The middle of the view's
+# earliest and latest arrivals, which the top matched before, lay 15 ps
+# ahead of it at SS on run 73's stop, whose few SRAM-side branches run early.
+# Without a tree the planned insertion stands for it.
+if {$direct_sinks == 0} {
+    report_worst_slack -max > /dev/null
+    set total 0.0
+    set count 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || ![$master isSequential]} {
+            continue
+        }
+        set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+        if {$arrival eq ""} {
+            error "stop_abstract: no clock arrival at [$inst getName]/CLK"
+        }
+        set total [expr {$total + $arrival}]
+        incr count
+    }
+    if {$count == 0} {
+        error "stop_abstract: no flops found"
+    }
+    set mean_latency [expr {$total / $count}]
+} else {
+    set mean_latency $planned_insertion($corner)
+}
+set stream [open $output/$name.latency w]
+puts $stream [format "%.2f" $mean_latency]
+close $stream
+puts [format "mean clock arrival at the flops, %s: %.2f ps" $corner_code($corner) $mean_latency]
+
 # With VIEW_OCV = 1 the stop's own derates enter the view's setup and hold
 # checks.
 source [file join [file dirname [info script]] view_ocv.tcl]

@@ -254,7 +254,7 @@ proc report_stop {stage reports} {
             if {[regexp {^(clkbuf|delaybuf|clock_feed|clock_relay)_} [$inst getName]]} {
                 dict incr counts clock_buffers
             }
-            if {[regexp {(^|/)hold[0-9]+$} [$inst getName]]} {
+            if {[regexp {(^|/)(hold[0-9]+|(mend|fix|stop|scan)_hold_[0-9]+)$} [$inst getName]]} {
                 dict incr counts hold_buffers
                 dict set areas hold_buffers [expr {[dict get $areas hold_buffers] + $area}]
             }

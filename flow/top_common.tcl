@@ -16,32 +16,20 @@ set stop_pin_target 220.0
 # Stop view insertion
 # =============================================================================
 
-# The clock tree path arcs of a stop view, earliest and latest rising
-# arrival at its registers, in ps. Their middle is taken as the stop's own
-# insertion.
-proc view_clock_tree {lib_file} {
-    set stream [open $lib_file]
-    set text [read $stream]
-    close $stream
-    set start [string first {pin("fclk")} $text]
-    if {$start < 0} {
-        error "view_clock_tree: no fclk pin in $lib_file"
-    }
-    set text [string range $text $start end]
-    set times {}
-    foreach kind {min_clock_tree_path max_clock_tree_path} {
-        set pattern [format {timing_type : %s;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $kind]
-        if {![regexp $pattern $text -> value]} {
-            error "view_clock_tree: no $kind arc on fclk in $lib_file"
-        }
-        lappend times $value
-    }
-    return $times
-}
-
+# The stop's own insertion: the mean arrival at its flops from its clock pin,
+# which the abstract stage writes beside each view (flow/stop_abstract.tcl).
 proc view_insertion {lib_file} {
-    lassign [view_clock_tree $lib_file] early late
-    return [expr {($early + $late) / 2.0}]
+    set path [file rootname $lib_file].latency
+    if {![file exists $path]} {
+        error "view_insertion: no mean flop latency $path beside the view"
+    }
+    set stream [open $path]
+    set value [string trim [read $stream]]
+    close $stream
+    if {![string is double -strict $value] || $value <= 0.0} {
+        error "view_insertion: $path holds '$value', not a latency in ps"
+    }
+    return $value
 }
 
 # =============================================================================
@@ -594,7 +582,7 @@ proc report_top {stage reports} {
         if {[regexp {^(clock_|clkbuf_|delaybuf_)} [$inst getName]]} {
             dict incr counts clock_buffers
         }
-        if {[regexp {(^|/)hold[0-9]+$} [$inst getName]]} {
+        if {[regexp {(^|/)(hold[0-9]+|(mend|fix|stop|scan)_hold_[0-9]+)$} [$inst getName]]} {
             dict incr counts hold_buffers
             dict set areas hold_buffers [expr {[dict get $areas hold_buffers] + $area}]
         }
