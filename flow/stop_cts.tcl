@@ -207,8 +207,7 @@ puts "clock nets above the leaves at twice the width and spacing: $trunk_nets"
 # -----------------------------------------------------------------------------
 
 # Port budgets count from the mean arrival at the flops once the tree exists.
-set ::clock_tree_built 1
-source $sdc
+load_constraints $sdc
 estimate_parasitics -placement
 
 puts [format "after the tree: setup %.1f ps at SS, hold %.1f ps at FF" \

@@ -30,6 +30,26 @@ proc load_constraints {sdc} {
     source $sdc
     source $platform_dir/setRC.tcl
     set_wire_rc -clock -layers {M5 M6}
+    early_input_margin
+}
+
+# The inputs that the top drives from its own ports and flops arrive early
+# at FF against the stop's flops: the top's tree is mostly cells and the
+# stop's partly wire, so with both balanced at SS the top's flops stood 41 ps
+# ahead of the stops' at FF (run 74). The top's sign-off then needs a delay
+# cell in front of such a pin, which costs twice its FF delay at SS on the
+# pin's long paths too: run 74's hold repair put HB4xp67 cells (77 ps at
+# SS) in front of 346 stop inputs, and flat I/O setup read -59.1 ps. The
+# flow's repair therefore meets hold at these inputs for an arrival 30 ps
+# ahead of the budgets' reference, so that the delay cells sit on the short
+# paths inside the stop, where the long paths do not pass. Sign-off judges
+# the constraints as written.
+set early_input_ps 30
+proc early_input_margin {} {
+    global early_input_ps
+    set ports [get_ports {slice_valid slice_dest[*] slice_tag[*] slice_beat slice_data[*] client_ready
+                          rst_n age[*] cfg_*}]
+    set_input_delay {*}[at_mean_arrival fclk] -min [expr {-$early_input_ps}] $ports
 }
 
 # -----------------------------------------------------------------------------
