@@ -38,10 +38,12 @@ TOP_COMMON := flow/common.tcl flow/ring_fabric.mk
 
 # VIEW_OCV = 1 writes the stop's own derates into the checks of its timing
 # views (flow/view_ocv.tcl) and has the top choose its stop-pin delay cells
-# by trial (pad_stop_inputs_trial). It is off by default: the top of run 70,
-# built so, missed setup by 1.2 ps on the slice_dest and client_ready pins,
-# whose window inside the stop is too narrow for the derates.
-VIEW_OCV ?= 0
+# by trial (pad_stop_inputs_trial), so that the top's flow and sign-off judge
+# a stop input as flat timing does. With VIEW_OCV = 0 the top reads those
+# checks without the stop's derates: run 74's hold repair, seeing setup
+# slack that flat timing does not, put HB4xp67 cells (77 ps at SS) in front
+# of 346 stop inputs, and flat I/O setup read -59.1 ps.
+VIEW_OCV ?= 1
 
 .PHONY: top-synth top-floorplan top-pdn top-place stop-abstract FORCE
 FORCE:

@@ -33,10 +33,11 @@ TOP_GDS_IN  := $(TOP_ASAP7)/gds/asap7sc7p5t_28_L_220121a.gds \
                $(TOP_ASAP7)/gds/asap7sc7p5t_28_SL_220121a.gds \
                $(TOP_STOP_GDS)
 
-.PHONY: top-cts top-route top-final top-gds
+.PHONY: top-cts top-route top-reroute top-final top-gds
 
 top-cts:   $(TOP_BUILD)/5_cts.odb
 top-route: $(TOP_BUILD)/6_route.odb
+top-reroute: $(TOP_BUILD)/6_reroute.odb
 top-final: $(TOP_BUILD)/7_final.odb
 top-gds:   $(TOP_BUILD)/final.gds
 
@@ -50,6 +51,9 @@ $(TOP_BUILD)/stamps/cts: FORCE
 $(TOP_BUILD)/stamps/route: FORCE
 	@scripts/content_stamp.sh $@ --value=VIEW_OCV=$(VIEW_OCV) flow/top_route.tcl flow/held_passes.tcl flow/held_route.py \
 	    flow/splice_wires.py $(TOP_BACKEND_COMMON)
+
+$(TOP_BUILD)/stamps/reroute: FORCE
+	@scripts/content_stamp.sh $@ --value=VIEW_OCV=$(VIEW_OCV) flow/top_reroute.tcl $(TOP_BACKEND_COMMON)
 
 $(TOP_BUILD)/stamps/final: FORCE
 	@scripts/content_stamp.sh $@ flow/top_finish.tcl $(TOP_BACKEND_COMMON)
@@ -76,7 +80,13 @@ $(TOP_BUILD)/5_cts.odb: $(TOP_BUILD)/4_place.odb $(TOP_BUILD)/stamps/cts
 $(TOP_BUILD)/6_route.odb: $(TOP_BUILD)/5_cts.odb $(TOP_BUILD)/stamps/route
 	$(call top_stage,flow/top_route.tcl,6_route)
 
-$(TOP_BUILD)/7_final.odb: $(TOP_BUILD)/6_route.odb $(TOP_BUILD)/stamps/final
+# Hold of the routed top on its extracted wires (flow/top_reroute.tcl), on
+# eight threads
+$(TOP_BUILD)/6_reroute.odb: private TOP_THREADS = 8
+$(TOP_BUILD)/6_reroute.odb: $(TOP_BUILD)/6_route.odb $(TOP_BUILD)/stamps/reroute
+	$(call top_stage,flow/top_reroute.tcl,6_reroute)
+
+$(TOP_BUILD)/7_final.odb: $(TOP_BUILD)/6_reroute.odb $(TOP_BUILD)/stamps/final
 	$(call top_stage,flow/top_finish.tcl,7_final)
 
 # The technology file carries the platform's LEF and DEF layer map and lists

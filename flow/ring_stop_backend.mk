@@ -27,7 +27,7 @@ BACKEND_COMMON := flow/common.tcl flow/stop_repair.tcl flow/ring_stop_backend.mk
 STOP_SHIFT_SDC ?= constraints/ring_stop_shift.sdc
 
 # The stop's own derates in its views' checks (flow/ring_fabric.mk)
-VIEW_OCV ?= 0
+VIEW_OCV ?= 1
 
 # Kit files of the GDS
 ASAP7_DIR   := $(FLOW_HOME)/platforms/asap7

@@ -442,6 +442,148 @@ proc pad_stop_inputs_trial {hold_margin setup_margin} {
     return $inserted
 }
 
+# On the routed block, with the extracted wires read: each stop input pin
+# short of the hold margin has the delay cell in front of it chosen again by
+# trial, or gets a new one, and keeps the change only where the pin's worse
+# margin improves. The trials swap masters in the database: the resizer's
+# replace_cell on a block whose parasitics were read from a SPEF stopped the
+# next edit with EST-0104 (run 74's block). New cells are inserted first, so
+# that no resizer command follows a swap. Returns the number of cells new or
+# changed.
+proc pad_swap_choose {inst pin hold_margin setup_margin} {
+    global stop_trial_cells
+    set db [ord::get_db]
+    set best ""
+    set best_score ""
+    foreach master $stop_trial_cells {
+        if {[[$inst getMaster] getName] ne $master} {
+            $inst swapMaster [$db findMaster $master]
+        }
+        set score [lindex [pad_score $pin $hold_margin $setup_margin] 0]
+        if {$best eq "" || $score > $best_score} {
+            set best $master
+            set best_score $score
+        }
+        if {$score >= 0} {
+            break
+        }
+    }
+    if {[[$inst getMaster] getName] ne $best} {
+        $inst swapMaster [$db findMaster $best]
+    }
+    return [list $best $best_score]
+}
+
+# Takes a delay cell out in the database: its load goes back on its input net.
+proc pad_unbuffer {inst} {
+    set in_net [[$inst findITerm A] getNet]
+    set out_net [[$inst findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$out_net getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            lappend loads $iterm
+        }
+    }
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $in_net
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out_net
+}
+
+proc pad_stop_inputs_routed {hold_margin setup_margin} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set short_pins {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getIoType] ne "INPUT" || [$iterm getSigType] ne "SIGNAL"} {
+                continue
+            }
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                continue
+            }
+            set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+            if {$pin eq "NULL" || $pin eq ""} {
+                continue
+            }
+            lassign [pad_score $pin $hold_margin $setup_margin] before hold setup
+            if {$hold >= $hold_margin || abs($hold) > 1e6 || abs($setup) > 1e6} {
+                continue
+            }
+            lappend short_pins [list $iterm $pin $before]
+        }
+    }
+    # New cells first, by the resizer
+    set new_cells [dict create]
+    foreach entry $short_pins {
+        lassign $entry iterm pin before
+        if {[pad_driver $iterm] ne ""} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        set serial [incr ::stop_pad_serial]
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets -of_objects $pin] -load_pins $pin \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name stop_hold_$serial -net_name stop_hold_net_$serial
+        set driver [pad_driver $iterm]
+        if {$driver eq ""} {
+            error "pad_stop_inputs_routed: no delay cell found in front of [get_full_name $pin] after insert_buffer"
+        }
+        dict set new_cells [$driver getName] 1
+    }
+    # Then the trials, in the database
+    set inserted 0
+    set changed 0
+    set short 0
+    foreach entry $short_pins {
+        lassign $entry iterm pin before
+        set driver [pad_driver $iterm]
+        set was [[$driver getMaster] getName]
+        set new [dict exists $new_cells [$driver getName]]
+        lassign [pad_swap_choose $driver $pin $hold_margin $setup_margin] chosen score
+        if {$score <= $before} {
+            if {$new} {
+                pad_unbuffer $driver
+            } elseif {$chosen ne $was} {
+                $driver swapMaster [[ord::get_db] findMaster $was]
+            }
+            set score $before
+        } elseif {$new} {
+            incr inserted
+        } elseif {$chosen ne $was} {
+            incr changed
+        }
+        if {$score < 0} {
+            incr short
+        }
+    }
+    puts "pad_stop_inputs_routed: [llength $short_pins] pins short of the hold margin, $inserted delay cells inserted, $changed changed, $short pins short of a margin (hold $hold_margin ps, setup $setup_margin ps)"
+    return [expr {$inserted + $changed}]
+}
+
+# A net named like an instance makes the SPEF's nodes on that net read as
+# the instance's pins, and those parasitics are dropped. The hand-placed
+# clock trunk names each buffer and its output net alike, so such nets take
+# a suffix. Returns the number renamed.
+proc rename_instance_nets {} {
+    set block [ord::get_db_block]
+    set renamed 0
+    foreach net [$block getNets] {
+        if {[$block findInst [$net getName]] ne "NULL"} {
+            $net rename "[$net getName]_net"
+            incr renamed
+        }
+    }
+    puts "renamed $renamed nets that shared an instance's name"
+    return $renamed
+}
+
 # =============================================================================
 # Clock report
 # =============================================================================

@@ -16,21 +16,12 @@ file mkdir $reports
 suppress_message STA 1212
 suppress_message STA 1140
 
-read_db $build/6_route.odb
+read_db $build/6_reroute.odb
 load_corners $views
 
-# A net named like an instance makes the SPEF's nodes on that net read as
-# the instance's pins, and those parasitics are dropped. The hand-placed
-# clock trunk names each buffer and its output net alike, so such nets take
-# a suffix.
-set renamed 0
-foreach net [[ord::get_db_block] getNets] {
-    if {[[ord::get_db_block] findInst [$net getName]] ne "NULL"} {
-        $net rename "[$net getName]_net"
-        incr renamed
-    }
-}
-puts "renamed $renamed nets that shared an instance's name"
+# Nets named like an instance lose their parasitics in the SPEF
+# (top_common.tcl); the hold stage renamed them already.
+rename_instance_nets
 
 # =============================================================================
 # Filler

@@ -4,7 +4,7 @@
 
 # Sourced by stop_abstract.tcl and stop_views.tcl once write_timing_model has
 # written a view, in the same session and with the view's clock. The raise is
-# made only with VIEW_OCV = 1 (flow/ring_fabric.mk), which is off by default.
+# made only with VIEW_OCV = 1 (flow/ring_fabric.mk), the default.
 #
 # write_timing_model writes its arcs without derates, and a top that reads
 # the view derates the view's delay arcs (clock to output) but not its setup
