@@ -744,20 +744,16 @@ hold checks. The check of an input pin therefore leaves out the 5% derates
 on the stop's own clock tree and on the data path inside the stop, which
 flat timing counts: 25.3 to 32.1 ps of setup at SS and 11.2 to 17.0 ps of
 hold at FF on the slice inputs of the stop of run 67, and 18.3 to 25.1 ps
-and 11.8 to 15.8 ps on the ring inputs. An integrator who times the stop
-by the default views must leave that margin at the stop's inputs, or repeat
-the flat checks of section 7. With ``VIEW_OCV=1`` the flow raises each check
+and 11.8 to 15.8 ps on the ring inputs. The flow therefore raises each check
 value of the views by the loss of its pin's slack under the derates of the
 fabric's constraints (5% on cells and nets, 10% on the SRAMs), with the
 pin's input delay at 0 against the clock edge, rising and falling data apart
-(``flow/view_ocv.tcl``). Read with such views, run 68's top gives setup
--22.9 ps at SS and hold -3.8 ps at FF on the same slice pins on which flat
-timing gives -19.6 ps and -6.6 ps, against +4.3 ps and +8.2 ps with the
-default views. The top of run 70, built on them, missed setup in its own
-flow by 1.2 ps on the ``slice_dest`` and ``client_ready`` pins, whose window
-between the hold and the setup check is too narrow for the derates, so the
-option is off by default (Skomer-NOC ring fabric: runs, section 1, and the
-record of run 70).
+(``flow/view_ocv.tcl``, ``VIEW_OCV=1``, the default). Read with such views,
+run 68's top gives setup -22.9 ps at SS and hold -3.8 ps at FF on the same
+slice pins on which flat timing gives -19.6 ps and -6.6 ps, against +4.3 ps
+and +8.2 ps with views that leave the derates out (``VIEW_OCV=0``). An
+integrator who times the stop by views written without the raise must leave
+that margin at the stop's inputs, or repeat the flat checks of section 7.
 
 The kit has one set of extraction rules, so each level has one SPEF at
 nominal RC, which every timing corner reads. The SRAMs

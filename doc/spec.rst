@@ -755,7 +755,7 @@ Segment                                      Budget
 Top clock pin to each stop's clock pin       220 ps, matched within 10 ps
 Stop clock pin to its flops                  200 ps, within 20 ps
 Stop clock pin to its SRAM clock pins        30 ps earlier than its flops
-Top clock pin to top flops                   Matched to the stops' flops
+Top clock pin to top flops                   Matched to the stops' mean
 Insertion, any flop or macro clock pin       About 420 ps (595 ps allowed)
 Skew over all stops and the top              About 70 ps (100 ps allowed)
 ===========================================  ==============================
