@@ -53,7 +53,7 @@ $(TOP_BUILD)/stamps/route: FORCE
 	    flow/splice_wires.py $(TOP_BACKEND_COMMON)
 
 $(TOP_BUILD)/stamps/reroute: FORCE
-	@scripts/content_stamp.sh $@ --value=VIEW_OCV=$(VIEW_OCV) flow/top_reroute.tcl $(TOP_BACKEND_COMMON)
+	@scripts/content_stamp.sh $@ --value=VIEW_OCV=$(VIEW_OCV) flow/top_reroute.tcl flow/top_retrim.tcl $(TOP_BACKEND_COMMON)
 
 $(TOP_BUILD)/stamps/final: FORCE
 	@scripts/content_stamp.sh $@ flow/top_finish.tcl $(TOP_BACKEND_COMMON)

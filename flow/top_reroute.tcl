@@ -11,6 +11,18 @@
 # take their margin: run 74's top read hold +5.3 ps there and -1.1 ps in
 # sign-off, on three slice inputs of u_stop_2.
 #
+# The branches of the top's tree that clock its own flops are balanced on
+# global-route parasitics in the tree stage, and the extracted wires put them
+# earlier: on run 74 the four local branches, which hold the scan port
+# registers, came out 18 to 26 ps earlier than the stops' flops and the edge
+# bands 6 to 18 ps, where the stops' clock pins moved 9 ps; the flat
+# port-register window then failed at SS and FF. Each branch more than
+# 3 ps off its target on the extracted wires (the stops' pins plus their
+# mean flop latency, as in the tree stage) gets pad buffers added in front
+# of it, and the masters of its pad buffers are chosen again by trial;
+# setup at SS is then repaired where the later clock took it below the
+# margin.
+#
 # Where hold at FF is short of the margin, each stop input pin short of it
 # gets its delay cell chosen again by trial on the extracted wires
 # (pad_stop_inputs_routed), the resizer repairs the other hold endpoints, and
@@ -141,11 +153,17 @@ set scan_before  [shift_hold]
 set line_scan_before [format "scan_en, shift mode, routed, extracted: hold %.1f ps at FF" $scan_before]
 puts $line_scan_before
 
-if {$hold_before >= $hold_margin && $scan_before >= $hold_margin} {
+source $flow_dir/top_retrim.tcl
+set line_clock_before [retrim_report "routed, extracted"]
+set clock_off [retrim_worst_error]
+
+if {$hold_before >= $hold_margin && $scan_before >= $hold_margin && $clock_off <= $retrim_tolerance
+    && $setup_before >= 0.0} {
     set stream [open $reports/6_reroute_result.txt w]
     puts $stream $line_before
     puts $stream $line_scan_before
-    puts $stream "hold met with the margin of $hold_margin ps: no edit; the input is kept"
+    puts $stream $line_clock_before
+    puts $stream "hold met with the margin of $hold_margin ps and every branch within $retrim_tolerance ps: no edit; the input is kept"
     close $stream
     file copy -force $work/input.odb $output
     puts [exec cat $reports/6_reroute_result.txt]
@@ -183,9 +201,31 @@ reroute_summary "estimated from placement, extracted wires read again"
 # incremental mode it needs open.
 global_route -start_incremental
 
-# The resizer's commands come first: the top's own endpoints, with scan_en
-# free as in the tree stage (the resizer leaves the stops' input pins), and
-# the scan_en tree in the shift mode.
+# The clock branches first, since setup and hold follow the clock: pad
+# buffers are added by the resizer and their masters chosen by trial in the
+# database. The top's registers set the reference of its port budgets, so a
+# later branch takes setup slack from the inputs that the stops take from
+# the top's ports (run 74's block: +10.7 ps to -9.2 ps), which the resizer
+# then repairs, LVT first.
+set added [retrim_add_pads]
+set line_clock_pads [retrim_report "pad buffers added ($added)"]
+set swapped [retrim_swap_pads]
+set line_clock_trim [retrim_report "pad buffers trimmed ($swapped swapped)"]
+load_constraints $sdc
+set line_setup_clock [reroute_summary "on the trimmed clock"]
+if {[worst_slack -corner ss -max] < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp -skip_buffer_removal
+    if {[worst_slack -corner ss -max] < 0.0} {
+        unset_dont_use $slvt_cells
+        repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal
+        set_dont_use $slvt_cells
+    }
+}
+set line_setup [reroute_summary "setup repair"]
+
+# Hold of the top's own endpoints, with scan_en free as in the tree stage
+# (the resizer leaves the stops' input pins), and the scan_en tree in the
+# shift mode.
 unset_case_analysis [get_ports scan_en]
 repair_hold $hold_margin
 set_case_analysis 0 [get_ports scan_en]
@@ -370,6 +410,8 @@ set hold_after  [worst_slack -corner ff -min]
 set scan_after  [shift_hold]
 set line_scan_after [format "scan_en, shift mode, routed again, extracted: hold %.1f ps at FF" $scan_after]
 puts $line_scan_after
+set line_clock_after [retrim_report "routed again, extracted"]
+set clock_off_after [retrim_worst_error]
 
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
     -fields {fanout capacitance slew} -digits 1 -format full_clock_expanded -corner ss \
@@ -380,8 +422,9 @@ report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 \
 
 set stream [open $reports/6_reroute_result.txt w]
 puts $stream "router report of the input: [drc_report_markers $drc_in] markers"
-foreach line [list $line_before $line_scan_before $line_hold $line_scan_edit $line_pad $line_edits \
-                  $line_after $line_scan_after] {
+foreach line [list $line_before $line_scan_before $line_clock_before $line_clock_pads $line_clock_trim \
+                  $line_setup_clock $line_setup $line_hold $line_scan_edit $line_pad $line_edits \
+                  $line_after $line_scan_after $line_clock_after] {
     puts $stream $line
 }
 puts $stream [format "%d cells changed, %d nets routed again, %d more for pin access, %d router markers" \
@@ -391,8 +434,11 @@ set worst_after  [expr {min($hold_after, $scan_after)}]
 if {$markers > 0} {
     puts $stream "repair rejected: the router left markers; the input is kept"
     set kept 0
-} elseif {$worst_after <= $worst_before} {
-    puts $stream "repair rejected: hold at FF did not improve; the input is kept"
+} elseif {$worst_after < min($worst_before, $hold_margin)} {
+    puts $stream "repair rejected: hold at FF fell below the lesser of the margin and its value before; the input is kept"
+    set kept 0
+} elseif {$worst_after <= $worst_before && $clock_off_after >= $clock_off} {
+    puts $stream "repair rejected: neither hold at FF nor the clock branches improved; the input is kept"
     set kept 0
 } elseif {$setup_after < min($setup_before, 0.0)} {
     puts $stream "repair rejected: setup at SS fell below the lesser of zero and its value before; the input is kept"
