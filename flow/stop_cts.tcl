@@ -169,39 +169,6 @@ clock_cells_to_straps $block 0.5 {
     estimate_parasitics -placement
 }
 
-# The nets above the leaves run up to 40 um to as many as 14 buffers, on M5
-# and M6 with their vias. Routed at the default width, such a net gave the
-# far buffers of its branch about 50 ps of wire delay at every corner, while
-# the cells' delays fall by a third from SS to FF: the leaves of that
-# branch stood 25 ps after the flops' mean at SS and 40 ps at FF (run 73),
-# which widened the flops' spread at FF. Those nets are routed at twice the
-# width and spacing on M5 and M6, which halves their wires' resistance; the
-# leaf nets to the flops keep the default rule.
-create_ndr -name clock_trunk -width {M5:M6 *2} -spacing {M5:M6 *2}
-set trunk_nets 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-        continue
-    }
-    set loads 0
-    set trunk 1
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
-        }
-        incr loads
-        set master [[[$iterm getInst] getMaster] getName]
-        if {![string match BUF* $master] && ![string match ICG* $master]} {
-            set trunk 0
-        }
-    }
-    if {$trunk && $loads > 0} {
-        assign_ndr -ndr clock_trunk -net [$net getName]
-        incr trunk_nets
-    }
-}
-puts "clock nets above the leaves at twice the width and spacing: $trunk_nets"
-
 # -----------------------------------------------------------------------------
 # Timing repair
 # -----------------------------------------------------------------------------
