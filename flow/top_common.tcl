@@ -585,6 +585,124 @@ proc rename_instance_nets {} {
 }
 
 # =============================================================================
+# Stop port budgets
+# =============================================================================
+
+# The stop's input budgets in the functional mode, from its sign-off
+# configuration (signoff/ring_stop.toml, [[timing.port]]), as
+# {patterns budget_ps}, in the table's order: the first entry that names a
+# port binds, as in sign-off.
+proc stop_input_budgets {} {
+    set reader {
+import sys, tomllib
+with open(sys.argv[1], "rb") as stream:
+    table = tomllib.load(stream)
+for entry in table.get("timing", {}).get("port", []):
+    names = entry.get("name", [])
+    names = [names] if isinstance(names, str) else names
+    modes = entry.get("modes", [])
+    values = entry.get("input_ns", [])
+    if values and (not modes or "func" in modes):
+        print("{" + " ".join(names) + "} " + str(1000.0 * float(values[-1])))
+}
+    set path signoff/ring_stop.toml
+    if {![file isfile $path]} {
+        error "stop_input_budgets: $path is missing"
+    }
+    set budgets [split [string trim [exec python3 -c $reader $path]] \n]
+    if {![llength $budgets]} {
+        error "stop_input_budgets: no input budget in $path"
+    }
+    return $budgets
+}
+
+proc stop_input_budget {budgets port} {
+    foreach entry $budgets {
+        lassign $entry names value
+        foreach name $names {
+            if {[string match $name $port]} {
+                return $value
+            }
+        }
+    }
+    return ""
+}
+
+# The stops' input budgets count from the mean of the stop's registers'
+# midway latencies, which the flat budget check (make budget-contexts)
+# measures in each placed context, and which the top's own checks against
+# the stop's views do not see: on run 74 the top met setup by 9.2 ps while
+# the timebase's wires to the end stops used 563.8 ps of a 450 ps budget.
+# For the top's setup repair, each stop input pin whose budget is tighter
+# than its view's check gets a maximum delay that ends where the budget
+# does: at the stop's clock pin, late at SS and without the 5% derate, plus
+# the stop's mean flop latency (view_insertion) and the budget. With apply 0
+# the pins are only judged. Returns {pins worst}, the pins constrained and
+# the worst budget slack in ps.
+proc apply_stop_budgets {views {apply 1}} {
+    set period [get_property [get_clocks fclk] period]
+    set budgets [stop_input_budgets]
+    set mean [view_insertion [string map {@ SS} $views]]
+    set block [ord::get_db_block]
+    set limits {}
+    set worst ""
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set name [$inst getName]
+        set clock_late [get_property [get_pins $name/fclk] arrival_max_rise]
+        set reference [expr {$clock_late / 1.05 + $mean}]
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getIoType] ne "INPUT" || [$iterm getSigType] ne "SIGNAL"} continue
+            set port [[$iterm getMTerm] getName]
+            set budget [stop_input_budget $budgets $port]
+            if {$budget eq ""} continue
+            set pin [get_pins $name/$port]
+            set arrival [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+            set slack [get_property $pin slack_max]
+            if {$arrival eq "" || $slack eq "" || abs($arrival) > 1e6 || abs($slack) > 1e6} continue
+            set required_view [expr {$slack + $arrival}]
+            set required_budget [expr {$reference + $budget}]
+            set budget_slack [expr {$required_budget - $arrival}]
+            if {$worst eq "" || $budget_slack < $worst} {
+                set worst $budget_slack
+            }
+            if {$required_budget < $required_view - 0.5} {
+                lappend limits [list $pin [expr {$period + $required_budget - $required_view}]]
+            }
+        }
+    }
+    if {$worst eq ""} {
+        error "apply_stop_budgets: no stop input pin with a budget was timed"
+    }
+    # Set once every pin is read, since each new exception makes the next
+    # read time the block again.
+    set pins {}
+    if {$apply} {
+        foreach limit $limits {
+            lassign $limit pin value
+            set_max_delay $value -to $pin
+            lappend pins $pin
+        }
+    }
+    return [list $pins $worst]
+}
+
+# Setup repair with the stops' input budgets added, which are taken off
+# again afterwards, so that every report reads the constraints as signed
+# off. Returns the worst budget slack after the repair.
+proc repair_setup_budgeted {views args} {
+    lassign [apply_stop_budgets $views] pins worst
+    puts [format "stop input budgets: %d pins constrained, worst budget slack %.1f ps at SS" [llength $pins] $worst]
+    repair_timing -setup {*}$args
+    if {[llength $pins]} {
+        unset_path_exceptions -setup -to $pins
+    }
+    lassign [apply_stop_budgets $views 0] none worst
+    puts [format "stop input budgets after repair: worst budget slack %.1f ps at SS" $worst]
+    return $worst
+}
+
+# =============================================================================
 # Clock report
 # =============================================================================
 

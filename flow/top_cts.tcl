@@ -435,12 +435,13 @@ report_checks -corner ss -path_delay max -group_path_count 5 -endpoint_path_coun
 report_checks -corner ff -path_delay min -group_path_count 5 -endpoint_path_count 1 \
     -fields {fanout capacitance slew} -digits 1 > $reports/5_cts_hold_before_repair.txt
 
-# Setup is repaired in the functional mode. Hold is repaired with scan_en
+# Setup is repaired in the functional mode, with the stops' input budgets
+# (apply_stop_budgets in top_common.tcl). Hold is repaired with scan_en
 # free, so that the shift paths into SE are padded as well. Buffer removal
 # is skipped so that the scan repeaters keep their path along the spine.
 set_dont_use $slvt_cells
 repair_design -slew_margin 10
-repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_last_gasp -skip_buffer_removal
+repair_setup_budgeted $views -setup_margin 10 -repair_tns 100 -skip_last_gasp -skip_buffer_removal
 unset_case_analysis [get_ports scan_en]
 repair_hold 10
 set_case_analysis 0 [get_ports scan_en]

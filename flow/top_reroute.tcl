@@ -213,7 +213,10 @@ set swapped [retrim_swap_pads]
 set line_clock_trim [retrim_report "pad buffers trimmed ($swapped swapped)"]
 load_constraints $sdc
 set line_setup_clock [reroute_summary "on the trimmed clock"]
-if {[worst_slack -corner ss -max] < $setup_margin} {
+set budget_worst [repair_setup_budgeted $views -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp \
+    -skip_buffer_removal]
+set line_budget [format "stop input budgets after the setup repair: worst slack %.1f ps at SS" $budget_worst]
+if {[worst_slack -corner ss -max] < 0.0} {
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp -skip_buffer_removal
     if {[worst_slack -corner ss -max] < 0.0} {
         unset_dont_use $slvt_cells
@@ -423,7 +426,7 @@ report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 \
 set stream [open $reports/6_reroute_result.txt w]
 puts $stream "router report of the input: [drc_report_markers $drc_in] markers"
 foreach line [list $line_before $line_scan_before $line_clock_before $line_clock_pads $line_clock_trim \
-                  $line_setup_clock $line_setup $line_hold $line_scan_edit $line_pad $line_edits \
+                  $line_setup_clock $line_budget $line_setup $line_hold $line_scan_edit $line_pad $line_edits \
                   $line_after $line_scan_after $line_clock_after] {
     puts $stream $line
 }

@@ -94,6 +94,14 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/6_congestion_slew.rpt
 estimate_parasitics -global_routing
 
+# Setup with the stops' input budgets (apply_stop_budgets in top_common.tcl),
+# on the global-route parasitics
+global_route -start_incremental
+repair_setup_budgeted $views -setup_margin 5 -repair_tns 100 -skip_last_gasp -skip_buffer_removal
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/6_congestion_budgets.rpt
+estimate_parasitics -global_routing
+
 for {set round 1} {$round <= 2} {incr round} {
     if {[worst_slack -corner ss -max] >= 0.0 && [worst_slack -corner ff -min] >= 0.0} {
         break
