@@ -450,9 +450,8 @@ proc split_clock_leaves {block max_span far_distance} {
 # gate more than max_offset from the middle of an M5 strap pair that feeds
 # its own row segment is moved there along the row before legalization. The
 # SRAM halos cut rows short, and a strap pair past the segment's end feeds
-# none of its rails: run 73 signed off 0.531% at a BUFx12 left 4.7 um from
-# the pair inside its segment, beside one just past the end. A cell moves by
-# at most a strap pitch (5.4 um), which the tree's estimate barely notices.
+# none of its rails. A cell moves by at most a strap pitch (5.4 um), which
+# the tree's estimate barely notices.
 # Each pair is {center left right}, the outer edges of its two straps.
 proc strap_pairs {block layer_name} {
     set vdd {}

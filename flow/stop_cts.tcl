@@ -174,7 +174,7 @@ clock_cells_to_straps $block 0.5 {
 # -----------------------------------------------------------------------------
 
 # Port budgets count from the mean arrival at the flops once the tree exists.
-load_constraints $sdc
+load_constraints $sdc 1
 estimate_parasitics -placement
 
 puts [format "after the tree: setup %.1f ps at SS, hold %.1f ps at FF" \

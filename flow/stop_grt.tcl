@@ -17,7 +17,7 @@ suppress_message STA 1140
 
 read_db $build/5_cts.odb
 load_corners {ss ff}
-load_constraints $sdc
+load_constraints $sdc 1
 set_dont_use [concat $backend_dont_use $slvt_cells]
 
 # -----------------------------------------------------------------------------
@@ -45,7 +45,7 @@ estimate_parasitics -global_routing
 # estimates, they took another reference register than sign-off's on the
 # extracted wires (run 36: 11.4 ps later in sign-off). They are read again on
 # the global routes, and again after each repair round.
-load_constraints $sdc
+load_constraints $sdc 1
 report_stop 6_grt $reports
 
 # -----------------------------------------------------------------------------
@@ -87,7 +87,7 @@ for {set round 1} {$round <= 2} {incr round} {
             -congestion_report_file $reports/6_congestion_repair.rpt
     }
     estimate_parasitics -global_routing
-    load_constraints $sdc
+    load_constraints $sdc 1
     puts [format "repair round %d: setup %.1f ps at SS, hold %.1f ps at FF" $round \
         [worst_slack -corner ss -max] [worst_slack -corner ff -min]]
     if {$stopped || ([worst_slack -max] >= 0.0 && [worst_slack -min] >= 0.0)} {

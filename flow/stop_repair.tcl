@@ -24,26 +24,27 @@ proc load_corners {corners} {
     }
 }
 
-proc load_constraints {sdc} {
+proc load_constraints {sdc {early 0}} {
     global platform_dir
     set ::clock_tree_built 1
     source $sdc
     source $platform_dir/setRC.tcl
     set_wire_rc -clock -layers {M5 M6}
-    early_input_margin
+    if {$early} {
+        early_input_margin
+    }
 }
 
 # The inputs that the top drives from its own ports and flops arrive early
-# at FF against the stop's flops: the top's tree is mostly cells and the
-# stop's partly wire, so with both balanced at SS the top's flops stood 41 ps
-# ahead of the stops' at FF (run 74). The top's sign-off then needs a delay
-# cell in front of such a pin, which costs twice its FF delay at SS on the
-# pin's long paths too: run 74's hold repair put HB4xp67 cells (77 ps at
-# SS) in front of 346 stop inputs, and flat I/O setup read -59.1 ps. The
-# flow's repair therefore meets hold at these inputs for an arrival 30 ps
-# ahead of the budgets' reference, so that the delay cells sit on the short
-# paths inside the stop, where the long paths do not pass. Sign-off judges
-# the constraints as written.
+# at FF against the stop's flops, since the top's tree is mostly cells and
+# the stop's partly wire, and a delay cell that the top puts in front of such
+# a pin costs twice its FF delay at SS on the pin's long paths too. The
+# repair of the tree and global-route stages (load_constraints with early
+# 1) therefore meets hold at these inputs for an arrival 30 ps ahead of the
+# budgets' reference, so that the delay cells sit on the short paths inside
+# the stop, which the long paths do not pass. The repair rounds on the
+# routed block judge the constraints as written, as sign-off does, since
+# delay cells that they add land on the inputs' fanout nets.
 set early_input_ps 30
 proc early_input_margin {} {
     global early_input_ps
