@@ -40,9 +40,8 @@ TOP_COMMON := flow/common.tcl flow/ring_fabric.mk
 # views (flow/view_ocv.tcl) and has the top choose its stop-pin delay cells
 # by trial (pad_stop_inputs_trial), so that the top's flow and sign-off judge
 # a stop input as flat timing does. With VIEW_OCV = 0 the top reads those
-# checks without the stop's derates: run 74's hold repair, seeing setup
-# slack that flat timing does not, put HB4xp67 cells (77 ps at SS) in front
-# of 346 stop inputs, and flat I/O setup read -59.1 ps.
+# checks without the stop's derates, and its hold repair sees setup slack at
+# the stop inputs that flat timing does not.
 VIEW_OCV ?= 1
 
 .PHONY: top-synth top-floorplan top-pdn top-place stop-abstract FORCE

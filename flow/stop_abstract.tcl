@@ -100,10 +100,9 @@ if {$direct_sinks > 0} {
 
 # The mean clock arrival at the stop's flops, from its clock pin, which the
 # top's tree matches with its own flops: the stop's port budgets and the flat
-# port-register window both count from that mean. The middle of the view's
-# earliest and latest arrivals, which the top matched before, lay 15 ps
-# ahead of it at SS on run 73's stop, whose few SRAM-side branches run early.
-# Without a tree the planned insertion stands for it.
+# port-register window both count from that mean, which the middle of the
+# view's earliest and latest arrivals misses where a few branches run early
+# or late. Without a tree the planned insertion stands for it.
 if {$direct_sinks == 0} {
     report_worst_slack -max > /dev/null
     set total 0.0

@@ -445,10 +445,10 @@ proc pad_stop_inputs_trial {hold_margin setup_margin} {
 # On the routed block, with the extracted wires read: each stop input pin
 # short of the hold margin has the delay cell in front of it chosen again by
 # trial, or gets a new one, and keeps the change only where the pin's worse
-# margin improves. The trials swap masters in the database: the resizer's
-# replace_cell on a block whose parasitics were read from a SPEF stopped the
-# next edit with EST-0104 (run 74's block). New cells are inserted first, so
-# that no resizer command follows a swap. Returns the number of cells new or
+# margin improves. The trials swap masters in the database, since the
+# resizer's replace_cell on a block whose parasitics were read from a SPEF
+# stops the next edit with EST-0104. New cells are inserted first, so that
+# no resizer command follows a swap. Returns the number of cells new or
 # changed.
 proc pad_swap_choose {inst pin hold_margin setup_margin} {
     global stop_trial_cells
@@ -631,8 +631,8 @@ proc stop_input_budget {budgets port} {
 # The stops' input budgets count from the mean of the stop's registers'
 # midway latencies, which the flat budget check (make budget-contexts)
 # measures in each placed context, and which the top's own checks against
-# the stop's views do not see: on run 74 the top met setup by 9.2 ps while
-# the timebase's wires to the end stops used 563.8 ps of a 450 ps budget.
+# the stop's views do not see: a stop input can meet its view's check by
+# far and still use more than its budget.
 # For the top's setup repair, each stop input pin whose budget is tighter
 # than its view's check gets a maximum delay that ends where the budget
 # does: at the stop's clock pin, late at SS and without the 5% derate, plus

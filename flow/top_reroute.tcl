@@ -4,27 +4,19 @@
 # =============================================================================
 
 # Reads the routed top (6_route.odb), extracts it in a session of its own
-# and judges setup at SS and hold at FF on the extracted wires, as the top's
-# sign-off does, with the functional constraints and, for the scan_en tree,
-# the shift constraints. The route stage chooses the delay cells at the
-# stops' input pins on global-route parasitics, and its detailed route can
-# take their margin: run 74's top read hold +5.3 ps there and -1.1 ps in
-# sign-off, on three slice inputs of u_stop_2.
+# and judges it on the extracted wires, as the top's sign-off does: setup at
+# SS and hold at FF with the functional constraints, the scan_en tree in the
+# shift mode, and the top's own clock branches. The earlier stages choose
+# the delay cells at the stops' input pins and balance the branches on
+# global-route parasitics, which the detailed route moves by several ps.
 #
-# The branches of the top's tree that clock its own flops are balanced on
-# global-route parasitics in the tree stage, and the extracted wires put them
-# earlier: on run 74 the four local branches, which hold the scan port
-# registers, came out 18 to 26 ps earlier than the stops' flops and the edge
-# bands 6 to 18 ps, where the stops' clock pins moved 9 ps; the flat
-# port-register window then failed at SS and FF. Each branch more than
-# 3 ps off its target on the extracted wires (the stops' pins plus their
-# mean flop latency, as in the tree stage) gets pad buffers added in front
-# of it, and the masters of its pad buffers are chosen again by trial;
-# setup at SS is then repaired where the later clock took it below the
-# margin.
-#
-# Where hold at FF is short of the margin, each stop input pin short of it
-# gets its delay cell chosen again by trial on the extracted wires
+# Each branch that clocks the top's flops (flow/top_retrim.tcl) more than
+# 3 ps off its target (the stops' pins plus their mean flop latency, as in
+# the tree stage) gets pad buffers added in front of it, and the masters of
+# its pad buffers are chosen again by trial. Setup at SS is then repaired
+# with the stops' input budgets (apply_stop_budgets in top_common.tcl). Where
+# hold at FF is short of the margin, each stop input pin short of it has its
+# delay cell chosen again by trial on the extracted wires
 # (pad_stop_inputs_routed), the resizer repairs the other hold endpoints, and
 # the scan_en tree is padded in the shift mode. New and resized cells are
 # legalized with every other cell locked. Every net whose pins changed or
@@ -34,9 +26,10 @@
 # does the same for the stop).
 #
 # Writes 6_reroute.odb and reports/6_reroute_result.txt. The edited block is
-# kept when the router leaves no marker, hold at FF improves, and setup at
-# SS stays at or above the lesser of zero and its value before; otherwise
-# the input is copied to the output, and the result says why.
+# kept when the router leaves no marker, hold at FF stays at or above the
+# lesser of the margin and its value before, setup at SS at or above the
+# lesser of zero and its value before, and hold or the branches improve;
+# otherwise the input is copied to the output, and the result says why.
 
 set flow_dir [file dirname [info script]]
 source $flow_dir/common.tcl
@@ -64,8 +57,8 @@ if {![file exists $drc_in]} {
 
 # Margins in ps: hold at FF on the extracted wires, for the stops' pins, the
 # top's own endpoints and the scan_en tree; setup at SS for a delay cell's
-# trial. On run 74, sign-off read hold 1.3 ps worse than the top's own final
-# report on its extracted wires (-1.1 ps against +0.2 ps).
+# trial. The hold margin covers the difference between this stage's
+# extraction and sign-off's, which read hold 1.3 ps worse on one block.
 set hold_margin  3.0
 set setup_margin 2.0
 set route_iterations 30
@@ -205,8 +198,7 @@ global_route -start_incremental
 # buffers are added by the resizer and their masters chosen by trial in the
 # database. The top's registers set the reference of its port budgets, so a
 # later branch takes setup slack from the inputs that the stops take from
-# the top's ports (run 74's block: +10.7 ps to -9.2 ps), which the resizer
-# then repairs, LVT first.
+# the top's ports, which the resizer then repairs, LVT first.
 set added [retrim_add_pads]
 set line_clock_pads [retrim_report "pad buffers added ($added)"]
 set swapped [retrim_swap_pads]
