@@ -67,14 +67,14 @@ fillers and SRAMs. Run numbers here and below are those of the run table
 ==========  ===========================  ===========  ===========  ==============
 Level       Synthesis                    Placed       Routed       Runs
 ==========  ===========================  ===========  ===========  ==============
-Stop        37,001 (8,848 flops)         39,101       42,026       71, 73
-Top         3,266 (1,435 flops)          11,402       15,293       72, 74
-Fabric      299,274                      324,210      351,501      Sums
+Stop        37,001 (8,848 flops)         39,101       42,118       71, 76
+Top         3,266 (1,435 flops)          11,378       15,050       72, 78
+Fabric      299,274                      324,186      351,994      Sums
 ==========  ===========================  ===========  ===========  ==============
 
 The stop's synthesis and placed counts come from run 71 and its routed count
-from run 73, and the top's synthesis count from run 72 and its placed and
-routed counts from run 74.
+from run 76, and the top's synthesis count from run 72 and its placed and
+routed counts from run 78.
 
 The stop is about 13,000 cells over the plan, for three reasons. The plan's
 two-entry injection buffers cannot reach 0.7 beats per cycle at any eject

@@ -226,6 +226,16 @@ spread at FF as well, and was signed off with ``--record`` at 8cb63a5
 Run 74 is the top rebuilt by ``make top-gds`` on run 73's stop, signed off
 with ``--record`` at b9625aa: SIGNOFF FAIL on a hold miss of 1.1 ps at FF,
 then, with that miss on the pending list, SIGNOFF OPEN.
+Runs 75 to 78 lay out both levels again for the top's hold at FF, the stop's
+static drop and the flat I/O timing (record ``layout_round_hold_ir.rst``).
+Run 75 is the stop from its tree stage at d6a95d5, with a double-width rule
+on the clock nets above the leaves, stopped in its detailed route with 498
+markers after 12 iterations (the row gives its global-route stage). Run 76
+is the stop from its tree stage at 3793128, whose repair rounds ran again at
+479ad13, signed off with ``--record`` at 9739d66: SIGNOFF PASS. Run 77 is a
+trial of the top at 4030b4a on a copy of run 73's stop, not signed off (the
+row gives its routed stage). Run 78 is the top on run 76's stop at 97c4b32,
+signed off with ``--record`` at 01c03e0: SIGNOFF PASS.
 
 =====  ============  ========  ==========  ========  ========  =========  =========  ===========  =====================
 Run    Level         Commit    Stage       WNS ps    TNS ps    Hold ps    Overflow   DRC          Cell area um2
@@ -303,6 +313,10 @@ Run    Level         Commit    Stage       WNS ps    TNS ps    Hold ps    Overfl
 72     ring_fabric   24e282d   route       +16.2     0         +2.2       0          0 (router)   2,428 (15,223 cells)
 73     ring_stop     3d49ff9   sign-off    +3.5      0         +4.1       0          0            6,661
 74     ring_fabric   8cb63a5   sign-off    +9.2      0         -1.1       0          0            2,432 (15,293 cells)
+75     ring_stop     d6a95d5   grt         +1.6      0         +6.2       0          498          6,656; route stopped
+76     ring_stop     9739d66   sign-off    +3.6      0         +4.2       0          0            6,670
+77     ring_fabric   4030b4a   route       +1.8      0         +0.5       0          0 (router)   2,459 (15,745 cells)
+78     ring_fabric   01c03e0   sign-off    +21.0     0         +3.9       0          0            2,410 (15,050 cells)
 =====  ============  ========  ==========  ========  ========  =========  =========  ===========  =====================
 
 2 Records
@@ -351,6 +365,10 @@ Record                             Decision
 ``layout_round_depth3.rst``        Runs 71 to 74: eject queues three deep, the top's second
                                    reset stage and ``scan_en`` timed in the shift mode; the
                                    stop open on its static drop and die-area goal
+``layout_round_hold_ir.rst``       Runs 75 to 78: the top's routed stage, the stop's clock
+                                   cells at strap pairs inside their rows and the early-input
+                                   margin; both levels SIGNOFF PASS, flat timing met, the flat
+                                   clock figures at FF and budgets open
 ``closure_attempts.rst``           Every documented attempt on each open miss, with its runs,
                                    figures and whether it was kept
 =================================  ============================================================
