@@ -87,7 +87,7 @@ marked so).
 | Floorplan and scan order of the placed stop | `make check-floorplan` | `check-floorplan-bad` (CI) | 21 passed, 0 failed | run 71, whose placement runs 75 and 76 keep, and CI |
 | Four-state reset simulation | `make check-xstate` | `check-xstate-bad` (CI) | 11 passed, 0 failed | run 71, as above, and CI |
 | Scan shift, stop, four chains | `make check-scan` | `check-scan-bad` (CI) | 13 passed, 0 failed on the routed stop | run 76 |
-| Scan shift, top, 34 chains through the stops | `make check-scan-top` | `check-scan-top-bad` | 103 passed, 0 failed | run 74 with run 73's stop |
+| Scan shift, top, 34 chains through the stops | `make check-scan-top` | `check-scan-top-bad` | 103 passed, 0 failed | run 78 with run 76's stop |
 | SLVT share | `make check-vt`, `check-vt-top` | `check-vt-bad` | pass, 0.7% at the stop and 0.1% at the top | runs 76 and 78 |
 | Hold-buffer area, every hold-repair cell (`holdN`, `mend_hold_N`, `fix_hold_N`, `stop_hold_N`, `scan_hold_N`) | `make check-hold-area`, `check-hold-area-top` | `check-hold-area-bad` (delay cells under all five names, 12.68%) | pass, 3.35% at the stop and 0.49% at the top | runs 76 and 78 |
 | Flat timing, SS and FF, both modes | `make flat-timing` | `flat-timing-bad` | 8 passed, 0 failed in each of the four runs (functional and shift mode, SS and FF) | runs 76 and 78 |
