@@ -46,10 +46,10 @@ top-gds:   $(TOP_BUILD)/final.gds
 # -----------------------------------------------------------------------------
 
 $(TOP_BUILD)/stamps/cts: FORCE
-	@scripts/content_stamp.sh $@ flow/top_cts.tcl $(TOP_BACKEND_COMMON)
+	@scripts/content_stamp.sh $@ flow/top_cts.tcl flow/clock_first_route.tcl $(TOP_BACKEND_COMMON)
 
 $(TOP_BUILD)/stamps/route: FORCE
-	@scripts/content_stamp.sh $@ --value=VIEW_OCV=$(VIEW_OCV) flow/top_route.tcl flow/held_passes.tcl flow/held_route.py \
+	@scripts/content_stamp.sh $@ --value=VIEW_OCV=$(VIEW_OCV) flow/top_route.tcl flow/clock_first_route.tcl flow/held_passes.tcl flow/held_route.py \
 	    flow/splice_wires.py $(TOP_BACKEND_COMMON)
 
 $(TOP_BUILD)/stamps/reroute: FORCE

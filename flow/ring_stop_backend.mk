@@ -65,7 +65,7 @@ $(STOP_BUILD)/stamps/cts: FORCE
 	@scripts/content_stamp.sh $@ flow/stop_cts.tcl flow/stop_clock.tcl $(STOP_SDC) $(BACKEND_COMMON)
 
 $(STOP_BUILD)/stamps/grt: FORCE
-	@scripts/content_stamp.sh $@ flow/stop_grt.tcl $(STOP_SDC) $(BACKEND_COMMON)
+	@scripts/content_stamp.sh $@ flow/stop_grt.tcl flow/clock_first_route.tcl $(STOP_SDC) $(BACKEND_COMMON)
 
 $(STOP_BUILD)/stamps/route: FORCE
 	@scripts/content_stamp.sh $@ flow/stop_route.tcl flow/route_clean.tcl $(BACKEND_COMMON)

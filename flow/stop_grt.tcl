@@ -5,6 +5,7 @@
 set flow_dir [file dirname [info script]]
 source $flow_dir/common.tcl
 source $flow_dir/stop_repair.tcl
+source $flow_dir/clock_first_route.tcl
 set_thread_count $thread_count
 
 set build   $::env(STOP_BUILD)
@@ -38,7 +39,7 @@ set_global_routing_layer_adjustment M4 0.25
 set_global_routing_layer_adjustment M5 0.15
 set_global_routing_layer_adjustment M6 0.10
 
-global_route -congestion_iterations 50 -congestion_report_file $reports/6_congestion.rpt -verbose
+route_clock_first $reports/6_congestion.rpt
 estimate_parasitics -global_routing
 # The port budgets count from the mean clock arrival at the registers, which
 # the constraints compute when they are read: read on the tree stage's

@@ -588,11 +588,11 @@ proc rename_instance_nets {} {
 # Stop port budgets
 # =============================================================================
 
-# The stop's input budgets in the functional mode, from its sign-off
+# The stop's port budgets in the functional mode, from its sign-off
 # configuration (signoff/ring_stop.toml, [[timing.port]]), as
-# {patterns budget_ps}, in the table's order: the first entry that names a
-# port binds, as in sign-off.
-proc stop_input_budgets {} {
+# {direction patterns budget_ps}, in the table's order: the first entry that
+# names a port binds, as in sign-off.
+proc stop_budgets {} {
     set reader {
 import sys, tomllib
 with open(sys.argv[1], "rb") as stream:
@@ -601,24 +601,28 @@ for entry in table.get("timing", {}).get("port", []):
     names = entry.get("name", [])
     names = [names] if isinstance(names, str) else names
     modes = entry.get("modes", [])
-    values = entry.get("input_ns", [])
-    if values and (not modes or "func" in modes):
-        print("{" + " ".join(names) + "} " + str(1000.0 * float(values[-1])))
+    for direction in ("input", "output"):
+        values = entry.get(direction + "_ns", [])
+        if values and (not modes or "func" in modes):
+            print(direction + " {" + " ".join(names) + "} " + str(1000.0 * float(values[-1])))
 }
     set path signoff/ring_stop.toml
     if {![file isfile $path]} {
-        error "stop_input_budgets: $path is missing"
+        error "stop_budgets: $path is missing"
     }
     set budgets [split [string trim [exec python3 -c $reader $path]] \n]
-    if {![llength $budgets]} {
-        error "stop_input_budgets: no input budget in $path"
+    foreach direction {input output} {
+        if {[lsearch -index 0 $budgets $direction] < 0} {
+            error "stop_budgets: no $direction budget in $path"
+        }
     }
     return $budgets
 }
 
-proc stop_input_budget {budgets port} {
+proc stop_budget {budgets port direction} {
     foreach entry $budgets {
-        lassign $entry names value
+        lassign $entry kind names value
+        if {$kind ne $direction} continue
         foreach name $names {
             if {[string match $name $port]} {
                 return $value
@@ -628,20 +632,29 @@ proc stop_input_budget {budgets port} {
     return ""
 }
 
-# The stops' input budgets count from the mean of the stop's registers'
+# The stops' port budgets count from the mean of the stop's registers'
 # midway latencies, which the flat budget check (make budget-contexts)
 # measures in each placed context, and which the top's own checks against
-# the stop's views do not see: a stop input can meet its view's check by
-# far and still use more than its budget.
-# For the top's setup repair, each stop input pin whose budget is tighter
-# than its view's check gets a maximum delay that ends where the budget
-# does: at the stop's clock pin, late at SS and without the 5% derate, plus
-# the stop's mean flop latency (view_insertion) and the budget. With apply 0
-# the pins are only judged. Returns {pins worst}, the pins constrained and
-# the worst budget slack in ps.
+# the stop's views do not see: a stop port can meet its view's check by far
+# and still use more than its budget.
+# The reference is the stop's clock pin, late at SS and without the 5%
+# derate, plus the stop's mean flop latency (view_insertion).
+#   input:  the arrival at the pin may reach the reference plus the budget.
+#           Each pin where that is tighter than its view's check gets a
+#           maximum delay that ends there.
+#   output: the path outside, from the pin to its capturing registers, may
+#           use the budget, less the setup uncertainty, counted back from
+#           the reference one period later (the budget check's required time
+#           at the driver). Each pin where that is tighter than its
+#           registers' own checks gets a maximum delay through it.
+# Each maximum delay is read back once set: where its slack differs from the
+# budget slack that it stands for, it is set again, corrected by the
+# difference. With apply 0 the pins are only judged. Returns {pins worst},
+# the pins constrained and the worst budget slack in ps.
 proc apply_stop_budgets {views {apply 1}} {
     set period [get_property [get_clocks fclk] period]
-    set budgets [stop_input_budgets]
+    set uncertainty [stop_setup_uncertainty]
+    set budgets [stop_budgets]
     set mean [view_insertion [string map {@ SS} $views]]
     set block [ord::get_db_block]
     set limits {}
@@ -652,53 +665,103 @@ proc apply_stop_budgets {views {apply 1}} {
         set clock_late [get_property [get_pins $name/fclk] arrival_max_rise]
         set reference [expr {$clock_late / 1.05 + $mean}]
         foreach iterm [$inst getITerms] {
-            if {[$iterm getIoType] ne "INPUT" || [$iterm getSigType] ne "SIGNAL"} continue
+            if {[$iterm getSigType] ne "SIGNAL"} continue
+            set direction [string tolower [$iterm getIoType]]
+            if {$direction ni {input output}} continue
             set port [[$iterm getMTerm] getName]
-            set budget [stop_input_budget $budgets $port]
+            set budget [stop_budget $budgets $port $direction]
             if {$budget eq ""} continue
             set pin [get_pins $name/$port]
             set arrival [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
             set slack [get_property $pin slack_max]
             if {$arrival eq "" || $slack eq "" || abs($arrival) > 1e6 || abs($slack) > 1e6} continue
-            set required_view [expr {$slack + $arrival}]
-            set required_budget [expr {$reference + $budget}]
-            set budget_slack [expr {$required_budget - $arrival}]
+            if {$direction eq "input"} {
+                set budget_slack [expr {$reference + $budget - $arrival}]
+                set value [expr {$period + $budget_slack - $slack}]
+            } else {
+                set required [expr {$arrival + $slack}]
+                set budget_slack [expr {$budget - ($period - $uncertainty + $reference - $required)}]
+                set value [expr {$arrival + $uncertainty + $budget - $reference}]
+            }
             if {$worst eq "" || $budget_slack < $worst} {
                 set worst $budget_slack
             }
-            if {$required_budget < $required_view - 0.5} {
-                lappend limits [list $pin [expr {$period + $required_budget - $required_view}]]
+            if {$budget_slack < $slack - 0.5} {
+                lappend limits [list $pin $direction $value $budget_slack]
             }
         }
     }
     if {$worst eq ""} {
-        error "apply_stop_budgets: no stop input pin with a budget was timed"
+        error "apply_stop_budgets: no stop port with a budget was timed"
     }
     # Set once every pin is read, since each new exception makes the next
     # read time the block again.
     set pins {}
-    if {$apply} {
+    if {$apply && [llength $limits]} {
         foreach limit $limits {
-            lassign $limit pin value
-            set_max_delay $value -to $pin
+            lassign $limit pin direction value
+            budget_delay $pin $direction $value
             lappend pins $pin
         }
+        set corrected 0
+        set largest 0.0
+        foreach limit $limits {
+            lassign $limit pin direction value budget_slack
+            set offset [expr {[get_property $pin slack_max] - $budget_slack}]
+            set largest [expr {max($largest, abs($offset))}]
+            if {abs($offset) > 0.5} {
+                budget_delay $pin $direction [expr {$value - $offset}] 1
+                incr corrected
+            }
+        }
+        puts [format "stop budgets: %d maximum delays, %d set again (largest difference %.1f ps)" \
+            [llength $limits] $corrected $largest]
     }
     return [list $pins $worst]
 }
 
-# Setup repair with the stops' input budgets added, which are taken off
+proc budget_delay {pin direction value {again 0}} {
+    if {$direction eq "input"} {
+        if {$again} { unset_path_exceptions -setup -to $pin }
+        set_max_delay $value -to $pin
+    } else {
+        if {$again} { unset_path_exceptions -setup -through $pin }
+        set_max_delay $value -through $pin
+    }
+}
+
+proc remove_budget_delays {pins} {
+    foreach pin $pins {
+        if {[get_property $pin direction] eq "input"} {
+            unset_path_exceptions -setup -to $pin
+        } else {
+            unset_path_exceptions -setup -through $pin
+        }
+    }
+}
+
+# The setup uncertainty that the functional constraints give fclk, in ps
+proc stop_setup_uncertainty {} {
+    set path $::env(TOP_SDC)
+    set stream [open $path]
+    set text [read $stream]
+    close $stream
+    if {![regexp -line {^\s*set_clock_uncertainty\s+-setup\s+([0-9.]+)} $text -> value]} {
+        error "stop_setup_uncertainty: no setup uncertainty in $path"
+    }
+    return $value
+}
+
+# Setup repair with the stops' port budgets added, which are taken off
 # again afterwards, so that every report reads the constraints as signed
 # off. Returns the worst budget slack after the repair.
 proc repair_setup_budgeted {views args} {
     lassign [apply_stop_budgets $views] pins worst
-    puts [format "stop input budgets: %d pins constrained, worst budget slack %.1f ps at SS" [llength $pins] $worst]
+    puts [format "stop budgets: %d pins constrained, worst budget slack %.1f ps at SS" [llength $pins] $worst]
     repair_timing -setup {*}$args
-    if {[llength $pins]} {
-        unset_path_exceptions -setup -to $pins
-    }
+    remove_budget_delays $pins
     lassign [apply_stop_budgets $views 0] none worst
-    puts [format "stop input budgets after repair: worst budget slack %.1f ps at SS" $worst]
+    puts [format "stop budgets after repair: worst budget slack %.1f ps at SS" $worst]
     return $worst
 }
 

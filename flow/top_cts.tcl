@@ -5,6 +5,7 @@
 set flow_dir [file dirname [info script]]
 source $flow_dir/common.tcl
 source $flow_dir/top_common.tcl
+source $flow_dir/clock_first_route.tcl
 
 set build   $::env(TOP_BUILD)
 set reports $::env(TOP_REPORTS)
@@ -240,7 +241,9 @@ set_propagated_clock [all_clocks]
 # The branches are balanced on global-route parasitics. Placement estimates
 # put the stops 20 ps early, since the trunk leaves the M6 that they assume
 # in the channel, and the bands up to 18 ps apart.
-global_route -congestion_iterations 30
+# The clock nets are routed first, as in the route stage
+# (clock_first_route.tcl), so that the balance sees the same clock routes.
+route_clock_first $reports/5_cts_congestion.rpt
 estimate_parasitics -global_routing
 
 # =============================================================================
@@ -435,7 +438,7 @@ report_checks -corner ss -path_delay max -group_path_count 5 -endpoint_path_coun
 report_checks -corner ff -path_delay min -group_path_count 5 -endpoint_path_count 1 \
     -fields {fanout capacitance slew} -digits 1 > $reports/5_cts_hold_before_repair.txt
 
-# Setup is repaired in the functional mode, with the stops' input budgets
+# Setup is repaired in the functional mode, with the stops' port budgets
 # (apply_stop_budgets in top_common.tcl). Hold is repaired with scan_en
 # free, so that the shift paths into SE are padded as well. Buffer removal
 # is skipped so that the scan repeaters keep their path along the spine.

@@ -62,13 +62,13 @@ foreach corner {ss ff} {
 # sign-off.
 load_constraints $sdc
 report_top 7_final $reports
-# The stops' input budgets as the flat budget check counts them
+# The stops' port budgets as the flat budget check counts them
 # (apply_stop_budgets in top_common.tcl), judged only
 lassign [apply_stop_budgets $views 0] none budget_worst
 set stream [open $reports/7_final_summary.txt a]
-puts $stream [format "%-30s %12.1f ps" "stop input budgets, worst" $budget_worst]
+puts $stream [format "%-30s %12.1f ps" "stop port budgets, worst" $budget_worst]
 close $stream
-puts [format "stop input budgets, worst slack %.1f ps at SS" $budget_worst]
+puts [format "stop port budgets, worst slack %.1f ps at SS" $budget_worst]
 
 set stream [open $reports/7_final_clock.txt w]
 clock_report $stream $views

@@ -14,7 +14,7 @@
 # 3 ps off its target (the stops' pins plus their mean flop latency, as in
 # the tree stage) gets pad buffers added in front of it, and the masters of
 # its pad buffers are chosen again by trial. Setup at SS is then repaired
-# with the stops' input budgets (apply_stop_budgets in top_common.tcl). Where
+# with the stops' port budgets (apply_stop_budgets in top_common.tcl). Where
 # hold at FF is short of the margin, each stop input pin short of it has its
 # delay cell chosen again by trial on the extracted wires
 # (pad_stop_inputs_routed), the resizer repairs the other hold endpoints, and
@@ -207,7 +207,7 @@ load_constraints $sdc
 set line_setup_clock [reroute_summary "on the trimmed clock"]
 set budget_worst [repair_setup_budgeted $views -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp \
     -skip_buffer_removal]
-set line_budget [format "stop input budgets after the setup repair: worst slack %.1f ps at SS" $budget_worst]
+set line_budget [format "stop port budgets after the setup repair: worst slack %.1f ps at SS" $budget_worst]
 if {[worst_slack -corner ss -max] < 0.0} {
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp -skip_buffer_removal
     if {[worst_slack -corner ss -max] < 0.0} {

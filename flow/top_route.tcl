@@ -5,6 +5,7 @@
 set flow_dir [file dirname [info script]]
 source $flow_dir/common.tcl
 source $flow_dir/top_common.tcl
+source $flow_dir/clock_first_route.tcl
 
 set build   $::env(TOP_BUILD)
 set reports $::env(TOP_REPORTS)
@@ -67,7 +68,7 @@ foreach inst [$block getInsts] {
 }
 puts "stop edges: first M3 track blocked on $blocked edges"
 
-global_route -congestion_iterations 50 -congestion_report_file $reports/6_congestion.rpt -verbose
+route_clock_first $reports/6_congestion.rpt
 estimate_parasitics -global_routing
 # The budgets' reference register is picked on the parasitics in force when
 # the constraints are read: read again on the global route.
@@ -94,7 +95,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/6_congestion_slew.rpt
 estimate_parasitics -global_routing
 
-# Setup with the stops' input budgets (apply_stop_budgets in top_common.tcl),
+# Setup with the stops' port budgets (apply_stop_budgets in top_common.tcl),
 # on the global-route parasitics
 global_route -start_incremental
 repair_setup_budgeted $views -setup_margin 5 -repair_tns 100 -skip_last_gasp -skip_buffer_removal
