@@ -647,11 +647,15 @@ proc stop_budget {budgets port direction} {
 #           the reference one period later (the budget check's required time
 #           at the driver). Each pin where that is tighter than its
 #           registers' own checks gets a maximum delay through it.
+# Outputs are constrained only within 25 ps of their budget.
 # Each maximum delay is read back once set: where its slack differs from the
 # budget slack that it stands for, it is set again, corrected by the
 # difference. With apply 0 the pins are only judged. Returns {pins worst},
 # the pins constrained and the worst budget slack in ps.
-proc apply_stop_budgets {views {apply 1}} {
+proc apply_stop_budgets {views {apply 1} {output_margin 25.0}} {
+    # Paths into pclk, which fclk_slack_through passes over, have no common
+    # period with fclk.
+    suppress_message STA 1010
     set period [get_property [get_clocks fclk] period]
     set uncertainty [stop_setup_uncertainty]
     set budgets [stop_budgets]
@@ -679,14 +683,26 @@ proc apply_stop_budgets {views {apply 1}} {
                 set budget_slack [expr {$reference + $budget - $arrival}]
                 set value [expr {$period + $budget_slack - $slack}]
             } else {
+                # The pin's slack may come from a crossing into pclk, which
+                # the budgets do not cover: the worst path through the pin
+                # into a register of fclk is read where the pin's slack
+                # lies within the margin.
                 set required [expr {$arrival + $slack}]
                 set budget_slack [expr {$budget - ($period - $uncertainty + $reference - $required)}]
+                if {$budget_slack < $output_margin} {
+                    set slack [fclk_slack_through $pin]
+                    if {$slack eq ""} continue
+                    set required [expr {$arrival + $slack}]
+                    set budget_slack [expr {$budget - ($period - $uncertainty + $reference - $required)}]
+                }
                 set value [expr {$arrival + $uncertainty + $budget - $reference}]
             }
             if {$worst eq "" || $budget_slack < $worst} {
                 set worst $budget_slack
             }
-            if {$budget_slack < $slack - 0.5} {
+            # An output gets its maximum delay only within the margin of its
+            # budget, which keeps the exceptions through pins few.
+            if {$budget_slack < $slack - 0.5 && ($direction eq "input" || $budget_slack < $output_margin)} {
                 lappend limits [list $pin $direction $value $budget_slack]
             }
         }
@@ -703,21 +719,44 @@ proc apply_stop_budgets {views {apply 1}} {
             budget_delay $pin $direction $value
             lappend pins $pin
         }
-        set corrected 0
+        set again {}
         set largest 0.0
         foreach limit $limits {
             lassign $limit pin direction value budget_slack
-            set offset [expr {[get_property $pin slack_max] - $budget_slack}]
+            set now [expr {$direction eq "input" ? [get_property $pin slack_max] : [fclk_slack_through $pin]}]
+            if {$now eq ""} {
+                error "apply_stop_budgets: no path of fclk through [get_full_name $pin] once constrained"
+            }
+            set offset [expr {$now - $budget_slack}]
             set largest [expr {max($largest, abs($offset))}]
             if {abs($offset) > 0.5} {
-                budget_delay $pin $direction [expr {$value - $offset}] 1
-                incr corrected
+                lappend again [list $pin $direction [expr {$value - $offset}]]
             }
         }
+        foreach item $again {
+            lassign $item pin direction value
+            budget_delay $pin $direction $value 1
+        }
+        set corrected [llength $again]
         puts [format "stop budgets: %d maximum delays, %d set again (largest difference %.1f ps)" \
             [llength $limits] $corrected $largest]
     }
     return [list $pins $worst]
+}
+
+# Slack of the worst setup path through a pin that ends at a register or
+# port of fclk, or "" where there is none
+proc fclk_slack_through {pin} {
+    set ends [find_timing_paths -through $pin -path_delay max -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $ends]} {
+        return ""
+    }
+    set end [lindex $ends 0]
+    set clock [get_property $end endpoint_clock]
+    if {$clock eq "" || [get_name $clock] ne "fclk"} {
+        return ""
+    }
+    return [get_property $end slack]
 }
 
 proc budget_delay {pin direction value {again 0}} {
@@ -725,8 +764,8 @@ proc budget_delay {pin direction value {again 0}} {
         if {$again} { unset_path_exceptions -setup -to $pin }
         set_max_delay $value -to $pin
     } else {
-        if {$again} { unset_path_exceptions -setup -through $pin }
-        set_max_delay $value -through $pin
+        if {$again} { unset_path_exceptions -setup -through $pin -to [get_clocks fclk] }
+        set_max_delay $value -through $pin -to [get_clocks fclk]
     }
 }
 
@@ -735,7 +774,7 @@ proc remove_budget_delays {pins} {
         if {[get_property $pin direction] eq "input"} {
             unset_path_exceptions -setup -to $pin
         } else {
-            unset_path_exceptions -setup -through $pin
+            unset_path_exceptions -setup -through $pin -to [get_clocks fclk]
         }
     }
 }
