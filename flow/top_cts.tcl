@@ -308,6 +308,29 @@ proc branches {} {
     return $found
 }
 
+# The stop taps are trimmed against both corners: the padded inner taps
+# gain delay in cells, and the outer taps carry theirs in the trunk's wire,
+# which speeds up less from SS to FF. A stop tap's error is the larger of
+# its offset from the target at SS and its offset at FF from the tap that
+# set the target, read early at FF.
+proc stop_arrival_ff {t} {
+    global tap_stops
+    set sum 0.0
+    foreach k $tap_stops($t) {
+        set sum [expr {$sum + [get_property [get_pins u_stop_$k/fclk] arrival_min_rise]}]
+    }
+    return [expr {$sum / [llength $tap_stops($t)]}]
+}
+
+proc branch_error {branch target} {
+    global stop_ff_reference
+    set error [expr {abs([branch_arrival $branch] - $target)}]
+    if {[regexp {^clock_stops_(\d)$} $branch -> t]} {
+        set error [expr {max($error, abs([stop_arrival_ff $t] - [stop_arrival_ff $stop_ff_reference]))}]
+    }
+    return $error
+}
+
 proc branch_arrival {branch} {
     global group_flops
     if {[regexp {^clock_stops_(\d)$} $branch -> t]} {
@@ -352,10 +375,11 @@ proc trim_pass {} {
         foreach item [branches] {
             lassign $item branch arrival target
             set candidates [concat [list $branch] [lreverse [expr {[dict exists $pads $branch] ? [dict get $pads $branch] : {}}]]]
-            if {$position >= [llength $candidates] || abs($arrival - $target) < 1.5} continue
+            set error [branch_error $branch $target]
+            if {$position >= [llength $candidates] || $error < 1.5} continue
             set inst [$block findInst [lindex $candidates $position]]
             set masters [expr {[string match clock_stops_* [$inst getName]] ? $stop_masters : $pad_masters}]
-            dict set trials $branch [list $inst $target [expr {abs($arrival - $target)}] [$inst getMaster] $masters]
+            dict set trials $branch [list $inst $target $error [$inst getMaster] $masters]
         }
         if {![dict size $trials]} break
         for {set index 0} {$index < 5} {incr index} {
@@ -369,7 +393,7 @@ proc trim_pass {} {
             dict for {branch trial} $trials {
                 lassign $trial inst target error best masters
                 if {$index >= [llength $masters]} continue
-                set now [expr {abs([branch_arrival $branch] - $target)}]
+                set now [branch_error $branch $target]
                 if {$now < $error - 0.3} {
                     dict set trials $branch [list $inst $target $now [$inst getMaster] $masters]
                 }
@@ -383,12 +407,17 @@ proc trim_pass {} {
     }
     foreach item [branches] {
         lassign $item branch arrival target
-        puts [format "  %-22s %6.1f ps after trimming, target %6.1f" $branch $arrival $target]
+        puts [format "  %-22s %6.1f ps after trimming, target %6.1f, error %4.1f ps" $branch $arrival $target \
+            [branch_error $branch $target]]
     }
 }
 
 set stop_target $stop_pin_target
+set stop_ff_reference 1
 foreach t {1 2 3 4} {
+    if {[stop_arrival $t] > [stop_arrival $stop_ff_reference]} {
+        set stop_ff_reference $t
+    }
     set stop_target [expr {max($stop_target, [stop_arrival $t])}]
 }
 set pad_targets [list $stop_target [expr {$stop_target + $insertion}]]
