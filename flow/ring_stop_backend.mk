@@ -42,7 +42,7 @@ STOP_VIEW_FILES := $(BACKEND_VIEWS)/ring_stop.lef $(BACKEND_VIEWS)/ring_stop.v \
                    $(BACKEND_VIEWS)/ring_stop.spef $(BACKEND_VIEWS)/ring_stop_SS.lib \
                    $(BACKEND_VIEWS)/ring_stop_TT.lib $(BACKEND_VIEWS)/ring_stop_FF.lib
 
-.PHONY: stop-cts stop-grt stop-route stop-route-clean stop-reroute stop-eco stop-reroute2 stop-final stop-gds \
+.PHONY: stop-cts stop-grt stop-route stop-route-clean stop-reroute stop-eco stop-reroute2 stop-eco2 stop-final stop-gds \
         stop-views FORCE
 FORCE:
 
@@ -52,6 +52,7 @@ stop-route: $(STOP_BUILD)/6_route.odb
 stop-reroute: $(STOP_BUILD)/6_reroute.odb
 stop-eco:   $(STOP_BUILD)/6_eco.odb
 stop-reroute2: $(STOP_BUILD)/6_reroute2.odb
+stop-eco2:  $(STOP_BUILD)/6_eco2.odb
 stop-route-clean: $(STOP_BUILD)/6_route_clean1.odb
 stop-final: $(STOP_BUILD)/7_final.odb
 stop-gds:   $(STOP_BUILD)/final.gds
@@ -78,6 +79,9 @@ $(STOP_BUILD)/stamps/eco: FORCE
 
 $(STOP_BUILD)/stamps/reroute2: FORCE
 	@scripts/content_stamp.sh $@ flow/stop_reroute.tcl $(STOP_SDC) $(STOP_SHIFT_SDC) $(BACKEND_COMMON)
+
+$(STOP_BUILD)/stamps/eco2: FORCE
+	@scripts/content_stamp.sh $@ flow/stop_eco.tcl $(STOP_SDC) $(BACKEND_COMMON)
 
 $(STOP_BUILD)/stamps/final: FORCE
 	@scripts/content_stamp.sh $@ flow/stop_finish.tcl $(STOP_SDC) $(BACKEND_COMMON)
@@ -128,7 +132,7 @@ $(STOP_BUILD)/6_grt.odb: $(STOP_BUILD)/5_cts.odb $(STOP_BUILD)/stamps/grt
 	$(call backend_stage,flow/stop_grt.tcl,6_grt)
 
 $(STOP_BUILD)/6_route.odb $(STOP_BUILD)/6_route_clean1.odb: private BACKEND_THREADS = $(ROUTE_THREADS)
-$(STOP_BUILD)/6_reroute.odb $(STOP_BUILD)/6_eco.odb $(STOP_BUILD)/6_reroute2.odb \
+$(STOP_BUILD)/6_reroute.odb $(STOP_BUILD)/6_eco.odb $(STOP_BUILD)/6_reroute2.odb $(STOP_BUILD)/6_eco2.odb \
 $(STOP_BUILD)/7_final.odb: private BACKEND_THREADS = $(REPAIR_THREADS)
 
 $(STOP_BUILD)/6_route.odb: $(STOP_BUILD)/6_grt.odb $(STOP_BUILD)/stamps/route
@@ -154,22 +158,32 @@ $(STOP_BUILD)/6_eco.odb: $(STOP_BUILD)/6_reroute.odb $(STOP_BUILD)/stamps/eco
 # A second round of the repair stage on the ECO's block mends the slews that
 # the first round's new wires left (run 66: 2 pins at SS, the input of
 # u_reorder/wire11667 at 366 ps, and 10 scan-enable pins of u_ccw_slot at
-# FF, up to 338 ps, against 320 ps). No setup repair follows it, so it keeps
-# its input when setup or hold would fall below zero, and it adds no hold
-# margin of its own to a block whose hold is met. It also pads the scan_en
-# tree for hold at FF in the shift mode, which the functional repair cannot
-# see (5 ps margin).
+# FF, up to 338 ps, against 320 ps), and adds no hold margin of its own to a
+# block whose hold is met. It also pads the scan_en tree for hold at FF in
+# the shift mode, which the functional repair cannot see (5 ps margin). The
+# setup that its new wires take is left to a second pass of the ECO stage,
+# so it keeps its input only on router markers or more slew or capacitance
+# misses: a round kept on setup alone would keep the shift-mode hold miss.
 $(STOP_BUILD)/6_reroute2.odb: $(STOP_BUILD)/6_eco.odb $(STOP_BUILD)/stamps/reroute2
 	@mkdir -p $(BACKEND_LOGS)
 	@start=$$(date +%s); \
 	REROUTE_INPUT=$(STOP_BUILD)/6_eco.odb REROUTE_DRC_IN=$(STOP_BUILD)/reports/6_reroute_output_drc.rpt \
-	REROUTE_OUTPUT=$@ REROUTE_TAG=6_reroute2 REROUTE_HOLD_MARGIN=0 REROUTE_SLACK_GUARD=1 \
+	REROUTE_OUTPUT=$@ REROUTE_TAG=6_reroute2 REROUTE_HOLD_MARGIN=0 REROUTE_SLACK_GUARD=0 \
 	REROUTE_SCAN_MARGIN=5 REROUTE_SCAN_SDC=$(STOP_SHIFT_SDC) \
 	$(BACKEND_OPENROAD) flow/stop_reroute.tcl > $(BACKEND_LOGS)/6_reroute2.log 2>&1 \
 	    || { tail -20 $(BACKEND_LOGS)/6_reroute2.log; exit 1; }; \
 	echo "6_reroute2 $$(( $$(date +%s) - start )) s" >> $(BACKEND_LOGS)/backend_times.txt
 
-$(STOP_BUILD)/7_final.odb: $(STOP_BUILD)/6_reroute2.odb $(STOP_BUILD)/stamps/final
+# The second pass of the ECO stage on the second round's routed block
+$(STOP_BUILD)/6_eco2.odb: $(STOP_BUILD)/6_reroute2.odb $(STOP_BUILD)/stamps/eco2
+	@mkdir -p $(BACKEND_LOGS)
+	@start=$$(date +%s); \
+	ECO_INPUT=$(STOP_BUILD)/6_reroute2.odb ECO_OUTPUT=$@ ECO_TAG=6_eco2 \
+	$(BACKEND_OPENROAD) flow/stop_eco.tcl > $(BACKEND_LOGS)/6_eco2.log 2>&1 \
+	    || { tail -20 $(BACKEND_LOGS)/6_eco2.log; exit 1; }; \
+	echo "6_eco2 $$(( $$(date +%s) - start )) s" >> $(BACKEND_LOGS)/backend_times.txt
+
+$(STOP_BUILD)/7_final.odb: $(STOP_BUILD)/6_eco2.odb $(STOP_BUILD)/stamps/final
 	$(call backend_stage,flow/stop_finish.tcl,7_final)
 
 # The technology file lists the LEFs relative to the DEF's folder, as KLayout

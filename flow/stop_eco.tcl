@@ -23,6 +23,7 @@ set build   $::env(STOP_BUILD)
 set sdc     $::env(STOP_SDC)
 set input   [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "$build/6_reroute.odb"}]
 set output  [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "$build/6_eco.odb"}]
+set tag     [expr {[info exists ::env(ECO_TAG)] ? $::env(ECO_TAG) : "6_eco"}]
 set reports $build/reports
 file mkdir $reports
 
@@ -67,8 +68,8 @@ proc slvt_share {} {
 # reads it on its own. Extraction drops the router's patches from the
 # database in memory, so it runs in a session of its own and this one keeps
 # the routed database as read.
-set spef $build/6_eco.spef
-set extract_script $build/6_eco_extract.tcl
+set spef $build/${tag}.spef
+set extract_script $build/${tag}_extract.tcl
 set stream [open $extract_script w]
 puts $stream [list read_db $input]
 puts $stream [list extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules]
@@ -408,12 +409,12 @@ set setup_after [worst_slack -corner ss -max]
 set hold_after  [worst_slack -corner ff -min]
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
     -fields {fanout capacitance slew} -digits 1 -format full_clock_expanded -corner ss \
-    > $reports/6_eco_setup.txt
+    > $reports/${tag}_setup.txt
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 \
     -fields {fanout capacitance slew} -digits 1 -format full_clock_expanded -corner ff \
-    > $reports/6_eco_hold.txt
+    > $reports/${tag}_hold.txt
 
-set stream [open $reports/6_eco_result.txt w]
+set stream [open $reports/${tag}_result.txt w]
 puts $stream [format "before the swap  setup %7.1f ps  hold %7.1f ps" $setup_before $hold_before]
 puts $stream [format "after the swap   setup %7.1f ps  hold %7.1f ps  %d cells swapped  SLVT %.1f %%" \
     $setup_after $hold_after $swapped [expr {100.0 * [slvt_share]}]]
@@ -432,7 +433,7 @@ if {$worst_after < 0.0 && $worst_after < min($setup_before, $hold_before)} {
     # 618 nets open, with the global router's incremental mode never
     # closed). The swaps are therefore applied in a session of its own, to
     # the routed database as read, by the database alone.
-    set swap_script $build/6_eco_apply.tcl
+    set swap_script $build/${tag}_apply.tcl
     set stream [open $swap_script w]
     puts $stream [list read_db $input]
     puts $stream {set block [ord::get_db_block]}
@@ -450,4 +451,4 @@ if {$worst_after < 0.0 && $worst_after < min($setup_before, $hold_before)} {
         error "stop_eco: the swap session wrote no $output"
     }
 }
-puts [exec cat $reports/6_eco_result.txt]
+puts [exec cat $reports/${tag}_result.txt]

@@ -15,7 +15,7 @@ file mkdir $reports
 suppress_message STA 1212
 suppress_message STA 1140
 
-read_db $build/6_reroute2.odb
+read_db $build/6_eco2.odb
 load_corners {ss ff}
 load_constraints $sdc
 
