@@ -22,15 +22,15 @@ ring_stop,bench_random_mean_client_rate,0.758
 ring_stop,bench_random_most_laps,2
 ring_stop,bench_random_slowest_client_rate,0.732
 ring_stop,bench_slowest_client_rate,0.816
-ring_stop,cell_area_um2,6669.66
+ring_stop,cell_area_um2,6631.45
 ring_stop,core_area_um2,23313.2
 ring_stop,die_area_um2,23991
 ring_stop,excepted_endpoints,0
 ring_stop,exceptions,1
-ring_stop,hold_slack_ns,0.00416
+ring_stop,hold_slack_ns,0.004154
 ring_stop,period_ns,0.909
-ring_stop,power_mw,65.3694
-ring_stop,setup_slack_ns,0.003558
+ring_stop,power_mw,65.0675
+ring_stop,setup_slack_ns,0.000195
 ring_stop,synth_cells,36973
 ring_stop,timed_endpoints,48112
-ring_stop,wire_length_um,714679
+ring_stop,wire_length_um,711332
