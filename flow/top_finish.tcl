@@ -24,6 +24,108 @@ load_corners $views
 rename_instance_nets
 
 # =============================================================================
+# Port buffers on stop budgets
+# =============================================================================
+
+# A stop input driven straight from a top port through one input buffer
+# uses the port's input delay and that buffer's delay of its budget, and no
+# repair at the top can shorten it other than by the buffer: run 80's
+# client_ready inputs used up to 518.7 ps of their 510 ps in the flat budget
+# check, the stop pin beside its buffer. The port's input delay counts from
+# the mean clock arrival at the registers, which here are the top's own and
+# in the flat check every register, the stops' included: on run 80 this
+# stage's measure read u_stop_1's client_ready 11.9 ps inside its budget
+# where the flat check read it 8.7 ps over, and the slice inputs 18 ps
+# inside where the flat check read 17 to 37 ps over. Each such buffer whose
+# stop pin lies within 25 ps of its budget here takes its SLVT twin, which
+# has the LVT cell's outline and pins, so no wire changes. The swaps are judged on the routed block's
+# extracted wires, in a session of their own for the extraction, and undone
+# when hold at FF falls below the lesser of the margin and its value
+# before, or setup at SS below zero.
+set finish_hold_margin 3.0
+proc extract_routed {database spef} {
+    global platform_dir thread_count
+    set script [file rootname $spef]_extract.tcl
+    set stream [open $script w]
+    puts $stream [list read_db $database]
+    puts $stream [list extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules]
+    puts $stream [list write_spef $spef]
+    close $stream
+    file delete $spef
+    exec openroad -threads $thread_count -exit -no_init $script >@ stdout 2>@ stderr
+    if {![file exists $spef]} {
+        error "top_finish: extraction wrote no $spef"
+    }
+    foreach corner {ss ff} {
+        read_spef -corner $corner $spef
+    }
+}
+
+proc port_buffers_over_budget {views margin} {
+    set budgets [stop_budgets]
+    set mean [view_insertion [string map {@ SS} $views]]
+    set block [ord::get_db_block]
+    set found {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set reference [expr {[get_property [get_pins [$inst getName]/fclk] arrival_max_rise] / 1.05 + $mean}]
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getIoType] ne "INPUT" || [$iterm getSigType] ne "SIGNAL"} continue
+            set port [[$iterm getMTerm] getName]
+            set budget [stop_budget $budgets $port input]
+            set net [$iterm getNet]
+            if {$budget eq "" || $net eq "NULL" || [llength [$net getITerms]] != 2} continue
+            set driver [driver_of $net]
+            if {$driver eq "NULL"} continue
+            set buffer [$driver getInst]
+            set master [[$buffer getMaster] getName]
+            if {![string match BUF*_ASAP7_75t_L $master]} continue
+            set input [$buffer findITerm A]
+            if {$input eq "NULL" || [$input getNet] eq "NULL" || [llength [[$input getNet] getBTerms]] == 0} continue
+            set pin [get_pins [$inst getName]/$port]
+            set arrival [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+            if {$reference + $budget - $arrival < $margin} {
+                lappend found $buffer
+            }
+        }
+    }
+    return $found
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+extract_routed $build/6_reroute.odb $build/6_reroute_final_input.spef
+load_constraints $sdc
+set setup_before [worst_slack -corner ss -max]
+set hold_before  [worst_slack -corner ff -min]
+set swapped {}
+foreach buffer [port_buffers_over_budget $views 25.0] {
+    set master [[$buffer getMaster] getName]
+    lappend swapped [list $buffer $master]
+    $buffer swapMaster [[ord::get_db] findMaster [string range $master 0 end-1]SL]
+}
+set setup_after [worst_slack -corner ss -max]
+set hold_after  [worst_slack -corner ff -min]
+set port_line [format "port buffers on stop budgets: %d to SLVT: setup %.1f ps to %.1f ps at SS, hold %.1f ps to %.1f ps at FF" \
+    [llength $swapped] $setup_before $setup_after $hold_before $hold_after]
+if {[llength $swapped] && ($setup_after < 0.0 || $hold_after < min($finish_hold_margin, $hold_before))} {
+    foreach item $swapped {
+        lassign $item buffer master
+        $buffer swapMaster [[ord::get_db] findMaster $master]
+    }
+    append port_line ", undone"
+    set swapped {}
+}
+puts $port_line
+
+# =============================================================================
 # Filler
 # =============================================================================
 
@@ -69,6 +171,9 @@ set stream [open $reports/7_final_summary.txt a]
 puts $stream [format "%-30s %12.1f ps" "stop port budgets, worst" $budget_worst]
 close $stream
 puts [format "stop port budgets, worst slack %.1f ps at SS" $budget_worst]
+set stream [open $reports/7_final_summary.txt a]
+puts $stream $port_line
+close $stream
 
 set stream [open $reports/7_final_clock.txt w]
 clock_report $stream $views
