@@ -4,19 +4,19 @@ ring_fabric,bench_random_mean_client_rate,0.758
 ring_fabric,bench_random_most_laps,2
 ring_fabric,bench_random_slowest_client_rate,0.732
 ring_fabric,bench_slowest_client_rate,0.816
-ring_fabric,cell_area_um2,2410.34
+ring_fabric,cell_area_um2,2358.24
 ring_fabric,core_area_um2,234439
 ring_fabric,die_area_um2,235348
 ring_fabric,excepted_endpoints,3506
 ring_fabric,exceptions,17
-ring_fabric,hold_slack_ns,0.003868
+ring_fabric,hold_slack_ns,0.008357
 ring_fabric,max_delays_ns,12.727
 ring_fabric,period_ns,0.909
-ring_fabric,power_mw,545.297
-ring_fabric,setup_slack_ns,0.021037
+ring_fabric,power_mw,542.661
+ring_fabric,setup_slack_ns,0.022246
 ring_fabric,synth_cells,3258
 ring_fabric,timed_endpoints,26241
-ring_fabric,wire_length_um,473020
+ring_fabric,wire_length_um,471378
 ring_stop,bench_most_laps,1
 ring_stop,bench_random_mean_client_rate,0.758
 ring_stop,bench_random_most_laps,2
