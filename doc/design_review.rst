@@ -124,8 +124,8 @@ specification) and the run that covers it.
        area.
      - The hold-buffer area check after routing (``make check-hold-area``),
        which counts the cells of every hold-repair step of the flow, against
-       10% of cell area: 3.35% at the stop and 0.49% at the top on runs 76
-       and 78.
+       10% of cell area: 2.87% at the stop and 0.44% at the top on runs 79
+       and 80.
    * - R12 IR-drop split
      - The SRAM rows beside the spine reach about 2 W/mm2, so the top, not
        the stop, needs most of the 3%.

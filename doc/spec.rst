@@ -67,14 +67,14 @@ fillers and SRAMs. Run numbers here and below are those of the run table
 ==========  ===========================  ===========  ===========  ==============
 Level       Synthesis                    Placed       Routed       Runs
 ==========  ===========================  ===========  ===========  ==============
-Stop        37,001 (8,848 flops)         39,101       42,118       71, 76
-Top         3,266 (1,435 flops)          11,378       15,050       72, 78
-Fabric      299,274                      324,186      351,994      Sums
+Stop        37,001 (8,848 flops)         39,101       41,764       71, 79
+Top         3,266 (1,435 flops)          11,378       14,695       72, 78, 80
+Fabric      299,274                      324,186      348,807      Sums
 ==========  ===========================  ===========  ===========  ==============
 
 The stop's synthesis and placed counts come from run 71 and its routed count
-from run 76, and the top's synthesis count from run 72 and its placed and
-routed counts from run 78.
+from run 79, and the top's synthesis count from run 72, its placed count
+from run 78 and its routed count from run 80.
 
 The stop is about 13,000 cells over the plan, for three reasons. The plan's
 two-entry injection buffers cannot reach 0.7 beats per cycle at any eject

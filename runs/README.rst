@@ -236,6 +236,15 @@ is the stop from its tree stage at 3793128, whose repair rounds ran again at
 trial of the top at 4030b4a on a copy of run 73's stop, not signed off (the
 row gives its routed stage). Run 78 is the top on run 76's stop at 97c4b32,
 signed off with ``--record`` at 01c03e0: SIGNOFF PASS.
+Runs 79 and 80 lay out both levels again with the clock nets routed first in
+global routing (record ``layout_round_clock_route.rst``). Run 79 is the stop
+from its tree stage with the scripts of 2d971ed; after its second repair round had been kept
+by the setup guard, its stages up to the first repair round were marked
+current with ``make -t`` and it ran again from the ECO stage at 726d8de,
+signed off with ``--record`` at 726d8de: SIGNOFF PASS. Run 80 is the top on
+run 79's stop at 726d8de, whose finish ran again at fb3959c (the input
+buffers of stop inputs near their budgets to SLVT), signed off with
+``--record`` at fb3959c: SIGNOFF PASS.
 
 =====  ============  ========  ==========  ========  ========  =========  =========  ===========  =====================
 Run    Level         Commit    Stage       WNS ps    TNS ps    Hold ps    Overflow   DRC          Cell area um2
@@ -317,6 +326,8 @@ Run    Level         Commit    Stage       WNS ps    TNS ps    Hold ps    Overfl
 76     ring_stop     9739d66   sign-off    +3.6      0         +4.2       0          0            6,670
 77     ring_fabric   4030b4a   route       +1.8      0         +0.5       0          0 (router)   2,459 (15,745 cells)
 78     ring_fabric   01c03e0   sign-off    +21.0     0         +3.9       0          0            2,410 (15,050 cells)
+79     ring_stop     726d8de   sign-off    +0.2      0         +4.2       0          0            6,632
+80     ring_fabric   fb3959c   sign-off    +22.2     0         +8.4       0          0            2,358 (14,695 cells)
 =====  ============  ========  ==========  ========  ========  =========  =========  ===========  =====================
 
 2 Records
@@ -369,6 +380,10 @@ Record                             Decision
                                    cells at strap pairs inside their rows and the early-input
                                    margin; both levels SIGNOFF PASS, flat timing met, the flat
                                    clock figures at FF and budgets open
+``layout_round_clock_route.rst``   Runs 79 and 80: clock nets routed first, the stops' output
+                                   budgets in the top's repairs, stop taps trimmed at both
+                                   corners, port buffers to SLVT; both levels SIGNOFF PASS,
+                                   every flat clock figure met, budgets open
 ``closure_attempts.rst``           Every documented attempt on each open miss, with its runs,
                                    figures and whether it was kept
 =================================  ============================================================
